@@ -1,0 +1,238 @@
+Cascabel-DFS interface
+======================
+
+This is what you see at the block's ports and registers. The arithmetic
+behind the values (FFT, energies, slots, Viterbi decoding, records) is in
+the specification, and the reference model in ``model/`` computes the same
+values from the same rules.
+
+Ports
+-----
+
+=====  =================  =====  =========  ==========  ==========================================
+Edge   Port               Width  Direction  Clock       Budget and use
+=====  =================  =====  =========  ==========  ==========================================
+West   smp_data           24     in         clk_core    580 ps input delay; I in 23:12, Q in 11:0
+West   smp_valid          1      in         clk_core    580 ps; sample present
+West   smp_ant            2      in         clk_core    580 ps; antenna index
+North  hdr_data           64     in         clk_core    400 ps; 16 soft values of 4 bits
+North  hdr_valid          1      in         clk_core    400 ps; beat present
+North  hdr_first          1      in         clk_core    400 ps; beat 0 of a header
+North  hdr_last           1      in         clk_core    400 ps; beat 23 of a header
+North  hdr_age            8      in         clk_core    400 ps; read on beat 0
+East   rpt_tdata          64     out        clk_fab     1.0 ns output delay; pulse record
+East   rpt_tvalid         1      out        clk_fab     1.0 ns
+East   rpt_tlast          1      out        clk_fab     1.0 ns; equals rpt_tdata[0]
+East   rpt_tready         1      in         clk_fab     1.0 ns input delay
+East   clk_fab            1      in                     500 MHz, asynchronous to clk_core
+East   rst_fab_n          1      in                     asynchronous, active low
+South  ring_in            8      in         clk_ring    4 ns
+South  ring_in_valid      1      in         clk_ring    4 ns
+South  ring_out           8      out        clk_ring    4 ns
+South  ring_out_valid     1      out        clk_ring    4 ns
+South  clk_core           1      in                     1.12 GHz, at the centre of the south edge
+South  rst_core_n         1      in                     asynchronous, active low
+South  clk_ring           1      in                     100 MHz, asynchronous to clk_core
+South  rst_ring_n         1      in                     asynchronous, active low
+South  scan_in            8      in         shift       one per chain
+South  scan_out           8      out        shift       one per chain; low in functional use
+South  scan_en            1      in                     shift enable, low in functional use
+South  scan_mode          1      in                     scan clocking, low in functional use
+=====  =================  =====  =========  ==========  ==========================================
+
+Every input is driven by a BUFx4 cell and every output carries 5 fF in the
+constraints. ``scan_en`` and ``scan_mode`` must be held low in functional
+use.
+
+Resets and first accesses
+-------------------------
+
+Each reset pin is active low, asserts asynchronously and must stay low for
+at least 40 ns while the clocks run. Counting edges from edge 1, the first
+rising edge of the domain's clock at which the pin is high:
+
+==========  =================================================================
+Reset       First access after release
+==========  =================================================================
+rst_core_n  a sample or header beat at the pins at clk_core edge 11 is the
+            first one accepted; all before it are ignored
+rst_ring_n  a ring byte at clk_ring edge 3 is the first one accepted
+rst_fab_n   ``rpt_tvalid`` can rise from clk_fab edge 3, and only when the
+            core has also left reset
+==========  =================================================================
+
+What each reset alone does:
+
+- rst_core_n clears the frame numbering, the history's primed state, all
+  slots, the decoder, the queue, every status counter and the core's copy of
+  the configuration, which returns to the defaults until the ring sends its
+  set again. It empties the report FIFO. A record already offered on
+  ``rpt_tdata`` stays offered until ``rpt_tready`` takes it. No record is
+  reported for frames whose samples entered before the reset, and hits are
+  off until 256 frames have been written after it.
+- rst_fab_n drops ``rpt_tvalid`` and the offered record, and empties the
+  report FIFO. FIFO_LOST advances by the number of words that the FIFO held.
+  Records still in the queue are reported after the reset.
+- rst_ring_n returns the ring node and the configuration registers to their
+  defaults, cancels any packet in progress, and sends the default set to the
+  core, which puts it into effect at its next frame.
+
+Sample port
+-----------
+
+A sample is accepted at a clk_core edge when ``smp_valid`` is high and
+``smp_ant`` is below ``ANTENNAS`` (4). The front end sends the antennas in
+the order 0, 1, 2, 3, four samples in every seven cycles, so a frame of 64
+samples takes 112 cycles. A sample is placed by its position in the
+sequence, not by ``smp_ant``; a mismatch advances ORDER_ERRORS. More than
+four samples in seven cycles makes frames complete early, and a frame that
+completes less than 112 cycles after the previously processed one is not
+processed (OVERRUNS advances). A frame's energies are complete only once the
+next frame's samples have entered, so the last frame before the samples stop
+is not processed.
+
+Header port
+-----------
+
+A header is 24 beats with ``hdr_valid`` high, ``hdr_first`` on the first and
+``hdr_last`` on the 24th. Gaps between beats are allowed. ``hdr_age`` is
+read on the first beat: the time from the start of the packet to that beat,
+in 100 ns units, rounded up. The outcome of each header is one of:
+
+=============================================  =====================================
+Case                                           Outcome
+=============================================  =====================================
+beat 0 while the decoder is busy               dropped, HEADERS_DROPPED + 1
+``hdr_last`` not on the 24th beat, or a new    dropped, HEADERS_DROPPED + 1
+``hdr_first`` before it
+no subchannel passes the L-SIG checks          dropped, HEADERS_DROPPED + 1
+``hdr_age`` above 214                          dropped, HEADERS_DROPPED + 1
+all 64 slots in use at the write               dropped, HEADERS_DROPPED + 1
+``hdr_age`` above the frames since reset       blank-only slot written, SLOT_WRITES + 1
+otherwise                                      slot written, SLOT_WRITES + 1
+=============================================  =====================================
+
+The decoder is busy for about 600 clk_core cycles after the last beat, so a
+header whose beat 0 comes within that time of the previous header's last
+beat is dropped. A slot is written at most 4,480 clk_core cycles after the
+last beat (about 600 in practice), and SLOT_LATENCY then holds that delay.
+
+Report port
+-----------
+
+``rpt_tdata`` carries one 64-bit pulse record per transfer, a transfer
+happening at a clk_fab edge with ``rpt_tvalid`` and ``rpt_tready`` both
+high. Once ``rpt_tvalid`` rises, it and the record hold until the transfer,
+unless rst_fab_n is asserted. ``rpt_tlast`` marks the last record of one
+residual frame.
+
+===========  =============================================
+Bits         Field
+===========  =============================================
+63 to 48     start frame (delayed frame number of the first hit)
+47 to 44     bin
+43 to 36     length in frames
+35 to 20     peak residual
+19 to 1      residual sum, saturating at 524,287
+0            last record of its residual frame
+===========  =============================================
+
+Records come out in the order that the extractor produced them: by residual
+frame, and by bin within a frame. The block holds exactly 265 records that
+have not been transferred: 256 in its queue (a record read from the queue
+and not yet in the FIFO still counts there), eight in its FIFO and one in the
+output register. A record that finds the queue full is dropped
+(QUEUE_DROPS). For every record that the extractor produces, exactly one of
+these happens: it is transferred, it is dropped at the queue, it is counted
+in FIFO_LOST, it was offered on the port when rst_fab_n was asserted, or it
+was in the queue or FIFO when rst_core_n was asserted.
+
+Register ring
+-------------
+
+The ring carries packets of six bytes on ``ring_in``, one byte per clk_ring
+cycle with ``ring_in_valid`` high. Packets may follow each other without a
+gap. A cycle with ``ring_in_valid`` low in the middle of a packet ends it
+early, and the node acts on no partial packet.
+
+=====  ========================================================
+Byte   Contents
+=====  ========================================================
+0      bit 7 write (1) or read (0), bit 6 response, bits 5:0 node
+1      register number
+2      data bits 31:24
+3      data bits 23:16
+4      data bits 15:8
+5      data bits 7:0
+=====  ========================================================
+
+The node passes every byte from ``ring_in`` to ``ring_out`` one clk_ring
+cycle later, with ``ring_in_valid`` likewise delayed to ``ring_out_valid``.
+A packet whose node field is 0x15 and whose response bit is clear is
+addressed to this block. It leaves with the response bit set. A read leaves
+with bytes 2 to 5 replaced by the register's value at the time byte 1
+arrived. A write passes its data unchanged and writes the register when
+byte 5 arrives. Writes to read-only or unused registers are ignored, and
+unused registers read as zero. Other packets pass unchanged.
+
+Registers
+~~~~~~~~~
+
+========  =====================  =====  ============  ============================================
+Number    Name                   Bits   Access        Contents (reset value)
+========  =====================  =====  ============  ============================================
+0x00      ID                     32     read          0xDF5C0104 (last byte is ANTENNAS)
+0x01      THRESHOLD              16     read, write   residual threshold (0x0100)
+0x02      MARGIN                 16     read, write   added to the threshold on bins of active
+                                                      slots (0x0040)
+0x03      MAX_RUN                8      read, write   longest run reported, in frames (0x40)
+0x04      RING_STATE             2      read          bit 0: core in reset; bit 1: a configuration
+                                                      set is waiting for the core
+0x08      SLOT_LATENCY           16     read          header-to-slot latency of the latest slot
+                                                      write, clk_core cycles
+0x09      SLOT_WRITES            16     read          slots written
+0x0A      HEADERS_DROPPED        16     read          headers dropped
+0x0B      RESIDUAL_FRAMES        32     read          residual frames processed
+0x0C      OVERRUNS               16     read          frames not processed for an overrun
+0x0D      ORDER_ERRORS           16     read          samples whose antenna index was out of order
+0x0E      RECORDS                16     read          records written to the queue
+0x0F      QUEUE_DROPS            16     read          records dropped at a full queue
+0x10      FIFO_LOST              16     read          FIFO words lost to rst_fab_n
+0x11      THRESHOLD_IN_EFFECT    16     read          threshold that the core uses
+0x12      MARGIN_IN_EFFECT       16     read          margin that the core uses
+0x13      MAX_RUN_IN_EFFECT      8      read          MAX_RUN that the extractor uses
+========  =====================  =====  ============  ============================================
+
+Counters wrap. Registers 0x08 to 0x13 are a snapshot that the core sends
+continuously, at most 200 ns old while clk_core and clk_ring run. They read
+zero after rst_ring_n until the first snapshot arrives, and show the cleared
+counters within 200 ns after the core leaves reset. A written configuration
+reaches the core within 200 ns and takes effect at the core's next processed
+frame, about 100 ns later, which the ``_IN_EFFECT`` registers show.
+
+Where requests meet
+-------------------
+
+=================================  ================================================================
+Resource                           Outcome
+=================================  ================================================================
+History word                       read in cycle 0 after F, written in cycle 1, so a frame's read
+                                   returns the frame 256 earlier and never the one being written
+Template, span A and span B words  read by the scan in cycles 2 to 65; training read-modify-writes
+                                   and slot writes in cycles 66 to 111, never in the same cycle; a
+                                   slot write takes the lowest free slot after the frame's scan has
+                                   freed ended slots, and is first scanned in the next frame
+Two slots training on one bin      the lower-numbered slot trains the bin; the other's template
+                                   keeps zero (first frame) or its old value there
+Survivor rows                      subchannel ``j`` writes rows ``24j`` to ``24j + 23`` (mod 64)
+                                   while its predecessor's traceback reads the 24 rows before
+                                   them, so a read never meets a write
+Queue                              a write and a read in the same clk_qtr cycle: the write goes
+                                   first and the read waits; a write to a full queue is dropped
+Report FIFO                        the reader waits while the FIFO is full; ``rpt_tvalid`` is low
+                                   while it is empty
+Ring write and status update       status registers are read-only, so a write never meets an
+                                   update; a read returns either the old snapshot or the new one
+Configuration write during a       the set in transit completes, and the newest set follows it
+pending set                        once acknowledged, so the core ends with the last written values
+=================================  ================================================================
