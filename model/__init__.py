@@ -1,0 +1,1 @@
+# Cascabel-DFS reference model
