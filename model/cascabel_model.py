@@ -1,15 +1,38 @@
 # Cascabel-DFS reference model
 
-from dataclasses import dataclass, field
+from bisect import bisect_left
+from dataclasses import dataclass, field, replace
 
 from .fft import fft16, frame_energies, to_signed12
 from .lsig import (N_DBPS, conv_encode, decode_header, encode_soft, header_beats, interleave,
                    lsig_bits, packet_frames, random_soft, soft_values)
 
 FRAME_CYCLES = 112
+HISTORY_FRAMES = 256
+PENDING_FROM = 65536 - HISTORY_FRAMES
+HEAD_FRAMES = 2
+TRAIN_END = 10
 MAX_AGE = 214
 SLOTS = 64
+MAX_TRAINING_UPDATES = 8
+WINDOW_FIRST = 66
+WINDOW_LAST = 111
+RUN_LIMIT = 255
+SUM_LIMIT = 524287
+BLOCK_CAPACITY = 265
+
+# Nominal header timing in clk_core cycles, last beat to hand-off to clk_core
 DECODER_LATENCY = 484
+
+COUNTER_WIDTHS = {
+    "SLOT_WRITES": 16,
+    "HEADERS_DROPPED": 16,
+    "RESIDUAL_FRAMES": 32,
+    "OVERRUNS": 16,
+    "ORDER_ERRORS": 16,
+    "RECORDS": 16,
+    "QUEUE_DROPS": 16,
+}
 
 
 @dataclass
@@ -40,7 +63,9 @@ class HeaderOutcome:
     rate_code: int = None
     length: int = None
     reference: int = None
+    blank_only: bool = False
     write_frame: int = None
+    write_cycle: int = None
 
 
 @dataclass
@@ -53,8 +78,398 @@ class ModelResult:
     order_errors: list = field(default_factory=list)
     overrun_frames: list = field(default_factory=list)
     ambiguous: list = field(default_factory=list)
+    templates: list = field(default_factory=list)
+
+
+@dataclass
+class Slot:
+    valid: bool = False
+    fresh: bool = False
+    start: int = 0
+    end: int = 0
+    mask: int = 0
+    blank_only: bool = False
+    header: int = None
+    template: list = None
+
+
+def mask_bins(mask):
+    bins = set()
+    for j in range(8):
+        if mask >> j & 1:
+            bins.update(((2 * j + 8) % 16, (2 * j + 9) % 16, (2 * j + 10) % 16))
+    return bins
+
+
+def port_frame(sample_cycles, cycle, antennas=4):
+    return bisect_left(sample_cycles, cycle) // (16 * antennas)
+
+
+def record_word(start, bin_index, length, peak, total, last):
+    return (start << 48) | (bin_index << 44) | (length << 36) | (peak << 20) | (total << 1) | int(last)
+
+
+def record_fields(word):
+    return {
+        "start": word >> 48 & 0xFFFF,
+        "bin": word >> 44 & 0xF,
+        "length": word >> 36 & 0xFF,
+        "peak": word >> 20 & 0xFFFF,
+        "sum": word >> 1 & 0x7FFFF,
+        "last": word & 1,
+    }
+
+
+def config_for(configs, n):
+    chosen = Config()
+    for from_frame, config in configs:
+        if from_frame <= n:
+            chosen = config
+    return chosen
+
+
+def build_frames(samples, antennas):
+    per_frame = 16 * antennas
+    energies = []
+    for n in range(len(samples) // per_frame):
+        inputs = [[None] * 16 for _ in range(antennas)]
+        for offset in range(per_frame):
+            _, i, q = samples[n * per_frame + offset]
+            inputs[offset % antennas][offset // antennas] = (to_signed12(i), to_signed12(q))
+        energies.append(frame_energies(inputs))
+    return energies
+
+
+def frame_strobes(sample_cycles, frame_count, antennas, event_delay, result):
+    per_frame = 16 * antennas
+
+    def event_cycle(n, shift=0):
+        index = (n + 1) * per_frame + 15 * antennas - 1 + shift
+        if 0 <= index < len(sample_cycles):
+            return sample_cycles[index] + event_delay
+        return None
+
+    strobes = []
+    last_strobe = None
+    last_alternatives = None
+    for n in range(frame_count):
+        cycle = event_cycle(n)
+        if cycle is None:
+            break
+        alternatives = [event_cycle(n, -antennas), event_cycle(n, antennas)]
+        overrun = last_strobe is not None and cycle - last_strobe < FRAME_CYCLES
+
+        # A neighbouring trigger sample would decide differently, so the spacing is too close to call
+        if last_strobe is not None:
+            for here, before in zip(alternatives, last_alternatives):
+                if here is not None and before is not None and (here - before < FRAME_CYCLES) != overrun:
+                    result.ambiguous.append(f"frame {n}: event spacing {cycle - last_strobe} cycles is near the overrun limit")
+                    break
+
+        if overrun:
+            result.overrun_frames.append(n)
+            continue
+        strobes.append((n, cycle))
+        last_strobe = cycle
+        last_alternatives = alternatives
+    return strobes
+
+
+def decode_headers(headers, busy_cycles, decoder_latency, tolerance, result):
+    outcomes = [None] * len(headers)
+    writes = []
+    idle_from = None
+    idle_reason = None
+
+    for index, header in enumerate(headers):
+        if idle_from is not None and header.first_cycle < idle_from:
+            outcomes[index] = HeaderOutcome("drop_busy")
+            if idle_reason == "decode" and idle_from - header.first_cycle <= tolerance:
+                result.ambiguous.append(f"header {index}: beat 0 {idle_from - header.first_cycle} cycles before the decoder's nominal idle time")
+            continue
+        if idle_from is not None and idle_reason == "decode" and header.first_cycle - idle_from < tolerance:
+            result.ambiguous.append(f"header {index}: beat 0 {header.first_cycle - idle_from} cycles after the decoder's nominal idle time")
+        if idle_from is not None and idle_reason == "framing" and header.first_cycle - idle_from < 8:
+            result.ambiguous.append(f"header {index}: beat 0 right after a framing drop")
+
+        # A later beat 0 inside the capture interrupts it
+        following = headers[index + 1] if index + 1 < len(headers) else None
+        if following is not None and following.first_cycle <= header.last_cycle:
+            outcomes[index] = HeaderOutcome("drop_framing")
+            idle_from = following.first_cycle
+            idle_reason = "framing"
+            continue
+        if header.framing_error:
+            outcomes[index] = HeaderOutcome("drop_framing")
+            idle_from = header.last_cycle + 1
+            idle_reason = "framing"
+            continue
+
+        idle_from = header.last_cycle + busy_cycles
+        idle_reason = "decode"
+
+        decoded = decode_header(header.beats)
+        if decoded is None:
+            outcomes[index] = HeaderOutcome("drop_no_pass")
+            continue
+        reference, rate_code, length, mask = decoded
+        start = (header.p0 - header.age) & 0xFFFF
+        end = (start + packet_frames(rate_code, length)) & 0xFFFF
+        outcome = HeaderOutcome("drop_age", None, start, end, mask, rate_code, length, reference)
+        outcomes[index] = outcome
+        if header.age > MAX_AGE:
+            continue
+        outcome.kind = "pending"
+        outcome.blank_only = header.age > header.since_reset_frames
+        writes.append((index, header.last_cycle + decoder_latency))
+    return outcomes, writes
 
 
 def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_capacity=None,
-              busy_cycles=None, decoder_latency=DECODER_LATENCY, event_delay=2, timing_tolerance=FRAME_CYCLES):
-    raise NotImplementedError("run_model is being written")
+              busy_cycles=None, decoder_latency=DECODER_LATENCY, event_delay=2,
+              timing_tolerance=FRAME_CYCLES, config_writes=(), config_delay=224):
+    result = ModelResult()
+    if busy_cycles is None:
+        busy_cycles = decoder_latency
+    counters = dict.fromkeys(COUNTER_WIDTHS, 0)
+
+    # frames and sample order
+    for k, (antenna, _, _) in enumerate(samples):
+        if antenna != k % antennas:
+            result.order_errors.append(k)
+    counters["ORDER_ERRORS"] = len(result.order_errors)
+    result.energies = build_frames(samples, antennas)
+
+    # frame events and F
+    strobes = frame_strobes(sample_cycles, len(result.energies), antennas, event_delay, result)
+    counters["OVERRUNS"] = len(result.overrun_frames)
+    strobe_cycles = [cycle for _, cycle in strobes]
+
+    # configuration by frame, with ring writes placed at their nominal frame
+    schedule = sorted(configs or [], key=lambda entry: entry[0])
+    config_checks = []
+    for write_cycle, config in config_writes:
+        first = bisect_left(strobe_cycles, write_cycle + 1)
+        nominal = bisect_left(strobe_cycles, write_cycle + config_delay // 2 + 1)
+        last = bisect_left(strobe_cycles, write_cycle + config_delay + 1)
+        if nominal < len(strobes):
+            schedule.append((strobes[nominal][0], config))
+            schedule.sort(key=lambda entry: entry[0])
+        config_checks.append((first, last, config, write_cycle))
+
+    # frame numbers of headers left to the model
+    numbered = []
+    for header in headers:
+        if header.p0 is None:
+            frame = port_frame(sample_cycles, header.first_cycle, antennas)
+            header = replace(header, p0=frame & 0xFFFF, since_reset_frames=frame)
+        numbered.append(header)
+    headers = numbered
+
+    # header decoding
+    outcomes, writes = decode_headers(headers, busy_cycles, decoder_latency, timing_tolerance, result)
+    result.header_outcomes = outcomes
+    counters["HEADERS_DROPPED"] = sum(1 for outcome in outcomes if outcome.kind.startswith("drop"))
+
+    slots = [Slot() for _ in range(SLOTS)]
+    trackers = [None] * 16
+    queue_count = 0
+    write_index = 0
+    free_after_scan = []
+    strobe_log = []
+
+    for position, (n, strobe_cycle) in enumerate(strobes):
+        f = (n - HISTORY_FRAMES) & 0xFFFF
+        primed = n >= HISTORY_FRAMES
+        config = config_for(schedule, n)
+        energy = result.energies[n - HISTORY_FRAMES] if primed else [0] * 16
+
+        # scan the slots
+        acc = [0] * 16
+        blank = [False] * 16
+        covered = [False] * 16
+        training = []
+        for number, slot in enumerate(slots):
+            if not slot.valid:
+                continue
+            d = (f - slot.start) & 0xFFFF
+            length = (slot.end - slot.start) & 0xFFFF
+            if d >= PENDING_FROM:
+                continue
+            if d > length:
+                slot.valid = False
+                continue
+            bins = mask_bins(slot.mask)
+            if slot.blank_only or d < TRAIN_END:
+                for k in bins:
+                    blank[k] = True
+                if not slot.blank_only and d >= HEAD_FRAMES:
+                    training.append(number)
+                continue
+            if slot.template is None:
+                result.ambiguous.append(f"frame {n}: slot {number} is active with a template that was never trained")
+                template = [0] * 16
+            else:
+                template = slot.template
+            for k in bins:
+                acc[k] += template[k]
+                covered[k] = True
+        free_after_scan.append(sum(1 << s for s in range(SLOTS) if not slots[s].valid))
+
+        # residual and threshold
+        unblanked = [max(0, energy[k] - acc[k]) for k in range(16)]
+        residual = [unblanked[k] if primed and not blank[k] else 0 for k in range(16)]
+        hit_bits = 0
+        for k in range(16):
+            if residual[k] > config.threshold + (config.margin if covered[k] else 0):
+                hit_bits |= 1 << k
+        result.residual_frames.append((f, hit_bits, residual))
+        counters["RESIDUAL_FRAMES"] += 1
+
+        # train templates, lower slots claim shared bins
+        if training and not primed:
+            result.ambiguous.append(f"frame {n}: slots {training} train before the history is primed")
+        if len(training) > MAX_TRAINING_UPDATES:
+            result.ambiguous.append(f"frame {n}: {len(training)} slots in training, more than the builder updates")
+        claimed = set()
+        for number in training[:MAX_TRAINING_UPDATES]:
+            slot = slots[number]
+            bins = mask_bins(slot.mask)
+            trained = bins - claimed
+            claimed |= bins
+            if slot.fresh:
+                slot.template = [unblanked[k] >> 3 if k in trained else 0 for k in range(16)]
+                slot.fresh = False
+                continue
+            if slot.template is None:
+                result.ambiguous.append(f"frame {n}: slot {number} trains on a template that was never written")
+                slot.template = [0] * 16
+            for k in trained:
+                slot.template[k] = min(65535, slot.template[k] + (unblanked[k] >> 3))
+
+        # slot writes in this frame's window
+        window_end = strobe_cycle + WINDOW_LAST
+        while write_index < len(writes) and writes[write_index][1] <= window_end:
+            index, _ = writes[write_index]
+            write_index += 1
+            outcome = outcomes[index]
+            free = [s for s in range(SLOTS) if not slots[s].valid]
+            outcome.write_frame = n
+            outcome.write_cycle = strobe_cycle + WINDOW_FIRST
+            if not free:
+                outcome.kind = "drop_full"
+                counters["HEADERS_DROPPED"] += 1
+                continue
+            number = free[0]
+            slot = slots[number]
+            slot.valid = True
+            slot.fresh = True
+            slot.start = outcome.start
+            slot.end = outcome.end
+            slot.mask = outcome.mask
+            slot.blank_only = outcome.blank_only
+            slot.header = index
+            outcome.kind = "blank_only" if outcome.blank_only else "slot"
+            outcome.slot = number
+            counters["SLOT_WRITES"] += 1
+
+        # pulse extractor
+        frame_records = []
+        ended_lengths = []
+        for k in range(16):
+            tracker = trackers[k]
+            if hit_bits >> k & 1:
+                if tracker is None:
+                    trackers[k] = [1, f, residual[k], residual[k]]
+                else:
+                    tracker[0] = min(RUN_LIMIT, tracker[0] + 1)
+                    tracker[2] = max(tracker[2], residual[k])
+                    tracker[3] = min(SUM_LIMIT, tracker[3] + residual[k])
+            elif tracker is not None:
+                ended_lengths.append(tracker[0])
+                if tracker[0] <= config.max_run and tracker[0] < RUN_LIMIT:
+                    frame_records.append((tracker[1], k, tracker[0], tracker[2], tracker[3]))
+                trackers[k] = None
+        for order, fields in enumerate(frame_records):
+            word = record_word(*fields, last=order == len(frame_records) - 1)
+            if queue_capacity is not None and queue_count >= queue_capacity:
+                counters["QUEUE_DROPS"] += 1
+                continue
+            queue_count += 1
+            result.records.append(word)
+        strobe_log.append((residual, covered, ended_lengths, config))
+
+    # headers whose write window never came
+    for index, _ in writes[write_index:]:
+        outcomes[index].kind = "unwritten"
+    counters["RECORDS"] = queue_count
+    result.templates = [slot.template for slot in slots]
+
+    check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, timing_tolerance)
+    check_config_writes(result, config_checks, strobes, strobe_log, schedule)
+
+    result.counters = {name: value & ((1 << COUNTER_WIDTHS[name]) - 1) for name, value in counters.items()}
+    return result
+
+
+def window_position(strobe_cycles, cycle):
+    # first F whose write window has not closed by this cycle
+    return bisect_left(strobe_cycles, cycle - WINDOW_LAST)
+
+
+def check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, tolerance):
+    for index, write_cycle in writes:
+        outcome = result.header_outcomes[index]
+        earliest = window_position(strobe_cycles, write_cycle - tolerance)
+        latest = window_position(strobe_cycles, write_cycle + tolerance)
+        if outcome.kind == "unwritten":
+            if earliest < len(strobes):
+                result.ambiguous.append(f"header {index}: its slot write may fall inside the run or after it")
+            continue
+        if latest >= len(strobes):
+            result.ambiguous.append(f"header {index}: a late write window would fall after the run")
+            latest = len(strobes) - 1
+
+        # every candidate window must see the packet's start still ahead
+        for position in range(earliest + 1, latest + 2):
+            if position >= len(strobes):
+                continue
+            n = strobes[position][0]
+            d = ((n - HISTORY_FRAMES) - outcome.start) & 0xFFFF
+            if 1 <= d < PENDING_FROM:
+                result.ambiguous.append(f"header {index}: a write in the window of frame {strobes[position - 1][0]} is first scanned at d = {d}")
+                break
+
+        # every candidate window must choose the same slot
+        own = 1 << outcome.slot if outcome.slot is not None else 0
+        choices = set()
+        for position in range(earliest, latest + 1):
+            free = free_after_scan[position]
+            if position > window_position(strobe_cycles, write_cycle):
+                free |= own
+            choices.add((free & -free).bit_length() - 1 if free else None)
+        if len(choices) > 1:
+            result.ambiguous.append(f"header {index}: the slot chosen depends on the write window ({sorted(choices, key=str)})")
+
+
+def check_config_writes(result, config_checks, strobes, strobe_log, schedule):
+    for first, last, config, write_cycle in config_checks:
+        for position in range(first, last):
+            if position >= len(strobe_log):
+                break
+            n = strobes[position][0]
+            residual, covered, ended_lengths, in_effect = strobe_log[position]
+            previous = config_for([entry for entry in schedule if entry[1] is not config], n)
+            for a, b in ((in_effect, config), (in_effect, previous)):
+                differs = any(
+                    (residual[k] > a.threshold + (a.margin if covered[k] else 0))
+                    != (residual[k] > b.threshold + (b.margin if covered[k] else 0))
+                    for k in range(16))
+                low, high = sorted((a.max_run, b.max_run))
+                differs = differs or any(low < length <= high for length in ended_lengths)
+                if differs:
+                    result.ambiguous.append(f"configuration written at cycle {write_cycle}: frame {n} depends on when it takes effect")
+                    break
+            else:
+                continue
+            break
