@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. Each row gives a failing case
+that they worked through, its severity, the fix now in the specification, and
+the bench run, flow run or script that covers it. Bench runs are named by
+their plusargs in ``design.json``. A second round of cases, found later by
+reading the plan against the requirements, follows the first.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A slot written ahead of its packet read as already ended: beat 0 in
+       frame 1000 with ``hdr_age`` 205 gives start 795, and the first scan
+       sees delayed frame 751, so ``d`` is 65,492, above every ``L``, and
+       the slot freed itself before its packet emerged.
+     - high
+     - A slot is pending while ``d`` is 65,280 or more, and ends only when
+       ``d`` exceeds ``L``.
+     - ``test=ages``: packets at ``hdr_age`` 0, typical and 214, and slot
+       windows that cross the wrap of the delayed frame number after reset;
+       no record from any of them
+   * - 2
+     - An empty subchannel became the reference. Traceback from state 0
+       made the tail check vacuous, and noise passes parity and RATE one
+       time in four.
+     - high
+     - Traceback from the best final state, which must be state 0, with the
+       reserved bit 0; the reference is the passing subchannel with the best
+       metric.
+     - ``test=subchannels``: primary on each of the eight subchannels, noise
+       on the others, slot span and mask checked against the model
+   * - 3
+     - A subchannel's upper edge bin was never masked, so every packet
+       narrower than 160 MHz left a run as long as itself.
+     - high
+     - Mask bit ``j`` enables bins ``2j + 8``, ``2j + 9`` and ``2j + 10``
+       (mod 16).
+     - ``test=subchannels``: 20 MHz packets on every subchannel, no record
+   * - 4
+     - Neither bench figure nor the latency of a packet could be seen at the
+       ports.
+     - high
+     - Ring status registers give SLOT_LATENCY, SLOT_WRITES,
+       HEADERS_DROPPED and RESIDUAL_FRAMES.
+     - ``test=workload``: logs every packet's latency and prints both
+       figures, on RTL and on both netlists (gate-level runs of the sign-off)
+   * - 5
+     - The history replayed unwritten frames for 256 frames after reset, so
+       random or all-ones memories gave 16 false records.
+     - high
+     - No hit until 256 frames have been written since reset; the residual
+       is zero before that.
+     - gate-level runs from random and all-ones starts; ``test=reset_core``
+       (reset in mid-traffic, then traffic)
+   * - 6
+     - Synchronous resets that never saw a clock edge: an unreset divider
+       stays unknown, and gated trackers see no edge in reset.
+     - high
+     - The divider is cleared in reset; the three related domains stay in
+       reset eight more clk_core cycles and leave it on a clk_qtr edge;
+       clock-gate enables are forced on in reset.
+     - four-state reset simulation (``make reset-sim``); reset runs at the
+       minimum length from a random start
+   * - 7
+     - The report FIFO's pointers diverged when one side alone was reset,
+       repeating or inventing records.
+     - high
+     - Either reset empties the FIFO from both ends through a synchronizer
+       in each domain; the reader waits for both ends; lost words are
+       counted.
+     - ``test=reset_core``, ``test=reset_fab``: each reset alone in
+       mid-traffic under backpressure, and in each cycle of a FIFO transfer
+       (``test=reset_sweep``), with the record accounting of the interface
+       description
+   * - 8
+     - The configuration handshake depended on its history: after
+       rst_ring_n alone the core kept old thresholds, and an acknowledge
+       from a core in reset lost a pending set.
+     - high
+     - The ring sends its whole set after its own reset and when the core
+       leaves reset, and ignores acknowledges while the core is in reset.
+     - ``test=reset_ring`` and ``test=reset_core`` with a set pending,
+       checked against the ``_IN_EFFECT`` registers
+   * - 9
+     - The header crossing from clk_core to clk_half was over budget with
+       the deinterleave multiplexer feeding the add-compare-select directly.
+     - medium
+     - The two soft values of a step are registered on clk_half before the
+       branch metrics.
+     - placed timing at SS, worst crossing paths in the run record of the
+       first placement
+   * - 10
+     - In shift mode the divided trees lost the divider's clock-to-output,
+       so half and quarter sinks arrived about 87 ps early.
+     - medium
+     - The shift input of each scan clock mux passes through clock buffers
+       matched to the divider.
+     - per-crossing arrival report in both modes at SS and FF
+       (``make crossing-report``)
+   * - 11
+     - Static IR drop fed from every M7 strap reads about 0.2% and shows
+       nothing of the block's grid.
+     - medium
+     - Sources only where the chip's M8 straps cross the block's M7 pins.
+     - sign-off ``ir`` with those sources at SS
+   * - 12
+     - A late header leaked its preamble: above about 214 the packet's
+       first frames leave the history before its slot is written.
+     - medium
+     - Headers with ``hdr_age`` above 214 are dropped and counted.
+     - ``test=ages``: ``hdr_age`` 214 accepted and 215 dropped
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The receiver cannot see the block's frame boundaries, so an
+       ``hdr_age`` measured as elapsed time can be one frame short, and the
+       packet's first frame leaks as a one-frame pulse.
+     - high
+     - ``hdr_age`` is elapsed time in 100 ns units rounded up, so the
+       computed start is the true one or one frame early; two head frames
+       are blanked without training, and ``L`` has one frame more.
+     - ``test=ages``: packets whose start lies one frame after the computed
+       one, no record
+   * - 14
+     - A template trained while another packet was active included that
+       packet's energy, so the shared bin was subtracted twice and a radar
+       pulse there was hidden.
+     - high
+     - Training learns the unblanked residual (energy less the active
+       templates, floored at zero); a bin shared by two training slots goes
+       to the lower-numbered one.
+     - ``test=shared``: a packet starting on a neighbouring subchannel of an
+       active one, with a pulse in bin 10 that must be reported
+   * - 15
+     - rst_core_n alone withdrew ``rpt_tvalid`` before the offered record
+       was accepted, against AXI4-Stream.
+     - high
+     - The output register on clk_fab is cleared only by rst_fab_n and
+       holds its record until accepted.
+     - ``test=reset_core``: rst_core_n while ``rpt_tvalid`` is high and
+       ``rpt_tready`` low
+   * - 16
+     - A packet in progress at the core reset had its header dropped, and
+       its tail in the history was reported as a pulse.
+     - high
+     - Such a header writes a blank-only slot that blanks its bins to its
+       end.
+     - ``test=reset_core``: a packet across the reset with its header after
+       it, no record from its tail
+   * - 17
+     - The scan capture cycle was timed in neither mode, so a hold miss on
+       a core-to-half path through the shift clock path could pass both.
+     - medium
+     - The shift mode sets ``scan_mode`` and leaves ``scan_en`` free, so
+       the capture cycle is timed at 100 MHz with the shift clocking.
+     - sign-off ``slack`` in mode ``shift`` at SS and FF
