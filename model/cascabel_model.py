@@ -197,7 +197,7 @@ def decode_headers(headers, busy_cycles, decoder_latency, tolerance, result):
         if following is not None and following.first_cycle <= header.last_cycle:
             outcomes[index] = HeaderOutcome("drop_framing")
             idle_from = following.first_cycle
-            idle_reason = "framing"
+            idle_reason = "interrupt"
             continue
         if header.framing_error:
             outcomes[index] = HeaderOutcome("drop_framing")
