@@ -128,15 +128,33 @@ def config_for(configs, n):
     return chosen
 
 
+def slot_state(f, start, end, blank_only):
+    d = (f - start) & 0xFFFF
+    if d >= PENDING_FROM:
+        return "pending"
+    if d > (end - start) & 0xFFFF:
+        return "ended"
+    if blank_only:
+        return "blank"
+    if d < HEAD_FRAMES:
+        return "head"
+    if d < TRAIN_END:
+        return "training"
+    return "active"
+
+
 def build_frames(samples, antennas):
     per_frame = 16 * antennas
     energies = []
+
+    # Reuse the energies of repeated frames to keep long idle runs fast
+    known = {}
     for n in range(len(samples) // per_frame):
-        inputs = [[None] * 16 for _ in range(antennas)]
-        for offset in range(per_frame):
-            _, i, q = samples[n * per_frame + offset]
-            inputs[offset % antennas][offset // antennas] = (to_signed12(i), to_signed12(q))
-        energies.append(frame_energies(inputs))
+        key = tuple((to_signed12(i), to_signed12(q)) for _, i, q in samples[n * per_frame:(n + 1) * per_frame])
+        if key not in known:
+            inputs = [list(key[position::antennas]) for position in range(antennas)]
+            known[key] = frame_energies(inputs)
+        energies.append(known[key])
     return energies
 
 
@@ -269,6 +287,15 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
     # header decoding
     outcomes, writes = decode_headers(headers, busy_cycles, decoder_latency, timing_tolerance, result)
     result.header_outcomes = outcomes
+
+    # beat 0 next to a frame boundary at the sample port leaves P0 open by one
+    for index, header in enumerate(headers):
+        if outcomes[index].start is None:
+            continue
+        before = port_frame(sample_cycles, header.first_cycle - 2, antennas)
+        after = port_frame(sample_cycles, header.first_cycle + 3, antennas)
+        if before != after:
+            result.ambiguous.append(f"header {index}: beat 0 at cycle {header.first_cycle} is next to a frame boundary")
     counters["HEADERS_DROPPED"] = sum(1 for outcome in outcomes if outcome.kind.startswith("drop"))
 
     slots = [Slot() for _ in range(SLOTS)]
@@ -292,18 +319,17 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         for number, slot in enumerate(slots):
             if not slot.valid:
                 continue
-            d = (f - slot.start) & 0xFFFF
-            length = (slot.end - slot.start) & 0xFFFF
-            if d >= PENDING_FROM:
+            state = slot_state(f, slot.start, slot.end, slot.blank_only)
+            if state == "pending":
                 continue
-            if d > length:
+            if state == "ended":
                 slot.valid = False
                 continue
             bins = mask_bins(slot.mask)
-            if slot.blank_only or d < TRAIN_END:
+            if state != "active":
                 for k in bins:
                     blank[k] = True
-                if not slot.blank_only and d >= HEAD_FRAMES:
+                if state == "training":
                     training.append(number)
                 continue
             if slot.template is None:

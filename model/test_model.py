@@ -4,7 +4,7 @@ import cmath
 import random
 
 from model.cascabel_model import (Config, Header, N_DBPS, conv_encode, header_beats, interleave, lsig_bits,
-                                  mask_bins, record_fields, run_model, soft_values)
+                                  mask_bins, record_fields, run_model, slot_state, soft_values)
 from model.fft import fft16
 from model.lsig import decode_header, encode_soft, packet_frames, random_soft, subchannel_passes, viterbi
 from model.stimulus import nominal_cycles, packet_header, subchannel_tones, tone_samples
@@ -146,6 +146,17 @@ def test_mask_bins_cover_edges():
     assert mask_bins(1 << 7) == {6, 7, 8}
     assert mask_bins(1 << 3) == {14, 15, 0}
     assert mask_bins(0xFF) == set(range(16))
+
+
+def test_slot_states_across_the_wrap():
+    start = 65500
+    end = (start + 241) & 0xFFFF
+    expected = {65244: "pending", 65499: "pending", 65500: "head", 65501: "head", 65502: "training",
+                65509: "training", 65510: "active", 0: "active", 205: "active", 206: "ended", 30000: "ended"}
+    for f, state in expected.items():
+        assert slot_state(f, start, end, False) == state
+    assert slot_state(65500, start, end, True) == "blank"
+    assert slot_state(206, start, end, True) == "ended"
 
 
 def test_packet_masked_with_pulse_inside():
@@ -395,3 +406,42 @@ def test_queue_capacity():
     assert result.counters["RECORDS"] == 100
     assert result.counters["QUEUE_DROPS"] == 60
     assert len(result.records) == 100
+
+
+def test_packet_across_the_frame_wrap():
+    rng = random.Random(47)
+    start, age = 65450, 100
+    pulse = range(65580, 65583)
+
+    def tones(n):
+        packet = subchannel_tones(6) if start <= n < start + 240 else {}
+        return combine(packet, {6: 300}) if n in pulse else packet
+
+    header = packet_header(rng, 0b0011, 0, 1 << 6, beat0_cycle(start + age), age)
+    result = simulate(start + 256 + 300, tones, [header])
+    outcome = result.header_outcomes[0]
+    assert outcome.kind == "slot" and outcome.start == start and outcome.end == (start + 241) & 0xFFFF
+    assert result.ambiguous == []
+    fields = [record_fields(word) for word in result.records]
+    print(f"  record after the wrap {fields}")
+    assert [(w["start"], w["bin"], w["length"]) for w in fields] == [(65580 & 0xFFFF, 6, 3)]
+
+
+def test_configuration_write_timing():
+    def tones(n):
+        return {4: 160} if n in (200, 201, 500, 501) else {}
+
+    energy = (160 * 16) ** 2 * 4 >> 16
+    assert 0x100 < energy < 0x200
+
+    # a write between the pulses' delayed frames hides only the second
+    samples = tone_samples(800, tones)
+    cycles = nominal_cycles(len(samples))
+    result = run_model(samples, cycles, [], config_writes=[(FRAME * 600, Config(threshold=0x200))])
+    assert [record_fields(word)["start"] for word in result.records] == [200]
+    assert result.ambiguous == []
+
+    # a write just ahead of the second pulse's delayed frame depends on its arrival
+    late = run_model(samples, cycles, [], config_writes=[(FRAME * (500 + 256), Config(threshold=0x200))])
+    print(f"  late configuration write: {late.ambiguous}")
+    assert late.ambiguous
