@@ -154,7 +154,7 @@ def build_frames(samples, antennas):
         if key not in known:
             inputs = [list(key[position::antennas]) for position in range(antennas)]
             known[key] = frame_energies(inputs)
-        energies.append(known[key])
+        energies.append(list(known[key]))
     return energies
 
 
@@ -199,7 +199,9 @@ def decode_headers(headers, busy_cycles, decoder_latency, tolerance, result):
     idle_from = None
     idle_reason = None
 
-    for index, header in enumerate(headers):
+    order = sorted(range(len(headers)), key=lambda index: headers[index].first_cycle)
+    for position, index in enumerate(order):
+        header = headers[index]
         if idle_from is not None and header.first_cycle < idle_from:
             outcomes[index] = HeaderOutcome("drop_busy")
             if idle_reason == "decode" and idle_from - header.first_cycle <= tolerance:
@@ -211,7 +213,7 @@ def decode_headers(headers, busy_cycles, decoder_latency, tolerance, result):
             result.ambiguous.append(f"header {index}: beat 0 right after a framing drop")
 
         # A later beat 0 inside the capture interrupts it
-        following = headers[index + 1] if index + 1 < len(headers) else None
+        following = headers[order[position + 1]] if position + 1 < len(order) else None
         if following is not None and following.first_cycle <= header.last_cycle:
             outcomes[index] = HeaderOutcome("drop_framing")
             idle_from = following.first_cycle
@@ -240,6 +242,7 @@ def decode_headers(headers, busy_cycles, decoder_latency, tolerance, result):
         outcome.kind = "pending"
         outcome.blank_only = header.age > header.since_reset_frames
         writes.append((index, header.last_cycle + decoder_latency))
+    writes.sort(key=lambda write: write[1])
     return outcomes, writes
 
 
@@ -251,19 +254,19 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         busy_cycles = decoder_latency
     counters = dict.fromkeys(COUNTER_WIDTHS, 0)
 
-    # frames and sample order
+    # Place samples into frames
     for k, (antenna, _, _) in enumerate(samples):
         if antenna != k % antennas:
             result.order_errors.append(k)
     counters["ORDER_ERRORS"] = len(result.order_errors)
     result.energies = build_frames(samples, antennas)
 
-    # frame events and F
+    # Raise F at frame events
     strobes = frame_strobes(sample_cycles, len(result.energies), antennas, event_delay, result)
     counters["OVERRUNS"] = len(result.overrun_frames)
     strobe_cycles = [cycle for _, cycle in strobes]
 
-    # configuration by frame, with ring writes placed at their nominal frame
+    # Schedule configurations by frame
     schedule = sorted(configs or [], key=lambda entry: entry[0])
     config_checks = []
     for write_cycle, config in config_writes:
@@ -275,20 +278,22 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
             schedule.sort(key=lambda entry: entry[0])
         config_checks.append((first, last, config, write_cycle))
 
-    # frame numbers of headers left to the model
+    # Fill in missing frame numbers
     numbered = []
     for header in headers:
         if header.p0 is None:
             frame = port_frame(sample_cycles, header.first_cycle, antennas)
             header = replace(header, p0=frame & 0xFFFF, since_reset_frames=frame)
+        elif header.since_reset_frames is None:
+            header = replace(header, since_reset_frames=header.p0)
         numbered.append(header)
     headers = numbered
 
-    # header decoding
+    # Decode headers
     outcomes, writes = decode_headers(headers, busy_cycles, decoder_latency, timing_tolerance, result)
     result.header_outcomes = outcomes
 
-    # beat 0 next to a frame boundary at the sample port leaves P0 open by one
+    # Flag beat 0 next to a frame boundary, since P0 is then open by one
     for index, header in enumerate(headers):
         if outcomes[index].start is None:
             continue
@@ -311,7 +316,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         config = config_for(schedule, n)
         energy = result.energies[n - HISTORY_FRAMES] if primed else [0] * 16
 
-        # scan the slots
+        # Scan the slots
         acc = [0] * 16
         blank = [False] * 16
         covered = [False] * 16
@@ -342,7 +347,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
                 covered[k] = True
         free_after_scan.append(sum(1 << s for s in range(SLOTS) if not slots[s].valid))
 
-        # residual and threshold
+        # Compute residual and hits
         unblanked = [max(0, energy[k] - acc[k]) for k in range(16)]
         residual = [unblanked[k] if primed and not blank[k] else 0 for k in range(16)]
         hit_bits = 0
@@ -352,7 +357,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         result.residual_frames.append((f, hit_bits, residual))
         counters["RESIDUAL_FRAMES"] += 1
 
-        # train templates, lower slots claim shared bins
+        # Train templates, lower slots claiming shared bins
         if training and not primed:
             result.ambiguous.append(f"frame {n}: slots {training} train before the history is primed")
         if len(training) > MAX_TRAINING_UPDATES:
@@ -373,7 +378,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
             for k in trained:
                 slot.template[k] = min(65535, slot.template[k] + (unblanked[k] >> 3))
 
-        # slot writes in this frame's window
+        # Write slots in this frame's window
         window_end = strobe_cycle + WINDOW_LAST
         while write_index < len(writes) and writes[write_index][1] <= window_end:
             index, _ = writes[write_index]
@@ -399,7 +404,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
             outcome.slot = number
             counters["SLOT_WRITES"] += 1
 
-        # pulse extractor
+        # Track runs and emit records
         frame_records = []
         ended_lengths = []
         for k in range(16):
@@ -425,7 +430,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
             result.records.append(word)
         strobe_log.append((residual, covered, ended_lengths, config))
 
-    # headers whose write window never came
+    # Mark headers left without a write window
     for index, _ in writes[write_index:]:
         outcomes[index].kind = "unwritten"
     counters["RECORDS"] = queue_count
@@ -439,7 +444,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
 
 
 def window_position(strobe_cycles, cycle):
-    # first F whose write window has not closed by this cycle
+    # Find the first F whose window is still open at this cycle
     return bisect_left(strobe_cycles, cycle - WINDOW_LAST)
 
 
@@ -456,7 +461,7 @@ def check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, t
             result.ambiguous.append(f"header {index}: a late write window would fall after the run")
             latest = len(strobes) - 1
 
-        # every candidate window must see the packet's start still ahead
+        # Check that every candidate window sees the start ahead
         for position in range(earliest + 1, latest + 2):
             if position >= len(strobes):
                 continue
@@ -466,7 +471,7 @@ def check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, t
                 result.ambiguous.append(f"header {index}: a write in the window of frame {strobes[position - 1][0]} is first scanned at d = {d}")
                 break
 
-        # every candidate window must choose the same slot
+        # Check that every candidate window picks the same slot
         own = 1 << outcome.slot if outcome.slot is not None else 0
         choices = set()
         for position in range(earliest, latest + 1):

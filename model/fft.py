@@ -25,7 +25,7 @@ def rotate(value, e):
 
 
 def fft16(x):
-    # first radix-4 stage, exact
+    # Run the first radix-4 stage
     y = [[None] * 4 for _ in range(4)]
     for m0 in range(4):
         for k0 in range(4):
@@ -36,10 +36,10 @@ def fft16(x):
                 im += term[1]
             y[m0][k0] = (re, im)
 
-    # rounded twiddles
+    # Apply rounded twiddles
     z = [[rotate(y[m0][k0], m0 * k0) for k0 in range(4)] for m0 in range(4)]
 
-    # second radix-4 stage, exact
+    # Run the second radix-4 stage
     out = [None] * 16
     for k0 in range(4):
         for k1 in range(4):

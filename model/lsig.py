@@ -89,7 +89,7 @@ def subchannel_soft(beats, j):
 
 # Viterbi decoder
 
-# Expected output pair for every (predecessor, input bit)
+# Tabulate encoder outputs by predecessor and input bit
 EXPECTED = [[encoder_outputs(p, u) for u in (0, 1)] for p in range(64)]
 
 
@@ -103,7 +103,7 @@ def viterbi(soft):
     metrics = [0] + [START_METRIC] * 63
     rows = []
 
-    # add-compare-select, one step per row
+    # Add, compare and select, one survivor row a step
     for t in range(1, STEPS + 1):
         v0 = coded[2 * t - 2]
         v1 = coded[2 * t - 1]
@@ -123,10 +123,10 @@ def viterbi(soft):
         metrics = new_metrics
         rows.append(row)
 
-    # best state, lowest number on a tie
+    # Pick the best state, lowest on a tie
     best_state = min(range(64), key=lambda s: (metrics[s], s))
 
-    # traceback
+    # Trace back
     bits = [0] * STEPS
     state = best_state
     for t in range(STEPS, 0, -1):
@@ -154,7 +154,7 @@ def decode_header(beats):
         bits, best_state, metric = viterbi(subchannel_soft(beats, j))
         results.append((subchannel_passes(bits, best_state), metric, rate_code_of(bits), length_of(bits)))
 
-    # reference is the passing subchannel with the smallest metric
+    # Choose the reference and the occupied mask
     passing = [j for j in range(SUBCHANNELS) if results[j][0]]
     if not passing:
         return None

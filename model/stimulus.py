@@ -29,7 +29,7 @@ def clip(value):
 
 
 def tone_samples(frame_count, tones_of_frame, antennas=4):
-    # tones_of_frame(n) gives {bin: amplitude} for frame n
+    # Build each distinct tone set once
     cache = {}
     samples = []
     for n in range(frame_count):

@@ -3,7 +3,7 @@
 import cmath
 import random
 
-from model.cascabel_model import (Config, Header, N_DBPS, conv_encode, header_beats, interleave, lsig_bits,
+from model.cascabel_model import (BLOCK_CAPACITY, Config, Header, N_DBPS, conv_encode, header_beats, interleave, lsig_bits,
                                   mask_bins, record_fields, run_model, slot_state, soft_values)
 from model.fft import fft16
 from model.lsig import decode_header, encode_soft, packet_frames, random_soft, subchannel_passes, viterbi
@@ -79,7 +79,7 @@ def test_lsig_fields():
 
 
 def test_encoder_matches_generators():
-    # impulse response of 133 and 171 octal
+    # Compare the impulse response with 133 and 171 octal
     coded = conv_encode([1] + [0] * 6)
     g0 = coded[0::2]
     g1 = coded[1::2]
@@ -112,6 +112,14 @@ def test_parity_reserved_and_rate_failures():
         assert decoded_bits == bits and best_state == 0
         assert not subchannel_passes(decoded_bits, best_state)
         assert decode_header(header_beats([soft] * 8)) is None
+
+
+def test_signal_field_example_of_the_standard():
+    # SIGNAL field of the IEEE 802.11 OFDM example packet (36 Mb/s, LENGTH 100)
+    bits = lsig_bits(0b1011, 100)
+    assert bits == [int(c) for c in "101100010011000000000000"]
+    coded = "110100011010000100000010001111100111000000000000"
+    assert conv_encode(bits) == [int(c) for c in coded]
 
 
 def test_interleave_positions():
@@ -257,6 +265,7 @@ def test_edge_bins_masked_on_every_subchannel():
     assert [outcome.kind for outcome in result.header_outcomes] == ["slot"] * 8
     assert result.ambiguous == []
     assert hit_frames(result) == []
+    assert result.records == []
 
 
 def test_blank_only_at_reset():
@@ -303,7 +312,7 @@ def test_shared_bin_trains_residual_only():
     assert [outcome.slot for outcome in result.header_outcomes] == [0, 1]
     assert result.ambiguous == []
 
-    # bin 10 carries both packets once both are on
+    # Compare each template with its own share of bin 10
     alone = result.energies[first_start + 5][10]
     both = result.energies[second_start + 5][10]
     print(f"  bin 10 energy alone {alone}, both {both}, templates {result.templates[0][10]}, {result.templates[1][10]}")
@@ -387,7 +396,7 @@ def test_order_errors_and_overruns():
     samples[70] = (3, 0, 0)
     cycles = nominal_cycles(len(samples))
 
-    # squeeze the end of frame 2 so that its event comes early
+    # Squeeze the end of frame 2 so that its event comes early
     squeezed = cycles[:190] + [cycle - 30 for cycle in cycles[190:]]
     result = run_model(samples, squeezed, [])
     assert result.counters["ORDER_ERRORS"] == 1 and result.order_errors == [70]
@@ -406,6 +415,16 @@ def test_queue_capacity():
     assert result.counters["RECORDS"] == 100
     assert result.counters["QUEUE_DROPS"] == 60
     assert len(result.records) == 100
+
+    # Fill the whole block with rpt_tready held low
+    def many(n):
+        if 300 <= n < 340 and n % 2 == 0:
+            return {k: 120 for k in range(16)}
+        return {}
+
+    held = simulate(600, many, [], queue_capacity=BLOCK_CAPACITY, configs=[(0, Config(threshold=100))])
+    assert held.counters["RECORDS"] == 265 and held.counters["QUEUE_DROPS"] == 320 - 265
+    assert record_fields(held.records[-1])["bin"] == 264 % 16
 
 
 def test_packet_across_the_frame_wrap():
@@ -434,14 +453,14 @@ def test_configuration_write_timing():
     energy = (160 * 16) ** 2 * 4 >> 16
     assert 0x100 < energy < 0x200
 
-    # a write between the pulses' delayed frames hides only the second
+    # Hide only the second pulse with an early write
     samples = tone_samples(800, tones)
     cycles = nominal_cycles(len(samples))
     result = run_model(samples, cycles, [], config_writes=[(FRAME * 600, Config(threshold=0x200))])
     assert [record_fields(word)["start"] for word in result.records] == [200]
     assert result.ambiguous == []
 
-    # a write just ahead of the second pulse's delayed frame depends on its arrival
+    # Flag a write that lands next to the second pulse
     late = run_model(samples, cycles, [], config_writes=[(FRAME * (500 + 256), Config(threshold=0x200))])
     print(f"  late configuration write: {late.ambiguous}")
     assert late.ambiguous
