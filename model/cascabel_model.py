@@ -381,12 +381,12 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         # Write slots in this frame's window
         window_end = strobe_cycle + WINDOW_LAST
         while write_index < len(writes) and writes[write_index][1] <= window_end:
-            index, _ = writes[write_index]
+            index, ready_cycle = writes[write_index]
             write_index += 1
             outcome = outcomes[index]
             free = [s for s in range(SLOTS) if not slots[s].valid]
             outcome.write_frame = n
-            outcome.write_cycle = strobe_cycle + WINDOW_FIRST
+            outcome.write_cycle = max(ready_cycle, strobe_cycle + WINDOW_FIRST)
             if not free:
                 outcome.kind = "drop_full"
                 counters["HEADERS_DROPPED"] += 1
