@@ -1,0 +1,109 @@
+# Cascabel-DFS build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+BUILD := build/flow
+DESIGN_JSON ?= design.json
+export FLOW_HOME
+export OUT_DIR := $(BUILD)
+export DESIGN_JSON
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+TIME := /usr/bin/time -f "%e s, %M kB"
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+FLOW_COMMON := flow/cascabel_dfs/setup.tcl flow/lib/stage.tcl
+SYNTH_INPUTS = flow/synth.tcl flow/cascabel_dfs/setup.tcl $(DESIGN_JSON) $(RTL_FILES)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/floorplan.tcl flow/scan.tcl flow/lib/pins.tcl \
+	constraints/cascabel_dfs_func.sdc
+PDN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/pdn.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/lib/pins.tcl \
+	constraints/cascabel_dfs_func.sdc
+REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/repair.tcl constraints/cascabel_dfs_func.sdc
+CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl constraints/cascabel_dfs_func.sdc
+
+.PHONY: synth floorplan pdn place repair clock eco ci-flow flow-checks check-floorplan check-floorplan-bad \
+	early clean-flow FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place_global.odb
+repair: $(BUILD)/6_place_detail.odb
+clock: $(BUILD)/7_clock.odb
+
+# Rewrite a stage's checksum only when its inputs' content changes, so that
+# make restarts from the first stage whose scripts, sources or upstream stage differ.
+define checksum
+	@mkdir -p $(BUILD)/logs
+	@cat $(filter-out FORCE,$^) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.sum $(FLOORPLAN_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/pdn.sum: $(BUILD)/floorplan.sum $(PDN_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/place.sum: $(BUILD)/pdn.sum $(PLACE_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/repair.sum: $(BUILD)/place.sum $(REPAIR_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/clock.sum: $(BUILD)/repair.sum $(CLOCK_INPUTS) FORCE
+	$(checksum)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	$(TIME) -o $(BUILD)/logs/1_synth.time yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	@echo "synth: $$(cat $(BUILD)/logs/1_synth.time)"
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum | $(BUILD)/1_synth.v
+	$(TIME) -o $(BUILD)/logs/2_floorplan.time $(OPENROAD) flow/cascabel_dfs/floorplan.tcl > $(BUILD)/logs/2_floorplan.log
+	@echo "floorplan: $$(cat $(BUILD)/logs/2_floorplan.time)"
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.sum | $(BUILD)/2_floorplan.odb
+	$(TIME) -o $(BUILD)/logs/3_pdn.time $(OPENROAD) flow/cascabel_dfs/pdn.tcl > $(BUILD)/logs/3_pdn.log
+	@echo "pdn: $$(cat $(BUILD)/logs/3_pdn.time)"
+
+$(BUILD)/4_place_global.odb: $(BUILD)/place.sum | $(BUILD)/3_pdn.odb
+	$(TIME) -o $(BUILD)/logs/4_place_global.time $(OPENROAD) flow/cascabel_dfs/place.tcl > $(BUILD)/logs/4_place_global.log
+	@echo "place: $$(cat $(BUILD)/logs/4_place_global.time)"
+
+$(BUILD)/6_place_detail.odb: $(BUILD)/repair.sum | $(BUILD)/4_place_global.odb
+	$(TIME) -o $(BUILD)/logs/6_place_detail.time $(OPENROAD) flow/cascabel_dfs/repair.tcl > $(BUILD)/logs/6_place_detail.log
+	@echo "repair: $$(cat $(BUILD)/logs/6_place_detail.time)"
+
+$(BUILD)/7_clock.odb: $(BUILD)/clock.sum | $(BUILD)/6_place_detail.odb
+	$(TIME) -o $(BUILD)/logs/7_clock.time $(OPENROAD) flow/cascabel_dfs/clock.tcl > $(BUILD)/logs/7_clock.log
+	@echo "clock: $$(cat $(BUILD)/logs/7_clock.time)"
+
+# Flow checks on the globally placed database
+flow-checks: $(BUILD)/4_place_global.odb
+	STAGE=4_place_global $(OPENROAD) flow/cascabel_dfs/checks.tcl 2>&1 | tee $(BUILD)/logs/flow_checks.log
+
+check-floorplan: $(BUILD)/4_place_global.odb
+	STAGE=4_place_global SETTINGS=flow/cascabel_dfs/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+		| tee $(BUILD)/logs/check_floorplan.log
+
+# The same check on a settings file that breaks the targets; it must fail
+check-floorplan-bad: $(BUILD)/4_place_global.odb
+	@if STAGE=4_place_global SETTINGS=tests/cases/bad_floorplan_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a bad settings file"; exit 1; \
+	else \
+		grep FAIL $(BUILD)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; \
+	fi
+
+early: $(BUILD)/4_place_global.odb
+	signoff run signoff/cascabel_dfs.toml --early $(BUILD)/4_place_global.odb
+
+ci-flow: flow-checks check-floorplan check-floorplan-bad early
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.sum $(BUILD)/1_synth.v $(BUILD)/reports $(BUILD)/logs
+
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,170 @@
+# Cascabel-DFS floorplan
+
+source flow/lib/stage.tcl
+source flow/scan.tcl
+source flow/lib/pins.tcl
+
+# Read the netlist
+read_libraries
+read_physical
+read_verilog $out_dir/1_synth.v
+link_design $design_name
+set_parasitics
+read_constraints func
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Measure the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Derive the core from the utilization and aspect ratio
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Swap flops for their scan twins before anything is placed
+swap_scan_flops
+
+# Find the macros by master and hierarchy
+proc find_macros {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set history [find_macros fakeram_256x64 *history*]
+set queue [find_macros fakeram_256x64 *queue*]
+set template [find_macros fakeram7_64x256 *template*]
+set span_a [find_macros fakeram7_64x28 *span_a*]
+set span_b [find_macros fakeram7_64x28 *span_b*]
+set survivor [find_macros fakeregfile_64x64 *survivor*]
+foreach {label list count} [list history $history 4 queue $queue 1 template $template 1 \
+        span_a $span_a 1 span_b $span_b 1 survivor $survivor 1] {
+    if {[llength $list] != $count} {
+        error "floorplan: found [llength $list] $label macros, expected $count"
+    }
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Place one macro with its lower left corner at core coordinates
+set placed_macros {}
+proc place_at {inst x y orientation} {
+    global margin placed_macros
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
+        -orientation $orientation
+    $inst setPlacementStatus FIRM
+    lappend placed_macros $inst
+}
+
+# Place the history as a 2 x 2 block around a register channel, west pair mirrored so both pairs face it
+set history_channel 12.0
+lassign [macro_size [lindex $history 0]] history_width history_height
+set block_width [expr {2 * $history_width + $history_channel}]
+set block_x [expr {0.45 * $core_width - $block_width / 2}]
+set block_y [expr {($core_height - 2 * $history_height) / 2}]
+place_at [lindex $history 0] $block_x $block_y MY
+place_at [lindex $history 1] $block_x [expr {$block_y + $history_height}] MY
+place_at [lindex $history 2] [expr {$block_x + $history_width + $history_channel}] $block_y R0
+place_at [lindex $history 3] [expr {$block_x + $history_width + $history_channel}] [expr {$block_y + $history_height}] R0
+
+# Place the template flush with the north-east corner, pins west onto the accumulators
+lassign [macro_size $template] template_width template_height
+set template_y [expr {$core_height - $template_height}]
+place_at $template [expr {$core_width - $template_width}] $template_y R0
+
+# Stack span A over span B flush with the east edge, a channel below the template
+lassign [macro_size $span_a] span_width span_height
+set span_a_y [expr {$template_y - $macro_channel_um - $span_height}]
+place_at $span_a [expr {$core_width - $span_width}] $span_a_y R0
+place_at $span_b [expr {$core_width - $span_width}] [expr {$span_a_y - $span_height}] R0
+
+# Place the queue flush with the south-east corner, pins west onto the extractor
+lassign [macro_size $queue] queue_width queue_height
+place_at $queue [expr {$core_width - $queue_width}] 0.0 R0
+if {$span_a_y - $span_height - $queue_height < $macro_channel_um} {
+    error "floorplan: the queue and span B are closer than $macro_channel_um um"
+}
+
+# Place the survivor flush with the north edge beside the history block, pins west onto the decoder
+lassign [macro_size $survivor] survivor_width survivor_height
+set survivor_x [expr {$block_x + $block_width / 2 - $survivor_width / 2}]
+if {$block_y + 2 * $history_height + $macro_channel_um > $core_height - $survivor_height} {
+    set survivor_x [expr {$block_x + $block_width + $macro_channel_um}]
+}
+place_at $survivor $survivor_x [expr {$core_height - $survivor_height}] R0
+
+# Keep cells out of a halo round each macro
+foreach inst $placed_macros {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo_um * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# Cut rows at the halos and insert taps
+cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+tapcell -distance $tap_distance_um -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+
+# Block rows that got no tap, since their cells would be out of reach of one
+set tapless 0
+set rows_with_taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set box [$inst getBBox]
+    dict set rows_with_taps [$box yMin],[expr {[$box xMin]}] 1
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set served 0
+    dict for {key unused} $rows_with_taps {
+        lassign [split $key ,] y x
+        if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
+            set served 1
+            break
+        }
+    }
+    if {!$served} {
+        odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr tapless
+    }
+}
+puts "floorplan: blocked $tapless rows without a tap"
+
+# Place pins by interface
+place_interface_pins
+
+save_stage 2_floorplan

@@ -1,0 +1,84 @@
+# Cascabel-DFS flow settings
+
+set design_name cascabel_dfs
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set threads 8
+
+# Cell flavours, flops and clock buffers from the first
+set vt_flavours {LVT RVT SLVT}
+
+proc vt_tag {flavour} {
+    return [string map {VT ""} $flavour]
+}
+
+# Liberty by corner
+set corners {SS FF}
+foreach corner $corners {
+    set std_libs($corner) {}
+    foreach flavour $vt_flavours {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            set pattern asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*
+            set found [lsort [glob -nocomplain -directory $lib_dir $pattern]]
+            # The kit has a second, newer SIMPLE RVT view at FF only; keep the set consistent.
+            lappend std_libs($corner) [lindex $found 0]
+        }
+    }
+}
+
+# Macros, all with typical-only views
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+    lappend macro_libs $lib_dir/$master.lib
+    lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set macro_derate 0.10
+
+# Physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set std_lefs {}
+foreach flavour $vt_flavours {
+    lappend std_lefs $platform_dir/lef/asap7sc7p5t_28_[vt_tag $flavour]_1x_220121a.lef
+}
+set site asap7sc7p5t
+
+# Cells kept out of mapping and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Synthesis
+set flop_flavour [lindex $vt_flavours 0]
+set tie_high "TIEHIx1_ASAP7_75t_[vt_tag $flop_flavour] H"
+set tie_low "TIELOx1_ASAP7_75t_[vt_tag $flop_flavour] L"
+set abc_driver BUFx2_ASAP7_75t_[vt_tag $flop_flavour]
+set abc_load_ff 3.898
+set abc_period_ps 893
+
+# Floorplan
+set target_utilization 0.54
+set aspect_ratio 1.5
+set macro_halo_um 2.0
+set macro_channel_um 10.0
+set tap_cell TAPCELL_ASAP7_75t_[vt_tag $flop_flavour]
+set tap_distance_um 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M5
+
+# Placement and repair
+set place_density 0.62
+set hold_margin_ps 10
+set setup_margin_ps 0
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Scan
+set scan_cell SDFHx1_ASAP7_75t_[vt_tag $flop_flavour]
+set scan_chains {clk_core clk_core clk_core clk_core clk_half clk_qtr clk_fab clk_ring}

@@ -1,0 +1,89 @@
+# Cascabel-DFS synthesis
+
+package require json
+yosys -import
+
+set root [pwd]
+set out_dir $::env(OUT_DIR)
+source $root/flow/cascabel_dfs/setup.tcl
+
+# Read the design list
+set handle [open $::env(DESIGN_JSON)]
+set design [json::json2dict [read $handle]]
+close $handle
+set top [dict get $design top]
+set sources {}
+foreach file [dict get $design files] {
+    lappend sources $root/$file
+}
+
+# Unpack the slow corner's Liberty, since ABC reads no gzip
+file mkdir $out_dir/lib
+set slow_libs {}
+foreach lib $std_libs(SS) {
+    set plain $out_dir/lib/[file rootname [file tail $lib]]
+    if {[file extension $lib] ne ".gz"} {
+        set plain $out_dir/lib/[file tail $lib]
+    }
+    if {![file exists $plain]} {
+        exec gzip -dcf $lib > $plain
+    }
+    lappend slow_libs $plain
+}
+set flop_lib [lsearch -inline $slow_libs *SEQ_${flop_flavour}_*]
+
+set lib_args {}
+foreach lib $slow_libs {
+    lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# Read kit cells and macros as black boxes
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -lib -overwrite -setattr liberty_cell $lib
+}
+
+# Elaborate
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$sources
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis, flattened, with no adder map and no built-in ABC pass
+synth -top $top -flatten -noabc
+opt -purge
+
+# Name each flop after the register it holds
+splitnets -driver
+yosys rename -wire t:\$_*DFF*
+
+# Map flops to the first flavour, DFFHQN with its scan twin
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# Map logic for delay over every flavour
+set constraints $out_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+setundef -zero
+abc {*}$lib_args {*}$dont_use_args -constr $constraints -D $abc_period_ps
+
+# Clean up and tie constants
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# Check and report
+tee -o $out_dir/synth_check.txt check
+set stat_args $lib_args
+foreach lib $macro_libs {
+    lappend stat_args -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat {*}$stat_args
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
