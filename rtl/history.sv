@@ -1,0 +1,108 @@
+// History (specification, "History" and "Frame events and the frame strobe").
+//
+// Four fakeram_256x64 (sram_256x64 instances u_bank0 to u_bank3); bank i
+// holds bins 4i to 4i + 3 of a frame, bin 4i + j in bits 16j + 15 to 16j.
+//
+// Cycle 0 is the cycle in which frame_event is high. At every frame event:
+//   cycle 0  read address n mod 256 (n = frame_number), frame n - 256;
+//   cycle 1  write frame_energy at the same address;
+//   cycle 2  delayed_energy holds the word read in cycle 0 (only for an
+//            event that raised F; it then holds until the next F's cycle 2).
+// The channelizer holds frame_number and frame_energy until the next event,
+// which comes at least 2 * 16 * ANTENNAS cycles later, so the bank pins are
+// driven from those registers and two flip-flops of this unit.
+//
+// frame_strobe (F) is high in cycle 0 of an event when at least 112 cycles
+// have passed since the previous F (or when there was none since reset);
+// otherwise the event is an overrun and overrun pulses in cycle 1.
+// delayed_frame (n - 256) and primed are registered at F, so they are valid
+// from cycle 1 after F and hold until the next F. primed is set from the
+// first F whose frame n is 256 or more since reset.
+module history
+  import cascabel_pkg::*;
+(
+  input  logic         clk,             // clk_core
+  input  logic         core_rst,
+  input  logic         frame_event,
+  input  logic [15:0]  frame_number,
+  input  logic [255:0] frame_energy,
+  output logic         frame_strobe,
+  output logic [15:0]  delayed_frame,
+  output logic [255:0] delayed_energy,
+  output logic         primed,
+  output logic         overrun          // count event
+);
+
+  // ---------------------------------------------------------------------
+  // the 112-cycle rule
+  // ---------------------------------------------------------------------
+  logic [6:0] gap;      // cycles since the previous F, while below 112
+  logic       gap_ok;   // at least 112 cycles since the previous F, or none
+
+  assign frame_strobe = frame_event && gap_ok;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      gap     <= '0;
+      gap_ok  <= 1'b1;
+      overrun <= 1'b0;
+    end else begin
+      overrun <= frame_event && !gap_ok;
+      if (frame_strobe) begin
+        gap    <= 7'd1;
+        gap_ok <= 1'b0;
+      end else if (!gap_ok) begin
+        gap <= gap + 7'd1;
+        if (gap == 7'(FRAME_CYCLES - 1)) gap_ok <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // banks
+  // ---------------------------------------------------------------------
+  logic        wr_cycle;   // cycle 1 of any event
+  logic        rd_f;       // cycle 1 of an event that raised F
+  logic        bank_ce;
+  logic [63:0] rdata [4];
+
+  assign bank_ce = frame_event || wr_cycle;
+
+  sram_256x64 u_bank0 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+                       .wdata(frame_energy[63:0]),    .rdata(rdata[0]));
+  sram_256x64 u_bank1 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+                       .wdata(frame_energy[127:64]),  .rdata(rdata[1]));
+  sram_256x64 u_bank2 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+                       .wdata(frame_energy[191:128]), .rdata(rdata[2]));
+  sram_256x64 u_bank3 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+                       .wdata(frame_energy[255:192]), .rdata(rdata[3]));
+
+  // read data registered at the banks' pins, loaded only for F
+  always_ff @(posedge clk) begin
+    if (rd_f) delayed_energy <= {rdata[3], rdata[2], rdata[1], rdata[0]};
+  end
+
+  // ---------------------------------------------------------------------
+  // delayed frame number and primed
+  // ---------------------------------------------------------------------
+  logic big;   // a frame numbered 256 or more since reset has had its event
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      wr_cycle      <= 1'b0;
+      rd_f          <= 1'b0;
+      big           <= 1'b0;
+      primed        <= 1'b0;
+      delayed_frame <= '0;
+    end else begin
+      wr_cycle <= frame_event;
+      rd_f     <= frame_strobe;
+      if (frame_event && (frame_number[15:8] != 8'd0)) big <= 1'b1;
+      if (frame_strobe) begin
+        delayed_frame <= frame_number - 16'(HISTORY_FRAMES);
+        if (big || (frame_number[15:8] != 8'd0)) primed <= 1'b1;
+      end
+    end
+  end
+
+endmodule

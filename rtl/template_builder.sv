@@ -1,0 +1,383 @@
+// Template builder (specification, "Slots and templates").
+//
+// Owns the slot storage: the template macro (sram_64x256 u_template), the
+// span macros A and B (sram_64x28 u_span_a, u_span_b) and the 64 valid and
+// fresh bits. It runs the slot scan for the mask engine, evaluates each
+// slot's state, frees ended slots, trains templates by read-modify-write and
+// allocates slots for decoded headers.
+//
+// Every macro input is driven straight from a flip-flop of this unit, and
+// every macro output is registered at the macro's pin edge before any logic.
+//
+// Frame schedule, in cycles after F (cycle 0 has frame_strobe high):
+//   2 to 65    scan reads: slot s from all three macros in cycle s + 2;
+//   s + 4      slot s evaluated from the registered words: scan_template,
+//              scan_acc and scan_blank go to the mask engine (combinational
+//              from the pin registers, for the accumulators beside them),
+//              an ended slot's valid bit clears at the end of the cycle, a
+//              training slot joins the training list (first eight, in slot
+//              order, with the bins left after the claims of lower training
+//              slots and its fresh bit);
+//   69 to 111  read-modify-writes and slot writes, never in the same cycle:
+//              at every decision point (cycle 68, and each cycle in which no
+//              read-modify-write is in progress) a waiting slot write goes
+//              first, otherwise the next training-list entry starts. A
+//              read-modify-write reads the template in cycle c, computes the
+//              new word from the pin register and train_u in cycle c + 2 and
+//              writes it in cycle c + 3. With eight entries and one slot
+//              write everything ends by cycle 102.
+// A slot write takes the lowest slot whose valid bit is clear after the
+// frame's scan (slot 63 is judged in cycle 67), so the first possible slot
+// write is in cycle 69. With no free slot the request is dropped (full_drop).
+//
+// Latency: slot_latency is the number of clk_core edges from the edge that
+// starts the cycle in which last_beat is high to the edge at the end of the
+// slot write cycle (when the span macros capture the write); it is valid
+// with the slot_written pulse (high in the cycle after that edge) and held.
+// It saturates at 65535.
+//
+// Interface to the mask engine (not in the specification's table):
+//   scan_template[255:0]  template word of the slot evaluated in this cycle
+//   scan_acc[15:0]        its bins to accumulate (valid, active slot)
+//   scan_blank[15:0]      its bins to blank (valid blank-only, head or
+//                         training slot); both zero outside cycles 4 to 67
+//   train_u[255:0]        from the mask engine: the unblanked residual u of
+//                         the frame, valid from cycle 69 to 111
+module template_builder
+  import cascabel_pkg::*;
+(
+  input  logic         clk,             // clk_core
+  input  logic         core_rst,
+  // frame
+  input  logic         frame_strobe,    // F
+  input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
+  // decoded headers
+  input  logic         last_beat,
+  input  logic         slot_request,
+  input  logic [15:0]  slot_start,
+  input  logic [15:0]  slot_end,
+  input  logic [7:0]   slot_mask,
+  input  logic         slot_blank,
+  // to and from the mask engine
+  output logic [255:0] scan_template,
+  output logic [15:0]  scan_acc,
+  output logic [15:0]  scan_blank,
+  input  logic [255:0] train_u,
+  // count events
+  output logic         slot_written,
+  output logic [15:0]  slot_latency,
+  output logic         full_drop
+);
+
+  localparam int NLIST = 8;   // read-modify-writes per frame
+
+  // bins enabled by a subchannel mask
+  function automatic logic [15:0] bins_of(input logic [7:0] m);
+    logic [15:0] b;
+    b = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (m[j]) begin
+        b[(2 * j + 8) % 16]  = 1'b1;
+        b[(2 * j + 9) % 16]  = 1'b1;
+        b[(2 * j + 10) % 16] = 1'b1;
+      end
+    end
+    return b;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // frame cycle counter: cyc == c in cycle c = 1 to 111 after F, run high
+  // ---------------------------------------------------------------------
+  logic [6:0] cyc;
+  logic       run;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      run <= 1'b0;
+      cyc <= '0;
+    end else if (frame_strobe) begin
+      run <= 1'b1;
+      cyc <= 7'd1;
+    end else if (run) begin
+      if (cyc == 7'(FRAME_CYCLES - 1)) run <= 1'b0;
+      cyc <= cyc + 7'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // macros, driven from registers
+  // ---------------------------------------------------------------------
+  logic         t_ce, t_we;
+  logic [5:0]   t_addr;
+  logic [255:0] t_wd, t_rd;
+  logic         s_ce, s_we;
+  logic [5:0]   s_addr;
+  logic [27:0]  a_wd, b_wd, a_rd, b_rd;
+
+  sram_64x256 u_template (.clk, .ce(t_ce), .we(t_we), .addr(t_addr), .wdata(t_wd), .rdata(t_rd));
+  sram_64x28  u_span_a   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata(a_wd), .rdata(a_rd));
+  sram_64x28  u_span_b   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata(b_wd), .rdata(b_rd));
+
+  // pin registers; span A bits 27:25 and span B bits 27:16 are always
+  // written as zero and are not registered
+  logic [255:0] t_q;
+  logic [24:0]  a_q;
+  logic [15:0]  b_q;
+
+  always_ff @(posedge clk) begin
+    t_q <= t_rd;
+    a_q <= a_rd[24:0];
+    b_q <= b_rd[15:0];
+  end
+
+  logic unused_span_bits;
+  assign unused_span_bits = ^{a_rd[27:25], b_rd[27:16]};
+
+  // ---------------------------------------------------------------------
+  // slot bits
+  // ---------------------------------------------------------------------
+  logic [SLOTS-1:0] valid, fresh;
+
+  // ---------------------------------------------------------------------
+  // scan pipeline: read (cycle s+2), data (s+3), evaluate (s+4)
+  // ---------------------------------------------------------------------
+  logic       scan_rd;             // this cycle is a scan read
+  logic       p1_on, ev_on;
+  logic [5:0] p1_slot, ev_slot;
+  logic       ev_valid, ev_fresh;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      p1_on <= 1'b0;
+      ev_on <= 1'b0;
+    end else begin
+      p1_on <= scan_rd;
+      ev_on <= p1_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_slot  <= t_addr;
+    ev_slot  <= p1_slot;
+    ev_valid <= valid[p1_slot];
+    ev_fresh <= fresh[p1_slot];
+  end
+
+  // slot state from the registered span words
+  logic [15:0] sp_start, sp_end, d;
+  logic [7:0]  sp_mask;
+  logic        sp_blank;
+  logic        sv, pending, ended, st_blank, st_head, st_train, st_active;
+  logic        f_lt_start, end_lt_start, f_gt_end, d_gt_l;
+  logic [15:0] binset;
+
+  assign sp_start = a_q[15:0];
+  assign sp_mask  = a_q[23:16];
+  assign sp_blank = a_q[24];
+  assign sp_end   = b_q[15:0];
+  assign binset   = bins_of(sp_mask);
+
+  assign sv = ev_on && ev_valid;
+  assign d  = delayed_frame - sp_start;
+
+  // d > L, with d = (f - start) mod 2^16 and L = (end - start) mod 2^16,
+  // from three comparisons of the registered values side by side:
+  //   f and end on the same side of start: f > end;
+  //   f wrapped past 2^16 and end not:     always;
+  //   end wrapped and f not:               never.
+  assign f_lt_start   = delayed_frame < sp_start;
+  assign end_lt_start = sp_end < sp_start;
+  assign f_gt_end     = delayed_frame > sp_end;
+  assign d_gt_l       = (f_lt_start == end_lt_start) ? f_gt_end : f_lt_start;
+
+  assign pending   = (d[15:8] == 8'hFF);                  // d >= 65280
+  assign ended     = !pending && d_gt_l;
+  assign st_blank  = !pending && !d_gt_l && sp_blank;
+  assign st_head   = !pending && !d_gt_l && !sp_blank && (d < 16'(HEAD_FRAMES));
+  assign st_train  = !pending && !d_gt_l && !sp_blank && !(d < 16'(HEAD_FRAMES))
+                     && (d < 16'(HEAD_FRAMES + TRAIN_FRAMES));
+  assign st_active = !pending && !d_gt_l && !sp_blank && !(d < 16'(HEAD_FRAMES + TRAIN_FRAMES));
+
+  assign scan_template = t_q;
+  assign scan_acc      = (sv && st_active) ? binset : 16'd0;
+  assign scan_blank    = (sv && (st_blank || st_head || st_train)) ? binset : 16'd0;
+
+  // training list
+  logic [5:0]  l_slot  [NLIST];
+  logic [15:0] l_bins  [NLIST];
+  logic        l_fresh [NLIST];
+  logic [3:0]  l_count;
+  logic [15:0] claimed;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      l_count <= '0;
+      claimed <= '0;
+    end else if (frame_strobe) begin
+      l_count <= '0;
+      claimed <= '0;
+    end else if (sv && st_train) begin
+      claimed <= claimed | binset;
+      if (l_count < 4'(NLIST)) l_count <= l_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sv && st_train && l_count < 4'(NLIST)) begin
+      l_slot[l_count[2:0]]  <= ev_slot;
+      l_bins[l_count[2:0]]  <= binset & ~claimed;
+      l_fresh[l_count[2:0]] <= ev_fresh;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // slot requests and latency
+  // ---------------------------------------------------------------------
+  logic        pending_req;
+  logic [27:0] req_a, req_b;
+  logic [15:0] lb_cnt, req_cnt;
+  logic        alloc_go, alloc_drop;   // decisions in this cycle
+  logic        aw_now;                 // this cycle is a slot write
+
+  function automatic logic [15:0] inc_sat(input logic [15:0] v);
+    return (v == 16'hFFFF) ? v : v + 16'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pending_req  <= 1'b0;
+      lb_cnt       <= '0;
+      req_cnt      <= '0;
+      slot_written <= 1'b0;
+      slot_latency <= '0;
+      full_drop    <= 1'b0;
+    end else begin
+      lb_cnt       <= last_beat ? 16'd1 : inc_sat(lb_cnt);
+      req_cnt      <= slot_request ? inc_sat(lb_cnt) : inc_sat(req_cnt);
+      pending_req  <= slot_request || (pending_req && !alloc_go && !alloc_drop);
+      full_drop    <= alloc_drop;
+      slot_written <= aw_now;
+      if (aw_now) slot_latency <= inc_sat(req_cnt);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_request) begin
+      req_a <= {3'b000, slot_blank, slot_mask, slot_start};
+      req_b <= {12'h000, slot_end};
+    end
+  end
+
+  // lowest free slot
+  logic       any_free;
+  logic [5:0] free_idx;
+  always_comb begin
+    any_free = 1'b0;
+    free_idx = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        any_free = 1'b1;
+        free_idx = 6'(i);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // read-modify-write and slot-write sequencer
+  // ---------------------------------------------------------------------
+  // rp: 0 no read-modify-write in progress in this cycle (or its write
+  // cycle), 1 read cycle, 2 data cycle, 3 compute cycle.
+  logic [1:0]  rp;
+  logic [3:0]  r_idx;          // next training-list entry
+  logic [2:0]  cur;
+  logic        decide;         // a decision point for the next cycle
+  logic        scan_next;      // next cycle is a scan read (cycles 2 to 65)
+  logic        rmw_go;         // next cycle reads the next entry's template
+  logic        rmw_wr;         // compute cycle: next cycle writes the template
+  logic        clr_fresh;      // this cycle writes a fresh slot's first template
+  logic [5:0]  clr_slot;
+
+  assign cur        = r_idx[2:0];
+  assign scan_next  = run && (cyc >= 7'd1) && (cyc <= 7'd64);
+  assign decide     = run && (cyc >= 7'd68) && (cyc <= 7'(FRAME_CYCLES - 2)) && (rp == 2'd0);
+  assign alloc_go   = decide && pending_req && !aw_now && any_free;
+  assign alloc_drop = decide && pending_req && !aw_now && !any_free;
+  assign rmw_go     = decide && !(pending_req && !aw_now) && (r_idx < l_count)
+                      && (cyc <= 7'(FRAME_CYCLES - 5));
+  assign rmw_wr     = (rp == 2'd3);
+
+  // the new template word of the current entry
+  logic [255:0] new_word;
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      logic [12:0] add;
+      logic [16:0] sum;
+      logic [15:0] old;
+      old = t_q[16*k +: 16];
+      add = train_u[16*k + 3 +: 13];
+      sum = {1'b0, old} + 17'(add);
+      if (l_bins[cur][k])
+        new_word[16*k +: 16] = l_fresh[cur] ? 16'(add) : (sum[16] ? 16'hFFFF : sum[15:0]);
+      else
+        new_word[16*k +: 16] = l_fresh[cur] ? 16'h0000 : old;
+    end
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      t_ce      <= 1'b0;
+      t_we      <= 1'b0;
+      s_ce      <= 1'b0;
+      s_we      <= 1'b0;
+      scan_rd   <= 1'b0;
+      aw_now    <= 1'b0;
+      clr_fresh <= 1'b0;
+      rp        <= '0;
+      r_idx     <= '0;
+      valid     <= '0;
+      fresh     <= '0;
+    end else begin
+      t_ce      <= scan_next || rmw_go || rmw_wr;
+      t_we      <= rmw_wr;
+      s_ce      <= scan_next || alloc_go;
+      s_we      <= alloc_go;
+      scan_rd   <= scan_next;
+      aw_now    <= alloc_go;
+      clr_fresh <= rmw_wr && l_fresh[cur];
+
+      if (frame_strobe)                   rp <= 2'd0;
+      else if (rmw_go)                    rp <= 2'd1;
+      else if (rp != 2'd0)                rp <= rp + 2'd1;   // 3 wraps to 0
+
+      if (frame_strobe)                   r_idx <= '0;
+      else if (rmw_wr)                    r_idx <= r_idx + 4'd1;
+
+      if (sv && ended) valid[ev_slot] <= 1'b0;
+      if (aw_now) begin
+        valid[s_addr] <= 1'b1;
+        fresh[s_addr] <= 1'b1;
+      end
+      if (clr_fresh) fresh[clr_slot] <= 1'b0;
+    end
+  end
+
+  // addresses and write data
+  always_ff @(posedge clk) begin
+    if (scan_next) begin
+      t_addr <= 6'(cyc - 7'd1);
+      s_addr <= 6'(cyc - 7'd1);
+    end
+    if (alloc_go) begin
+      s_addr <= free_idx;
+      a_wd   <= req_a;
+      b_wd   <= req_b;
+    end
+    if (rmw_go) t_addr <= l_slot[cur];
+    if (rmw_wr) begin
+      t_wd     <= new_word;
+      clr_slot <= l_slot[cur];
+    end
+  end
+
+endmodule
