@@ -175,6 +175,10 @@ class Epoch:
               f"{len(self.result.records)} records, counters {self.result.counters}")
         return self.result
 
+    def frame_cycle(self, frame, offset=0):
+        # The cycle at which frame n's first sample enters, plus an offset
+        return self.cycles()[frame * PER_FRAME] + offset
+
     def last_cycle(self):
         return self.sample_cycles[-1]
 
@@ -199,6 +203,8 @@ class Case:
         self.sample_words = []
         self.header_words = []
         self.record_words = []
+        self.sample_base = {}
+        self.record_base = {}
         self.script = []
         print(f"case {name}: {description}")
 
@@ -253,16 +259,20 @@ class Case:
 
     # stimulus of one epoch
     def start_samples(self, epoch, loop=False, junk=False):
-        first = len(self.sample_words)
-        for index, (antenna, i, q) in enumerate(epoch.samples):
-            code = epoch.codes[index]
-            self.sample_words.append((code & 15) << 28 | (antenna & 3) << 24 | (i & 0xFFF) << 12 | (q & 0xFFF))
+        # An epoch sent again reuses its words
+        if id(epoch) not in self.sample_base:
+            self.sample_base[id(epoch)] = len(self.sample_words)
+            for index, (antenna, i, q) in enumerate(epoch.samples):
+                code = epoch.codes[index]
+                self.sample_words.append((code & 15) << 28 | (antenna & 3) << 24 | (i & 0xFFF) << 12 | (q & 0xFFF))
+        first = self.sample_base[id(epoch)]
         count = len(epoch.samples)
         self.op("samples", (int(junk) << 49) | (int(loop) << 48) | (count << 24) | first)
 
     def start_headers(self, epoch, junk=False, extra=()):
         # Descriptors go out in beat-0 order, each followed by its beats
         entries = []
+        beat0 = sorted(header.first_cycle for header in epoch.headers)
         for index, header in enumerate(epoch.headers):
             kind = epoch.result.header_outcomes[index].kind
             beats = header.beats
@@ -273,6 +283,12 @@ class Case:
                 count = header.last_cycle - header.first_cycle + 1
                 last_index = count - 1
                 gap = 0
+
+            # A header cut short by the next beat 0 sends its beats up to there, with no hdr_last
+            following = [cycle for cycle in beat0 if header.first_cycle < cycle <= header.last_cycle]
+            if following:
+                count = (following[0] - header.first_cycle) // (gap + 1)
+                last_index = 63
             entries.append((header.first_cycle, header.age, count, gap, last_index, OUTCOME_CODE.get(kind, 0),
                             beats))
         for first_cycle, age, count, gap, last_index, outcome, beats in extra:
@@ -288,8 +304,10 @@ class Case:
             self.op("headers", (int(junk) << 49) | (len(entries) << 24) | first)
 
     def expect(self, records):
-        first = len(self.record_words)
-        self.record_words.extend(records)
+        if id(records) not in self.record_base:
+            self.record_base[id(records)] = len(self.record_words)
+            self.record_words.extend(records)
+        first = self.record_base[id(records)]
         self.op("expect", (len(records) << 24) | first)
 
     def write(self):
@@ -487,8 +505,521 @@ def workload(seed):
     case.write()
 
 
+def leak_config():
+    # A run of a whole short packet (240 frames) stays under MAX_RUN, so an unmasked packet gives a record
+    return Config(max_run=254)
+
+
+def one_symbol(rate_code):
+    return length_for_symbols(rate_code, 1)
+
+
+def begin(case, epoch, ns_after=120, config=None, tready=(RANDOM, 180), junk=False):
+    case.watchdog(epoch_run_ns(epoch, ns_after))
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(*tready)
+    standard_start(case, epoch, junk=junk)
+    if config is not None:
+        case.write_config(config)
+
+
+def close(case, epoch, result, names=None):
+    case.op("wait_samples")
+    case.wait_ns(3000)
+    case.op("wait_records", 40000)
+    case.print("counter")
+    case.check_counters(result.counters, names)
+    case.op("account")
+
+
+def ages(seed):
+    case = Case("ages", seed, "hdr_age 0, typical, 214 and 215, start one frame late, windows across the wrap")
+    rng = case.rng
+    epoch = Epoch(rng, 560)
+    epoch.configs = [(0, leak_config())]
+    planner = Planner(rng)
+
+    # Packets on the even subchannels, whose bins are disjoint
+    plan = [(10, 0, 0, 0), (12, 30, 2, 1), (20, 205, 4, 1), (25, 214, 6, 0)]
+    for start, age, subchannel, late in plan:
+        rate_code = rng.choice(list(N_DBPS))
+        epoch.add_packet(start, 1 << subchannel, rate_code, one_symbol(rate_code), age,
+                         beat_offset=rng.randint(12, 96), late_start=late)
+        planner.take(1 << subchannel, start, start + 241)
+
+    # Drop the one at 215, with no energy, since its leak would only show the drop
+    epoch.add_packet(40, 1 << 1, 0b0011, 10, 215, beat_offset=50, energy=False)
+    add_pulses(epoch, planner, 14, 4, 290)
+    result = epoch.run("ages")
+    kinds = [outcome.kind for outcome in result.header_outcomes]
+    assert kinds == ["slot"] * 4 + ["drop_age"], kinds
+    found = check_records_are_pulses(epoch, result.records, "ages")
+    print(f"  {found} of {len(epoch.pulses)} pulses reported")
+
+    begin(case, epoch, config=leak_config())
+    case.expect(result.records)
+    case.print("traffic")
+    case.wait_cycle(frame_cycle(300))
+    case.check_in_effect(leak_config())
+    close(case, epoch, result)
+    case.write()
+
+
+def subchannels(seed):
+    case = Case("subchannels", seed, "20 MHz packets on each subchannel with noise on the others")
+    rng = case.rng
+    epoch = Epoch(rng, 620)
+    epoch.configs = [(0, leak_config())]
+    planner = Planner(rng)
+
+    # Stagger the eight packets so that no two sharing a bin train together
+    for order, subchannel in enumerate((0, 2, 4, 6, 1, 3, 5, 7)):
+        start = 5 + 15 * order
+        p0 = 30 + 22 * order + rng.randint(0, 6)
+        rate_code = rng.choice(list(N_DBPS))
+        epoch.add_packet(start, 1 << subchannel, rate_code, one_symbol(rate_code), p0 - start,
+                         beat_offset=rng.randint(12, 96), header_noise=2.0)
+        planner.take(1 << subchannel, start, start + 241)
+    add_pulses(epoch, planner, 16, 4, 340)
+    result = epoch.run("subchannels")
+    for order, outcome in enumerate(result.header_outcomes):
+        subchannel = (0, 2, 4, 6, 1, 3, 5, 7)[order]
+        assert outcome.kind == "slot" and outcome.mask == 1 << subchannel and outcome.reference == subchannel
+    found = check_records_are_pulses(epoch, result.records, "subchannels")
+    print(f"  {found} of {len(epoch.pulses)} pulses reported")
+
+    begin(case, epoch, config=leak_config())
+    case.expect(result.records)
+    case.print("traffic")
+    close(case, epoch, result)
+    case.write()
+
+
+def shared(seed):
+    case = Case("shared", seed, "a packet starting beside an active one on shared bin 10, with a pulse there")
+    rng = case.rng
+    epoch = Epoch(rng, 580)
+    epoch.configs = [(0, leak_config())]
+
+    # Packet A on subchannel 0 is strong in bin 10 (amplitude 350), packet B on subchannel 1 joins it there (100)
+    first, second = 10, 60
+    epoch.add_packet(first, 1 << 0, 0b0011, one_symbol(0b0011), 20, beat_offset=40)
+    epoch.add_tones(first, first + 240, {10: 250}, phases={10: epoch.bin_phase[10]})
+    epoch.add_packet(second, 1 << 1, 0b0001, one_symbol(0b0001), 40, beat_offset=70)
+
+    # Put each pulse in quadrature with the packets' sum in its bin, so that energies add
+    a_share, b_share = 350.0, 100.0
+    alone = epoch.bin_phase[10] + np.pi / 2
+    both = epoch.bin_phase[10] + np.angle(a_share + 1j * b_share) + np.pi / 2
+    epoch.add_pulse(40, 2, 10, 250, phase=alone)
+    epoch.add_pulse(150, 3, 10, 250, phase=both)
+    epoch.add_pulse(200, 2, 12, 420)
+    epoch.add_pulse(230, 2, 3, 300)
+    result = epoch.run("shared")
+
+    # The pulse at frame 150 must be reported, and would be hidden had B trained on the full energy
+    starts = [(record_fields(word)["start"], record_fields(word)["bin"]) for word in result.records]
+    assert (150, 10) in starts and (40, 10) in starts, starts
+    check_records_are_pulses(epoch, result.records, "shared")
+    template_a = result.templates[0][10] if result.templates[0] else None
+    energy = result.energies[150][10]
+    print(f"  bin 10 at the pulse {energy}, template A {template_a}, "
+          f"residual without A's share {energy - result.energies[second + 20][10]}")
+
+    begin(case, epoch, config=leak_config())
+    case.expect(result.records)
+    case.print("traffic")
+    close(case, epoch, result)
+    case.write()
+
+
+def pulse_block(epoch, first, last, per_frame, rng, planner=None):
+    # Short pulses in free bins, spread over the frames
+    for frame in range(first, last):
+        for _ in range(per_frame):
+            k = rng.randrange(16)
+            if planner is None or planner.pulse_fits(k, frame, 1):
+                epoch.add_pulse(frame, 1, k, rng.randint(240, 400))
+                if planner is not None:
+                    planner.take_pulse(k, frame, 1)
+
+
+def reset_core(seed):
+    case = Case("reset_core", seed, "rst_core_n alone under backpressure with a set pending, a packet across it")
+    rng = case.rng
+
+    # Epoch before the reset: records flowing when it comes
+    before = Epoch(rng, 300)
+    planner = Planner(rng)
+    pulse_block(before, 4, 36, 2, rng, planner)
+    pending = Config(threshold=0x00F0, margin=0x0050, max_run=254)
+
+    # The packet in progress at the reset, on subchannel 2, heard again after it
+    across_start = 260
+    before.add_packet(across_start, 1 << 2, 0b0011, one_symbol(0b0011), 0, energy=True)
+    before.headers.pop()
+    result_before = before.run("reset_core before")
+
+    after = Epoch(rng, 480)
+    after.configs = [(0, pending)]
+    planner_after = Planner(rng)
+    left = before.frames - across_start
+    after.add_tones(0, 240 - left, {k: 150 for k in bins_of(1 << 2)})
+    planner_after.take(1 << 2, -left, 240 - left)
+
+    # Beat 0 at clk_core edge 11, then the header of the packet across the reset
+    after.add_packet(0, 1 << 6, 0b0101, one_symbol(0b0101), 0, beat_offset=0)
+    planner_after.take(1 << 6, 0, 241)
+    after.headers.append(after.packet_header(0b0011, one_symbol(0b0011), 1 << 2, frame_cycle(20, 30), 20 + left))
+    add_pulses(after, planner_after, 16, 6, 215)
+    result_after = after.run("reset_core after")
+    kinds = [outcome.kind for outcome in result_after.header_outcomes]
+    assert kinds == ["slot", "blank_only"], kinds
+    found = check_records_are_pulses(after, result_after.records, "reset_core after")
+    print(f"  after the reset: {found} of {len(after.pulses)} pulses reported, blank-only start "
+          f"{result_after.header_outcomes[1].start}, end {result_after.header_outcomes[1].end}")
+
+    case.watchdog(epoch_run_ns(before, 20) + epoch_run_ns(after, 120))
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(RANDOM, 150)
+    standard_start(case, before)
+    case.expect(result_before.records)
+    case.print("before")
+
+    # Hold back the stream so that a record is offered when the reset comes
+    case.wait_cycle(frame_cycle(280))
+    case.tready(NEVER)
+    case.op("wait_offer", 20000)
+    case.wait_cycle(frame_cycle(296))
+    case.print("pending")
+    case.write_config(pending)
+    case.reset(CORE)
+    case.print("after")
+    standard_start(case, after, junk=True)
+    case.expect(result_after.records)
+    case.wait_ns(2000)
+    case.tready(RANDOM, 150)
+    case.wait_cycle(frame_cycle(10))
+    case.check_in_effect(pending)
+    close(case, after, result_after)
+    case.write()
+
+
+def reset_fab(seed):
+    case = Case("reset_fab", seed, "a full queue under backpressure, rst_fab_n alone and across FIFO transfers")
+    rng = case.rng
+    epoch = Epoch(rng, 500)
+
+    # A burst of 320 records against a stream held low: 265 are kept
+    burst = list(range(10, 50, 2))
+    for frame in burst:
+        for k in range(16):
+            epoch.add_tones(frame, frame + 1, {k: 180}, jitter=0.0)
+            epoch.pulses.append((frame, 1, k))
+    planner = Planner(rng)
+    pulse_block(epoch, 60, 230, 2, rng, planner)
+    result = epoch.run("reset_fab")
+    records = result.records
+    assert len(records) >= 320 and all(record_fields(word)["start"] < 50 for word in records[:320])
+    assert record_fields(records[320])["start"] >= 60
+    kept = records[:BLOCK_CAPACITY] + records[320:]
+    dropped = 320 - BLOCK_CAPACITY
+    print(f"  {len(records)} records, {dropped} dropped at the queue, {len(kept)} expected")
+
+    case.watchdog(epoch_run_ns(epoch, 200))
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(NEVER)
+    standard_start(case, epoch)
+    case.expect(kept)
+    case.print("burst")
+    case.wait_cycle(frame_cycle(256 + 56))
+    case.ring_read("RECORDS", BLOCK_CAPACITY)
+    case.ring_read("QUEUE_DROPS", dropped)
+    case.tready(ALWAYS)
+    case.wait_ns(1500)
+
+    # rst_fab_n while a record is offered and rpt_tready is low
+    case.print("offered")
+    case.wait_cycle(frame_cycle(256 + 80))
+    case.tready(NEVER)
+    case.op("wait_offer", 20000)
+    case.wait_ns(300)
+    case.reset(FAB)
+    case.tready(RANDOM, 120)
+
+    # Sweep rst_fab_n across a transfer, 0.7 ns a step over four clk_fab cycles
+    case.print("sweep")
+    for step in range(12):
+        case.op("wait_transfer", 20000)
+        case.wait_ns(0.7 * step + 0.05)
+        case.reset(FAB)
+        case.wait_ns(60)
+
+    # rst_ring_n alone, with the defaults in place, leaves the records alone
+    case.print("ring")
+    case.op("wait_transfer", 20000)
+    case.reset(RING, ring_access=True)
+    close(case, epoch, result, names=["RESIDUAL_FRAMES", "SLOT_WRITES"])
+    case.ring_read("RECORDS", result.counters["RECORDS"] - dropped)
+    case.ring_read("QUEUE_DROPS", dropped)
+    case.write()
+
+
+def ring_packet(write, response, node, register, data):
+    return (write << 47) | (response << 46) | (node << 40) | (register << 32) | data
+
+
+def noise_loop(rng, frames=12):
+    epoch = Epoch(rng, frames, noise=20.0)
+    epoch.samples = epoch.build_samples()
+    return epoch
+
+
+def settle(case):
+    # A written set reaches the core within 200 ns and takes effect at its next frame
+    case.wait_ns(700)
+
+
+def reset_ring(seed):
+    case = Case("reset_ring", seed, "the ring node, its registers, and a set pending across each reset")
+    rng = case.rng
+    loop = noise_loop(rng)
+
+    case.watchdog(60000)
+    case.print("reset")
+    case.reset(CORE | FAB | RING, ring_access=True)
+    case.tready(ALWAYS)
+    case.start_samples(loop, loop=True)
+    case.op("wait_config", 5000)
+    settle(case)
+
+    # Identity and defaults
+    case.print("default")
+    case.ring_read("ID", ID_VALUE)
+    case.ring_read("RING_STATE", 0)
+    case.ring_read("THRESHOLD", DEFAULT.threshold)
+    case.ring_read("MARGIN", DEFAULT.margin)
+    case.ring_read("MAX_RUN", DEFAULT.max_run)
+    case.check_in_effect(DEFAULT)
+    for name in ("SLOT_WRITES", "HEADERS_DROPPED", "OVERRUNS", "ORDER_ERRORS", "RECORDS", "QUEUE_DROPS", "FIFO_LOST"):
+        case.ring_read(name, 0)
+
+    # Writes, read-back with no gap, read-only and unused registers
+    case.print("access")
+    first = Config(threshold=0x0321, margin=0x0077, max_run=0x21)
+    case.write_config(first)
+    case.ring_write_read("THRESHOLD", 0x0322)
+    case.ring_write_read("THRESHOLD", first.threshold)
+    case.ring_write("ID", 0x12345678)
+    case.ring_read("ID", ID_VALUE)
+    case.ring_write("SLOT_WRITES", 0x0000BEEF)
+    case.ring_read("SLOT_WRITES", 0)
+    for register in (0x05, 0x07, 0x14, 0x3F):
+        case.op("ring_write", (register << 32) | 0xA5A5)
+        case.op("ring_read", (1 << 40) | (register << 32))
+    case.op("wait_config", 5000)
+    settle(case)
+    case.check_in_effect(first)
+
+    # Packets the node must pass unchanged
+    case.print("passing")
+    case.ring_raw(ring_packet(1, 0, 0x03, REG["THRESHOLD"], 0x0000_0055))
+    case.ring_raw(ring_packet(0, 0, 0x16, REG["ID"], 0x0000_0000))
+    case.ring_raw(ring_packet(1, 1, NODE, REG["THRESHOLD"], 0x0000_0066))
+    case.ring_raw(ring_packet(1, 0, NODE, REG["THRESHOLD"], 0x0000_0077), length=5)
+    case.ring_raw(ring_packet(1, 0, NODE, REG["MARGIN"], 0x0000_0088), length=2)
+    case.ring_read("THRESHOLD", first.threshold)
+    case.ring_read("MARGIN", first.margin)
+
+    # The newest of two sets written back to back wins
+    case.print("twice")
+    second = Config(threshold=0x0280, margin=0x0030, max_run=0x30)
+    case.ring_write("THRESHOLD", 0x0111)
+    case.write_config(second)
+    case.op("wait_config", 5000)
+    settle(case)
+    case.check_in_effect(second)
+
+    # A set pending across rst_ring_n gives way to the defaults
+    case.print("ring")
+    case.write_config(first)
+    case.reset(RING, ring_access=True)
+    case.op("wait_config", 5000)
+    settle(case)
+    case.ring_read("THRESHOLD", DEFAULT.threshold)
+    case.ring_read("MAX_RUN", DEFAULT.max_run)
+    case.check_in_effect(DEFAULT)
+
+    # A set pending across rst_core_n reaches the core once it leaves reset
+    case.print("core")
+    case.write_config(second)
+    case.reset(CORE)
+    case.start_samples(loop, loop=True, junk=True)
+    case.op("wait_config", 5000)
+    settle(case)
+    case.check_in_effect(second)
+    case.ring_read("RING_STATE", 0)
+    case.ring_read("ORDER_ERRORS", 0)
+
+    # A set pending across rst_fab_n is untouched
+    case.print("fab")
+    case.write_config(first)
+    case.reset(FAB)
+    case.op("wait_config", 5000)
+    settle(case)
+    case.check_in_effect(first)
+
+    # All three at their minimum length together, with a set pending
+    case.print("all")
+    case.write_config(second)
+    case.reset(CORE | FAB | RING, ring_access=True)
+    case.start_samples(loop, loop=True, junk=True)
+    case.op("wait_config", 5000)
+    settle(case)
+    case.check_in_effect(DEFAULT)
+    case.ring_read("ORDER_ERRORS", 0)
+    case.write()
+
+
+def errors(seed):
+    case = Case("errors", seed, "overruns, order errors, header drops and a full slot table")
+    rng = case.rng
+    frames = 460
+    epoch = Epoch(rng, frames, noise=20.0)
+
+    # Order errors: antenna indices out of sequence
+    for index in (300, 301, 1234, 5000, 5003):
+        epoch.antenna_override[index] = (index + 1) % ANTENNAS
+
+    # Overruns: three frames sent at one sample a cycle
+    for index in range(20 * PER_FRAME, 23 * PER_FRAME):
+        epoch.codes[index] = 1
+
+    # A decoded header, then one while the decoder is busy
+    headers = epoch.headers
+    first = epoch.packet_header(0b0011, 10, 1, epoch.frame_cycle(40, 30), 10)
+    headers.append(first)
+    headers.append(epoch.packet_header(0b0011, 10, 1, first.last_cycle + 60, 10))
+
+    # hdr_last on beat 10, then a header interrupted by a new hdr_first
+    broken = epoch.packet_header(0b0011, 10, 1, epoch.frame_cycle(50, 30), 10)
+    broken.framing_error = True
+    broken.last_cycle = broken.first_cycle + 10
+    headers.append(broken)
+    interrupted = epoch.packet_header(0b0011, 10, 1, epoch.frame_cycle(52, 30), 10)
+    headers.append(interrupted)
+    headers.append(epoch.packet_header(0b0011, 10, 2, interrupted.first_cycle + 12, 10))
+
+    # Noise on every subchannel, and an age above 214
+    noise = Header(epoch.frame_cycle(60, 40), epoch.frame_cycle(60, 40) + 23, None, 10,
+                   header_beats([random_soft(rng) for _ in range(8)]), None)
+    headers.append(noise)
+    headers.append(epoch.packet_header(0b0011, 10, 4, epoch.frame_cycle(66, 40), 215))
+
+    # Fill the slot table with long packets: two written above, 62 more, and one too many
+    for index in range(63):
+        p0 = 73 + 6 * index
+        headers.append(epoch.packet_header(0b1101, 4095, 1 << (index % 8), epoch.frame_cycle(p0, 20 + index), 10))
+    result = epoch.run("errors")
+    kinds = [outcome.kind for outcome in result.header_outcomes]
+    assert kinds[:7] == ["slot", "drop_busy", "drop_framing", "drop_framing", "slot", "drop_no_pass", "drop_age"], kinds
+    assert kinds[7:69] == ["slot"] * 62 and kinds[69] == "drop_full", kinds
+    assert result.counters["OVERRUNS"] > 0 and result.counters["ORDER_ERRORS"] == 5
+
+    # The interrupted header is sent with its own beats up to the interruption
+    case.watchdog(epoch_run_ns(epoch, 60))
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(ALWAYS)
+    standard_start(case, epoch)
+    case.expect(result.records)
+    case.print("traffic")
+    close(case, epoch, result)
+    case.write()
+
+
+def sweep_epoch(rng):
+    # Noise and a spread of one-frame pulses that keep records in the FIFO at frame 256 and on
+    epoch = Epoch(rng, 272)
+    for frame in range(4, 14):
+        for k in rng.sample(range(16), 6):
+            epoch.add_pulse(frame, 1, k, rng.randint(260, 400))
+    return epoch
+
+
+def reset_sweep(seed, core_positions=4):
+    case = Case("reset_sweep", seed, "resets swept across the configuration handshake and a FIFO transfer")
+    rng = case.rng
+    loop = noise_loop(rng)
+
+    case.watchdog(60000 + core_positions * 272 * FRAME * CORE_PERIOD_NS * 1.2)
+    case.print("reset")
+    case.reset(CORE | FAB | RING, ring_access=True)
+    case.tready(RANDOM, 160)
+    case.start_samples(loop, loop=True)
+    case.op("wait_config", 5000)
+
+    # rst_ring_n at 2.9 ns steps from the last byte of a configuration write
+    case.print("ring")
+    for step in range(12):
+        config = Config(threshold=0x0200 + step, margin=0x0010 + step, max_run=0x10 + step)
+        case.write_config(config)
+        case.wait_ns(2.9 * step + 0.3)
+        case.reset(RING)
+        case.op("wait_config", 5000)
+        settle(case)
+        case.check_in_effect(DEFAULT)
+
+    # rst_core_n at the same steps, after which the ring sends the set again
+    case.print("core")
+    for step in range(12):
+        config = Config(threshold=0x0300 + step, margin=0x0020 + step, max_run=0x20 + step)
+        case.write_config(config)
+        case.wait_ns(2.9 * step + 0.3)
+        case.reset(CORE)
+        case.start_samples(loop, loop=True)
+        case.op("wait_config", 5000)
+        settle(case)
+        case.check_in_effect(config)
+
+    # rst_core_n at steps across a FIFO transfer, each epoch primed again
+    case.print("fifo")
+    case.write_config(DEFAULT)
+    epoch = sweep_epoch(rng)
+    result = epoch.run("reset_sweep epoch")
+    case.reset(CORE)
+    case.start_samples(epoch)
+    case.expect(result.records)
+    for position in range(core_positions):
+        case.wait_cycle(frame_cycle(256 + 8))
+        case.op("wait_transfer", 20000)
+        case.wait_ns(0.9 * (position * 3 % 8) + 0.1 + 2.0 * (position // 2))
+        case.reset(CORE)
+        case.start_samples(epoch)
+        case.expect(result.records)
+
+    # The last epoch runs to its end and accounts for every record
+    case.op("wait_samples")
+    case.wait_ns(3000)
+    case.op("wait_records", 40000)
+    case.check_counters(result.counters)
+    case.op("account")
+    case.write()
+
+
 CASE_BUILDERS = {
     "workload": (workload, 101),
+    "ages": (ages, 201),
+    "subchannels": (subchannels, 301),
+    "shared": (shared, 401),
+    "reset_core": (reset_core, 501),
+    "reset_fab": (reset_fab, 601),
+    "reset_ring": (reset_ring, 701),
+    "reset_sweep": (reset_sweep, 801),
+    "errors": (errors, 901),
 }
 
 
