@@ -37,6 +37,7 @@ module cascabel_dfs_tb;
   localparam logic [7:0] OP_WAIT_SAMPLES = 8'h15;
   localparam logic [7:0] OP_WAIT_HEADERS = 8'h16;
   localparam logic [7:0] OP_WAIT_SLOTS = 8'h17;
+  localparam logic [7:0] OP_RING_FIRST = 8'h18;
 
   // ring packet byte 0
   localparam logic [7:0] RING_READ_REQUEST = {2'b00, NODE_ID};
@@ -248,6 +249,9 @@ module cascabel_dfs_tb;
         smp_ant <= 2'd3;
         smp_data <= 24'h7ff801;
       end
+    end else if (sample_on && upcoming > sample_due) begin
+      fail($sformatf("sample %0d due at cycle %0d was started late", sample_index, sample_due));
+      sample_on = 1'b0;
     end else if (sample_on && upcoming == sample_due) begin
       word = sample_word[sample_index];
       sample_junk = 1'b0;
@@ -317,6 +321,9 @@ module cascabel_dfs_tb;
         hdr_age <= 8'd0;
         hdr_data <= 64'hffff_0000_ffff_0000;
       end
+    end else if (header_on && upcoming > header_due) begin
+      fail($sformatf("header beat due at cycle %0d was started late", header_due));
+      header_on = 1'b0;
     end else if (header_on && upcoming == header_due) begin
       descriptor = header_word[header_index];
       header_junk = 1'b0;
@@ -451,9 +458,16 @@ module cascabel_dfs_tb;
 
   always @(negedge rst_fab_n) fab_reset_seen = 1'b1;
 
+  // The FIFO learns of rst_core_n through a two-stage synchronizer on
+  // clk_fab, so a word already in it may still reach the port at the first
+  // two clk_fab edges after the pin falls.
+  int fab_edges_in_core_reset = 0;
+
   always @(posedge clk_fab) begin
     bit core_ready;
-    core_ready = rst_core_n && core_edge >= 11;
+    core_ready = (rst_core_n && core_edge >= 11) || (!rst_core_n && fab_edges_in_core_reset < 2);
+    if (!rst_core_n) fab_edges_in_core_reset++;
+    else fab_edges_in_core_reset = 0;
 
     if (!rst_fab_n) begin
       fab_low_edges++;
@@ -530,8 +544,10 @@ module cascabel_dfs_tb;
   longint ring_tx_tick [16];
   bit ring_busy = 1'b0;
 
+  // The node takes bytes from clk_ring edge 3 after its reset, so a
+  // transfer waits until edge 2 has passed.
   task automatic ring_lock();
-    while (ring_busy) @(posedge clk_ring);
+    while (ring_busy || !rst_ring_n || ring_edge < 2) @(posedge clk_ring);
     ring_busy = 1'b1;
   endtask
 
@@ -635,9 +651,11 @@ module cascabel_dfs_tb;
     ring_unlock();
   endtask
 
-  // a packet that the node must pass unchanged (another node's, a
-  // response, or one cut short by a gap in ring_in_valid)
-  task automatic ring_raw(input logic [47:0] packet, input int length);
+  // A packet that the node must pass unchanged: another node's, a response,
+  // or one cut short by a gap in ring_in_valid. The node marks byte 0 of a
+  // packet addressed to it before it can know that the packet will be cut,
+  // so such a byte leaves with the response bit set.
+  task automatic ring_raw(input logic [47:0] packet, input int length, input bit marked);
     ring_lock();
     load_packet(0, packet);
     ring_exchange(length);
@@ -646,7 +664,7 @@ module cascabel_dfs_tb;
     end else begin
       check_ring_timing(0, length);
       for (int i = 0; i < length; i++) begin
-        if (ring_rx_byte[i] != ring_tx_byte[i])
+        if (ring_rx_byte[i] != (ring_tx_byte[i] | ((i == 0 && marked) ? 8'h40 : 8'h00)))
           fail($sformatf("byte %0d of packet %h changed to %h", i, packet, ring_rx_byte[i]));
       end
     end
@@ -657,7 +675,8 @@ module cascabel_dfs_tb;
   // ignored, and a read of ID whose byte 0 is at edge 3 must be answered.
   task automatic ring_first_access();
     logic [47:0] response;
-    ring_lock();
+    while (ring_busy) @(posedge clk_ring);
+    ring_busy = 1'b1;
     ring_tx_byte[0] = RING_WRITE_REQUEST;
     ring_tx_valid[0] = 1'b1;
     load_packet(1, {RING_READ_REQUEST, REG_ID, 32'h0});
@@ -815,6 +834,8 @@ module cascabel_dfs_tb;
   endtask
 
   // record accounting since the latest core reset
+  // RECORDS counts the records written to the queue, so every one of them
+  // must have been transferred, lost from the FIFO or offered at rst_fab_n.
   task automatic check_accounting();
     logic [31:0] records;
     logic [31:0] queue_drops;
@@ -822,10 +843,10 @@ module cascabel_dfs_tb;
     ring_read(REG_RECORDS, records);
     ring_read(REG_QUEUE_DROPS, queue_drops);
     ring_read(REG_FIFO_LOST, fifo_lost);
-    $display("%s accounting: RECORDS %0d, transferred %0d, QUEUE_DROPS %0d, FIFO_LOST %0d, offered at rst_fab_n %0d",
-             stamp(), records, received_epoch, queue_drops, fifo_lost, offered_lost_epoch);
-    if (records[15:0] != 16'(received_epoch + skipped_epoch + int'(queue_drops)))
-      fail("records written differ from records transferred, dropped and lost");
+    $display("%s accounting: RECORDS %0d, QUEUE_DROPS %0d, transferred %0d, FIFO_LOST %0d, offered at rst_fab_n %0d",
+             stamp(), records, queue_drops, received_epoch, fifo_lost, offered_lost_epoch);
+    if (records[15:0] != 16'(received_epoch + skipped_epoch))
+      fail("records written to the queue differ from those transferred and lost");
     if (skipped_epoch != int'(fifo_lost) + offered_lost_epoch)
       fail($sformatf("%0d records missing, FIFO_LOST %0d and %0d offered at rst_fab_n", skipped_epoch, fifo_lost,
                      offered_lost_epoch));
@@ -880,10 +901,8 @@ module cascabel_dfs_tb;
         OP_WATCHDOG: watchdog_ns = real'(command[47:0]);
         OP_WAIT_PS: #(real'(command[47:0]) / 1000.0);
         OP_WAIT_CYCLE: wait_until_cycle(int'(command[31:0]));
-        OP_RESET: begin
-          apply_reset(command[2:0], real'(command[47:8]) / 1000.0);
-          if (command[4]) ring_first_access();
-        end
+        OP_RESET: apply_reset(command[2:0], real'(command[47:8]) / 1000.0);
+        OP_RING_FIRST: ring_first_access();
         OP_SAMPLES: start_samples(int'(command[23:0]), int'(command[47:24]), command[48], command[49]);
         OP_HEADERS: start_headers(int'(command[23:0]), int'(command[47:24]), command[49]);
         OP_TREADY: begin
@@ -918,7 +937,7 @@ module cascabel_dfs_tb;
         end
         OP_WAIT_OFFER: wait_offer(longint'(command[47:0]));
         OP_WAIT_TRANSFER: wait_transfer(longint'(command[47:0]));
-        OP_RING_RAW: ring_raw(command[47:0], int'(command[51:48]));
+        OP_RING_RAW: ring_raw(command[47:0], int'(command[51:48]), command[52]);
         OP_RING_WRITE_READ: ring_write_read(command[39:32], command[31:0]);
         OP_WAIT_CONFIG: wait_config(longint'(command[47:0]));
         OP_WAIT_SAMPLES: while (sample_on) @(posedge clk_core);

@@ -30,7 +30,7 @@ OP = {
     "headers": 0x06, "tready": 0x07, "ring_write": 0x08, "ring_read": 0x09, "expect": 0x0A,
     "wait_records": 0x0B, "account": 0x0C, "poll": 0x0D, "figures": 0x0E, "print": 0x0F,
     "wait_offer": 0x10, "wait_transfer": 0x11, "ring_raw": 0x12, "ring_write_read": 0x13,
-    "wait_config": 0x14, "wait_samples": 0x15, "wait_headers": 0x16, "wait_slots": 0x17,
+    "wait_config": 0x14, "wait_samples": 0x15, "wait_headers": 0x16, "wait_slots": 0x17, "ring_first": 0x18,
 }
 
 REG = {
@@ -224,8 +224,12 @@ class Case:
     def wait_cycle(self, cycle):
         self.op("wait_cycle", cycle)
 
-    def reset(self, which, ns=RESET_NS, ring_access=False):
-        self.op("reset", (int(round(ns * 1000)) << 8) | (int(ring_access) << 4) | which)
+    def reset(self, which, ns=RESET_NS):
+        self.op("reset", (int(round(ns * 1000)) << 8) | which)
+
+    def ring_first(self):
+        # A ring read whose byte 0 is at clk_ring edge 3 after rst_ring_n, issued after any stream starts
+        self.op("ring_first")
 
     def tready(self, mode, chance=128, on=1, off=1):
         self.op("tready", (off << 32) | (on << 16) | (chance << 8) | mode)
@@ -241,7 +245,8 @@ class Case:
         self.op("ring_read", (int(check) << 40) | (REG[register] << 32) | (value or 0))
 
     def ring_raw(self, packet, length=6):
-        self.op("ring_raw", (length << 48) | packet)
+        marked = (packet >> 40) & 0x7F == NODE
+        self.op("ring_raw", (int(marked) << 52) | (length << 48) | packet)
 
     def write_config(self, config):
         self.ring_write("THRESHOLD", config.threshold)
@@ -761,7 +766,8 @@ def reset_fab(seed):
     # rst_ring_n alone, with the defaults in place, leaves the records alone
     case.print("ring")
     case.op("wait_transfer", 20000)
-    case.reset(RING, ring_access=True)
+    case.reset(RING)
+    case.ring_first()
     close(case, epoch, result, names=["RESIDUAL_FRAMES", "SLOT_WRITES"])
     case.ring_read("RECORDS", result.counters["RECORDS"] - dropped)
     case.ring_read("QUEUE_DROPS", dropped)
@@ -790,9 +796,10 @@ def reset_ring(seed):
 
     case.watchdog(60000)
     case.print("reset")
-    case.reset(CORE | FAB | RING, ring_access=True)
+    case.reset(CORE | FAB | RING)
     case.tready(ALWAYS)
     case.start_samples(loop, loop=True)
+    case.ring_first()
     case.op("wait_config", 5000)
     settle(case)
 
@@ -846,7 +853,8 @@ def reset_ring(seed):
     # A set pending across rst_ring_n gives way to the defaults
     case.print("ring")
     case.write_config(first)
-    case.reset(RING, ring_access=True)
+    case.reset(RING)
+    case.ring_first()
     case.op("wait_config", 5000)
     settle(case)
     case.ring_read("THRESHOLD", DEFAULT.threshold)
@@ -875,8 +883,9 @@ def reset_ring(seed):
     # All three at their minimum length together, with a set pending
     case.print("all")
     case.write_config(second)
-    case.reset(CORE | FAB | RING, ring_access=True)
+    case.reset(CORE | FAB | RING)
     case.start_samples(loop, loop=True, junk=True)
+    case.ring_first()
     case.op("wait_config", 5000)
     settle(case)
     case.check_in_effect(DEFAULT)
@@ -950,24 +959,33 @@ def sweep_epoch(rng):
     return epoch
 
 
-def reset_sweep(seed, core_positions=4):
+# Reset positions after a configuration write: fine across the core's side of the
+# handshake, then coarser across the acknowledge on clk_ring
+HANDSHAKE_STEPS_NS = (0.3, 0.8, 1.3, 1.8, 2.4, 3.0, 4.5, 7.0, 10.0, 15.0, 20.0, 25.0, 30.0, 35.0)
+
+# Reset positions after a transfer on the report port, across four clk_fab cycles
+TRANSFER_STEPS_NS = tuple(0.1 + 1.13 * step for step in range(8))
+
+
+def reset_sweep(seed):
     case = Case("reset_sweep", seed, "resets swept across the configuration handshake and a FIFO transfer")
     rng = case.rng
     loop = noise_loop(rng)
 
-    case.watchdog(60000 + core_positions * 272 * FRAME * CORE_PERIOD_NS * 1.2)
+    case.watchdog(80000 + len(TRANSFER_STEPS_NS) * 272 * FRAME * CORE_PERIOD_NS * 1.2)
     case.print("reset")
-    case.reset(CORE | FAB | RING, ring_access=True)
+    case.reset(CORE | FAB | RING)
     case.tready(RANDOM, 160)
     case.start_samples(loop, loop=True)
+    case.ring_first()
     case.op("wait_config", 5000)
 
-    # rst_ring_n at 2.9 ns steps from the last byte of a configuration write
+    # rst_ring_n at steps from the last byte of a configuration write
     case.print("ring")
-    for step in range(12):
+    for step, delay in enumerate(HANDSHAKE_STEPS_NS):
         config = Config(threshold=0x0200 + step, margin=0x0010 + step, max_run=0x10 + step)
         case.write_config(config)
-        case.wait_ns(2.9 * step + 0.3)
+        case.wait_ns(delay)
         case.reset(RING)
         case.op("wait_config", 5000)
         settle(case)
@@ -975,10 +993,10 @@ def reset_sweep(seed, core_positions=4):
 
     # rst_core_n at the same steps, after which the ring sends the set again
     case.print("core")
-    for step in range(12):
+    for step, delay in enumerate(HANDSHAKE_STEPS_NS):
         config = Config(threshold=0x0300 + step, margin=0x0020 + step, max_run=0x20 + step)
         case.write_config(config)
-        case.wait_ns(2.9 * step + 0.3)
+        case.wait_ns(delay)
         case.reset(CORE)
         case.start_samples(loop, loop=True)
         case.op("wait_config", 5000)
@@ -993,10 +1011,10 @@ def reset_sweep(seed, core_positions=4):
     case.reset(CORE)
     case.start_samples(epoch)
     case.expect(result.records)
-    for position in range(core_positions):
+    for delay in TRANSFER_STEPS_NS:
         case.wait_cycle(frame_cycle(256 + 8))
         case.op("wait_transfer", 20000)
-        case.wait_ns(0.9 * (position * 3 % 8) + 0.1 + 2.0 * (position // 2))
+        case.wait_ns(delay)
         case.reset(CORE)
         case.start_samples(epoch)
         case.expect(result.records)
