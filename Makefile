@@ -81,7 +81,10 @@ $(BUILD)/7_clock.odb: $(BUILD)/clock.sum | $(BUILD)/6_place_detail.odb
 
 # Flow checks on the globally placed database
 flow-checks: $(BUILD)/4_place_global.odb
-	STAGE=4_place_global $(OPENROAD) flow/cascabel_dfs/checks.tcl 2>&1 | tee $(BUILD)/logs/flow_checks.log
+	for mode in func shift; do \
+		STAGE=4_place_global MODE=$$mode $(OPENROAD) flow/cascabel_dfs/checks.tcl 2>&1 \
+			| tee $(BUILD)/logs/flow_checks_$$mode.log | grep -E "^(PASS|FAIL|  )| checks failed" || exit 1; \
+	done
 
 check-floorplan: $(BUILD)/4_place_global.odb
 	STAGE=4_place_global SETTINGS=flow/cascabel_dfs/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \

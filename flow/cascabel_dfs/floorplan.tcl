@@ -79,12 +79,25 @@ proc macro_size {inst} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Place one macro with its lower left corner at core coordinates
+# Place one macro with its lower left corner at core coordinates.
+# place_macro snaps the pins onto tracks, which can push a flush macro a few nm past the core, so step it back in.
 set placed_macros {}
 proc place_at {inst x y orientation} {
-    global margin placed_macros
-    place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
-        -orientation $orientation
+    global margin placed_macros core_width core_height
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    for {set step 0} {$step < 4} {incr step} {
+        place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
+            -orientation $orientation
+        set box [$inst getBBox]
+        if {[$box xMax] > [$core xMax]} {
+            set x [expr {$x - 0.048}]
+        } elseif {[$box yMax] > [$core yMax]} {
+            set y [expr {$y - 0.048}]
+        } else {
+            break
+        }
+    }
     $inst setPlacementStatus FIRM
     lappend placed_macros $inst
 }

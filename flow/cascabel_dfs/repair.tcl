@@ -7,8 +7,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Buffer the ports, including the two that case analysis hides from buffer_ports
 buffer_ports -inputs -outputs
 foreach port {scan_en scan_mode} {
-    set net [get_nets -of_objects [get_ports $port]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] -buffer_name input_buffer_$port
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name input_buffer_$port
 }
 
 # Repair slew, capacitance and fanout at both corners

@@ -1,0 +1,75 @@
+# Cascabel-DFS scan shift mode constraints (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Shift clocks from pins
+create_clock -name clk_core -period 10000.0 [get_ports clk_core]
+create_clock -name clk_fab -period 10000.0 [get_ports clk_fab]
+create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
+
+# Divided trees fed from the clk_core pin through the matched delay
+create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 1 \
+    [get_pins u_clock_reset.u_half_mux.u_cell/Y]
+create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 1 \
+    [get_pins u_clock_reset.u_qtr_mux.u_cell/Y]
+
+# Propagate clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Uncertainty
+set_clock_uncertainty -setup 300.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# Switch the scan clock muxes to the clk_core pin. scan_en stays free, so both the shift and the capture cycle are timed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Scan chains, four on clk_core and one on each other clock
+set chain_clocks {clk_core clk_core clk_core clk_core clk_half clk_qtr clk_fab clk_ring}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set clock [lindex $chain_clocks $chain]
+    set_input_delay {*}[at_mean_arrival $clock] -max 3000.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $clock] -max 3000.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan enable, timed from clk_core to every domain at the shift period
+set_input_delay {*}[at_mean_arrival clk_core] -max 3000.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+
+# West sample bus
+set smp_inputs [get_ports {smp_data* smp_valid smp_ant*}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 580.0 $smp_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $smp_inputs
+
+# North header bus
+set hdr_inputs [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 400.0 $hdr_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $hdr_inputs
+
+# East report stream
+set rpt_outputs [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_input_delay {*}[at_mean_arrival clk_fab] -max 1000.0 [get_ports rpt_tready]
+set_input_delay {*}[at_mean_arrival clk_fab] -min 0.0 [get_ports rpt_tready]
+set_output_delay {*}[at_mean_arrival clk_fab] -max 1000.0 $rpt_outputs
+set_output_delay {*}[at_mean_arrival clk_fab] -min 0.0 $rpt_outputs
+
+# South register ring
+set ring_inputs [get_ports {ring_in* ring_in_valid}]
+set ring_outputs [get_ports {ring_out* ring_out_valid}]
+set_input_delay {*}[at_mean_arrival clk_ring] -max 4000.0 $ring_inputs
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0.0 $ring_inputs
+set_output_delay {*}[at_mean_arrival clk_ring] -max 4000.0 $ring_outputs
+set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0 $ring_outputs
