@@ -92,11 +92,10 @@ module clock_reset (
   // Hold the related domains in reset until edge 11
   // Counting from the first clk_core edge that samples the pin high, the
   // synchronizer releases at edge 2 and both divided clocks first rise at
-  // edge 3. The core chain releases after edge 10, the half chain after
-  // half edge 9 and the quarter chain after quarter edge 7, so every
-  // register of the three domains first runs at edge 11.
+  // edge 3. Each chain below then shifts in one stage per edge of its own
+  // clock, so all three domain resets fall together at edge 11.
   reset_sync #(
-    .STAGES (8)
+    .STAGES (9)
   ) u_core_hold (
     .clk     (clk_core),
     .reset_n (core_release),
@@ -104,7 +103,7 @@ module clock_reset (
   );
 
   reset_sync #(
-    .STAGES (4)
+    .STAGES (5)
   ) u_half_sync (
     .clk     (clk_half),
     .reset_n (core_release),
@@ -112,7 +111,7 @@ module clock_reset (
   );
 
   reset_sync #(
-    .STAGES (2)
+    .STAGES (3)
   ) u_qtr_sync (
     .clk     (clk_qtr),
     .reset_n (core_release),
@@ -120,11 +119,9 @@ module clock_reset (
   );
 
   // Count the core phase
-  // The count rests at 3 in reset, so the cycle that starts at edge 11
-  // reads 0, as does every fourth cycle after it.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      core_phase <= 2'd3;
+      core_phase <= 2'd0;
     end else begin
       core_phase <= core_phase + 2'd1;
     end
