@@ -15,7 +15,7 @@ module clock_mux (
     .Y (select_func)
   );
 
-  // Pick one clock; the generated clock is defined on u_cell/Y
+  // Pick the divided or the shift clock
   AO22x2_ASAP7_75t_R u_cell (
     .A1 (clk_func),
     .A2 (select_func),

@@ -114,7 +114,7 @@ module pulse_extractor
   assign emit = busy && !hit && in_run && (run_length[bin] <= res_max_run) && (run_length[bin] != 8'hFF);
   assign record = {run_start[bin], bin, run_length[bin], run_peak[bin], run_sum[bin]};
 
-  // Trackers, each clocked only at its own step
+  // Clock each tracker only at its own step
   for (genvar k = 0; k < BINS; k++) begin : gen_bin
     logic tracker_clk;
 

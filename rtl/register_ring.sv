@@ -79,7 +79,7 @@ module register_ring
     .write_data     (write_data)
   );
 
-  // Configuration registers
+  // Write the configuration registers
   assign config_write = write_strobe && ((write_address == REG_THRESHOLD) || (write_address == REG_MARGIN) || (write_address == REG_MAX_RUN));
 
   always_ff @(posedge clk_ring) begin
