@@ -22,7 +22,8 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=reset_core"
     "+test=reset_fab"
     "+test=reset_ring"
-    "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
+    "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11"
+    "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5"
   )
 fi
 

@@ -61,9 +61,9 @@ module cascabel_dfs_tb;
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
   logic clk_ring = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_fab_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  logic rst_ring_n = 1'b1;
   logic [23:0] smp_data = '0;
   logic smp_valid = 1'b0;
   logic [1:0] smp_ant = '0;
@@ -522,6 +522,7 @@ module cascabel_dfs_tb;
       ring_low_edges = 0;
     end
     if (ring_reset_acted && $isunknown(ring_out_valid)) fail("ring_out_valid is unknown after reset");
+    if (ring_reset_acted && scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional use", scan_out));
     if (!rst_ring_n && ring_low_edges >= 2 && ring_out_valid === 1'b1)
       fail("ring_out_valid high while rst_ring_n is asserted");
     if (ring_out_valid === 1'b1 && rst_ring_n) begin
@@ -740,11 +741,10 @@ module cascabel_dfs_tb;
     bit offered;
     $display("%s reset%s%s%s low for %0.3f ns", stamp(), which[0] ? " rst_core_n" : "",
              which[1] ? " rst_fab_n" : "", which[2] ? " rst_ring_n" : "", length_ns);
-    offered = (rpt_tvalid === 1'b1);
     if (which[0]) avoid_edge(core_last_rise, core_period);
     if (which[1]) avoid_edge(fab_last_rise, 2.0);
     if (which[2]) avoid_edge(ring_last_rise, 10.0);
-    offered = (rpt_tvalid === 1'b1);
+    offered = rst_fab_n && fab_reset_acted && fab_edge >= 3 && rpt_tvalid === 1'b1;
 
     if (which[0]) begin
       old_base = expect_base;
@@ -852,6 +852,9 @@ module cascabel_dfs_tb;
                      offered_lost_epoch));
   endtask
 
+  // The last frame fed is never processed, since its energies complete only
+  // when the next frame's samples enter, so the workload's cycles run from
+  // its first sample to the first sample of its last frame.
   task automatic print_figures();
     logic [31:0] frames;
     real cycles;
@@ -889,6 +892,10 @@ module cascabel_dfs_tb;
     $readmemh($sformatf("tests/cases/%s/headers.hex", test_name), header_word);
     $readmemh($sformatf("tests/cases/%s/records.hex", test_name), record_word);
     $display("%s run %s, clk_core period %0.6f ns", stamp(), test_name, core_period);
+
+    // Let the reset pins fall after time 0, so that their asynchronous
+    // assertion is an event whatever state the flip-flops start in
+    #0.05;
 
     pointer = 0;
     done = 1'b0;

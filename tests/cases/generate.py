@@ -555,6 +555,10 @@ def ages(seed):
 
     # Drop the one at 215, with no energy, since its leak would only show the drop
     epoch.add_packet(40, 1 << 1, 0b0011, 10, 215, beat_offset=50, energy=False)
+
+    # A carrier in bin 11 for 280 frames: its run saturates at 255 and gives no record
+    epoch.add_tones(12, 292, {11: 260}, jitter=0.0)
+    planner.take_pulse(11, 0, 300)
     add_pulses(epoch, planner, 14, 4, 290)
     result = epoch.run("ages")
     kinds = [outcome.kind for outcome in result.header_outcomes]
