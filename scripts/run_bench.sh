@@ -33,8 +33,15 @@ for file in rtl/*.sv; do
   [ "$file" = rtl/cascabel_pkg.sv ] || sources+=("$file")
 done
 sources+=(macros/*.sv)
+
+# kit cells instantiated in the RTL: the project's models, else the kit's own
 if compgen -G "sim/cells/*.v" >/dev/null; then
   sources+=(sim/cells/*.v)
+else
+  kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+  for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
+    sources+=("$kit_cells/asap7sc7p5t_$group.v")
+  done
 fi
 sources+=(tb/*.sv)
 
@@ -58,7 +65,8 @@ for plusargs in "${runs[@]}"; do
   "$build/obj/Vcascabel_dfs_tb" $plusargs +period_ns=$period_ns >"$log" 2>&1
   status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { print b - a }')
-  last=$(grep -v '^\s*$' "$log" | tail -n 1)
+  # Verilator's own closing lines start with "- " and are not the bench's
+  last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     passed=$((passed + 1))
     printf 'run %-60s PASS %6.2f s\n' "$name" "$seconds"
