@@ -420,6 +420,8 @@ module cascabel_dfs_tb;
       old_after_reset++;
       matched = 1'b1;
       $display("%s record %h of the epoch before the core reset", stamp(), record);
+      if (old_after_reset > 3)
+        fail("more records left after rst_core_n than the offered one and two in its synchronizer");
     end else if (expect_pointer < expect_count && record == record_word[expect_base + expect_pointer]) begin
       expect_pointer++;
       received_epoch++;
@@ -751,6 +753,7 @@ module cascabel_dfs_tb;
       old_count = expect_count;
       old_pointer = expect_pointer;
       old_open = 1'b1;
+      old_after_reset = 0;
       expect_count = 0;
       expect_pointer = 0;
       received_epoch = 0;
