@@ -93,7 +93,10 @@ module clock_reset (
   // Counting from the first clk_core edge that samples the pin high, the
   // synchronizer releases at edge 2 and both divided clocks first rise at
   // edge 3. Each chain below then shifts in one stage per edge of its own
-  // clock, so all three domain resets fall together at edge 11.
+  // clock, so all three domain resets fall together at edge 11. The half and
+  // quarter chains are cleared by the pin itself, like the other domains.
+  // Their clocks stand still from the pin's fall until edge 3, so their
+  // release still follows the divided clocks.
   reset_sync #(
     .STAGES (9)
   ) u_core_hold (
@@ -106,7 +109,7 @@ module clock_reset (
     .STAGES (5)
   ) u_half_sync (
     .clk     (clk_half),
-    .reset_n (core_release),
+    .reset_n (rst_core_n),
     .rst     (half_rst)
   );
 
@@ -114,7 +117,7 @@ module clock_reset (
     .STAGES (3)
   ) u_qtr_sync (
     .clk     (clk_qtr),
-    .reset_n (core_release),
+    .reset_n (rst_core_n),
     .rst     (qtr_rst)
   );
 
