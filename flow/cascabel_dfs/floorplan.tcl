@@ -80,23 +80,25 @@ proc macro_size {inst} {
 }
 
 # Place one macro with its lower left corner at core coordinates.
-# place_macro snaps the pins onto tracks, which can push a flush macro a few nm past the core, so step it back in.
+# place_macro snaps the pins onto tracks, which can push a flush macro a few nm past the core,
+# so step it back in by whole M4 tracks (48 nm).
 set placed_macros {}
 proc place_at {inst x y orientation} {
-    global margin placed_macros core_width core_height
+    global margin placed_macros
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [[ord::get_db_block] getCoreArea]
-    for {set step 0} {$step < 4} {incr step} {
-        place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
-            -orientation $orientation
-        set box [$inst getBBox]
-        if {[$box xMax] > [$core xMax]} {
-            set x [expr {$x - 0.048}]
-        } elseif {[$box yMax] > [$core yMax]} {
-            set y [expr {$y - 0.048}]
-        } else {
-            break
-        }
+    set track [expr {round(0.048 * $dbu)}]
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
+        -orientation $orientation
+    set box [$inst getBBox]
+    set shift_x [expr {max(0, [$box xMax] - [$core xMax])}]
+    set shift_y [expr {max(0, [$box yMax] - [$core yMax])}]
+    set shift_x [expr {int(ceil($shift_x / double($track))) * $track}]
+    set shift_y [expr {int(ceil($shift_y / double($track))) * $track}]
+    if {$shift_x || $shift_y} {
+        lassign [$inst getLocation] left bottom
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$left - $shift_x}] [expr {$bottom - $shift_y}]
     }
     $inst setPlacementStatus FIRM
     lappend placed_macros $inst

@@ -23,11 +23,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Cross every macro's M4 supply pins with M5 straps
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -orient {R0 MY} \
-    -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+set halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_masters fakeram7_64x28] \
+    -voltage_domains CORE -orient {R0 MY} -halo $halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Give the 6 um span macros M6 straps of their own, since the core's 5.4 um pitch can miss one of them.
+define_pdn_grid -name spans -macro -cells fakeram7_64x28 -voltage_domains CORE -orient {R0 MY} -halo $halo
+add_pdn_stripe -grid spans -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid spans -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid spans -layers {M4 M5}
+add_pdn_connect -grid spans -layers {M5 M6}
+add_pdn_connect -grid spans -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -1,0 +1,299 @@
+# Cascabel-DFS floorplan and scan check
+
+source flow/lib/stage.tcl
+source $::env(SETTINGS)
+puts "check: settings from $::env(SETTINGS), database $::env(STAGE)"
+read_libraries
+read_db $out_dir/$::env(STAGE).odb
+read_constraints func
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok detail} {
+    global failures
+    puts "[expr {$ok ? {PASS} : {FAIL}}] $name: $detail"
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# Targets of the specification
+set spec_utilization 0.54
+set spec_aspect 1.5
+set spec_channel_um 10.0
+set spec_top_layer M7
+set spec_chains {clk_core clk_core clk_core clk_core clk_half clk_qtr clk_fab clk_ring}
+
+# Hold the settings to the targets
+puts "check: settings"
+verdict settings/utilization [expr {abs($target_utilization - $spec_utilization) < 0.005}] \
+    "target $target_utilization, specification $spec_utilization"
+verdict settings/aspect [expr {abs($aspect_ratio - $spec_aspect) < 0.005}] "target $aspect_ratio, specification $spec_aspect"
+verdict settings/channel [expr {$macro_channel_um >= $spec_channel_um}] "macro channel $macro_channel_um um"
+verdict settings/halo [expr {$macro_halo_um > 0}] "macro halo $macro_halo_um um"
+verdict settings/top_layer [expr {$max_routing_layer eq $spec_top_layer}] "routing up to $max_routing_layer"
+verdict settings/chains [expr {$scan_chains eq $spec_chains}] "chains on $scan_chains"
+
+# Measure the outline and the utilization, scan flops and taps included
+puts "check: outline"
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+verdict outline/aspect [expr {abs($core_width / $core_height - $aspect_ratio) < 0.02}] \
+    [format "core %.3f x %.3f um, %.3f to 1, long side east-west" $core_width $core_height [expr {$core_width / $core_height}]]
+# Scan flops and taps add about four points to the synthesized 54%.
+verdict outline/utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.06}] \
+    [format "%.1f%% of the core placed, target %.0f%% at synthesis" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+
+# Check macro orientation, spacing and halos
+puts "check: macros"
+set gaps {}
+set bad_orient {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend bad_orient "[$inst getName] [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    foreach edge [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+            [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+        set gap [um $edge]
+        if {$gap > 0.05 && $gap < $macro_channel_um} {
+            lappend gaps "[$inst getName] [format %.2f $gap] um from the core edge"
+        }
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < [$inst getName]} continue
+        set obox [$other getBBox]
+        set dx [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax])}]
+        set dy [expr {max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax])}]
+        set gap [um [expr {max($dx, $dy)}]]
+        if {$gap > 0.05 && $gap < $macro_channel_um} {
+            lappend gaps "[$inst getName] and [$other getName] [format %.2f $gap] um apart"
+        }
+    }
+}
+verdict macros/orientation [expr {[llength $bad_orient] == 0}] "[llength $macros] macros, R0 or MY only [join $bad_orient {, }]"
+verdict macros/channels [expr {[llength $gaps] == 0}] "flush or at least $macro_channel_um um apart [join $gaps {, }]"
+
+# Find the halo blockages and any cell inside a halo
+set halo [expr {round($macro_halo_um * $dbu)}]
+set unguarded {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set guarded 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo && \
+                [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} {
+            set guarded 1
+        }
+    }
+    if {!$guarded} {
+        lappend unguarded [$inst getName]
+    }
+}
+verdict macros/halo [expr {[llength $unguarded] == 0}] "$macro_halo_um um blockage round every macro [join $unguarded {, }]"
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo && \
+                [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+            incr intruders
+            break
+        }
+    }
+}
+verdict macros/keep_out [expr {$intruders == 0}] "$intruders cells inside a macro's halo"
+
+# Check that each macro's pin edge faces the cells that its pins connect to
+set facing {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pins_west [expr {[$inst getOrient] eq "R0"}]
+    set edge [expr {$pins_west ? [$box xMin] : [$box xMax]}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+            lassign [$cell getLocation] x y
+            set sum [expr {$sum + $x}]
+            incr count
+        }
+    }
+    set mean [expr {$count ? $sum / $count : $edge}]
+    set faces [expr {$pins_west ? $mean < $edge : $mean > $edge}]
+    set open [expr {$pins_west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+    if {!$faces || [um $open] < $macro_channel_um} {
+        lappend facing [format "%s pins %s, logic at %.1f um, edge at %.1f um" [$inst getName] \
+            [expr {$pins_west ? "west" : "east"}] [um $mean] [um $edge]]
+    }
+}
+verdict macros/pins_face_logic [expr {[llength $facing] == 0}] "pin edges open onto their logic [join $facing {; }]"
+
+# Check pin sides by interface
+puts "check: pins"
+set die [$block getDieArea]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    switch -glob -- $name {
+        smp_* {set side west}
+        hdr_* {set side north}
+        rpt_* - clk_fab - rst_fab_n {set side east}
+        default {set side south}
+    }
+    set found ""
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] <= [$die xMin]} {set found west}
+            if {[$box xMax] >= [$die xMax]} {set found east}
+            if {[$box yMin] <= [$die yMin]} {set found south}
+            if {[$box yMax] >= [$die yMax]} {set found north}
+            if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]} {
+                set found "[$box getTechLayer getName] layer"
+            }
+            set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {$found ne $side} {
+        lappend misplaced "$name on $found"
+    }
+    if {$name eq "clk_core" && abs($centre_x - ([$die xMin] + [$die xMax]) / 2) > 5 * $dbu} {
+        lappend misplaced "clk_core [format %.1f [um $centre_x]] um off the centre"
+    }
+}
+verdict pins/sides [expr {[llength $misplaced] == 0}] "smp_ west, hdr_ north, rpt_ east, the rest south [join [lrange $misplaced 0 5] {, }]"
+
+# Check layers: no pin, strap or wire above the top routing layer
+puts "check: layers"
+set top_level [[[ord::get_db_tech] findLayer $spec_top_layer] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                incr high
+            }
+        }
+    }
+}
+verdict layers/top [expr {$high == 0}] "$high supply shapes above $spec_top_layer"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend supply_pins [[$box getTechLayer] getName]
+        }
+    }
+}
+set supply_layers [lsort -unique $supply_pins]
+verdict layers/supply_pins [expr {$supply_layers eq $spec_top_layer}] "block supply pins on $supply_layers"
+
+# Trace each chain from scan_in to scan_out
+puts "check: scan chains"
+set domain [dict create]
+foreach clock {clk_core clk_half clk_qtr clk_fab clk_ring} {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict lappend domain [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+}
+set on_chain [dict create]
+set chain_failures {}
+for {set index 0} {$index < 8} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set inst [$iterm getInst]
+                lappend flops $inst
+                set next [[$inst findITerm QN] getNet]
+            }
+        }
+        set net $next
+    }
+    set clocks {}
+    foreach inst $flops {
+        dict set on_chain [$inst getName] $index
+        set clocks [concat $clocks [expr {[dict exists $domain [$inst getName]] ? [dict get $domain [$inst getName]] : "none"}]]
+    }
+    set clocks [lsort -unique $clocks]
+    set expected [lindex $scan_chains $index]
+    set last [lindex $flops end]
+    set ends_ok 1
+    if {[llength $flops]} {
+        set out [[$last findITerm QN] getNet]
+        set reaches_port 0
+        foreach iterm [$out getITerms] {
+            set gate [$iterm getInst]
+            if {[$iterm isInputSignal] && [[[$gate findITerm Y] getNet] getBTerms] ne ""} {
+                foreach bterm [[[$gate findITerm Y] getNet] getBTerms] {
+                    if {[$bterm getName] eq "scan_out\[$index\]"} {
+                        set reaches_port 1
+                    }
+                }
+            }
+        }
+        set ends_ok $reaches_port
+        # A last flop that captures another clock's flop directly is a synchronizer's first stage
+        set driver [scan_driver [[$last findITerm D] getNet]]
+        if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
+            set source [[$driver getInst] getName]
+            if {[dict exists $domain $source] && [dict get $domain $source] ne $clocks} {
+                set ends_ok 0
+            }
+        }
+    }
+    set ok [expr {[llength $flops] > 0 && $clocks eq [list $expected] && $ends_ok}]
+    if {!$ok} {
+        lappend chain_failures $index
+    }
+    verdict scan/chain_$index $ok [format "%5d flops on %s, expected %s, ends at scan_out\[%d\] %s" \
+        [llength $flops] $clocks $expected $index [expr {$ends_ok ? "cleanly" : "badly"}]]
+}
+
+# Every scan flop is on a chain, and no other flop is
+set stray 0
+set excluded 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
+        incr stray
+    }
+    if {[[$inst getMaster] isSequential] && ![string match SDFH* $master] && ![[$inst getMaster] isBlock] \
+            && ![string match ICG* $master]} {
+        incr excluded
+    }
+}
+verdict scan/coverage [expr {$stray == 0}] "$stray scan flops off every chain, $excluded asynchronous flops left off"
+
+puts "$failures checks failed"
+exit [expr {$failures ? 1 : 0}]
