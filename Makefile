@@ -16,8 +16,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 FLOW_COMMON := flow/cascabel_dfs/setup.tcl flow/lib/stage.tcl
 SYNTH_INPUTS = flow/synth.tcl flow/cascabel_dfs/setup.tcl $(DESIGN_JSON) $(RTL_FILES)
-FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/floorplan.tcl flow/scan.tcl flow/lib/pins.tcl \
-	constraints/cascabel_dfs_func.sdc
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/floorplan.tcl flow/scan.tcl flow/lib/pins.tcl
 PDN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/lib/pins.tcl \
 	constraints/cascabel_dfs_func.sdc

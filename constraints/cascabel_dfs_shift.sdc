@@ -73,3 +73,35 @@ set_input_delay {*}[at_mean_arrival clk_ring] -max 4000.0 $ring_inputs
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0.0 $ring_inputs
 set_output_delay {*}[at_mean_arrival clk_ring] -max 4000.0 $ring_outputs
 set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0 $ring_outputs
+
+# Report FIFO, clk_qtr to clk_fab
+# Bound the Gray write pointer, the FIFO words and the flush handshake to one shift period instead of cutting them, so a word has settled before its pointer is synchronized.
+set_max_delay 10000.0 -ignore_clock_latency -from [all_registers -clock clk_qtr] -to [all_registers -clock clk_fab]
+# Drop hold on the same crossing, since the synchronizers take any arrival.
+set_false_path -hold -from [all_registers -clock clk_qtr] -to [all_registers -clock clk_fab]
+
+# Report FIFO, clk_fab to clk_qtr
+# Bound the Gray read pointer and the reset handshake to one shift period.
+set_max_delay 10000.0 -ignore_clock_latency -from [all_registers -clock clk_fab] -to [all_registers -clock clk_qtr]
+# Drop hold on the same crossing, since the synchronizers take any arrival.
+set_false_path -hold -from [all_registers -clock clk_fab] -to [all_registers -clock clk_qtr]
+
+# Configuration set, clk_ring to clk_core
+# Bound the held configuration set and its toggle to one shift period, so the set is stable before the synchronized toggle takes it. all_registers -clock clk_core also returns the divided clocks' registers, which are equally asynchronous to clk_ring.
+set_max_delay 10000.0 -ignore_clock_latency -from [all_registers -clock clk_ring] -to [all_registers -clock clk_core]
+# Drop hold on the same crossing, since the toggle synchronizer takes any arrival.
+set_false_path -hold -from [all_registers -clock clk_ring] -to [all_registers -clock clk_core]
+
+# Status snapshot and core reset level, clk_core to clk_ring
+# Bound the held snapshot, its toggle and the reset level to one shift period.
+set_max_delay 10000.0 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_ring]
+# Drop hold on the same crossing, since the synchronizers take any arrival.
+set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_ring]
+
+# Reset pins
+# Bound each asynchronous reset pin to one shift period, since its synchronizer releases it.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_fab_n]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_ring_n]
+# Drop hold from the reset pins, since they assert asynchronously.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]

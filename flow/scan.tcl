@@ -90,9 +90,10 @@ proc stitch_scan_chains {chain_clocks} {
     set db [ord::get_db]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-    # Sort scan flops by clock
+    # Sort scan flops by clock. all_registers -clock clk_core also returns the divided clocks'
+    # registers, so clk_core goes first and the divided clocks overwrite it.
     set domain [dict create]
-    foreach clock [lsort -unique $chain_clocks] {
+    foreach clock [concat clk_core [lsearch -all -inline -not [lsort -unique $chain_clocks] clk_core]] {
         foreach cell [all_registers -clock $clock -cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {[string match SDFH* [[$inst getMaster] getName]]} {

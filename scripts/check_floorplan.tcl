@@ -218,10 +218,11 @@ verdict layers/supply_pins [expr {$supply_layers eq $spec_top_layer}] "block sup
 
 # Trace each chain from scan_in to scan_out
 puts "check: scan chains"
+# all_registers -clock clk_core also returns the divided clocks' registers, which the later clocks overwrite
 set domain [dict create]
 foreach clock {clk_core clk_half clk_qtr clk_fab clk_ring} {
     foreach cell [all_registers -clock $clock -cells] {
-        dict lappend domain [[sta::sta_to_db_inst $cell] getName] $clock
+        dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
     }
 }
 set on_chain [dict create]

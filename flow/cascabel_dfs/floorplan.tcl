@@ -9,8 +9,6 @@ read_libraries
 read_physical
 read_verilog $out_dir/1_synth.v
 link_design $design_name
-set_parasitics
-read_constraints func
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]

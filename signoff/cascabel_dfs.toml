@@ -1,0 +1,39 @@
+# Cascabel-DFS sign-off configuration
+
+include = ["signoff/cascabel_dfs.limits.toml", "signoff/cascabel_dfs.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cascabel_dfs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cascabel_dfs_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for SDFH cells and stitches eight chains after global placement; scan_out is gated low by scan_mode"
