@@ -13,50 +13,50 @@ module best_state_search (
     return (upper[16:6] < lower[16:6]) ? upper : lower;
   endfunction
 
-  logic [7:0][13:0] group_best;
-  logic [7:0][16:0] group_best_next;
-  logic [16:0]      overall_next;
+  logic [16:0] pair [32];
+  logic [16:0] quad [16];
+  logic [16:0] group_next [8];
+  logic [13:0] group_best [8];
+  logic [16:0] overall_pair [4];
+  logic [16:0] overall_quad [2];
+  logic [16:0] overall_next;
 
   // Reduce each group of eight states
-  always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      logic [7:0][16:0] candidate;
-      logic [3:0][16:0] pair;
-      logic [1:0][16:0] quad;
-      for (int member = 0; member < 8; member++) begin
-        candidate[member] = {metrics[8*group + member], 6'(8*group + member)};
-      end
-      for (int index = 0; index < 4; index++) begin
-        pair[index] = pick(candidate[2*index], candidate[2*index + 1]);
-      end
-      for (int index = 0; index < 2; index++) begin
-        quad[index] = pick(pair[2*index], pair[2*index + 1]);
-      end
-      group_best_next[group] = pick(quad[0], quad[1]);
-    end
+  for (genvar index = 0; index < 32; index++) begin : g_pair
+    assign pair[index] = pick({metrics[2*index], 6'(2*index)}, {metrics[2*index + 1], 6'(2*index + 1)});
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_quad
+    assign quad[index] = pick(pair[2*index], pair[2*index + 1]);
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_group
+    assign group_next[index] = pick(quad[2*index], quad[2*index + 1]);
   end
 
   // Reduce the eight groups
-  always_comb begin
-    logic [3:0][16:0] pair;
-    logic [1:0][16:0] quad;
-    for (int index = 0; index < 4; index++) begin
-      pair[index] = pick({group_best[2*index][13:3], 3'(2*index), group_best[2*index][2:0]},
-                         {group_best[2*index + 1][13:3], 3'(2*index + 1), group_best[2*index + 1][2:0]});
-    end
-    for (int index = 0; index < 2; index++) begin
-      quad[index] = pick(pair[2*index], pair[2*index + 1]);
-    end
-    overall_next = pick(quad[0], quad[1]);
-  end
-
-  // Register both stages on every edge
   // A group keeps only the low three bits of its state, since the group
   // number gives the rest.
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 8; group++) begin
-      group_best[group] <= {group_best_next[group][16:6], group_best_next[group][2:0]};
+  for (genvar index = 0; index < 4; index++) begin : g_overall_pair
+    assign overall_pair[index] = pick({group_best[2*index][13:3], 3'(2*index), group_best[2*index][2:0]},
+                                      {group_best[2*index + 1][13:3], 3'(2*index + 1),
+                                       group_best[2*index + 1][2:0]});
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_overall_quad
+    assign overall_quad[index] = pick(overall_pair[2*index], overall_pair[2*index + 1]);
+  end
+
+  assign overall_next = pick(overall_quad[0], overall_quad[1]);
+
+  // Register both stages on every edge
+  for (genvar index = 0; index < 8; index++) begin : g_group_register
+    always_ff @(posedge clk) begin
+      group_best[index] <= {group_next[index][16:6], group_next[index][2:0]};
     end
+  end
+
+  always_ff @(posedge clk) begin
     best_metric <= overall_next[16:6];
     best_state  <= overall_next[5:0];
   end
