@@ -483,6 +483,17 @@ def workload(seed):
     if len(epoch.headers) < 13:
         print(f"  workload: only {len(epoch.headers)} packets fit")
         raise Redraw("workload")
+
+    # Long pulses at MAX_RUN and one frame over it
+    for length in (DEFAULT.max_run, DEFAULT.max_run + 1):
+        for _ in range(200):
+            k = rng.randrange(16)
+            frame = rng.randint(4, analysed - length - 4)
+            if planner.pulse_fits(k, frame, length):
+                inside = any(planner.covered(k, n) for n in range(frame, frame + length))
+                epoch.add_pulse(frame, length, k, 720 if inside else 300)
+                planner.take_pulse(k, frame, length)
+                break
     add_pulses(epoch, planner, 40, 4, analysed - 4)
     result = epoch.run("workload")
     found = check_records_are_pulses(epoch, result.records, "workload")
@@ -510,9 +521,9 @@ def workload(seed):
     case.write()
 
 
-def leak_config():
+def leak_config(margin=DEFAULT.margin):
     # A run of a whole short packet (240 frames) stays under MAX_RUN, so an unmasked packet gives a record
-    return Config(max_run=254)
+    return Config(margin=margin, max_run=254)
 
 
 def one_symbol(rate_code):
@@ -542,7 +553,8 @@ def ages(seed):
     case = Case("ages", seed, "hdr_age 0, typical, 214 and 215, start one frame late, windows across the wrap")
     rng = case.rng
     epoch = Epoch(rng, 560)
-    epoch.configs = [(0, leak_config())]
+    config = leak_config(margin=0x0200)
+    epoch.configs = [(0, config)]
     planner = Planner(rng)
 
     # Packets on the even subchannels, whose bins are disjoint
@@ -559,18 +571,28 @@ def ages(seed):
     # A carrier in bin 11 for 280 frames: its run saturates at 255 and gives no record
     epoch.add_tones(12, 292, {11: 260}, jitter=0.0)
     planner.take_pulse(11, 0, 300)
+
+    # Pulses in quadrature with an active packet, above the threshold but within the margin
+    quiet = []
+    for frame, subchannel in ((120, 0), (150, 2), (180, 4), (210, 6)):
+        k = (2 * subchannel + 9) % 16
+        epoch.add_pulse(frame, 2, k, 170, phase=epoch.bin_phase[k] + np.pi / 2)
+        planner.take_pulse(k, frame, 2)
+        quiet.append((frame, k))
     add_pulses(epoch, planner, 14, 4, 290)
     result = epoch.run("ages")
+    starts = {(record_fields(word)["start"], record_fields(word)["bin"]) for word in result.records}
+    assert not starts & set(quiet), starts & set(quiet)
     kinds = [outcome.kind for outcome in result.header_outcomes]
     assert kinds == ["slot"] * 4 + ["drop_age"], kinds
     found = check_records_are_pulses(epoch, result.records, "ages")
     print(f"  {found} of {len(epoch.pulses)} pulses reported")
 
-    begin(case, epoch, config=leak_config())
+    begin(case, epoch, config=config)
     case.expect(result.records)
     case.print("traffic")
     case.wait_cycle(frame_cycle(300))
-    case.check_in_effect(leak_config())
+    case.check_in_effect(config)
     close(case, epoch, result)
     case.write()
 
