@@ -38,6 +38,7 @@ module cascabel_dfs_tb;
   localparam logic [7:0] OP_WAIT_HEADERS = 8'h16;
   localparam logic [7:0] OP_WAIT_SLOTS = 8'h17;
   localparam logic [7:0] OP_RING_FIRST = 8'h18;
+  localparam logic [7:0] OP_RELEASE = 8'h19;
 
   // ring packet byte 0
   localparam logic [7:0] RING_READ_REQUEST = {2'b00, NODE_ID};
@@ -739,10 +740,8 @@ module cascabel_dfs_tb;
   end
 
   // resets
-  task automatic apply_reset(input logic [2:0] which, input real length_ns);
+  task automatic assert_reset(input logic [2:0] which);
     bit offered;
-    $display("%s reset%s%s%s low for %0.3f ns", stamp(), which[0] ? " rst_core_n" : "",
-             which[1] ? " rst_fab_n" : "", which[2] ? " rst_ring_n" : "", length_ns);
     if (which[0]) avoid_edge(core_last_rise, core_period);
     if (which[1]) avoid_edge(fab_last_rise, 2.0);
     if (which[2]) avoid_edge(ring_last_rise, 10.0);
@@ -772,8 +771,9 @@ module cascabel_dfs_tb;
       ring_resets++;
       rst_ring_n = 1'b0;
     end
+  endtask
 
-    #(length_ns);
+  task automatic release_reset(input logic [2:0] which);
     if (which[0]) begin
       avoid_edge(core_last_rise, core_period);
       rst_core_n = 1'b1;
@@ -785,6 +785,18 @@ module cascabel_dfs_tb;
     if (which[2]) begin
       avoid_edge(ring_last_rise, 10.0);
       rst_ring_n = 1'b1;
+    end
+  endtask
+
+  // Assert for the given length and release; a zero length leaves the pins
+  // asserted until a release command
+  task automatic apply_reset(input logic [2:0] which, input real length_ns);
+    $display("%s reset%s%s%s low for %0.3f ns", stamp(), which[0] ? " rst_core_n" : "",
+             which[1] ? " rst_fab_n" : "", which[2] ? " rst_ring_n" : "", length_ns);
+    assert_reset(which);
+    if (length_ns > 0.0) begin
+      #(length_ns);
+      release_reset(which);
     end
   endtask
 
@@ -913,6 +925,7 @@ module cascabel_dfs_tb;
         OP_WAIT_CYCLE: wait_until_cycle(int'(command[31:0]));
         OP_RESET: apply_reset(command[2:0], real'(command[47:8]) / 1000.0);
         OP_RING_FIRST: ring_first_access();
+        OP_RELEASE: release_reset(command[2:0]);
         OP_SAMPLES: start_samples(int'(command[23:0]), int'(command[47:24]), command[48], command[49]);
         OP_HEADERS: start_headers(int'(command[23:0]), int'(command[47:24]), command[49]);
         OP_TREADY: begin

@@ -31,6 +31,7 @@ OP = {
     "wait_records": 0x0B, "account": 0x0C, "poll": 0x0D, "figures": 0x0E, "print": 0x0F,
     "wait_offer": 0x10, "wait_transfer": 0x11, "ring_raw": 0x12, "ring_write_read": 0x13,
     "wait_config": 0x14, "wait_samples": 0x15, "wait_headers": 0x16, "wait_slots": 0x17, "ring_first": 0x18,
+    "release": 0x19,
 }
 
 REG = {
@@ -92,7 +93,7 @@ class Epoch:
                 self.spectra[n, :, k] += amplitude * scale * np.exp(1j * phase)
 
     def add_packet(self, start, mask, rate_code, length, age, beat_offset=40, centre=150, edge=100,
-                   late_start=0, energy=True, header_noise=1.0):
+                   late_start=0, energy=True, header_noise=1.0, beat_gap=0):
         frames = packet_frames(rate_code, length) - 1
         true_start = start + late_start
         amplitudes = {}
@@ -106,7 +107,7 @@ class Epoch:
                         self.add_tones(true_start, true_start + frames, {k: amplitude}, phases={k: phase})
         self.packets.append((true_start, true_start + frames, amplitudes))
         p0 = start + age
-        header = self.packet_header(rate_code, length, mask, frame_cycle(p0, beat_offset), age, header_noise)
+        header = self.packet_header(rate_code, length, mask, frame_cycle(p0, beat_offset), age, header_noise, beat_gap)
         self.headers.append(header)
         return header
 
@@ -226,6 +227,9 @@ class Case:
 
     def reset(self, which, ns=RESET_NS):
         self.op("reset", (int(round(ns * 1000)) << 8) | which)
+
+    def release(self, which):
+        self.op("release", which)
 
     def ring_first(self):
         # A ring read whose byte 0 is at clk_ring edge 3 after rst_ring_n, issued after any stream starts
@@ -477,7 +481,7 @@ def workload(seed):
         mask = rng.choice(groups)
         centre, edge = (150, 120) if width >= 80 else (220, 150)
         epoch.add_packet(start, mask, rate_code, length, age, beat_offset=rng.randint(12, 96), centre=centre,
-                         edge=edge, late_start=rng.choice((0, 0, 1)))
+                         edge=edge, late_start=rng.choice((0, 0, 1)), beat_gap=rng.choice((0, 0, 1, 3)))
         planner.take(mask, start, start + frames_long)
 
     if len(epoch.headers) < 13:
@@ -898,13 +902,27 @@ def reset_ring(seed):
     case.ring_read("RING_STATE", 0)
     case.ring_read("ORDER_ERRORS", 0)
 
+    # A long rst_core_n shows in RING_STATE, and a set written during it waits for the core
+    case.print("long")
+    case.reset(CORE, ns=0)
+    case.wait_ns(200)
+    case.write_config(first)
+    case.wait_ns(200)
+    case.ring_read("RING_STATE", 3)
+    case.release(CORE)
+    case.start_samples(loop, loop=True)
+    case.op("wait_config", 5000)
+    settle(case)
+    case.ring_read("RING_STATE", 0)
+    case.check_in_effect(first)
+
     # A set pending across rst_fab_n is untouched
     case.print("fab")
-    case.write_config(first)
+    case.write_config(second)
     case.reset(FAB)
     case.op("wait_config", 5000)
     settle(case)
-    case.check_in_effect(first)
+    case.check_in_effect(second)
 
     # All three at their minimum length together, with a set pending
     case.print("all")
