@@ -137,8 +137,10 @@ module channelizer
     .out_valid(v2), .out_re(re2), .out_im(im2), .out_slot(slot2), .out_ant(ant2)
   );
 
+  // the twiddles of a word are looked up when BF2II registers it
   fft_twiddle #(.W(14)) u_tw (
     .clk, .rst(core_rst),
+    .coef_load(v1), .coef_slot(slot1 - 4'd4),
     .in_valid(v2), .in_re(re2), .in_im(im2), .in_slot(slot2), .in_ant(ant2),
     .out_valid(vt), .out_re(ret), .out_im(imt), .out_slot(slott), .out_ant(antt)
   );

@@ -3,7 +3,10 @@
 //
 // For a word of slot t of the first radix-4 stage's output order, m0 is
 // t[1:0] and k0 is t[3] + 2 t[2]; the word is rotated by e = m0 * k0 with
-// the specification's integer table:
+// the specification's integer table. The coefficients are looked up one
+// stage ahead: coef_load pulses when the stage before this one registers a
+// word, and coef_slot is that word's slot; the coefficients are registered
+// with it, so the multipliers start from flip-flops. The rotation is
 //   re = (a c - b d + 512) >>> 10,  im = (a d + b c + 512) >>> 10.
 // The coefficients are split as c = ch * 64 + cl (cl unsigned 6 bits), so
 // the first cycle forms 15 x 7 bit partial products and the second cycle
@@ -14,6 +17,8 @@ module fft_twiddle #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                coef_load,
+  input  logic [3:0]          coef_slot,
   input  logic                in_valid,
   input  logic signed [W-1:0] in_re,
   input  logic signed [W-1:0] in_im,
@@ -29,20 +34,27 @@ module fft_twiddle #(
   localparam int PW = W + 7;   // partial product width
   localparam int SW = W + 14;  // sum width before the shift
 
-  // integer twiddles (c, d) of e = m0 * k0
-  logic signed [11:0] c, d;
+  // integer twiddles (c, d) of e = m0 * k0, registered with the input word
+  logic signed [11:0] rom_c, rom_d, c, d;
   always_comb begin
     logic [3:0] e;
-    e = 4'(in_slot[1:0] * {in_slot[2], in_slot[3]});
+    e = 4'(coef_slot[1:0] * {coef_slot[2], coef_slot[3]});
     case (e)
-      4'd1:    begin c = 12'sd946;   d = -12'sd392;  end
-      4'd2:    begin c = 12'sd724;   d = -12'sd724;  end
-      4'd3:    begin c = 12'sd392;   d = -12'sd946;  end
-      4'd4:    begin c = 12'sd0;     d = -12'sd1024; end
-      4'd6:    begin c = -12'sd724;  d = -12'sd724;  end
-      4'd9:    begin c = -12'sd946;  d = 12'sd392;   end
-      default: begin c = 12'sd1024;  d = 12'sd0;     end
+      4'd1:    begin rom_c = 12'sd946;   rom_d = -12'sd392;  end
+      4'd2:    begin rom_c = 12'sd724;   rom_d = -12'sd724;  end
+      4'd3:    begin rom_c = 12'sd392;   rom_d = -12'sd946;  end
+      4'd4:    begin rom_c = 12'sd0;     rom_d = -12'sd1024; end
+      4'd6:    begin rom_c = -12'sd724;  rom_d = -12'sd724;  end
+      4'd9:    begin rom_c = -12'sd946;  rom_d = 12'sd392;   end
+      default: begin rom_c = 12'sd1024;  rom_d = 12'sd0;     end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_load) begin
+      c <= rom_c;
+      d <= rom_d;
+    end
   end
 
   logic signed [6:0] cl, dl;   // low six bits, zero extended

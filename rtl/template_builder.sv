@@ -164,10 +164,34 @@ module template_builder
   end
 
   // slot state from the registered span words
-  logic [15:0] sp_start, sp_end, d;
+  //
+  // With d = (f - start) mod 2^16 and L = (end - start) mod 2^16, the table's
+  // conditions are computed without forming d, from comparisons of start and
+  // end with f and with per-frame constants registered from f (f holds from
+  // cycle 1, the constants from cycle 2, the first evaluation is in cycle 4):
+  //   pending (d >= 65280): (start - (f + 1)) mod 2^16 < 256, an 8-bit
+  //     comparison of the low bytes choosing one of two high-byte equalities;
+  //   d < 16 and d mod 16: a 4-bit comparison of the low nibbles choosing
+  //     one of two 12-bit equalities, and a 4-bit difference;
+  //   d > L: f and end on the same side of start: f > end; f wrapped past
+  //     2^16 and end not: always; end wrapped and f not: never.
+  // The equivalence with the table's arithmetic is proved for all inputs.
+  logic [11:0] k_fhm1;   // f[15:4] - 1
+  logic [15:0] k_g;      // f + 1
+  logic [7:0]  k_gh1;    // (f + 1)[15:8] + 1
+
+  always_ff @(posedge clk) begin
+    k_fhm1 <= delayed_frame[15:4] - 12'd1;
+    k_g    <= delayed_frame + 16'd1;
+    k_gh1  <= delayed_frame[15:8] + {7'd0, delayed_frame[7:0] == 8'hFF} + 8'd1;
+  end
+
+  logic [15:0] sp_start, sp_end;
   logic [7:0]  sp_mask;
   logic        sp_blank;
   logic        sv, pending, ended, st_blank, st_head, st_train, st_active;
+  logic        lo_le, d_lt16, d_lt2, d_lt10;
+  logic [3:0]  d_lo;
   logic        f_lt_start, end_lt_start, f_gt_end, d_gt_l;
   logic [15:0] binset;
 
@@ -178,25 +202,26 @@ module template_builder
   assign binset   = bins_of(sp_mask);
 
   assign sv = ev_on && ev_valid;
-  assign d  = delayed_frame - sp_start;
 
-  // d > L, with d = (f - start) mod 2^16 and L = (end - start) mod 2^16,
-  // from three comparisons of the registered values side by side:
-  //   f and end on the same side of start: f > end;
-  //   f wrapped past 2^16 and end not:     always;
-  //   end wrapped and f not:               never.
+  assign pending = (sp_start[7:0] >= k_g[7:0]) ? (sp_start[15:8] == k_g[15:8])
+                                               : (sp_start[15:8] == k_gh1);
+
+  assign lo_le  = sp_start[3:0] <= delayed_frame[3:0];
+  assign d_lo   = delayed_frame[3:0] - sp_start[3:0];
+  assign d_lt16 = lo_le ? (sp_start[15:4] == delayed_frame[15:4]) : (sp_start[15:4] == k_fhm1);
+  assign d_lt2  = d_lt16 && (d_lo < 4'(HEAD_FRAMES));
+  assign d_lt10 = d_lt16 && (d_lo < 4'(HEAD_FRAMES + TRAIN_FRAMES));
+
   assign f_lt_start   = delayed_frame < sp_start;
   assign end_lt_start = sp_end < sp_start;
   assign f_gt_end     = delayed_frame > sp_end;
   assign d_gt_l       = (f_lt_start == end_lt_start) ? f_gt_end : f_lt_start;
 
-  assign pending   = (d[15:8] == 8'hFF);                  // d >= 65280
   assign ended     = !pending && d_gt_l;
   assign st_blank  = !pending && !d_gt_l && sp_blank;
-  assign st_head   = !pending && !d_gt_l && !sp_blank && (d < 16'(HEAD_FRAMES));
-  assign st_train  = !pending && !d_gt_l && !sp_blank && !(d < 16'(HEAD_FRAMES))
-                     && (d < 16'(HEAD_FRAMES + TRAIN_FRAMES));
-  assign st_active = !pending && !d_gt_l && !sp_blank && !(d < 16'(HEAD_FRAMES + TRAIN_FRAMES));
+  assign st_head   = !pending && !d_gt_l && !sp_blank && d_lt2;
+  assign st_train  = !pending && !d_gt_l && !sp_blank && !d_lt2 && d_lt10;
+  assign st_active = !pending && !d_gt_l && !sp_blank && !d_lt10;
 
   assign scan_template = t_q;
   assign scan_acc      = (sv && st_active) ? binset : 16'd0;
