@@ -7,7 +7,6 @@ module decode_sequencer (
   output logic       decode_start,
   output logic [2:0] subchannel,
   output logic [4:0] step,
-  output logic       soft_load,
   output logic       first_step,
   output logic       acs_gate_enable,
   output logic       write_enable,
@@ -64,8 +63,6 @@ module decode_sequencer (
       end
     end
   end
-
-  assign soft_load = feeding;
 
   // Carry each step through soft values, branch metrics and the array
   always_ff @(posedge clk) begin

@@ -40,7 +40,6 @@ module header_decoder (
   logic              decode_start;
   logic [2:0]        subchannel;
   logic [4:0]        step;
-  logic              soft_load;
   logic [3:0]        soft_first;
   logic [3:0]        soft_second;
   logic              first_step;
@@ -110,7 +109,6 @@ module header_decoder (
     .decode_start    (decode_start),
     .subchannel      (subchannel),
     .step            (step),
-    .soft_load       (soft_load),
     .first_step      (first_step),
     .acs_gate_enable (acs_gate_enable),
     .write_enable    (write_enable),
@@ -128,7 +126,6 @@ module header_decoder (
     .capture_buffer (capture_buffer),
     .subchannel     (subchannel),
     .step           (step),
-    .load           (soft_load),
     .soft_first     (soft_first),
     .soft_second    (soft_second)
   );

@@ -5,7 +5,6 @@ module soft_select (
   input  logic [24*64-1:0] capture_buffer,
   input  logic [2:0]       subchannel,
   input  logic [4:0]       step,
-  input  logic             load,
   output logic [3:0]       soft_first,
   output logic [3:0]       soft_second
 );
@@ -36,14 +35,13 @@ module soft_select (
     end
   end
 
-  // Register the step's pair
+  // Register the step's pair on every edge
   // This multiplexer is the whole path from the clk_core capture buffer to
-  // clk_half, so nothing else may be placed between it and these registers.
+  // clk_half, so the registers take no enable and nothing else may be placed
+  // between them and the buffer.
   always_ff @(posedge clk) begin
-    if (load) begin
-      soft_first  <= first_values[{subchannel, step}];
-      soft_second <= second_values[{subchannel, step}];
-    end
+    soft_first  <= first_values[{subchannel, step}];
+    soft_second <= second_values[{subchannel, step}];
   end
 
 endmodule

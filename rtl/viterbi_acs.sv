@@ -30,33 +30,42 @@ module viterbi_acs (
 
   // Run one step in every state
   // Every enabled edge of acs_clk is a trellis step, so the registers below
-  // take no enable of their own.
+  // take no enable of their own. The first step of a subchannel starts from
+  // metric 0 in state 0 and 512 elsewhere. Its result is selected after the
+  // compare rather than at the adders, which keeps the widely loaded
+  // first_step off the start of the add-compare-select path.
   for (genvar s = 0; s < STATES; s++) begin : g_state
     localparam int EVEN = 2 * (s % 32);
     localparam int ODD  = EVEN + 1;
     localparam logic [1:0] EVEN_OUTPUT = expected(s >= 32, 6'(EVEN));
     localparam logic [1:0] ODD_OUTPUT  = expected(s >= 32, 6'(ODD));
 
-    logic [10:0] even_start;
-    logic [10:0] odd_start;
     logic [10:0] even_sum;
     logic [10:0] odd_sum;
     logic        take_odd;
+    logic [10:0] first_metric;
+    logic        first_odd;
 
-    if (EVEN == 0) begin : g_zero
-      assign even_start = first_step ? 11'd0 : metrics[EVEN];
-    end else begin : g_other
-      assign even_start = first_step ? OTHER_START : metrics[EVEN];
+    assign even_sum = metrics[EVEN] + 11'(branch[EVEN_OUTPUT]);
+    assign odd_sum  = metrics[ODD] + 11'(branch[ODD_OUTPUT]);
+    assign take_odd = odd_sum < even_sum;
+
+    if (EVEN == 0) begin : g_from_zero
+      assign first_odd    = 1'b0;
+      assign first_metric = 11'(branch[EVEN_OUTPUT]);
+    end else begin : g_from_other
+      assign first_odd    = branch[ODD_OUTPUT] < branch[EVEN_OUTPUT];
+      assign first_metric = OTHER_START + 11'(first_odd ? branch[ODD_OUTPUT] : branch[EVEN_OUTPUT]);
     end
-    assign odd_start = first_step ? OTHER_START : metrics[ODD];
-
-    assign even_sum  = even_start + 11'(branch[EVEN_OUTPUT]);
-    assign odd_sum   = odd_start + 11'(branch[ODD_OUTPUT]);
-    assign take_odd  = odd_sum < even_sum;
 
     always_ff @(posedge acs_clk) begin
-      metrics[s]   <= take_odd ? odd_sum : even_sum;
-      decisions[s] <= take_odd;
+      if (first_step) begin
+        metrics[s]   <= first_metric;
+        decisions[s] <= first_odd;
+      end else begin
+        metrics[s]   <= take_odd ? odd_sum : even_sum;
+        decisions[s] <= take_odd;
+      end
     end
   end
 
