@@ -78,20 +78,20 @@ $(BUILD)/7_clock.odb: $(BUILD)/clock.sum | $(BUILD)/6_place_detail.odb
 	$(TIME) -o $(BUILD)/logs/7_clock.time $(OPENROAD) flow/cascabel_dfs/clock.tcl > $(BUILD)/logs/7_clock.log
 	@echo "clock: $$(cat $(BUILD)/logs/7_clock.time)"
 
-# Flow checks on the globally placed database
+# Flow checks on the globally placed database; the floorplan check needs legal cells, so it reads the repaired one
 flow-checks: $(BUILD)/4_place_global.odb
 	for mode in func shift; do \
 		STAGE=4_place_global MODE=$$mode $(OPENROAD) flow/cascabel_dfs/checks.tcl 2>&1 \
 			| tee $(BUILD)/logs/flow_checks_$$mode.log | grep -E "^(PASS|FAIL|  )| checks failed" || exit 1; \
 	done
 
-check-floorplan: $(BUILD)/4_place_global.odb
-	STAGE=4_place_global SETTINGS=flow/cascabel_dfs/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+check-floorplan: $(BUILD)/6_place_detail.odb
+	STAGE=6_place_detail SETTINGS=flow/cascabel_dfs/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BUILD)/logs/check_floorplan.log
 
 # The same check on a settings file that breaks the targets; it must fail
-check-floorplan-bad: $(BUILD)/4_place_global.odb
-	@if STAGE=4_place_global SETTINGS=tests/cases/bad_floorplan_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+check-floorplan-bad: $(BUILD)/6_place_detail.odb
+	@if STAGE=6_place_detail SETTINGS=tests/cases/bad_floorplan_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a bad settings file"; exit 1; \
 	else \

@@ -1,6 +1,7 @@
 # Cascabel-DFS floorplan and scan check
 
 source flow/lib/stage.tcl
+source flow/scan.tcl
 source $::env(SETTINGS)
 puts "check: settings from $::env(SETTINGS), database $::env(STAGE)"
 read_libraries
@@ -124,32 +125,37 @@ foreach inst [$block getInsts] {
 }
 verdict macros/keep_out [expr {$intruders == 0}] "$intruders cells inside a macro's halo"
 
-# Check that each macro's pin edge faces the cells that its pins connect to
+# Check that each macro's pin edge opens onto the cells on its data and control pins.
+# The clock pin and shared nets of more than 32 pins say nothing about the side, so they are skipped.
 set facing {}
 foreach inst $macros {
     set box [$inst getBBox]
     set pins_west [expr {[$inst getOrient] eq "R0"}]
     set edge [expr {$pins_west ? [$box xMin] : [$box xMax]}]
-    set sum 0.0
-    set count 0
+    set near 0
+    set far 0
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[string match *clk* [[$iterm getMTerm] getName]] || [llength [$net getITerms]] > 32} continue
         foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
-            lassign [$cell getLocation] x y
-            set sum [expr {$sum + $x}]
-            incr count
+            if {[[$cell getMaster] isBlock]} continue
+            set x [lindex [$cell getLocation] 0]
+            if {($pins_west && $x < $edge) || (!$pins_west && $x > $edge)} {
+                incr near
+            } else {
+                incr far
+            }
         }
     }
-    set mean [expr {$count ? $sum / $count : $edge}]
-    set faces [expr {$pins_west ? $mean < $edge : $mean > $edge}]
+    set share [expr {$near + $far ? double($near) / ($near + $far) : 0.0}]
     set open [expr {$pins_west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
-    if {!$faces || [um $open] < $macro_channel_um} {
-        lappend facing [format "%s pins %s, logic at %.1f um, edge at %.1f um" [$inst getName] \
-            [expr {$pins_west ? "west" : "east"}] [um $mean] [um $edge]]
+    set detail [format "%s pins %s, %.0f%% of their cells on that side" [$inst getName] \
+        [expr {$pins_west ? "west" : "east"}] [expr {100 * $share}]]
+    puts "  $detail"
+    if {$share < 0.6 || [um $open] < $macro_channel_um} {
+        lappend facing $detail
     }
 }
 verdict macros/pins_face_logic [expr {[llength $facing] == 0}] "pin edges open onto their logic [join $facing {; }]"
@@ -226,17 +232,39 @@ foreach clock {clk_core clk_half clk_qtr clk_fab clk_ring} {
     }
 }
 set on_chain [dict create]
-set chain_failures {}
+
+# Follow a net through buffers to the port that it drives
+proc reaches_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+            if {[reaches_port [[$cell findITerm Y] getNet] $name]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 for {set index 0} {$index < 8} {incr index} {
+    # Walk from scan_in through each SI pin, across any repair buffers
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set flops {}
+    set gate ""
     while {$net ne "NULL"} {
         set next "NULL"
-        foreach iterm [$net getITerms] {
+        foreach iterm [scan_loads $net] {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 set inst [$iterm getInst]
                 lappend flops $inst
                 set next [[$inst findITerm QN] getNet]
+            } elseif {[[$iterm getInst] getName] eq "scan_out_gate_$index"} {
+                set gate [$iterm getInst]
             }
         }
         set net $next
@@ -244,28 +272,15 @@ for {set index 0} {$index < 8} {incr index} {
     set clocks {}
     foreach inst $flops {
         dict set on_chain [$inst getName] $index
-        set clocks [concat $clocks [expr {[dict exists $domain [$inst getName]] ? [dict get $domain [$inst getName]] : "none"}]]
+        lappend clocks [expr {[dict exists $domain [$inst getName]] ? [dict get $domain [$inst getName]] : "none"}]
     }
     set clocks [lsort -unique $clocks]
     set expected [lindex $scan_chains $index]
-    set last [lindex $flops end]
-    set ends_ok 1
+    set ends_ok [expr {$gate ne "" && [reaches_port [[$gate findITerm Y] getNet] "scan_out\[$index\]"]}]
+
+    # A last flop that captures another clock's flop directly is a synchronizer's first stage
     if {[llength $flops]} {
-        set out [[$last findITerm QN] getNet]
-        set reaches_port 0
-        foreach iterm [$out getITerms] {
-            set gate [$iterm getInst]
-            if {[$iterm isInputSignal] && [[[$gate findITerm Y] getNet] getBTerms] ne ""} {
-                foreach bterm [[[$gate findITerm Y] getNet] getBTerms] {
-                    if {[$bterm getName] eq "scan_out\[$index\]"} {
-                        set reaches_port 1
-                    }
-                }
-            }
-        }
-        set ends_ok $reaches_port
-        # A last flop that captures another clock's flop directly is a synchronizer's first stage
-        set driver [scan_driver [[$last findITerm D] getNet]]
+        set driver [scan_driver [[[lindex $flops end] findITerm D] getNet]]
         if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
             set source [[$driver getInst] getName]
             if {[dict exists $domain $source] && [dict get $domain $source] ne $clocks} {
@@ -273,12 +288,31 @@ for {set index 0} {$index < 8} {incr index} {
             }
         }
     }
-    set ok [expr {[llength $flops] > 0 && $clocks eq [list $expected] && $ends_ok}]
-    if {!$ok} {
-        lappend chain_failures $index
+    # A synchronizer's first stage must be followed on the chain by its own second stage
+    set split 0
+    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+        set inst [lindex $flops $position]
+        set driver [scan_driver [[$inst findITerm D] getNet]]
+        if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} continue
+        set source [[$driver getInst] getName]
+        if {![dict exists $domain $source] || [dict get $domain $source] eq [dict get $domain [$inst getName]]} continue
+        set stages {}
+        foreach load [scan_loads [[$inst findITerm QN] getNet]] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend stages [$load getInst]
+            }
+        }
+        if {[llength $stages] == 1 && [lindex $stages 0] ne [lindex $flops [expr {$position + 1}]]} {
+            incr split
+        }
     }
-    verdict scan/chain_$index $ok [format "%5d flops on %s, expected %s, ends at scan_out\[%d\] %s" \
-        [llength $flops] $clocks $expected $index [expr {$ends_ok ? "cleanly" : "badly"}]]
+    if {$split} {
+        set ends_ok 0
+        puts "  chain $index separates $split synchronizer stages"
+    }
+    set ok [expr {[llength $flops] > 0 && $clocks eq [list $expected] && $ends_ok}]
+    verdict scan/chain_$index $ok [format "%5d flops on %s, expected %s, %s" [llength $flops] $clocks $expected \
+        [expr {$ends_ok ? "ends cleanly at scan_out\[$index\]" : "ends badly"}]]
 }
 
 # Every scan flop is on a chain, and no other flop is

@@ -120,7 +120,8 @@ place_at $template [expr {$core_width - $template_width}] $template_y R0
 
 # Stack span A over span B flush with the east edge, a channel below the template
 lassign [macro_size $span_a] span_width span_height
-set span_a_y [expr {$template_y - $macro_channel_um - $span_height}]
+set template_bottom [expr {[[$template getBBox] yMin] / double($dbu) - $margin}]
+set span_a_y [expr {floor(($template_bottom - $macro_channel_um - $span_height) / 0.048) * 0.048}]
 place_at $span_a [expr {$core_width - $span_width}] $span_a_y R0
 place_at $span_b [expr {$core_width - $span_width}] [expr {$span_a_y - $span_height}] R0
 
