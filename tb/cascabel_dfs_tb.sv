@@ -710,6 +710,7 @@ module cascabel_dfs_tb;
   // SLOT_WRITES is read on both sides of SLOT_LATENCY, so that the latency
   // is taken only from a snapshot that holds the same write count.
   bit poll_on = 1'b0;
+  int write_phase [1024];
   int poll_writes = 0;
   int slots_logged = 0;
   int latency_max = 0;
@@ -731,6 +732,8 @@ module cascabel_dfs_tb;
         $display("%s header %0d (last beat at cycle %0d): slot write %0d, latency %0d cycles", stamp(), header,
                  (header >= 0) ? header_last_cycle[header] : -1, writes_before[15:0], latency[15:0]);
         if (int'(latency[15:0]) > latency_max) latency_max = int'(latency[15:0]);
+        if (header >= 0 && slots_logged < 1024)
+          write_phase[slots_logged] = (header_last_cycle[header] + int'(latency[15:0])) % 112;
         if (latency[15:0] > 16'd4480) fail($sformatf("slot latency %0d exceeds 4480 cycles", latency[15:0]));
         if (latency[15:0] < 16'd24) fail($sformatf("slot latency %0d is implausibly short", latency[15:0]));
         slots_logged++;
@@ -867,6 +870,34 @@ module cascabel_dfs_tb;
                      offered_lost_epoch));
   endtask
 
+  // Slot writes fall in cycles 66 to 111 after F, and F comes every 112
+  // cycles at the nominal sample rate, so the write cycles taken modulo 112
+  // must lie within 46 consecutive values.
+  task automatic check_write_phases();
+    int widest_gap;
+    int gap;
+    bit seen [112];
+    int first;
+    int previous;
+    if (slots_logged < 2) return;
+    for (int i = 0; i < 112; i++) seen[i] = 1'b0;
+    for (int i = 0; i < slots_logged && i < 1024; i++) seen[write_phase[i]] = 1'b1;
+    first = -1;
+    previous = -1;
+    widest_gap = 0;
+    for (int i = 0; i < 112; i++) begin
+      if (seen[i]) begin
+        if (first < 0) first = i;
+        else if (i - previous > widest_gap) widest_gap = i - previous;
+        previous = i;
+      end
+    end
+    gap = first + 112 - previous;
+    if (gap > widest_gap) widest_gap = gap;
+    $display("%s slot writes span %0d cycles of the frame", stamp(), 112 - widest_gap);
+    if (112 - widest_gap > 45) fail("slot writes fall outside one 46-cycle window of the frame");
+  endtask
+
   // The last frame fed is never processed, since its energies complete only
   // when the next frame's samples enter, so the workload's cycles run from
   // its first sample to the first sample of its last frame.
@@ -880,6 +911,7 @@ module cascabel_dfs_tb;
     if (frames == 0) fail("no residual frames counted");
     else $display("FIGURE frame_cycles %0.3f", cycles / real'(frames));
     $display("FIGURE slot_latency_cycles %0d", latency_max);
+    check_write_phases();
   endtask
 
   // watchdog
