@@ -37,8 +37,12 @@ module pulse_extractor
   logic [15:0] run_peak [BINS];
   logic [18:0] run_sum [BINS];
 
+  logic        step_valid;
+  logic [3:0]  step_bin;
   logic        hit;
   logic [15:0] value;
+  logic [15:0] step_frame;
+  logic [7:0]  step_max_run;
   logic        in_run;
   logic [7:0]  next_length;
   logic [15:0] next_start;
@@ -56,17 +60,16 @@ module pulse_extractor
   logic        write_now;
 
   // Walk the bins once per residual frame
-  // res_toggle and the residual registers change together at one clk_core
-  // edge and then hold for at least 112 clk_core cycles, so the 16 steps
-  // read them directly.
   always_ff @(posedge clk_qtr) begin
     if (qtr_rst) begin
       toggle_seen <= res_toggle;
       busy <= 1'b0;
       bin <= '0;
+      step_valid <= 1'b0;
       frame_end <= 1'b0;
     end else begin
-      frame_end <= busy && (bin == 4'd15);
+      step_valid <= busy;
+      frame_end <= step_valid && (step_bin == 4'd15);
       if (busy) begin
         bin <= bin + 4'd1;
         if (bin == 4'd15) begin
@@ -80,45 +83,54 @@ module pulse_extractor
     end
   end
 
+  // Register the bin's residual on clk_qtr
+  // The clk_core residual registers hold for a whole frame, but the path is
+  // timed in one clk_core period, so only the bin multiplexer stands on it.
+  always_ff @(posedge clk_qtr) begin
+    step_bin <= bin;
+    hit <= res_hit[bin];
+    value <= res_value[16 * bin +: 16];
+    step_frame <= res_frame;
+    step_max_run <= res_max_run;
+  end
+
   // Step the current bin's tracker
-  assign hit = res_hit[bin];
-  assign value = res_value[16 * bin +: 16];
-  assign in_run = run_length[bin] != 8'd0;
-  assign sum_wide = {1'b0, run_sum[bin]} + {4'b0, value};
+  assign in_run = run_length[step_bin] != 8'd0;
+  assign sum_wide = {1'b0, run_sum[step_bin]} + {4'b0, value};
 
   always_comb begin
     if (!hit) begin
       next_length = 8'd0;
     end else if (!in_run) begin
       next_length = 8'd1;
-    end else if (run_length[bin] == 8'hFF) begin
+    end else if (run_length[step_bin] == 8'hFF) begin
       next_length = 8'hFF;
     end else begin
-      next_length = run_length[bin] + 8'd1;
+      next_length = run_length[step_bin] + 8'd1;
     end
   end
 
   always_comb begin
     if (!in_run) begin
-      next_start = res_frame;
+      next_start = step_frame;
       next_peak = value;
       next_sum = {3'b0, value};
     end else begin
-      next_start = run_start[bin];
-      next_peak = (value > run_peak[bin]) ? value : run_peak[bin];
+      next_start = run_start[step_bin];
+      next_peak = (value > run_peak[step_bin]) ? value : run_peak[step_bin];
       next_sum = sum_wide[19] ? SUM_LIMIT : sum_wide[18:0];
     end
   end
 
   // Report a run that ends within MAX_RUN
-  assign emit = busy && !hit && in_run && (run_length[bin] <= res_max_run) && (run_length[bin] != 8'hFF);
-  assign record = {run_start[bin], bin, run_length[bin], run_peak[bin], run_sum[bin]};
+  assign emit = step_valid && !hit && in_run && (run_length[step_bin] <= step_max_run) && (run_length[step_bin] != 8'hFF);
+  assign record = {run_start[step_bin], step_bin, run_length[step_bin], run_peak[step_bin], run_sum[step_bin]};
 
   // Clock each tracker only at its own step
   for (genvar k = 0; k < BINS; k++) begin : gen_bin
     logic tracker_clk;
 
-    assign bin_enable[k] = (busy && (bin == 4'(k))) || qtr_rst;
+    assign bin_enable[k] = (step_valid && (step_bin == 4'(k))) || qtr_rst;
 
     clock_gate u_gate (
       .clk         (clk_qtr),
