@@ -979,17 +979,23 @@ def errors(seed):
     headers.append(noise)
     headers.append(epoch.packet_header(0b0011, 10, 4, epoch.frame_cycle(66, 40), 215))
 
-    # Noisy headers of every width, some of which fail the L-SIG checks
+    # Noisy headers of every width. Most are drawn again until they just pass, so that
+    # any error in the branch metrics or the best-state search tips them over.
     written = 2
     p0 = 73
     for index in range(30):
         width = rng.choice((20, 40, 80, 160))
         mask = rng.choice(subchannel_groups(width))
         rate_code = rng.choice(list(N_DBPS))
-        header = epoch.packet_header(rate_code, rng.randrange(4096), mask, epoch.frame_cycle(p0, 40),
-                                     rng.randint(0, 60), noise=rng.uniform(4.0, 9.0))
+        length = rng.randrange(4096)
+        for attempt in range(60):
+            header = epoch.packet_header(rate_code, length, mask, epoch.frame_cycle(p0, 40), rng.randint(0, 60),
+                                         noise=rng.uniform(6.5, 9.5))
+            decoded = decode_header(header.beats)
+            if index % 5 == 4 or (decoded is not None and decoded[1:3] == (rate_code, length)):
+                break
         headers.append(header)
-        written += decode_header(header.beats) is not None
+        written += decoded is not None
         p0 += 7
 
     # Fill the slot table with long packets, and send one too many
