@@ -44,19 +44,12 @@ module cascabel_dfs_tb;
   localparam logic [7:0] RING_READ_REQUEST = {2'b00, NODE_ID};
   localparam logic [7:0] RING_WRITE_REQUEST = {2'b10, NODE_ID};
 
-  // header descriptor outcomes
+  // header descriptor outcome of a dropped header
   localparam logic [1:0] OUTCOME_DROPPED = 2'd0;
-  localparam logic [1:0] OUTCOME_SLOT = 2'd1;
-  localparam logic [1:0] OUTCOME_BLANK = 2'd2;
 
-  // run selection
+  // run selection, read by the sequencer at time 0
   string test_name;
-  real core_period;
-
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892857;
-  end
+  real core_period = 0.892857;
 
   // ports
   logic clk_core = 1'b0;
@@ -298,7 +291,6 @@ module cascabel_dfs_tb;
   int header_left = 0;
   int header_beat = 0;
   int header_due = 0;
-  int header_number = 0;
   bit header_on = 1'b0;
   bit header_junk = 1'b0;
   int headers_sent = 0;
@@ -934,6 +926,8 @@ module cascabel_dfs_tb;
     int pointer;
     bit done;
 
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892857;
     $readmemh($sformatf("tests/cases/%s/script.hex", test_name), script_word);
     $readmemh($sformatf("tests/cases/%s/samples.hex", test_name), sample_word);
     $readmemh($sformatf("tests/cases/%s/headers.hex", test_name), header_word);
