@@ -23,7 +23,7 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/li
 REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/repair.tcl constraints/cascabel_dfs_func.sdc
 CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl constraints/cascabel_dfs_func.sdc
 
-.PHONY: synth floorplan pdn place repair clock eco ci-flow flow-checks check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place repair clock eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
 	early clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -100,6 +100,11 @@ check-floorplan-bad: $(BUILD)/6_place_detail.odb
 
 early: $(BUILD)/4_place_global.odb
 	signoff run signoff/cascabel_dfs.toml --early $(BUILD)/4_place_global.odb
+
+# Picture of the placed layout, cells coloured by unit
+picture: $(BUILD)/6_place_detail.odb
+	STAGE=6_place_detail DUMP=$(BUILD)/placement.txt $(OPENROAD) scripts/layout_dump.tcl > $(BUILD)/logs/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd dump_file=$(BUILD)/placement.txt -rd png_file=runs/placement.png
 
 ci-flow: flow-checks check-floorplan check-floorplan-bad early
 

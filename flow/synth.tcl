@@ -51,8 +51,9 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis, flattened, with no adder map and no built-in ABC pass
-synth -top $top -flatten -noabc
+# Generic synthesis, flattened, with parallel-prefix carries and Booth multipliers instead of
+# the kit's full-adder map, and no built-in ABC pass. Ripple carries through MAJ cells missed 893 ps by 190 ps.
+synth -top $top -flatten -noabc -booth -extra-map +/choices/$adder_map.v
 opt -purge
 
 # Name each flop after the register it holds

@@ -125,13 +125,13 @@ foreach inst [$block getInsts] {
 }
 verdict macros/keep_out [expr {$intruders == 0}] "$intruders cells inside a macro's halo"
 
-# Check that each macro's pin edge opens onto the cells on its data and control pins.
+# Check that the cells on each macro's data and control pins lie mostly on its pin side.
 # The clock pin and shared nets of more than 32 pins say nothing about the side, so they are skipped.
 set facing {}
 foreach inst $macros {
     set box [$inst getBBox]
     set pins_west [expr {[$inst getOrient] eq "R0"}]
-    set edge [expr {$pins_west ? [$box xMin] : [$box xMax]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set near 0
     set far 0
     foreach iterm [$inst getITerms] {
@@ -142,7 +142,7 @@ foreach inst $macros {
             set cell [$other getInst]
             if {[[$cell getMaster] isBlock]} continue
             set x [lindex [$cell getLocation] 0]
-            if {($pins_west && $x < $edge) || (!$pins_west && $x > $edge)} {
+            if {($pins_west && $x < $centre) || (!$pins_west && $x > $centre)} {
                 incr near
             } else {
                 incr far

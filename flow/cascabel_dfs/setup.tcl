@@ -54,6 +54,7 @@ set tie_low "TIELOx1_ASAP7_75t_[vt_tag $flop_flavour] L"
 set abc_driver BUFx2_ASAP7_75t_[vt_tag $flop_flavour]
 set abc_load_ff 3.898
 set abc_period_ps 893
+set adder_map kogge-stone
 
 # Floorplan
 set target_utilization 0.54
