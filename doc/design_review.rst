@@ -80,10 +80,10 @@ First round
      - Either reset empties the FIFO from both ends through a synchronizer
        in each domain; the reader waits for both ends; lost words are
        counted.
-     - ``test=reset_core``, ``test=reset_fab``: each reset alone in
-       mid-traffic under backpressure, and in each cycle of a FIFO transfer
-       (``test=reset_sweep``), with the record accounting of the interface
-       description
+     - ``test=reset_core`` and ``test=reset_fab``: each reset alone in
+       mid-traffic under backpressure; ``test=reset_fab`` sweeps rst_fab_n
+       and ``test=reset_sweep`` sweeps rst_core_n across a FIFO transfer,
+       both with the record accounting of the interface description
    * - 8
      - The configuration handshake depended on its history: after
        rst_ring_n alone the core kept old thresholds, and an acknowledge

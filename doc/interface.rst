@@ -81,9 +81,9 @@ Sample port
 -----------
 
 A sample is accepted at a clk_core edge when ``smp_valid`` is high and
-``smp_ant`` is below ``ANTENNAS`` (4). The front end sends the antennas in
-the order 0, 1, 2, 3, four samples in every seven cycles, so a frame of 64
-samples takes 112 cycles. A sample is placed by its position in the
+``smp_ant`` is below ``ANTENNAS`` (2). The front end sends four antennas in
+the order 0, 1, 2, 3, four samples in every seven cycles, and the block
+combines the first two, so a frame of 32 accepted samples takes 112 cycles. A sample is placed by its position in the
 sequence, not by ``smp_ant``; a mismatch advances ORDER_ERRORS. More than
 four samples in seven cycles makes frames complete early, and a frame that
 completes less than 112 cycles after the previously processed one is not
@@ -112,10 +112,10 @@ all 64 slots in use at the write               dropped, HEADERS_DROPPED + 1
 otherwise                                      slot written, SLOT_WRITES + 1
 =============================================  =====================================
 
-The decoder is busy for about 600 clk_core cycles after the last beat, so a
+The decoder is busy for about 500 clk_core cycles after the last beat, so a
 header whose beat 0 comes within that time of the previous header's last
 beat is dropped. A slot is written at most 4,480 clk_core cycles after the
-last beat (about 600 in practice), and SLOT_LATENCY then holds that delay.
+last beat (about 550 in the workload), and SLOT_LATENCY then holds that delay.
 
 Report port
 -----------
@@ -181,7 +181,7 @@ Registers
 ========  =====================  =====  ============  ============================================
 Number    Name                   Bits   Access        Contents (reset value)
 ========  =====================  =====  ============  ============================================
-0x00      ID                     32     read          0xDF5C0104 (last byte is ANTENNAS)
+0x00      ID                     32     read          0xDF5C0102 (last byte is ANTENNAS)
 0x01      THRESHOLD              16     read, write   residual threshold (0x0100)
 0x02      MARGIN                 16     read, write   added to the threshold on bins of active
                                                       slots (0x0040)

@@ -45,8 +45,10 @@ Clock and reset   ``clock_reset``       clk_core and pins            dividers, s
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers
 (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_bits``). The sizing
-parameter is ``ANTENNAS`` in the package ``cascabel_pkg``. It is 4, and the
-design is correct for any value from 2 to 4. With fewer than 4 antennas,
+parameter is ``ANTENNAS`` in the package ``cascabel_pkg``. It is 2, the value
+that brings the first synthesis nearest the planned 50,000 cells (the run
+record of that synthesis gives the counts), and the design is correct for
+any value from 2 to 4. With fewer than 4 antennas,
 samples whose antenna index is ``ANTENNAS`` or more are ignored, and the
 frame rate is unchanged.
 
@@ -382,10 +384,10 @@ Step                                                    clk_core
                                                         cycles
 ======================================================  =============
 last beat to decode start                               4
-8 subchannels of 24 steps, last traceback, checks       about 440
-duration divider and hand-off to clk_core               about 40
+8 subchannels of 24 steps, last traceback, checks       about 450
+duration divider and hand-off to clk_core               about 30
 wait for the slot-write window and write                at most 112
-total, against the requirement of 4,480                 about 600
+total, against the requirement of 4,480                 at most about 600
 ======================================================  =============
 
 Largest accepted hdr_age
@@ -669,7 +671,8 @@ arrival window, about 780 ps remain, and 740 ps toward clk_qtr (107 ps of
 uncertainty). With a register's clock-to-output and setup (about 90 ps at SS)
 and 5% derates, every crossing carries at most about 500 ps of logic. The
 1,536-to-2 selection of the capture buffer is the deepest such path: a
-96-to-1 multiplexer for each of the two soft values, about 350 ps at SS.
+192-to-1 multiplexer for each of the two soft values (24 positions in each
+of eight subchannels), about 400 ps at SS.
 
 Timing budgets
 ~~~~~~~~~~~~~~
