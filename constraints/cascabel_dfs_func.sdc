@@ -62,8 +62,7 @@ set_output_delay {*}[at_mean_arrival clk_fab] -min 0.0 $rpt_outputs
 set chain_clocks {clk_core clk_core clk_core clk_core clk_half clk_qtr clk_fab clk_ring}
 for {set chain 0} {$chain < 8} {incr chain} {
     set clock [lindex $chain_clocks $chain]
-    set period [get_property [get_clocks $clock] period]
-    set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.3 * $period}] [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[at_mean_arrival $clock] -max 250.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
 }
 

@@ -16,6 +16,41 @@ sdc = ["constraints/cascabel_dfs_func.sdc"]
 name = "shift"
 sdc = ["constraints/cascabel_dfs_shift.sdc"]
 
+# Scan ports, which the flow stitches to every clock's chains
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Functional ports keep their functional budgets in shift mode
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]

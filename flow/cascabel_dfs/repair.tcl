@@ -14,6 +14,14 @@ foreach port {scan_en scan_mode} {
 # Repair slew, capacitance and fanout at both corners
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair the scan enable and mode trees as well. Case analysis holds them constant in
+# functional mode, which hides their 10,000-pin fanout from repair_design.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 global_connect
 save_stage 5_place_repair
 
