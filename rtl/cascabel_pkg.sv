@@ -3,7 +3,7 @@
 package cascabel_pkg;
 
   // sizing
-  localparam int ANTENNAS = 4;
+  localparam int ANTENNAS = 2;
   localparam int BINS = 16;
   localparam int SLOTS = 64;
   localparam int FRAME_CYCLES = 112;

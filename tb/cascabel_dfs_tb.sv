@@ -240,7 +240,7 @@ module cascabel_dfs_tb;
     if (!rst_core_n || upcoming < 0) begin
       if (sample_junk) begin
         smp_valid <= 1'b1;
-        smp_ant <= 2'd3;
+        smp_ant <= 2'd0;
         smp_data <= 24'h7ff801;
       end
     end else if (sample_on && upcoming > sample_due) begin
