@@ -63,7 +63,7 @@ Checks
 ``make flow-checks`` passed in both modes on the globally placed database:
 no name that matches nothing, a clean ``check_setup``, every exception on a
 real path, legal macros and a connected grid. ``scripts/check_floorplan.tcl``
-passed all 26 checks on the detailed placement. With
+passed all 25 checks on the detailed placement. With
 ``tests/cases/bad_floorplan_settings.tcl`` (70% utilization, M8, chains 3
 and 4 swapped) it failed six checks and exited 1, as ``make
 check-floorplan-bad`` requires. ``signoff run --early`` on the globally
