@@ -114,3 +114,17 @@ clean-flow:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# Tests that CI runs: the model, the bench, the sign-off's function checks and the flow through placement
+.PHONY: test model-test bench function-signoff
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	bash scripts/run_bench.sh
+
+function-signoff:
+	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
+
+test: model-test bench function-signoff ci-flow
