@@ -107,7 +107,7 @@ class Epoch:
                 self.spectra[n, :, k] += self.gain * amplitude * scale * np.exp(1j * phase)
 
     def add_packet(self, start, mask, rate_code, length, age, beat_offset=40, centre=150, edge=100,
-                   late_start=0, energy=True, header_noise=1.0, beat_gap=0):
+                   late_start=0, energy=True, header_noise=1.0, beat_gap=0, reserved_set=0):
         frames = packet_frames(rate_code, length) - 1
         true_start = start + late_start
         amplitudes = {}
@@ -121,15 +121,18 @@ class Epoch:
                         self.add_tones(true_start, true_start + frames, {k: amplitude}, phases={k: phase})
         self.packets.append((true_start, true_start + frames, amplitudes))
         p0 = start + age
-        header = self.packet_header(rate_code, length, mask, frame_cycle(p0, beat_offset), age, header_noise, beat_gap)
+        header = self.packet_header(rate_code, length, mask, frame_cycle(p0, beat_offset), age, header_noise, beat_gap,
+                                    reserved_set)
         self.headers.append(header)
         return header
 
-    def packet_header(self, rate_code, length, mask, first_cycle, age, noise=1.0, gap=0):
+    def packet_header(self, rate_code, length, mask, first_cycle, age, noise=1.0, gap=0, reserved_set=0):
         soft = []
         for j in range(8):
             if mask >> j & 1:
                 soft.append(encode_soft(rate_code, length, self.rng, noise))
+            elif reserved_set >> j & 1:
+                soft.append(encode_soft(rate_code, length, self.rng, noise, reserved=1))
             else:
                 soft.append(random_soft(self.rng))
         return Header(first_cycle, first_cycle + 23 * (gap + 1), None, age, header_beats(soft), None)
@@ -630,14 +633,19 @@ def subchannels(seed):
     epoch.configs = [(0, leak_config())]
     planner = Planner(rng)
 
-    # Stagger the eight packets so that no two sharing a bin train together
+    # Stagger the eight packets so that no two sharing a bin train together. The first header
+    # also carries its L-SIG on subchannel 4 with the reserved bit set, which must stay out of
+    # the mask, so a pulse in bin 1 while the packet trains is reported.
     for order, subchannel in enumerate((0, 2, 4, 6, 1, 3, 5, 7)):
         start = 5 + 15 * order
         p0 = 30 + 22 * order + rng.randint(0, 6)
         rate_code = rng.choice(list(N_DBPS))
         epoch.add_packet(start, 1 << subchannel, rate_code, one_symbol(rate_code), p0 - start,
-                         beat_offset=rng.randint(12, 96), header_noise=rng.uniform(3.0, 6.0))
+                         beat_offset=rng.randint(12, 96), header_noise=rng.uniform(3.0, 6.0),
+                         reserved_set=(1 << 4) if order == 0 else 0)
         planner.take(1 << subchannel, start, start + 241)
+    epoch.add_pulse(9, 2, 1, 400)
+    planner.take_pulse(1, 9, 2)
     add_pulses(epoch, planner, 16, 4, 340)
     result = epoch.run("subchannels")
     for order, outcome in enumerate(result.header_outcomes):
@@ -647,6 +655,10 @@ def subchannels(seed):
             raise Redraw("subchannels")
     found = check_records_are_pulses(epoch, result.records, "subchannels")
     print(f"  {found} of {len(epoch.pulses)} pulses reported")
+    starts = {(record_fields(word)["start"], record_fields(word)["bin"]) for word in result.records}
+    if (9, 1) not in starts:
+        print("  subchannels: the pulse beside the reserved-bit subchannel is not reported")
+        raise Redraw("subchannels")
 
     begin(case, epoch, config=leak_config())
     case.expect(result.records)
@@ -929,10 +941,16 @@ def reset_ring(seed):
     case.ring_read("RING_STATE", 0)
     case.ring_read("ORDER_ERRORS", 0)
 
-    # A long rst_core_n shows in RING_STATE, and a set written during it waits for the core
+    # A long rst_core_n shows in RING_STATE, and a set written during it waits for the core.
+    # rst_ring_n inside it leaves the status registers at zero, since the core sends no snapshot.
     case.print("long")
     case.reset(CORE, ns=0)
     case.wait_ns(200)
+    case.reset(RING)
+    case.ring_first()
+    case.wait_ns(300)
+    for name in ("RESIDUAL_FRAMES", "THRESHOLD_IN_EFFECT", "MARGIN_IN_EFFECT", "MAX_RUN_IN_EFFECT"):
+        case.ring_read(name, 0)
     case.write_config(first)
     case.wait_ns(200)
     case.ring_read("RING_STATE", 3)
