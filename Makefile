@@ -128,3 +128,64 @@ function-signoff:
 	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 test: model-test bench function-signoff ci-flow
+
+# Own checks: reset and scan simulation, cell mix and clock reports
+CHECKS := build/checks
+CHECK_DB ?= $(CHECKS)/flow/6_place_detail.odb
+CLOCK_DB ?= $(BUILD)/7_clock.odb
+CHECK_OPENROAD := openroad -exit -no_init -threads 3
+
+.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad
+
+checks: reset-sim scan-sim cell-mix clock-report
+checks-bad: reset-sim-bad scan-sim-bad cell-mix-bad clock-report-bad
+
+# Copy the placed database, so that a rerun of the flow does not change it under the checks
+checks-copy:
+	mkdir -p $(CHECKS)/flow
+	cp $(BUILD)/6_place_detail.odb $(CHECKS)/flow/
+
+reset-sim:
+	bash scripts/reset_sim.sh
+
+reset-sim-bad:
+	@mkdir -p $(CHECKS)
+	@if RESET_SIM_BUILD=$(CHECKS)/reset_sim_bad bash scripts/reset_sim.sh tests/cases/reset_sim_no_ring_reset.patch \
+		> $(CHECKS)/reset_sim_bad.log 2>&1; then \
+		echo "reset-sim-bad: the check passed RTL without the ring_out_valid reset"; exit 1; \
+	fi
+	@grep -e '^OUTPUT' -e '^FAIL' $(CHECKS)/reset_sim_bad.log
+	@grep -q '^OUTPUT ring_out_valid *UNKNOWN' $(CHECKS)/reset_sim_bad.log \
+		|| { echo "reset-sim-bad: failed, but not on ring_out_valid"; exit 1; }
+	@echo "reset-sim-bad: failed as it must"
+
+scan-sim:
+	DATABASE=$(CHECK_DB) bash scripts/scan_sim.sh
+
+scan-sim-bad:
+	@mkdir -p $(CHECKS)
+	@if DATABASE=$(CHECK_DB) SCAN_SIM_BUILD=$(CHECKS)/scan_sim_bad bash scripts/scan_sim.sh tests/cases/scan_sim_swap.txt \
+		> $(CHECKS)/scan_sim_bad.log 2>&1; then \
+		echo "scan-sim-bad: the check passed a netlist with two scan inputs swapped"; exit 1; \
+	fi
+	@grep -e '^CHAIN' -e '^FAIL' -e swapping $(CHECKS)/scan_sim_bad.log
+	@grep -q '^CHAIN 0 .*FAIL$$' $(CHECKS)/scan_sim_bad.log && grep -q '^CHAIN 1 .*FAIL$$' $(CHECKS)/scan_sim_bad.log \
+		|| { echo "scan-sim-bad: failed, but not on chains 0 and 1"; exit 1; }
+	@echo "scan-sim-bad: failed as it must"
+
+cell-mix:
+	@mkdir -p $(CHECKS)/logs
+	OUT_DIR=$(CHECKS) DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/cell_mix.tcl 2>&1 \
+		| tee $(CHECKS)/logs/cell_mix.log | grep -E '^(cell_mix|  |PASS|FAIL)'
+	@grep -q '^PASS cell-mix' $(CHECKS)/logs/cell_mix.log
+
+cell-mix-bad:
+	@mkdir -p $(CHECKS)/logs
+	@if CASE=tests/cases/cell_mix_slvt.tcl OUT_DIR=$(CHECKS) DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/cell_mix.tcl \
+		> $(CHECKS)/logs/cell_mix_bad.log 2>&1; then \
+		echo "cell-mix-bad: the check passed a database with half its RVT cells made SLVT"; exit 1; \
+	fi
+	@grep -e 'swapped' -e 'SLVT share' -e '^FAIL' $(CHECKS)/logs/cell_mix_bad.log
+	@grep -q '^FAIL cell-mix: SLVT' $(CHECKS)/logs/cell_mix_bad.log \
+		|| { echo "cell-mix-bad: failed, but not on the SLVT share"; exit 1; }
+	@echo "cell-mix-bad: failed as it must"
