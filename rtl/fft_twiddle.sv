@@ -1,17 +1,5 @@
-// Twiddle rotation between the two radix-4 stages of the 16-point FFT
-// (specification, "FFT arithmetic", step 2).
-//
-// For a word of slot t of the first radix-4 stage's output order, m0 is
-// t[1:0] and k0 is t[3] + 2 t[2]; the word is rotated by e = m0 * k0 with
-// the specification's integer table. The coefficients are looked up one
-// stage ahead: coef_load pulses when the stage before this one registers a
-// word, and coef_slot is that word's slot; the coefficients are registered
-// with it, so the multipliers start from flip-flops. The rotation is
-//   re = (a c - b d + 512) >>> 10,  im = (a d + b c + 512) >>> 10.
-// The coefficients are split as c = ch * 64 + cl (cl unsigned 6 bits), so
-// the first cycle forms 15 x 7 bit partial products and the second cycle
-// adds them with the rounding constant. Two cycles, free running; the slot
-// and antenna tags travel with the word. The result always fits in 15 bits.
+// FFT twiddle rotation
+
 module fft_twiddle #(
   parameter int W = 14
 ) (
@@ -31,66 +19,126 @@ module fft_twiddle #(
   output logic [1:0]          out_ant
 );
 
-  localparam int PW = W + 7;   // partial product width
+  localparam int MW = W + 10;  // a multiple of the input, up to 1024 times
   localparam int SW = W + 14;  // sum width before the shift
 
-  // integer twiddles (c, d) of e = m0 * k0, registered with the input word
-  logic signed [11:0] rom_c, rom_d, c, d;
+  // Every twiddle component is 0, 392, 724, 946 or 1024 with a sign, so the
+  // rotation takes those four multiples of each input and picks from them.
+  // This keeps a multiplier out of the clk_core cycle.
+  localparam logic [2:0] MAG_0    = 3'd0;
+  localparam logic [2:0] MAG_392  = 3'd1;
+  localparam logic [2:0] MAG_724  = 3'd2;
+  localparam logic [2:0] MAG_946  = 3'd3;
+  localparam logic [2:0] MAG_1024 = 3'd4;
+
+  // look up (c, d) of e = m0 * k0 as magnitude and sign
+  logic [2:0] rom_c_mag, rom_d_mag;
+  logic       rom_c_neg, rom_d_neg;
   always_comb begin
     logic [3:0] e;
     e = 4'(coef_slot[1:0] * {coef_slot[2], coef_slot[3]});
+    rom_c_neg = 1'b0;
+    rom_d_neg = 1'b0;
     case (e)
-      4'd1:    begin rom_c = 12'sd946;   rom_d = -12'sd392;  end
-      4'd2:    begin rom_c = 12'sd724;   rom_d = -12'sd724;  end
-      4'd3:    begin rom_c = 12'sd392;   rom_d = -12'sd946;  end
-      4'd4:    begin rom_c = 12'sd0;     rom_d = -12'sd1024; end
-      4'd6:    begin rom_c = -12'sd724;  rom_d = -12'sd724;  end
-      4'd9:    begin rom_c = -12'sd946;  rom_d = 12'sd392;   end
-      default: begin rom_c = 12'sd1024;  rom_d = 12'sd0;     end
+      4'd1:    begin rom_c_mag = MAG_946;  rom_d_mag = MAG_392;  rom_d_neg = 1'b1; end
+      4'd2:    begin rom_c_mag = MAG_724;  rom_d_mag = MAG_724;  rom_d_neg = 1'b1; end
+      4'd3:    begin rom_c_mag = MAG_392;  rom_d_mag = MAG_946;  rom_d_neg = 1'b1; end
+      4'd4:    begin rom_c_mag = MAG_0;    rom_d_mag = MAG_1024; rom_d_neg = 1'b1; end
+      4'd6:    begin rom_c_mag = MAG_724;  rom_d_mag = MAG_724;  rom_c_neg = 1'b1; rom_d_neg = 1'b1; end
+      4'd9:    begin rom_c_mag = MAG_946;  rom_d_mag = MAG_392;  rom_c_neg = 1'b1; end
+      default: begin rom_c_mag = MAG_1024; rom_d_mag = MAG_0;    end
     endcase
   end
 
+  // register the twiddle with the input word
+  logic [2:0] c_mag, d_mag;
+  logic       c_neg, d_neg;
+
   always_ff @(posedge clk) begin
     if (coef_load) begin
-      c <= rom_c;
-      d <= rom_d;
+      c_mag <= rom_c_mag;
+      d_mag <= rom_d_mag;
+      c_neg <= rom_c_neg;
+      d_neg <= rom_d_neg;
     end
   end
 
-  logic signed [6:0] cl, dl;   // low six bits, zero extended
-  logic signed [5:0] ch, dh;   // high six bits, signed
-  assign cl = $signed({1'b0, c[5:0]});
-  assign dl = $signed({1'b0, d[5:0]});
-  assign ch = c[11:6];
-  assign dh = d[11:6];
+  // form the multiples by shifts and adds
+  function automatic logic signed [MW-1:0] times_392(input logic signed [W-1:0] x);
+    return (MW'(x) <<< 8) + (MW'(x) <<< 7) + (MW'(x) <<< 3);
+  endfunction
 
-  // cycle 1: partial products
-  logic               v1;
-  logic [3:0]         slot1;
-  logic [1:0]         ant1;
-  logic signed [PW-1:0] ach, acl, bdh, bdl, adh, adl, bch, bcl;
+  function automatic logic signed [MW-1:0] times_724(input logic signed [W-1:0] x);
+    return (MW'(x) <<< 9) + (MW'(x) <<< 8) - (MW'(x) <<< 5) - (MW'(x) <<< 3) - (MW'(x) <<< 2);
+  endfunction
+
+  function automatic logic signed [MW-1:0] times_946(input logic signed [W-1:0] x);
+    return (MW'(x) <<< 10) - (MW'(x) <<< 6) - (MW'(x) <<< 4) + (MW'(x) <<< 1);
+  endfunction
+
+  // cycle 1: multiples of both inputs
+  logic                 v1;
+  logic [3:0]           slot1;
+  logic [1:0]           ant1;
+  logic [2:0]           c_mag1, d_mag1;
+  logic                 c_neg1, d_neg1;
+  logic signed [W-1:0]  a1, b1;
+  logic signed [MW-1:0] a392, a724, a946, b392, b724, b946;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      ach   <= PW'(in_re * ch);
-      acl   <= PW'(in_re * cl);
-      bdh   <= PW'(in_im * dh);
-      bdl   <= PW'(in_im * dl);
-      adh   <= PW'(in_re * dh);
-      adl   <= PW'(in_re * dl);
-      bch   <= PW'(in_im * ch);
-      bcl   <= PW'(in_im * cl);
-      slot1 <= in_slot;
-      ant1  <= in_ant;
+      a1     <= in_re;
+      b1     <= in_im;
+      a392   <= times_392(in_re);
+      a724   <= times_724(in_re);
+      a946   <= times_946(in_re);
+      b392   <= times_392(in_im);
+      b724   <= times_724(in_im);
+      b946   <= times_946(in_im);
+      c_mag1 <= c_mag;
+      d_mag1 <= d_mag;
+      c_neg1 <= c_neg;
+      d_neg1 <= d_neg;
+      slot1  <= in_slot;
+      ant1   <= in_ant;
     end
   end
 
-  // cycle 2: sums, rounding and shift
-  logic signed [SW-1:0] re_s, im_s;
-  assign re_s = ((SW'(ach) - SW'(bdh)) <<< 6) + SW'(acl) - SW'(bdl) + SW'(512);
-  assign im_s = ((SW'(adh) + SW'(bch)) <<< 6) + SW'(adl) + SW'(bcl) + SW'(512);
+  // cycle 2: pick the products, then sum, round and shift
+  function automatic logic signed [SW-1:0] pick(
+    input logic [2:0]           mag,
+    input logic signed [W-1:0]  x,
+    input logic signed [MW-1:0] x392,
+    input logic signed [MW-1:0] x724,
+    input logic signed [MW-1:0] x946
+  );
+    case (mag)
+      MAG_392:  return SW'(x392);
+      MAG_724:  return SW'(x724);
+      MAG_946:  return SW'(x946);
+      MAG_1024: return SW'(x) <<< 10;
+      default:  return '0;
+    endcase
+  endfunction
 
-  // the rotated value always fits in 15 bits (specification)
+  logic signed [SW-1:0] ac, bd, ad, bc;
+  assign ac = pick(c_mag1, a1, a392, a724, a946);
+  assign bd = pick(d_mag1, b1, b392, b724, b946);
+  assign ad = pick(d_mag1, a1, a392, a724, a946);
+  assign bc = pick(c_mag1, b1, b392, b724, b946);
+
+  // Negate a product as its complement plus one, so that the signs join the
+  // sum as carry-in bits instead of adders of their own.
+  logic                 ac_neg, bd_neg, ad_neg, bc_neg;
+  logic signed [SW-1:0] re_s, im_s;
+  assign ac_neg = c_neg1;
+  assign bd_neg = !d_neg1;
+  assign ad_neg = d_neg1;
+  assign bc_neg = c_neg1;
+  assign re_s = (ac ^ {SW{ac_neg}}) + (bd ^ {SW{bd_neg}}) + SW'(ac_neg) + SW'(bd_neg) + SW'(512);
+  assign im_s = (ad ^ {SW{ad_neg}}) + (bc ^ {SW{bc_neg}}) + SW'(ad_neg) + SW'(bc_neg) + SW'(512);
+
+  // the rotated value always fits in 15 bits
   logic signed [14:0] re_r, im_r;
   assign re_r = 15'(re_s >>> 10);
   assign im_r = 15'(im_s >>> 10);
