@@ -293,17 +293,27 @@ module template_builder
     end
   end
 
-  // lowest free slot
+  // lowest free slot, searched in groups of eight so that the search is
+  // two short priority chains instead of one of 64
   logic       any_free;
   logic [5:0] free_idx;
+  logic [7:0] group_free;
+  logic [2:0] group_idx [8];
   always_comb begin
-    any_free = 1'b0;
-    free_idx = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        any_free = 1'b1;
-        free_idx = 6'(i);
+    for (int g = 0; g < 8; g++) begin
+      group_free[g] = 1'b0;
+      group_idx[g]  = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (!valid[8 * g + i]) begin
+          group_free[g] = 1'b1;
+          group_idx[g]  = 3'(i);
+        end
       end
+    end
+    any_free = |group_free;
+    free_idx = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_free[g]) free_idx = {3'(g), group_idx[g]};
     end
   end
 
