@@ -189,3 +189,21 @@ cell-mix-bad:
 	@grep -q '^FAIL cell-mix: SLVT' $(CHECKS)/logs/cell_mix_bad.log \
 		|| { echo "cell-mix-bad: failed, but not on the SLVT share"; exit 1; }
 	@echo "cell-mix-bad: failed as it must"
+
+.PHONY: clock-report clock-report-bad
+
+# Clock trees at SS and FF in both modes; CLOCK_DB=build/checks/flow/7_clock.odb reads the checks' own clock stage
+clock-report:
+	DATABASE=$(CLOCK_DB) bash scripts/clock_report.sh
+
+clock-report-bad:
+	@mkdir -p $(CHECKS)
+	@if CASE=tests/cases/clock_extra_delay.tcl CORNERS=SS MODES=func DATABASE=$(CLOCK_DB) \
+		CLOCK_REPORT_BUILD=$(CHECKS)/clock_report_bad bash scripts/clock_report.sh > $(CHECKS)/clock_report_bad.log 2>&1; then \
+		echo "clock-report-bad: the check passed a clock tree with six extra buffers"; exit 1; \
+	fi
+	@grep -e 'six BUFx2' -e '^  clk_half ' -e 'watched' -e '^FAIL' $(CHECKS)/clock_report_bad.log
+	@awk '/watched/ { value = $$(NF - 1); if (value + 0 > 60 || value + 0 < -60) found = 1 } END { exit !found }' \
+		$(CHECKS)/clock_report_bad.log \
+		|| { echo "clock-report-bad: failed, but not on the delayed register"; exit 1; }
+	@echo "clock-report-bad: failed as it must"
