@@ -72,3 +72,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for SDFH cells and stitches eight chains after global placement; scan_out is gated low by scan_mode"
+
+# Clock-path wrappers whose function is delay and phase
+[[mutants.keep]]
+module = "clock_delay"
+reason = "its buffers are its function: a delay matched to the divider flip-flop, judged by timing and the clock reports, never visible in a zero-delay simulation"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "a clock selection cell pair whose output phase only timing and the clock reports can judge; an inverted input only moves clk_qtr by two clk_core cycles, which every held hand-off absorbs"
