@@ -1,0 +1,113 @@
+# Cascabel-DFS routing
+
+source flow/lib/stage.tcl
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+# Time port budgets from the built tree's mean arrival, as the clock stage does
+set ::clock_tree_built 1
+load_stage 7_clock
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Worst hold slack and total negative hold slack of every clock at one corner
+proc hold_summary {corner} {
+    set lines {}
+    foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+        set paths [find_timing_paths -path_delay min -path_group $clock -corner $corner -sort_by_slack \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        set worst [find_timing_paths -path_delay min -path_group $clock -corner $corner -group_path_count 1]
+        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+        lappend lines [format "%-9s %-3s hold %9s ps  tns %10.1f ps  failing %d" \
+            $clock $corner $wns $tns [llength $paths]]
+    }
+    return $lines
+}
+
+# Setup and hold per clock at both corners, printed and kept in the step's report
+proc timing_summary {name parasitics} {
+    global report_dir
+    set lines [list "timing $name, $parasitics parasitics"]
+    foreach corner {SS FF} {
+        lappend lines {*}[clock_summary $corner]
+    }
+    foreach corner {SS FF} {
+        lappend lines {*}[hold_summary $corner]
+    }
+    set handle [open $report_dir/$name.rpt w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [join $lines \n]
+    tee -file $report_dir/$name.rpt -append -quiet {report_design_area}
+    tee -file $report_dir/$name.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
+}
+
+# Derate M2 and M3 further than the upper layers. M2 loses a track in
+# every row to the followpin rails, and the cells' pins are reached on M2 and M3.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+
+# Route globally and read the congestion before anything else
+puts "route: global route"
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+timing_summary 8_groute_initial global-route
+
+# Check antennas, and repair them only where the rules find a violation
+set antenna_nets [check_antennas -report_file $report_dir/8_antenna.rpt]
+puts "route: $antenna_nets nets break the antenna rules"
+if {$antenna_nets > 0} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    check_antennas -report_file $report_dir/8_antenna_repaired.rpt
+}
+
+# Repair slew, setup and hold at both corners on the routed wires, then legalize
+puts "route: repair on global-route parasitics"
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_incremental.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+timing_summary 8_groute global-route
+save_stage 8_groute
+
+# Route in detail on M2 to M7, with no wire above the block's M7 supply pins
+puts "route: detailed route"
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $report_dir/9_route_drc.rpt -output_maze $report_dir/9_route_maze.log -verbose 1
+
+# Count the router's violations and the signal wire length
+set handle [open $report_dir/9_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set block [ord::get_db_block]
+set length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr length [$wire getLength]
+    }
+}
+puts [format "route: %d router violations, %.0f um of signal wire" $violations \
+    [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+
+# Save the database before extraction, which drops the router's patches
+save_stage 9_route
+
+# Extract and read the same parasitics for both corners, since the kit has one RC deck
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/9_route.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/9_route.spef
+}
+timing_summary 9_route extracted
