@@ -71,12 +71,21 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 setundef -zero
-abc {*}$lib_args {*}$dont_use_args -constr $constraints -D $abc_period_ps
 
-# Clean up and tie constants
+# Map the half-rate decoder in a pass of its own. Mapped together, its deeper logic set
+# ABC's delay target, and ABC traded the core clock's prefix carries back to ripple chains.
+set half_cells {}
+foreach module $half_rate_modules {
+    lappend half_cells a:src=*/$module.sv:*
+}
+select -set half_rate {*}$half_cells
+abc {*}$lib_args {*}$dont_use_args -constr $constraints -D $abc_period_ps @half_rate
+abc {*}$lib_args {*}$dont_use_args -constr $constraints -D $abc_period_ps @half_rate %n
+
+# Clean up and tie constants, one tie cell a pin, since a shared TIEHI drove 31 pins at 1.3 ns of slew
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 
 # Check and report
 tee -o $out_dir/synth_check.txt check

@@ -22,6 +22,9 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+
+# Repair setup at SS before legalizing
+repair_timing -setup -setup_margin $setup_margin_ps
 global_connect
 save_stage 5_place_repair
 
@@ -31,3 +34,22 @@ optimize_mirroring
 check_placement -verbose
 save_stage 6_place_detail
 report_stage 6_place_detail
+
+# Count cells by flavour, since SLVT must stay within 35%
+set flavour_count [dict create L 0 R 0 SL 0]
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+        dict incr flavour_count $flavour
+        incr cell_count
+    }
+}
+set handle [open $report_dir/6_place_detail.rpt a]
+dict for {flavour count} $flavour_count {
+    set line [format "cells %-2s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cell_count}]]
+    puts $handle $line
+    puts $line
+}
+close $handle

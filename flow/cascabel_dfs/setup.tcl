@@ -53,7 +53,9 @@ set tie_high "TIEHIx1_ASAP7_75t_[vt_tag $flop_flavour] H"
 set tie_low "TIELOx1_ASAP7_75t_[vt_tag $flop_flavour] L"
 set abc_driver BUFx2_ASAP7_75t_[vt_tag $flop_flavour]
 set abc_load_ff 3.898
-set abc_period_ps 893
+# ABC sees no clock-to-output, setup, uncertainty, derate or wire, which take about 290 ps of the 893
+set abc_period_ps 600
+set half_rate_modules {decode_sequencer viterbi_acs best_state_search viterbi_traceback lsig_check duration_divider}
 set adder_map kogge-stone
 
 # Floorplan
