@@ -22,8 +22,10 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/li
 	constraints/cascabel_dfs_func.sdc
 REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/repair.tcl constraints/cascabel_dfs_func.sdc
 CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl constraints/cascabel_dfs_func.sdc
+ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl constraints/cascabel_dfs_func.sdc
+FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl
 
-.PHONY: synth floorplan pdn place repair clock eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place repair clock route finish views eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
 	early clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -32,6 +34,8 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place_global.odb
 repair: $(BUILD)/6_place_detail.odb
 clock: $(BUILD)/7_clock.odb
+route: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.gds
 
 # Rewrite a stage's checksum only when its inputs' content changes, so that
 # make restarts from the first stage whose scripts, sources or upstream stage differ.
@@ -52,6 +56,10 @@ $(BUILD)/place.sum: $(BUILD)/pdn.sum $(PLACE_INPUTS) FORCE
 $(BUILD)/repair.sum: $(BUILD)/place.sum $(REPAIR_INPUTS) FORCE
 	$(checksum)
 $(BUILD)/clock.sum: $(BUILD)/repair.sum $(CLOCK_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/route.sum: $(BUILD)/clock.sum $(ROUTE_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/finish.sum: $(BUILD)/route.sum $(FINISH_INPUTS) FORCE
 	$(checksum)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
@@ -77,6 +85,31 @@ $(BUILD)/6_place_detail.odb: $(BUILD)/repair.sum | $(BUILD)/4_place_global.odb
 $(BUILD)/7_clock.odb: $(BUILD)/clock.sum | $(BUILD)/6_place_detail.odb
 	$(TIME) -o $(BUILD)/logs/7_clock.time $(OPENROAD) flow/cascabel_dfs/clock.tcl > $(BUILD)/logs/7_clock.log
 	@echo "clock: $$(cat $(BUILD)/logs/7_clock.time)"
+
+# route.tcl sets its own thread count from THREADS, since setup.tcl fixes eight
+$(BUILD)/9_route.odb: $(BUILD)/route.sum | $(BUILD)/7_clock.odb
+	$(TIME) -o $(BUILD)/logs/9_route.time env THREADS=$(THREADS) $(OPENROAD) flow/cascabel_dfs/route.tcl \
+		> $(BUILD)/logs/9_route.log
+	@echo "route: $$(cat $(BUILD)/logs/9_route.time)"
+
+$(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/9_route.odb
+	$(TIME) -o $(BUILD)/logs/final.time $(OPENROAD) flow/cascabel_dfs/finish.tcl > $(BUILD)/logs/final.log
+	@echo "finish: $$(cat $(BUILD)/logs/final.time)"
+
+# Hand-off views from the final database, one OpenROAD session a corner
+VIEWS := build/views
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/cascabel_dfs.gds
+	for corner in SS FF; do \
+		CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/cascabel_dfs/views.tcl > $(VIEWS)/views_$$corner.log \
+			|| { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
+		grep '^views:' $(VIEWS)/views_$$corner.log; \
+	done
+	cp constraints/cascabel_dfs_func.sdc constraints/cascabel_dfs_shift.sdc $(VIEWS)/
+	DATABASE=$(BUILD)/final.odb CLOCK_REPORT_BUILD=$(VIEWS)/clock_report bash scripts/clock_report.sh \
+		| tee $(VIEWS)/crossing_report.txt
 
 # Flow checks on the globally placed database; the floorplan check needs legal cells, so it reads the repaired one
 flow-checks: $(BUILD)/4_place_global.odb
