@@ -15,10 +15,10 @@
 //   sample port at edge E (the frame of a sample registered at edge E).
 //   A header beat registered at its pin at edge E therefore meets, in the
 //   same cycle, the port_frame that belongs to it.
-// - frame_event rises 116 cycles after the edge that registers the last
+// - frame_event rises 117 cycles after the edge that registers the last
 //   sample of a frame when the samples arrive at four in every seven cycles
 //   (105 cycles of the structure: the last energy of a frame leaves the
-//   pipeline with the 60th sample after the frame's last one, plus 11
+//   pipeline with the 60th sample after the frame's last one, plus 12
 //   register stages). frame_number and frame_energy change with it and hold
 //   until the next event.
 // - order_error pulses for one cycle, one cycle after the acceptance of a
@@ -210,36 +210,52 @@ module channelizer
     end
   end
 
-  // P3: sum over the antennas
+  // P3: power of one antenna. Adding both squares into the antenna sum in
+  // one cycle missed 893 ps by 14 ps at SS, so the power is a stage apart.
   logic        p3_valid;
   logic [3:0]  p3_slot;
-  logic        p3_last;
-  logic [35:0] p3_acc;
+  logic        p3_first, p3_last;
+  logic [34:0] p3_power;
 
   always_ff @(posedge clk) begin
     if (p2_valid) begin
-      p3_acc  <= (p2_first ? 36'd0 : p3_acc) + 36'(p2_re2) + 36'(p2_im2);
-      p3_slot <= p2_slot;
-      p3_last <= p2_last;
+      p3_power <= 35'(p2_re2) + 35'(p2_im2);
+      p3_slot  <= p2_slot;
+      p3_first <= p2_first;
+      p3_last  <= p2_last;
     end
   end
 
-  // P4: energy, staging, frame event
-  logic [15:0] energy;
-  assign energy = (|p3_acc[35:32]) ? 16'hFFFF : p3_acc[31:16];
+  // P4: sum over the antennas
+  logic        p4_valid;
+  logic [3:0]  p4_slot;
+  logic        p4_last;
+  logic [35:0] p4_acc;
 
-  logic [3:0] p3_bin;
-  assign p3_bin = {p3_slot[0], p3_slot[1], p3_slot[2], p3_slot[3]};
+  always_ff @(posedge clk) begin
+    if (p3_valid) begin
+      p4_acc  <= (p3_first ? 36'd0 : p4_acc) + 36'(p3_power);
+      p4_slot <= p3_slot;
+      p4_last <= p3_last;
+    end
+  end
+
+  // P5: energy, staging, frame event
+  logic [15:0] energy;
+  assign energy = (|p4_acc[35:32]) ? 16'hFFFF : p4_acc[31:16];
+
+  logic [3:0] p4_bin;
+  assign p4_bin = {p4_slot[0], p4_slot[1], p4_slot[2], p4_slot[3]};
 
   logic [15:0] stage_e [16];   // bins 0 to 14; bin 15 (slot 15) comes last
   logic        started;
   logic [15:0] ev_cnt;
   logic        ev_now;
 
-  assign ev_now = p3_valid && p3_last && (p3_slot == 4'd15) && started;
+  assign ev_now = p4_valid && p4_last && (p4_slot == 4'd15) && started;
 
   always_ff @(posedge clk) begin
-    if (p3_valid && p3_last && (p3_slot != 4'd15)) stage_e[p3_bin] <= energy;
+    if (p4_valid && p4_last && (p4_slot != 4'd15)) stage_e[p4_bin] <= energy;
     if (ev_now) begin
       for (int k = 0; k < 15; k++) frame_energy[16*k +: 16] <= stage_e[k];
       frame_energy[255:240] <= energy;
@@ -251,6 +267,7 @@ module channelizer
       p1_valid     <= 1'b0;
       p2_valid     <= 1'b0;
       p3_valid     <= 1'b0;
+      p4_valid     <= 1'b0;
       started      <= 1'b0;
       ev_cnt       <= '0;
       frame_event  <= 1'b0;
@@ -259,10 +276,11 @@ module channelizer
       p1_valid    <= v4;
       p2_valid    <= p1_valid;
       p3_valid    <= p2_valid;
+      p4_valid    <= p3_valid;
       frame_event <= ev_now;
-      // set once the first word of frame 0 has passed P2, after the last
-      // word of the partial frame before it has been judged at P3
-      if (p2_valid && p2_slot == 4'd0 && p2_first) started <= 1'b1;
+      // set once the first word of frame 0 has passed P3, after the last
+      // word of the partial frame before it has been judged at P4
+      if (p3_valid && p3_slot == 4'd0 && p3_first) started <= 1'b1;
       if (ev_now) begin
         frame_number <= ev_cnt;
         ev_cnt       <= ev_cnt + 16'd1;
