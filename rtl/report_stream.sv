@@ -113,7 +113,9 @@ module report_stream (
   end
 
   always_ff @(posedge clk_fab) begin
-    if (load) begin
+    if (fab_rst) begin
+      rpt_tdata <= '0;
+    end else if (load) begin
       rpt_tdata <= fifo_data;
     end
   end
