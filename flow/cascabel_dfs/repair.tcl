@@ -24,7 +24,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup at SS before legalizing
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $place_setup_margin_ps
 global_connect
 save_stage 5_place_repair
 

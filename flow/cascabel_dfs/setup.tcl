@@ -77,6 +77,8 @@ set min_clock_layer M5
 set place_density 0.62
 set hold_margin_ps 10
 set setup_margin_ps 0
+# Legalization took up to 7 ps from repaired paths, so repair at placement to twice that
+set place_setup_margin_ps 15
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
