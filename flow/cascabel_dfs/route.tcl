@@ -86,10 +86,9 @@ estimate_parasitics -global_routing
 timing_summary 8_groute global-route
 save_stage 8_groute
 
-# Route in detail on M2 to M7, with no wire above the block's M7 supply pins
+# Route in detail within the layers set above, so no wire goes over the M7 supply pins
 puts "route: detailed route"
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $report_dir/9_route_drc.rpt -output_maze $report_dir/9_route_maze.log -verbose 1
+detailed_route -output_drc $report_dir/9_route_drc.rpt -output_maze $report_dir/9_route_maze.log -verbose 1
 
 # Count the router's violations and the signal wire length
 set handle [open $report_dir/9_route_drc.rpt]
