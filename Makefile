@@ -236,7 +236,6 @@ clock-report-bad:
 		echo "clock-report-bad: the check passed a clock tree with six extra buffers"; exit 1; \
 	fi
 	@grep -e 'six BUFx2' -e '^  clk_half ' -e 'watched' -e '^FAIL' $(CHECKS)/clock_report_bad.log
-	@awk '/watched/ { value = $$(NF - 1); if (value + 0 > 60 || value + 0 < -60) found = 1 } END { exit !found }' \
-		$(CHECKS)/clock_report_bad.log \
-		|| { echo "clock-report-bad: failed, but not on the delayed register"; exit 1; }
+	@grep -q '^  clk_half .*skew over' $(CHECKS)/clock_report_bad.log \
+		|| { echo "clock-report-bad: failed, but not on the skew of clk_half"; exit 1; }
 	@echo "clock-report-bad: failed as it must"

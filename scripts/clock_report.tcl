@@ -26,6 +26,10 @@ if {[info exists ::env(CASE)]} {
     source $::env(CASE)
 }
 
+if {[info exists ::env(WATCH_PIN)]} {
+    set watch_pin $::env(WATCH_PIN)
+}
+
 # Time with the built trees
 set_parasitics
 set ::clock_tree_built 1

@@ -26,4 +26,4 @@ for {set stage 0} {$stage < 6} {incr stage} {
 }
 $clock_pin connect $net
 set watch_pin "[string map {\\ {}} [$target getName]]/CLK"
-puts "clock_report: six BUFx2 in front of [$target getName]/CLK"
+puts "clock_report: six BUFx2 in front of $watch_pin"
