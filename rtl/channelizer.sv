@@ -1,53 +1,28 @@
-// Channelizer (specification, "Frames and the channelizer").
-//
-// Sample port registers, acceptance and ordering, frame numbering, the
-// 16-point FFT of each antenna as one radix-2^2 single-path delay feedback
-// pipeline shared by the antennas, the power sum over antennas and the
-// frame events.
-//
-// Timing (clk_core cycles):
-// - Every smp_ input is registered at its pin with no logic ahead. A sample
-//   registered at edge E is accepted at edge E + 1 when smp_valid was high,
-//   smp_ant is below ANTENNAS and core_rst is low in the cycle between.
-//   So with core_rst falling at edge 11, a sample at the pins at edge 11 is
-//   the first one accepted.
-// - port_frame in the cycle that starts at edge E is the frame number at the
-//   sample port at edge E (the frame of a sample registered at edge E).
-//   A header beat registered at its pin at edge E therefore meets, in the
-//   same cycle, the port_frame that belongs to it.
-// - frame_event rises 117 cycles after the edge that registers the last
-//   sample of a frame when the samples arrive at four in every seven cycles
-//   (105 cycles of the structure: the last energy of a frame leaves the
-//   pipeline with the 60th sample after the frame's last one, plus 12
-//   register stages). frame_number and frame_energy change with it and hold
-//   until the next event.
-// - order_error pulses for one cycle, one cycle after the acceptance of a
-//   sample whose smp_ant differs from its position k mod ANTENNAS.
+// Channelizer
 module channelizer
   import cascabel_pkg::*;
 (
   input  logic         clk,             // clk_core
-  input  logic         core_rst,        // synchronous, active high
-  // sample port (pins)
+  input  logic         core_rst,
+  // Sample port pins
   input  logic [23:0]  smp_data,
   input  logic         smp_valid,
   input  logic [1:0]   smp_ant,
-  // frame numbering, to the header decoder
+  // Frame number to header decoder
   output logic [15:0]  port_frame,
   output logic         port_frame_old,
-  // frames, to the history
+  // Frames to history
   output logic         frame_event,
   output logic [15:0]  frame_number,
   output logic [255:0] frame_energy,
-  // count event
+  // Count event
   output logic         order_error
 );
 
   localparam logic [1:0] ANT_LAST = 2'(ANTENNAS - 1);
 
-  // ---------------------------------------------------------------------
-  // sample port registers: no logic ahead, no reset
-  // ---------------------------------------------------------------------
+  // Register the sample at the pins with no logic ahead and no reset,
+  // because the 580 ps input delay leaves under 300 ps to the first flip-flop.
   logic [23:0] pin_data;
   logic        pin_valid;
   logic [1:0]  pin_ant;
@@ -58,9 +33,7 @@ module channelizer
     pin_ant   <= smp_ant;
   end
 
-  // ---------------------------------------------------------------------
-  // acceptance, ordering and frame numbering
-  // ---------------------------------------------------------------------
+  // Count antennas, slots and frames
   logic        accept;
   logic [1:0]  ant_cnt;    // k mod ANTENNAS
   logic [3:0]  slot_cnt;   // m of the next accepted sample
@@ -69,7 +42,7 @@ module channelizer
 
   assign accept = pin_valid && ({1'b0, pin_ant} < 3'(ANTENNAS)) && !core_rst;
 
-  // accepted sample register
+  // Accepted sample
   logic               s_valid;
   logic signed [11:0] s_re, s_im;
   logic [3:0]         s_slot;
@@ -101,6 +74,7 @@ module channelizer
     end
   end
 
+  // Capture the accepted sample
   always_ff @(posedge clk) begin
     if (accept) begin
       s_re   <= pin_data[23:12];
@@ -110,12 +84,12 @@ module channelizer
     end
   end
 
+  // A header beat registered at its pin meets its own frame number here
+  // in the same cycle.
   assign port_frame     = frame_cnt;
   assign port_frame_old = old;
 
-  // ---------------------------------------------------------------------
-  // FFT: BF2I (8A), BF2II (4A), twiddle, BF2I (2A), BF2II (A)
-  // ---------------------------------------------------------------------
+  // Radix-2^2 FFT (BF2I 8A, BF2II 4A, twiddle, BF2I 2A, BF2II A)
   logic               v1, v2, vt, v3, v4;
   logic signed [12:0] re1, im1;
   logic signed [13:0] re2, im2;
@@ -137,7 +111,7 @@ module channelizer
     .out_valid(v2), .out_re(re2), .out_im(im2), .out_slot(slot2), .out_ant(ant2)
   );
 
-  // the twiddles of a word are looked up when BF2II registers it
+  // Look up a word's twiddle a stage early, while BF2II registers it
   fft_twiddle #(.W(14)) u_tw (
     .clk, .rst(core_rst),
     .coef_load(v1), .coef_slot(slot1 - 4'd4),
@@ -157,14 +131,12 @@ module channelizer
     .out_valid(v4), .out_re(re4), .out_im(im4), .out_slot(slot4), .out_ant(ant4)
   );
 
-  // ---------------------------------------------------------------------
-  // power: re^2 + im^2 summed over the antennas, >> 16, saturated
-  // ---------------------------------------------------------------------
-  // The output slot s holds bin bitrev(s). Words of one slot arrive for the
-  // antennas in turn. A slot-0 word of antenna 0 starts a frame; the words
-  // before the first such one after reset belong to no frame.
+  // Power per bin
+  // Output slot s holds bin bitrev(s), with one word per antenna in turn.
+  // Words ahead of the first slot-0 word of antenna 0 after reset belong
+  // to no frame, so started holds back the frame event until then.
 
-  // P1: partial squares, re = rh * 512 + rl
+  // Square each part in halves (re = rh * 512 + rl)
   logic               p1_valid;
   logic [3:0]         p1_slot;
   logic               p1_first, p1_last;
@@ -193,7 +165,7 @@ module channelizer
     end
   end
 
-  // P2: the squares
+  // Complete the squares
   logic               p2_valid;
   logic [3:0]         p2_slot;
   logic               p2_first, p2_last;
@@ -201,7 +173,7 @@ module channelizer
 
   always_ff @(posedge clk) begin
     if (p1_valid) begin
-      // modulo 2^34; the true squares are below 2^33
+      // Wrap at 2^34, which is safe because the true squares are below 2^33
       p2_re2   <= {p1_rhh, 18'd0} + {24'(p1_rhl), 10'd0} + 34'(p1_rll);
       p2_im2   <= {p1_ihh, 18'd0} + {24'(p1_ihl), 10'd0} + 34'(p1_ill);
       p2_slot  <= p1_slot;
@@ -210,8 +182,8 @@ module channelizer
     end
   end
 
-  // P3: power of one antenna. Adding both squares into the antenna sum in
-  // one cycle missed 893 ps by 14 ps at SS, so the power is a stage apart.
+  // Add the two squares a stage ahead of the antenna sum, because doing
+  // both in one cycle missed the 893 ps period by 14 ps at SS.
   logic        p3_valid;
   logic [3:0]  p3_slot;
   logic        p3_first, p3_last;
@@ -226,7 +198,7 @@ module channelizer
     end
   end
 
-  // P4: sum over the antennas
+  // Sum over the antennas
   logic        p4_valid;
   logic [3:0]  p4_slot;
   logic        p4_last;
@@ -240,18 +212,20 @@ module channelizer
     end
   end
 
-  // P5: energy, staging, frame event
+  // Saturate, stage and raise the frame event
   logic [15:0] energy;
   assign energy = (|p4_acc[35:32]) ? 16'hFFFF : p4_acc[31:16];
 
   logic [3:0] p4_bin;
   assign p4_bin = {p4_slot[0], p4_slot[1], p4_slot[2], p4_slot[3]};
 
-  logic [15:0] stage_e [16];   // bins 0 to 14; bin 15 (slot 15) comes last
+  logic [15:0] stage_e [16];   // bins 0 to 14, bin 15 comes last
   logic        started;
   logic [15:0] ev_cnt;
   logic        ev_now;
 
+  // The frame event comes 117 cycles after the pins register the last
+  // sample of a frame, when samples arrive four in every seven cycles.
   assign ev_now = p4_valid && p4_last && (p4_slot == 4'd15) && started;
 
   always_ff @(posedge clk) begin
@@ -262,6 +236,7 @@ module channelizer
     end
   end
 
+  // Advance the valids and number the frames
   always_ff @(posedge clk) begin
     if (core_rst) begin
       p1_valid     <= 1'b0;
@@ -278,8 +253,8 @@ module channelizer
       p3_valid    <= p2_valid;
       p4_valid    <= p3_valid;
       frame_event <= ev_now;
-      // set once the first word of frame 0 has passed P3, after the last
-      // word of the partial frame before it has been judged at P4
+      // Start once the first word of frame 0 has passed P3, when the last
+      // word of the partial frame ahead of it has already been judged at P4
       if (p3_valid && p3_slot == 4'd0 && p3_first) started <= 1'b1;
       if (ev_now) begin
         frame_number <= ev_cnt;

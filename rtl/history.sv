@@ -1,23 +1,4 @@
-// History (specification, "History" and "Frame events and the frame strobe").
-//
-// Four fakeram_256x64 (sram_256x64 instances u_bank0 to u_bank3); bank i
-// holds bins 4i to 4i + 3 of a frame, bin 4i + j in bits 16j + 15 to 16j.
-//
-// Cycle 0 is the cycle in which frame_event is high. At every frame event:
-//   cycle 0  read address n mod 256 (n = frame_number), frame n - 256;
-//   cycle 1  write frame_energy at the same address;
-//   cycle 2  delayed_energy holds the word read in cycle 0 (only for an
-//            event that raised F; it then holds until the next F's cycle 2).
-// The channelizer holds frame_number and frame_energy until the next event,
-// which comes at least 2 * 16 * ANTENNAS cycles later, so the bank pins are
-// driven from those registers and two flip-flops of this unit.
-//
-// frame_strobe (F) is high in cycle 0 of an event when at least 112 cycles
-// have passed since the previous F (or when there was none since reset);
-// otherwise the event is an overrun and overrun pulses in cycle 1.
-// delayed_frame (n - 256) and primed are registered at F, so they are valid
-// from cycle 1 after F and hold until the next F. primed is set from the
-// first F whose frame n is 256 or more since reset.
+// History
 module history
   import cascabel_pkg::*;
 (
@@ -33,9 +14,7 @@ module history
   output logic         overrun          // count event
 );
 
-  // ---------------------------------------------------------------------
-  // the 112-cycle rule
-  // ---------------------------------------------------------------------
+  // Frame gap of 112 cycles
   logic [6:0] gap;      // cycles since the previous F, while below 112
   logic       gap_ok;   // at least 112 cycles since the previous F, or none
 
@@ -58,9 +37,10 @@ module history
     end
   end
 
-  // ---------------------------------------------------------------------
-  // banks
-  // ---------------------------------------------------------------------
+  // History banks
+  // The channelizer holds frame_number and frame_energy until its next
+  // event, at least 2 * 16 * ANTENNAS cycles later, so they drive the bank
+  // pins with no register in this unit.
   logic        wr_cycle;   // cycle 1 of any event
   logic        rd_f;       // cycle 1 of an event that raised F
   logic        bank_ce;
@@ -77,16 +57,16 @@ module history
   sram_256x64 u_bank3 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
                        .wdata(frame_energy[255:192]), .rdata(rdata[3]));
 
-  // read data registered at the banks' pins, loaded only for F
+  // Register the read data at the bank pins, only for F. It is valid from
+  // cycle 2 after F and holds until cycle 2 after the next F.
   always_ff @(posedge clk) begin
     if (rd_f) delayed_energy <= {rdata[3], rdata[2], rdata[1], rdata[0]};
   end
 
-  // ---------------------------------------------------------------------
-  // delayed frame number and primed
-  // ---------------------------------------------------------------------
+  // Delayed frame number and primed
   logic big;   // a frame numbered 256 or more since reset has had its event
 
+  // Register both at F, so that they are valid from cycle 1 after F
   always_ff @(posedge clk) begin
     if (core_rst) begin
       wr_cycle      <= 1'b0;
