@@ -21,15 +21,19 @@ LEF          ``build/views/cascabel_dfs.lef``            top-level placement and
 Liberty      ``build/views/cascabel_dfs_{SS,FF}.lib``    top-level timing, one corner each
 Netlist      ``build/views/cascabel_dfs.v``              gate-level simulation, LVS
 SPEF         ``build/views/cascabel_dfs_{SS,FF}.spef``   flat timing of the top
-SDC          ``constraints/cascabel_dfs_func.sdc``,      the block's constraints by mode
-             ``constraints/cascabel_dfs_shift.sdc``
+SDC          ``build/views/cascabel_dfs_func.sdc``,      the block's constraints by mode,
+             ``build/views/cascabel_dfs_shift.sdc``      copied from ``constraints/``
 Crossings    ``build/views/crossing_report.txt``         clock arrivals on every
                                                          core-half and core-quarter path
 ===========  ==========================================  ==============================
 
 Each Liberty view is written in a session with only its own corner loaded,
 from an SDC without driving cells, so that the fast view keeps the fast
-clock-to-output.
+clock-to-output. That SDC is kept beside the views as
+``cascabel_dfs_func_views.sdc``. The kit has one extraction deck, so both
+SPEF files hold the same parasitics under their corner's name. The SRAM
+macros have no GDS in the kit and are empty cells in the block's GDS, so
+you must merge their layout at the top.
 
 Clocks and resets
 -----------------
