@@ -32,8 +32,8 @@ from an SDC without driving cells, so that the fast view keeps the fast
 clock-to-output. That SDC is kept beside the views as
 ``cascabel_dfs_func_views.sdc``. The kit has one extraction deck, so both
 SPEF files hold the same parasitics under their corner's name. The SRAM
-macros have no GDS in the kit and are empty cells in the block's GDS, so
-you must merge their layout at the top.
+macros have no layout in the kit, so they are empty cells (black boxes) in
+the block's GDS.
 
 Clocks and resets
 -----------------
