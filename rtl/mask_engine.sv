@@ -1,59 +1,34 @@
-// Mask engine (specification, "Scan and accumulation", "Residual and
-// threshold", "Hand-off to clk_qtr").
-//
-// The slot macros, the scan sequencing and the slot states are in the
-// template builder, which hands over, for each slot evaluated in cycles 4
-// to 67 after F, the template word registered at the macro's pin edge
-// (scan_template) and the bins to accumulate (scan_acc, valid active slots)
-// and to blank (scan_blank, valid blank-only, head and training slots).
-// Both masks are zero in every other cycle.
-//
-// Schedule, in cycles after F (cycle 0 has frame_strobe high):
-//   0        accumulators, blank and covered bits cleared (end of cycle)
-//   4 to 67  one masked add per cycle: acc[k] += scan_template bin k where
-//            scan_acc[k]; blank[k] |= scan_blank[k]; covered[k] |= scan_acc[k]
-//   68       u[k] = max(0, E[k] - acc[k]) into train_u (valid from cycle 69
-//            until cycle 68 of the next processed frame); the two limits
-//            THRESHOLD and THRESHOLD + MARGIN in 17 bits
-//   69       r[k] = u[k] when primed and blank[k] clear, else 0;
-//            hit[k] = r[k] > limit; res_frame, res_hit, res_value and
-//            res_max_run are loaded and res_toggle flips at the end of the
-//            cycle, residual_frame pulses in cycle 70.
-// The hand-off registers change only at that edge, once per processed frame
-// (at least 112 cycles apart), so clk_qtr may sample them at any of its
-// edges once it sees res_toggle change.
+// Mask engine
 module mask_engine
   import cascabel_pkg::*;
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
-  // frame
+  // Frame
   input  logic         frame_strobe,    // F
   input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
   input  logic [255:0] delayed_energy,  // E, valid from cycle 2 after F
   input  logic         primed,
-  // configuration in effect
+  // Configuration in effect
   input  logic [15:0]  cfg_threshold,
   input  logic [15:0]  cfg_margin,
   input  logic [7:0]   cfg_max_run,
-  // from and to the template builder
+  // Template builder
   input  logic [255:0] scan_template,
   input  logic [15:0]  scan_acc,
   input  logic [15:0]  scan_blank,
   output logic [255:0] train_u,
-  // hand-off to clk_qtr
+  // Hand-off to clk_qtr
   output logic         res_toggle,
   output logic [15:0]  res_frame,
   output logic [15:0]  res_hit,
   output logic [255:0] res_value,
   output logic [7:0]   res_max_run,
-  // count event
+  // Count event
   output logic         residual_frame
 );
 
-  // ---------------------------------------------------------------------
-  // frame cycle counter: cyc == c in cycle c = 1 to 111 after F, run high
-  // ---------------------------------------------------------------------
+  // Frame cycle counter (cyc = 1 to 111 after F)
   logic [6:0] cyc;
   logic       run;
 
@@ -74,12 +49,13 @@ module mask_engine
   assign at_u   = run && (cyc == 7'd68);
   assign at_res = run && (cyc == 7'd69);
 
-  // ---------------------------------------------------------------------
-  // accumulators
-  // ---------------------------------------------------------------------
+  // Accumulators
+  // The template builder presents one slot per cycle in cycles 4 to 67
+  // after F, with scan_acc and scan_blank zero in every other cycle.
   logic [21:0] acc [16];
   logic [15:0] blank, covered;
 
+  // Add one slot per cycle
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
       if (frame_strobe)     acc[k] <= '0;
@@ -87,6 +63,7 @@ module mask_engine
     end
   end
 
+  // Collect the blank and covered bins
   always_ff @(posedge clk) begin
     if (core_rst || frame_strobe) begin
       blank   <= '0;
@@ -97,15 +74,15 @@ module mask_engine
     end
   end
 
-  // ---------------------------------------------------------------------
-  // residual and limits (cycle 68)
-  // ---------------------------------------------------------------------
+  // Residual and limits
   logic [16:0] lim_lo, lim_hi;
 
+  // Register u in cycle 68. The template builder reads train_u from
+  // cycle 69 until cycle 68 of the next processed frame.
   always_ff @(posedge clk) begin
     if (at_u) begin
       for (int k = 0; k < 16; k++) begin
-        // E - acc when acc <= E; then the difference fits in 16 bits
+        // Subtract only when acc <= E, so that the difference fits in 16 bits
         train_u[16*k +: 16] <= ({6'd0, delayed_energy[16*k +: 16]} >= acc[k])
                                ? delayed_energy[16*k +: 16] - acc[k][15:0] : 16'd0;
       end
@@ -114,12 +91,11 @@ module mask_engine
     end
   end
 
-  // ---------------------------------------------------------------------
-  // reported residual, hits and hand-off (cycle 69)
-  // ---------------------------------------------------------------------
+  // Reported residual and hits in cycle 69
   logic [255:0] r;
   logic [15:0]  hit;
 
+  // Blank and threshold each bin
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       r[16*k +: 16] = (primed && !blank[k]) ? train_u[16*k +: 16] : 16'd0;
@@ -127,10 +103,15 @@ module mask_engine
     end
   end
 
+  // Register the reported residual
   always_ff @(posedge clk) begin
     if (at_res) res_value <= r;
   end
 
+  // Hand off to clk_qtr
+  // These registers change only here, once per processed frame and at least
+  // 112 cycles apart, so clk_qtr can sample them at any of its edges once
+  // it sees res_toggle change.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       res_toggle     <= 1'b0;
