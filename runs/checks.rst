@@ -8,14 +8,16 @@ arrivals. Each has a make target, and each has a bad case in
 ``tests/cases/`` with a second target that passes only when the check fails
 on it.
 
-=================  ======================  ======================================  =========================
-Target             Script                  Bad case                                Bad target
-=================  ======================  ======================================  =========================
-``reset-sim``      ``scripts/reset_sim.sh``  ``reset_sim_no_ring_reset.patch``     ``reset-sim-bad``
-``scan-sim``       ``scripts/scan_sim.sh``   ``scan_sim_swap.txt``                 ``scan-sim-bad``
-``cell-mix``       ``scripts/cell_mix.tcl``  ``cell_mix_slvt.tcl``                 ``cell-mix-bad``
-``clock-report``   ``scripts/clock_report.sh`` ``clock_extra_delay.tcl``           ``clock-report-bad``
-=================  ======================  ======================================  =========================
+====================  ===========================  ======================================
+Target                Script                       Bad case and its target
+====================  ===========================  ======================================
+``reset-sim``         ``scripts/reset_sim.sh``     ``reset_sim_no_ring_reset.patch``,
+                                                   ``reset-sim-bad``
+``scan-sim``          ``scripts/scan_sim.sh``      ``scan_sim_swap.txt``, ``scan-sim-bad``
+``cell-mix``          ``scripts/cell_mix.tcl``     ``cell_mix_slvt.tcl``, ``cell-mix-bad``
+``clock-report``      ``scripts/clock_report.sh``  ``clock_extra_delay.tcl``,
+                                                   ``clock-report-bad``
+====================  ===========================  ======================================
 
 The checks read copies in ``build/checks/``, so that a rerun of the flow in
 ``build/flow/`` does not change a database under them. ``make checks-copy``
@@ -138,9 +140,10 @@ on the launch clock, and the difference of the two arrivals. Any pair above
 60 ps (``CROSSING_LIMIT_PS``), any insertion delay above 350 ps on clk_core
 or 420 ps on the divided clocks, and any skew above 80 ps is a miss.
 
-``build/flow/7_clock.odb`` did not exist yet, and ``make clock
-BUILD=build/checks/flow`` on the copy built the trees but was still in hold
-repair at FF (worst hold -572 ps) when these runs were made. The figures
+``build/flow/7_clock.odb`` did not exist yet. ``make clock
+BUILD=build/checks/flow`` on the copy built the trees, then stayed in the
+first iteration of hold repair (worst hold -572 ps, total -578 ns) for over
+an hour and was stopped. The figures
 below come from a database written right after the same
 ``clock_tree_synthesis`` call and detailed placement, without the repair,
 which inserts no clock buffers.
@@ -185,3 +188,33 @@ The core tree's own skew (308 ps at SS) must also fall within 80 ps. In
 shift mode the divided trees arrive about 150 ps later than in functional
 mode at SS (100 ps at FF), so the matched shift path does not match the
 divider in this tree either.
+
+Since every crossing already misses, ``make clock-report-bad`` is judged by
+the skew of clk_half, which the real tree meets. It puts six BUFx2 in front
+of the clock pin of ``u_header_decoder.soft_first[0]`` in memory and runs SS
+``func``:
+
+=======================================  ============  ==========
+SS func                                  real tree     six BUFx2
+=======================================  ============  ==========
+clk_half latest arrival                  871.6 ps      1,014.0 ps
+clk_half skew                            46.4 ps       188.8 ps
+worst crossing of ``soft_first[0]``      -568.4 ps     -716.9 ps
+=======================================  ============  ==========
+
+::
+
+      clk_half    1397      825.2  1014.0    420.0   188.8     80.0 insertion over skew over
+    FAIL clock-report SS func: 145138 misses
+    clock-report-bad: failed as it must
+
+Not run
+-------
+
+The clock reports have not yet read ``build/flow/7_clock.odb`` or a
+database that has finished the clock stage's repair, and no check has read a
+routed database, so every clock figure comes from placement-estimated
+parasitics. The macros have typical-only views, so the arrival at their
+clock pins is an estimate. The reset simulation starts every register
+unknown but does not try random start states, which the bench's own runs
+cover.
