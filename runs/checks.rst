@@ -44,13 +44,19 @@ and would look cleared. ::
     OUTPUT scan_out        known from the release on, now 00000000
     FAIL reset-sim: 1 of 4 control outputs unknown after reset
 
-The check fails on the design. ``rpt_tlast`` is ``rpt_tdata[0]``, and the
+The check failed on the design as it stood. ``rpt_tlast`` is ``rpt_tdata[0]``, and the
 fabric reset clears only ``rpt_tvalid`` in the output register, so
 ``rpt_tlast`` stays unknown until the first record is offered. The
 specification says that rst_fab_n clears the output register. Clearing
 ``rpt_tdata[0]`` (or the whole register) on ``fab_rst`` in
 ``report_stream`` would make it known. The other three outputs are known from
 the release on, and every domain has left reset.
+
+Commit 97dc008 clears the whole output register on ``fab_rst``, and the
+rerun passes::
+
+    OUTPUT rpt_tlast       known from the release on, now 0
+    PASS reset-sim: 4 control outputs known from the reset release on
 
 ``make reset-sim-bad`` applies ``reset_sim_no_ring_reset.patch``, which
 removes the reset of ``ring_out_valid`` in a copy of ``ring_node``, and
