@@ -8,6 +8,20 @@ ripple carries           detailed place    -199.1     -140.6     --    --       
 Kogge-Stone and Booth    detailed place    -233.5     -74.2      --    --        --   14,864
 =======================  ================  =========  =========  ====  ========  ===  =========
 
+The routing runs start from later RTL and are recorded in ``routing.rst``.
+Hold is the worst hold slack at FF in ps. The two placement rows are global
+routes of the repaired placement with ideal clocks.
+
+=============================  ==================  ========  ========  ======  ========  ===  =========
+Run                            Stage reached       WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Area um2
+=============================  ==================  ========  ========  ======  ========  ===  =========
+placement, M2 0.30, M3 0.25    global route        -41.7     -7.3      -10.2   0         --   14,214
+placement, M2 0.50, M3 0.35    global route        -42.2     -7.3      -10.1   0         --   14,214
+clock stage                    hold repair, cut    -245.2    -9.7      -714.9  --        --   --
+clock stage, no hold repair    clock tree          -228.4    -8.9      --      --        --   14,620
+routing stage                  global route        -99.7     -5.9      -569.6  0         --   14,698
+=============================  ==================  ========  ========  ======  ========  ===  =========
+
 WNS and TNS are at SS over all clocks with ideal clocks, and area counts cells
 and macros. Hold, overflow and DRC come with the clock tree and routing,
 which were not run. The record is ``placement.rst``.

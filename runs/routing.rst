@@ -1,0 +1,114 @@
+Routing and finishing
+=====================
+
+The routing stage (``flow/cascabel_dfs/route.tcl``) takes the clock-tree
+database through global route, antenna check, repair on global-route
+parasitics, detailed route on M2 to M7 and extraction. The finishing stage
+(``flow/cascabel_dfs/finish.tcl``) adds fillers and writes the final
+database, the DEF and the merged GDS. These runs used 6 threads in
+``build/route/``. Timing is at SS and FF with 5% derates and the 10% macro
+derate, and the macros have typical-only views, so every figure that
+involves a macro is an estimate.
+
+Clock-stage input
+-----------------
+
+``clock.tcl`` on the repaired database built the trees in about a minute and
+repaired setup from -483.8 to -245.2 ps. Its hold repair then stopped
+moving::
+
+    [INFO RSZ-0046] Found 2301 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -714.922 | -187918.172 | u_header_decoder.u_duration.age_copy[0]$_DFFE_PP_/D
+
+No further iteration line came in ten minutes, and the run was stopped. A
+second copy of the stage, on an earlier database at 2 threads, had printed
+nothing after the same line for over 40 minutes. The worst path at FF is a
+clk_core register into a clk_half register, and its capture clock takes the
+slow corner's delays up to the divider::
+
+    34.3   34.3 ^ clk_core (in)
+   256.9  555.0 ^ u_clock_reset.u_half_divider/QN (DFFASRHQNx1_ASAP7_75t_R)
+   191.6  746.6 ^ u_clock_reset.u_half_mux.u_cell/Y (AO22x2_ASAP7_75t_R)
+     0.3  898.8 ^ u_header_decoder.u_duration.age_copy[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+The launch clock reaches its register at 153.2 ps. Part of the miss is the
+known mixing of corners on a generated clock, but hold at SS alone still
+misses by 499 ps on clk_half and 389 ps on clk_qtr after global route. The
+divided trees are therefore not balanced against clk_core, and the tree
+builder also clocks the history macros about 200 ps after their registers
+(-208.9 ps of hold at ``u_history.u_bank0.u_macro``). Both belong to the
+clock stage.
+
+To test routing, the input was built with the clock stage's own tree
+commands and its setup repair, without the hold repair, and legalized. This
+database has clk_core at -228.4 ps of setup at SS and 60% utilization.
+
+Global-route layer adjustments
+------------------------------
+
+A global route of the repaired placement with M2 at 0.30, M3 at 0.25 and
+the rest at 0.20 had no overflow after one extra iteration, but it left
+M2 at 43% use against less than 8% on M5 to M7. Raising M2 to 0.50 and M3
+to 0.35 moved 18% of the M2 demand to M4, still with no overflow, for 0.3%
+more wire. The stage keeps the second setting.
+
+=================  ====================  ====================
+Layer use          M2 0.30, M3 0.25      M2 0.50, M3 0.35
+=================  ====================  ====================
+M2                 42.6% (199,839)       48.6% (163,623)
+M3                 27.3% (192,333)       31.4% (184,165)
+M4                 19.1% (104,523)       24.9% (136,015)
+M5, M6, M7         2.8%, 7.7%, 0.3%      4.4%, 8.4%, 0.4%
+Overflow           0                     0
+Wire length        422,986 um            424,155 um
+Run time           83 s, 1.6 GB          76 s, 1.6 GB
+=================  ====================  ====================
+
+Usage is demand over the derated capacity, with the demand in brackets.
+
+Global route of the clock-tree database
+---------------------------------------
+
+With the trees in place (1,442 clock nets), global route took 10 s and
+ended with no overflow on any layer, at 49.2% use on M2, 31.4% on M3 and
+26.6% on M4, and 445,669 um of wire. ``check_antennas`` found no violation,
+since the kit has no antenna rules, so no diodes were added.
+
+Repair on global-route parasitics moved setup from -210.4 to -99.7 ps at
+SS. The open hold repair would have stalled as in the clock stage, so the
+stage caps it at 1% more buffers. It inserted 643 hold buffers and stopped
+there (``RSZ-0060 Max buffer count reached``), and the stage goes on.
+
+==========  ==============  ==============  ==============  ==============
+Clock       setup SS (ps)   setup FF (ps)   hold SS (ps)    hold FF (ps)
+==========  ==============  ==============  ==============  ==============
+clk_core    -99.7           +39.3           -191.2          -171.0
+clk_half    -98.3           +523.0          -498.7          -569.6
+clk_qtr     +128.1          +594.1          -389.2          -460.4
+clk_fab     +428.0          +662.6          +37.6           +12.9
+clk_ring    +5,103.7        +5,397.4        +12.1           +1.7
+==========  ==============  ==============  ==============  ==============
+
+Setup TNS at SS is -4.0 ns on clk_core (63 endpoints) and -1.9 ns on
+clk_half (26). Hold fails on 709 clk_core endpoints at SS and 716 at FF.
+These figures are with global-route parasitics. The routing and repair run
+took 510 s and 2.5 GB.
+
+The first run of the stage stopped at the detailed route, because the
+router no longer takes its own layer options::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now leaves the layers to ``set_routing_layers``, and the detailed
+route was run from the saved ``8_groute.odb``.
+
+Finishing
+---------
+
+The finishing stage was tried on the repaired placement to prove the
+merge. It placed 315,237 fillers of the three flavours (the placer needs a
+filler for each implant, else ``DPL-0050 No fillers found for RVTN``),
+wrote the DEF and merged the GDS in 11 s. The kit ships no GDS for any of
+the four macro masters, so each is allowed as an empty cell by name, and
+the merge reported no other empty or orphan cell. Decap cells are left out,
+because after routing they break spacing to the wires.
