@@ -1,69 +1,27 @@
-// Template builder (specification, "Slots and templates").
-//
-// Owns the slot storage: the template macro (sram_64x256 u_template), the
-// span macros A and B (sram_64x28 u_span_a, u_span_b) and the 64 valid and
-// fresh bits. It runs the slot scan for the mask engine, evaluates each
-// slot's state, frees ended slots, trains templates by read-modify-write and
-// allocates slots for decoded headers.
-//
-// Every macro input is driven straight from a flip-flop of this unit, and
-// every macro output is registered at the macro's pin edge before any logic.
-//
-// Frame schedule, in cycles after F (cycle 0 has frame_strobe high):
-//   2 to 65    scan reads: slot s from all three macros in cycle s + 2;
-//   s + 4      slot s evaluated from the registered words: scan_template,
-//              scan_acc and scan_blank go to the mask engine (combinational
-//              from the pin registers, for the accumulators beside them),
-//              an ended slot's valid bit clears at the end of the cycle, a
-//              training slot joins the training list (first eight, in slot
-//              order, with the bins left after the claims of lower training
-//              slots and its fresh bit);
-//   69 to 111  read-modify-writes and slot writes, never in the same cycle:
-//              at every decision point (cycle 68, and each cycle in which no
-//              read-modify-write is in progress) a waiting slot write goes
-//              first, otherwise the next training-list entry starts. A
-//              read-modify-write reads the template in cycle c, computes the
-//              new word from the pin register and train_u in cycle c + 2 and
-//              writes it in cycle c + 3. With eight entries and one slot
-//              write everything ends by cycle 102.
-// A slot write takes the lowest slot whose valid bit is clear after the
-// frame's scan (slot 63 is judged in cycle 67), so the first possible slot
-// write is in cycle 69. With no free slot the request is dropped (full_drop).
-//
-// Latency: slot_latency is the number of clk_core edges from the edge that
-// starts the cycle in which last_beat is high to the edge at the end of the
-// slot write cycle (when the span macros capture the write); it is valid
-// with the slot_written pulse (high in the cycle after that edge) and held.
-// It saturates at 65535.
-//
-// Interface to the mask engine (not in the specification's table):
-//   scan_template[255:0]  template word of the slot evaluated in this cycle
-//   scan_acc[15:0]        its bins to accumulate (valid, active slot)
-//   scan_blank[15:0]      its bins to blank (valid blank-only, head or
-//                         training slot); both zero outside cycles 4 to 67
-//   train_u[255:0]        from the mask engine: the unblanked residual u of
-//                         the frame, valid from cycle 69 to 111
+// Template builder
 module template_builder
   import cascabel_pkg::*;
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
-  // frame
+  // Frame
   input  logic         frame_strobe,    // F
   input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
-  // decoded headers
+  // Decoded headers
   input  logic         last_beat,
   input  logic         slot_request,
   input  logic [15:0]  slot_start,
   input  logic [15:0]  slot_end,
   input  logic [7:0]   slot_mask,
   input  logic         slot_blank,
-  // to and from the mask engine
+  // Mask engine
+  // Both masks are zero outside cycles 4 to 67 after F. train_u holds the
+  // frame's unblanked residual in cycles 69 to 111.
   output logic [255:0] scan_template,
   output logic [15:0]  scan_acc,
   output logic [15:0]  scan_blank,
   input  logic [255:0] train_u,
-  // count events
+  // Count events
   output logic         slot_written,
   output logic [15:0]  slot_latency,
   output logic         full_drop
@@ -71,7 +29,7 @@ module template_builder
 
   localparam int NLIST = 8;   // read-modify-writes per frame
 
-  // bins enabled by a subchannel mask
+  // Map a subchannel mask to bins
   function automatic logic [15:0] bins_of(input logic [7:0] m);
     logic [15:0] b;
     b = '0;
@@ -85,9 +43,7 @@ module template_builder
     return b;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // frame cycle counter: cyc == c in cycle c = 1 to 111 after F, run high
-  // ---------------------------------------------------------------------
+  // Frame cycle counter (cyc = 1 to 111 after F)
   logic [6:0] cyc;
   logic       run;
 
@@ -104,9 +60,9 @@ module template_builder
     end
   end
 
-  // ---------------------------------------------------------------------
-  // macros, driven from registers
-  // ---------------------------------------------------------------------
+  // Slot macros
+  // Every macro input comes straight from a flip-flop, and every output is
+  // registered at the pin edge before any logic.
   logic         t_ce, t_we;
   logic [5:0]   t_addr;
   logic [255:0] t_wd, t_rd;
@@ -118,8 +74,8 @@ module template_builder
   sram_64x28  u_span_a   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata(a_wd), .rdata(a_rd));
   sram_64x28  u_span_b   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata(b_wd), .rdata(b_rd));
 
-  // pin registers; span A bits 27:25 and span B bits 27:16 are always
-  // written as zero and are not registered
+  // Register the read data at the macro pins. Span A bits 27:25 and span B
+  // bits 27:16 are always written as zero and are not registered.
   logic [255:0] t_q;
   logic [24:0]  a_q;
   logic [15:0]  b_q;
@@ -133,14 +89,12 @@ module template_builder
   logic unused_span_bits;
   assign unused_span_bits = ^{a_rd[27:25], b_rd[27:16]};
 
-  // ---------------------------------------------------------------------
-  // slot bits
-  // ---------------------------------------------------------------------
+  // Slot bits
   logic [SLOTS-1:0] valid, fresh;
 
-  // ---------------------------------------------------------------------
-  // scan pipeline: read (cycle s+2), data (s+3), evaluate (s+4)
-  // ---------------------------------------------------------------------
+  // Scan pipeline (read s + 2, data s + 3, evaluate s + 4)
+  // Slot s is evaluated in cycle s + 4, so slot 63 is judged in cycle 67 and
+  // the first slot write can come in cycle 69.
   logic       scan_rd;             // this cycle is a scan read
   logic       p1_on, ev_on;
   logic [5:0] p1_slot, ev_slot;
@@ -156,6 +110,7 @@ module template_builder
     end
   end
 
+  // Pipe the slot number and its bits
   always_ff @(posedge clk) begin
     p1_slot  <= t_addr;
     ev_slot  <= p1_slot;
@@ -163,23 +118,20 @@ module template_builder
     ev_fresh <= fresh[p1_slot];
   end
 
-  // slot state from the registered span words
-  //
-  // With d = (f - start) mod 2^16 and L = (end - start) mod 2^16, the table's
-  // conditions are computed without forming d, from comparisons of start and
-  // end with f and with per-frame constants registered from f (f holds from
-  // cycle 1, the constants from cycle 2, the first evaluation is in cycle 4):
-  //   pending (d >= 65280): (start - (f + 1)) mod 2^16 < 256, an 8-bit
-  //     comparison of the low bytes choosing one of two high-byte equalities;
-  //   d < 16 and d mod 16: a 4-bit comparison of the low nibbles choosing
-  //     one of two 12-bit equalities, and a 4-bit difference;
-  //   d > L: f and end on the same side of start: f > end; f wrapped past
-  //     2^16 and end not: always; end wrapped and f not: never.
-  // The equivalence with the table's arithmetic is proved for all inputs.
+  // Slot state from the registered span words
+  // The states are found without forming d = (f - start) mod 2^16, from
+  // comparisons with constants registered from f (f holds from cycle 1, the
+  // constants from cycle 2, the first evaluation is in cycle 4).
+  // Pending compares the low bytes of start and f + 1 to choose one of
+  // two high-byte equalities. The head and training checks compare the
+  // low nibbles to choose one of two 12-bit equalities. For d > L, f > end
+  // decides when f and end lie on the same side of start, and otherwise d > L
+  // holds exactly when f has wrapped past 2^16.
   logic [11:0] k_fhm1;   // f[15:4] - 1
   logic [15:0] k_g;      // f + 1
   logic [7:0]  k_gh1;    // (f + 1)[15:8] + 1
 
+  // Register per-frame constants from f
   always_ff @(posedge clk) begin
     k_fhm1 <= delayed_frame[15:4] - 12'd1;
     k_g    <= delayed_frame + 16'd1;
@@ -223,11 +175,13 @@ module template_builder
   assign st_train  = !pending && !d_gt_l && !sp_blank && !d_lt2 && d_lt10;
   assign st_active = !pending && !d_gt_l && !sp_blank && !d_lt10;
 
+  // Feed the mask engine combinationally from the pin registers, because
+  // its accumulators are placed beside them.
   assign scan_template = t_q;
   assign scan_acc      = (sv && st_active) ? binset : 16'd0;
   assign scan_blank    = (sv && (st_blank || st_head || st_train)) ? binset : 16'd0;
 
-  // training list
+  // Training list (first eight in slot order)
   logic [5:0]  l_slot  [NLIST];
   logic [15:0] l_bins  [NLIST];
   logic        l_fresh [NLIST];
@@ -247,6 +201,7 @@ module template_builder
     end
   end
 
+  // Record the bins left after lower slots' claims
   always_ff @(posedge clk) begin
     if (sv && st_train && l_count < 4'(NLIST)) begin
       l_slot[l_count[2:0]]  <= ev_slot;
@@ -255,9 +210,7 @@ module template_builder
     end
   end
 
-  // ---------------------------------------------------------------------
-  // slot requests and latency
-  // ---------------------------------------------------------------------
+  // Slot requests and latency
   logic        pending_req;
   logic [27:0] req_a, req_b;
   logic [15:0] lb_cnt, req_cnt;
@@ -268,6 +221,9 @@ module template_builder
     return (v == 16'hFFFF) ? v : v + 16'd1;
   endfunction
 
+  // Count the latency from the last_beat cycle to the edge at which the
+  // span macros capture the write, saturating at 65535. It is valid from
+  // the slot_written pulse and held until the next write.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pending_req  <= 1'b0;
@@ -286,6 +242,7 @@ module template_builder
     end
   end
 
+  // Hold the request's span words
   always_ff @(posedge clk) begin
     if (slot_request) begin
       req_a <= {3'b000, slot_blank, slot_mask, slot_start};
@@ -293,8 +250,8 @@ module template_builder
     end
   end
 
-  // lowest free slot, searched in groups of eight so that the search is
-  // two short priority chains instead of one of 64
+  // Find the lowest free slot in groups of eight, which gives two short
+  // priority chains instead of one of 64
   logic       any_free;
   logic [5:0] free_idx;
   logic [7:0] group_free;
@@ -317,11 +274,13 @@ module template_builder
     end
   end
 
-  // ---------------------------------------------------------------------
-  // read-modify-write and slot-write sequencer
-  // ---------------------------------------------------------------------
-  // rp: 0 no read-modify-write in progress in this cycle (or its write
-  // cycle), 1 read cycle, 2 data cycle, 3 compute cycle.
+  // Read-modify-write and slot-write sequencer
+  // The two never share a cycle. At each decision point (cycle 68, then every
+  // cycle with no read-modify-write in progress) a waiting slot write goes
+  // first. A read-modify-write reads in cycle c, computes from the pin
+  // register and train_u in c + 2 and writes in c + 3, so eight entries and
+  // one slot write end by cycle 102.
+  // rp is 0 when idle or writing, 1 reading, 2 waiting for data, 3 computing.
   logic [1:0]  rp;
   logic [3:0]  r_idx;          // next training-list entry
   logic [2:0]  cur;
@@ -341,7 +300,7 @@ module template_builder
                       && (cyc <= 7'(FRAME_CYCLES - 5));
   assign rmw_wr     = (rp == 2'd3);
 
-  // the new template word of the current entry
+  // Form the current entry's new template word
   logic [255:0] new_word;
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -358,7 +317,7 @@ module template_builder
     end
   end
 
-  // control
+  // Drive the macro controls and slot bits
   always_ff @(posedge clk) begin
     if (core_rst) begin
       t_ce      <= 1'b0;
@@ -397,7 +356,7 @@ module template_builder
     end
   end
 
-  // addresses and write data
+  // Register addresses and write data
   always_ff @(posedge clk) begin
     if (scan_next) begin
       t_addr <= 6'(cyc - 7'd1);
