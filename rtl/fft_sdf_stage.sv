@@ -1,21 +1,4 @@
-// One radix-2 butterfly of the radix-2^2 single-path delay feedback FFT
-// (specification, "FFT arithmetic"), shared by the antennas.
-//
-// The stage advances once per input word (in_valid). Its feedback delay line
-// is DEPTH words, 2^SELBIT * ANTENNAS for the stage that combines inputs
-// 2^SELBIT slots apart. in_slot is the slot (0 to 15) of the input word in
-// the stage's own input order; bit SELBIT selects the butterfly half:
-//   slot bit clear: the input goes into the delay line, the line's output
-//                   (a difference stored in the previous half) leaves;
-//   slot bit set:   with a the line's output and b the input, a + b leaves
-//                   and a - b goes into the delay line.
-// With NEGJ set (the BF2II stages) b is first multiplied by -j when slot bit
-// SELBIT + 1 is also set. All arithmetic is exact: OUT is one bit wider than
-// the input, which always suffices for a + b and a - b of two W-bit values.
-//
-// The output word (registered, one cycle after in_valid) belongs to slot
-// in_slot - 2^SELBIT (mod 16) of the stage's output order; out_slot carries
-// that, and out_ant carries in_ant unchanged.
+// FFT delay feedback stage
 module fft_sdf_stage #(
   parameter int W      = 12,
   parameter int DEPTH  = 32,
@@ -39,7 +22,7 @@ module fft_sdf_stage #(
   localparam int WO = W + 1;
   localparam logic [3:0] SLOT_STEP = 4'(1 << SELBIT);
 
-  // delay line, word DEPTH-1 leaves first
+  // Delay line, word DEPTH-1 leaves first
   logic [2*WO-1:0] line [DEPTH];
 
   logic signed [WO-1:0] d_re, d_im;
@@ -55,7 +38,7 @@ module fft_sdf_stage #(
   assign sel  = in_slot[SELBIT];
   assign negj = NEGJ && in_slot[(SELBIT + 1) % 4];
 
-  // b' = b or -j b = (b_im, -b_re)
+  // Form a + b' and a - b', with b' = b or -j b = (b_im, -b_re)
   always_comb begin
     if (negj) begin
       sum_re = d_re + x_im;
@@ -70,6 +53,7 @@ module fft_sdf_stage #(
     end
   end
 
+  // Store the input or the difference
   always_comb begin
     if (sel) begin
       nxt_re  = sum_re;
@@ -82,6 +66,8 @@ module fft_sdf_stage #(
     end
   end
 
+  // Shift the line and register the output. The word leaving belongs to
+  // slot in_slot - 2^SELBIT of the output order, so out_slot is moved back.
   always_ff @(posedge clk) begin
     if (in_valid) begin
       line[0] <= line_in;
@@ -93,6 +79,7 @@ module fft_sdf_stage #(
     end
   end
 
+  // Follow in_valid
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
     else     out_valid <= in_valid;

@@ -23,15 +23,15 @@ module fft_twiddle #(
   localparam int SW = W + 14;  // sum width before the shift
 
   // Every twiddle component is 0, 392, 724, 946 or 1024 with a sign, so the
-  // rotation takes those four multiples of each input and picks from them.
-  // This keeps a multiplier out of the clk_core cycle.
+  // rotation forms those multiples of each input and picks from them. This
+  // keeps a multiplier out of the clk_core cycle.
   localparam logic [2:0] MAG_0    = 3'd0;
   localparam logic [2:0] MAG_392  = 3'd1;
   localparam logic [2:0] MAG_724  = 3'd2;
   localparam logic [2:0] MAG_946  = 3'd3;
   localparam logic [2:0] MAG_1024 = 3'd4;
 
-  // look up (c, d) of e = m0 * k0 as magnitude and sign
+  // Look up (c, d) as magnitude and sign
   logic [2:0] rom_c_mag, rom_d_mag;
   logic       rom_c_neg, rom_d_neg;
   always_comb begin
@@ -50,7 +50,7 @@ module fft_twiddle #(
     endcase
   end
 
-  // register the twiddle with the input word
+  // Register the twiddle with the input word
   logic [2:0] c_mag, d_mag;
   logic       c_neg, d_neg;
 
@@ -63,7 +63,7 @@ module fft_twiddle #(
     end
   end
 
-  // form the multiples by shifts and adds
+  // Multiply by shifts and adds
   function automatic logic signed [MW-1:0] times_392(input logic signed [W-1:0] x);
     return (MW'(x) <<< 8) + (MW'(x) <<< 7) + (MW'(x) <<< 3);
   endfunction
@@ -76,7 +76,7 @@ module fft_twiddle #(
     return (MW'(x) <<< 10) - (MW'(x) <<< 6) - (MW'(x) <<< 4) + (MW'(x) <<< 1);
   endfunction
 
-  // cycle 1: multiples of both inputs
+  // Form the multiples of both inputs in cycle 1
   logic                 v1;
   logic [3:0]           slot1;
   logic [1:0]           ant1;
@@ -104,7 +104,7 @@ module fft_twiddle #(
     end
   end
 
-  // cycle 2: pick the products, then sum, round and shift
+  // Pick the products in cycle 2, then sum, round and shift
   function automatic logic signed [SW-1:0] pick(
     input logic [2:0]           mag,
     input logic signed [W-1:0]  x,
@@ -138,11 +138,12 @@ module fft_twiddle #(
   assign re_s = (ac ^ {SW{ac_neg}}) + (bd ^ {SW{bd_neg}}) + SW'(ac_neg) + SW'(bd_neg) + SW'(512);
   assign im_s = (ad ^ {SW{ad_neg}}) + (bc ^ {SW{bc_neg}}) + SW'(ad_neg) + SW'(bc_neg) + SW'(512);
 
-  // the rotated value always fits in 15 bits
+  // Truncate to 15 bits, which always hold the rotated value
   logic signed [14:0] re_r, im_r;
   assign re_r = 15'(re_s >>> 10);
   assign im_r = 15'(im_s >>> 10);
 
+  // Register the rotated word
   always_ff @(posedge clk) begin
     if (v1) begin
       out_re   <= re_r;
@@ -152,6 +153,7 @@ module fft_twiddle #(
     end
   end
 
+  // Advance the valids
   always_ff @(posedge clk) begin
     if (rst) begin
       v1        <= 1'b0;
