@@ -1,12 +1,5 @@
-// Simulation model of the ASAP7 kit macro fakeram7_64x256 (64 words of 256 bits).
-// Same pin names as the kit's LEF and Liberty views. Differences from the
-// kit's own model, on purpose:
-//   - a write replaces the word (the kit's model ORs it into the old word);
-//   - rd_out holds read data only in the cycle after a read (ce_in high,
-//     we_in low); after a write cycle or a cycle without ce_in it is 'x;
-//   - an unknown ce_in, or an unknown we_in or addr_in with ce_in high,
-//     corrupts the whole array.
-// For simulation only: synthesis treats the macro as a black box.
+// fakeram7_64x256 simulation model
+
 module fakeram7_64x256 (
   input  logic            clk,
   input  logic            ce_in,
@@ -19,6 +12,11 @@ module fakeram7_64x256 (
   localparam int DEPTH = 64;
   logic [255:0] mem [DEPTH];
 
+  // Write or read one word
+  // A write replaces the word, where the kit's own model ORs it into the
+  // old word. Read data holds only in the cycle after a read, and an
+  // unknown ce_in, or an unknown we_in or addr_in with ce_in high,
+  // corrupts the whole array.
   always_ff @(posedge clk) begin
     if (^ce_in === 1'bx) begin
       for (int i = 0; i < DEPTH; i++) mem[i] <= 'x;

@@ -1,8 +1,5 @@
-// Wrapper of the fakeram_256x64 macro (256 words of 64 bits).
-// Single port: at a rising clk edge with ce high, a write (we high) stores
-// wdata at addr, a read (we low) returns the word at addr on rdata in the
-// following cycle only. rdata is unknown after any other cycle. The macro
-// instance is u_macro.
+// 256x64 SRAM wrapper
+
 module sram_256x64 (
   input  logic        clk,
   input  logic        ce,
@@ -12,6 +9,8 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // Read data is valid only in the cycle after a read and unknown after
+  // any other cycle, so every read must be captured in a register.
   fakeram_256x64 u_macro (
     .clk     (clk),
     .ce_in   (ce),

@@ -1,8 +1,5 @@
-// Wrapper of the fakeram7_64x256 macro (64 words of 256 bits).
-// Single port: at a rising clk edge with ce high, a write (we high) stores
-// wdata at addr, a read (we low) returns the word at addr on rdata in the
-// following cycle only. rdata is unknown after any other cycle. The macro
-// instance is u_macro.
+// Template memory wrapper
+
 module sram_64x256 (
   input  logic        clk,
   input  logic        ce,
@@ -12,6 +9,8 @@ module sram_64x256 (
   output logic [255:0] rdata
 );
 
+  // Read data is valid only in the cycle after a read and unknown after
+  // any other cycle, so every read must be captured in a register.
   fakeram7_64x256 u_macro (
     .clk     (clk),
     .ce_in   (ce),
