@@ -1,4 +1,5 @@
 // Channelizer
+
 module channelizer
   import cascabel_pkg::*;
 (

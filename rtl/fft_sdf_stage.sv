@@ -1,4 +1,5 @@
 // FFT delay feedback stage
+
 module fft_sdf_stage #(
   parameter int W      = 12,
   parameter int DEPTH  = 32,

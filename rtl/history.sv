@@ -1,4 +1,5 @@
 // History
+
 module history
   import cascabel_pkg::*;
 (

@@ -1,4 +1,5 @@
 // Mask engine
+
 module mask_engine
   import cascabel_pkg::*;
 (

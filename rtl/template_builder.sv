@@ -1,4 +1,5 @@
 // Template builder
+
 module template_builder
   import cascabel_pkg::*;
 (
