@@ -18,7 +18,11 @@ set_parasitics
 # ahead of extraction, which drops the router's patches
 if {$corner eq "SS"} {
     write_abstract_lef $views_dir/$design_name.lef
-    write_verilog $views_dir/$design_name.v
+    set fillers {}
+    foreach flavour $vt_flavours {
+        lappend fillers FILLER_ASAP7_75t_[vt_tag $flavour] FILLERxp5_ASAP7_75t_[vt_tag $flavour]
+    }
+    write_verilog -remove_cells $fillers $views_dir/$design_name.v
     puts "views: wrote $views_dir/$design_name.lef and $views_dir/$design_name.v"
 }
 
