@@ -5,18 +5,18 @@ module channelizer
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
-  // Sample port pins
+  // sample port pins
   input  logic [23:0]  smp_data,
   input  logic         smp_valid,
   input  logic [1:0]   smp_ant,
-  // Frame number to header decoder
+  // frame number to header decoder
   output logic [15:0]  port_frame,
   output logic         port_frame_old,
-  // Frames to history
+  // frames to history
   output logic         frame_event,
   output logic [15:0]  frame_number,
   output logic [255:0] frame_energy,
-  // Count event
+  // count event
   output logic         order_error
 );
 

@@ -5,27 +5,27 @@ module mask_engine
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
-  // Frame
+  // frame
   input  logic         frame_strobe,    // F
   input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
   input  logic [255:0] delayed_energy,  // E, valid from cycle 2 after F
   input  logic         primed,
-  // Configuration in effect
+  // configuration in effect
   input  logic [15:0]  cfg_threshold,
   input  logic [15:0]  cfg_margin,
   input  logic [7:0]   cfg_max_run,
-  // Template builder
+  // template builder
   input  logic [255:0] scan_template,
   input  logic [15:0]  scan_acc,
   input  logic [15:0]  scan_blank,
   output logic [255:0] train_u,
-  // Hand-off to clk_qtr
+  // hand-off to clk_qtr
   output logic         res_toggle,
   output logic [15:0]  res_frame,
   output logic [15:0]  res_hit,
   output logic [255:0] res_value,
   output logic [7:0]   res_max_run,
-  // Count event
+  // count event
   output logic         residual_frame
 );
 

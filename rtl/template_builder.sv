@@ -5,24 +5,24 @@ module template_builder
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
-  // Frame
+  // frame
   input  logic         frame_strobe,    // F
   input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
-  // Decoded headers
+  // decoded headers
   input  logic         last_beat,
   input  logic         slot_request,
   input  logic [15:0]  slot_start,
   input  logic [15:0]  slot_end,
   input  logic [7:0]   slot_mask,
   input  logic         slot_blank,
-  // Mask engine
+  // mask engine
   // Both masks are zero outside cycles 4 to 67 after F. train_u holds the
   // frame's unblanked residual in cycles 69 to 111.
   output logic [255:0] scan_template,
   output logic [15:0]  scan_acc,
   output logic [15:0]  scan_blank,
   input  logic [255:0] train_u,
-  // Count events
+  // count events
   output logic         slot_written,
   output logic [15:0]  slot_latency,
   output logic         full_drop
