@@ -90,7 +90,7 @@ module channelizer
   assign port_frame     = frame_cnt;
   assign port_frame_old = old;
 
-  // Radix-2^2 FFT (BF2I 8A, BF2II 4A, twiddle, BF2I 2A, BF2II A)
+  // Radix-2^2 FFT stages
   logic               v1, v2, vt, v3, v4;
   logic signed [12:0] re1, im1;
   logic signed [13:0] re2, im2;
@@ -112,7 +112,7 @@ module channelizer
     .out_valid(v2), .out_re(re2), .out_im(im2), .out_slot(slot2), .out_ant(ant2)
   );
 
-  // Look up a word's twiddle a stage early, while BF2II registers it
+  // Look up twiddles a stage early
   fft_twiddle #(.W(14)) u_tw (
     .clk, .rst(core_rst),
     .coef_load(v1), .coef_slot(slot1 - 4'd4),
@@ -137,7 +137,7 @@ module channelizer
   // Words ahead of the first slot-0 word of antenna 0 after reset belong
   // to no frame, so started holds back the frame event until then.
 
-  // Square each part in halves (re = rh * 512 + rl)
+  // Square each part in halves
   logic               p1_valid;
   logic [3:0]         p1_slot;
   logic               p1_first, p1_last;
@@ -213,7 +213,7 @@ module channelizer
     end
   end
 
-  // Saturate, stage and raise the frame event
+  // Saturate and stage the energies
   logic [15:0] energy;
   assign energy = (|p4_acc[35:32]) ? 16'hFFFF : p4_acc[31:16];
 
@@ -237,7 +237,7 @@ module channelizer
     end
   end
 
-  // Advance the valids and number the frames
+  // Advance valids and number frames
   always_ff @(posedge clk) begin
     if (core_rst) begin
       p1_valid     <= 1'b0;

@@ -23,7 +23,7 @@ module fft_sdf_stage #(
   localparam int WO = W + 1;
   localparam logic [3:0] SLOT_STEP = 4'(1 << SELBIT);
 
-  // Delay line, word DEPTH-1 leaves first
+  // Delay line, DEPTH-1 leaves first
   logic [2*WO-1:0] line [DEPTH];
 
   logic signed [WO-1:0] d_re, d_im;
@@ -39,7 +39,7 @@ module fft_sdf_stage #(
   assign sel  = in_slot[SELBIT];
   assign negj = NEGJ && in_slot[(SELBIT + 1) % 4];
 
-  // Form a + b' and a - b', with b' = b or -j b = (b_im, -b_re)
+  // Form the sum and difference
   always_comb begin
     if (negj) begin
       sum_re = d_re + x_im;
@@ -54,7 +54,7 @@ module fft_sdf_stage #(
     end
   end
 
-  // Store the input or the difference
+  // Store input or difference
   always_comb begin
     if (sel) begin
       nxt_re  = sum_re;

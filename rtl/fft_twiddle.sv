@@ -31,7 +31,7 @@ module fft_twiddle #(
   localparam logic [2:0] MAG_946  = 3'd3;
   localparam logic [2:0] MAG_1024 = 3'd4;
 
-  // Look up (c, d) as magnitude and sign
+  // Twiddle magnitudes and signs
   logic [2:0] rom_c_mag, rom_d_mag;
   logic       rom_c_neg, rom_d_neg;
   always_comb begin
@@ -76,7 +76,7 @@ module fft_twiddle #(
     return (MW'(x) <<< 10) - (MW'(x) <<< 6) - (MW'(x) <<< 4) + (MW'(x) <<< 1);
   endfunction
 
-  // Form the multiples of both inputs in cycle 1
+  // Form both inputs' multiples
   logic                 v1;
   logic [3:0]           slot1;
   logic [1:0]           ant1;
@@ -104,7 +104,7 @@ module fft_twiddle #(
     end
   end
 
-  // Pick the products in cycle 2, then sum, round and shift
+  // Pick, sum, round and shift
   function automatic logic signed [SW-1:0] pick(
     input logic [2:0]           mag,
     input logic signed [W-1:0]  x,

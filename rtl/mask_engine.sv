@@ -29,7 +29,7 @@ module mask_engine
   output logic         residual_frame
 );
 
-  // Frame cycle counter (cyc = 1 to 111 after F)
+  // Frame cycle counter
   logic [6:0] cyc;
   logic       run;
 
@@ -64,7 +64,7 @@ module mask_engine
     end
   end
 
-  // Collect the blank and covered bins
+  // Collect blank and covered bins
   always_ff @(posedge clk) begin
     if (core_rst || frame_strobe) begin
       blank   <= '0;
@@ -92,7 +92,7 @@ module mask_engine
     end
   end
 
-  // Reported residual and hits in cycle 69
+  // Reported residual and hits
   logic [255:0] r;
   logic [15:0]  hit;
 

@@ -30,7 +30,7 @@ module template_builder
 
   localparam int NLIST = 8;   // read-modify-writes per frame
 
-  // Map a subchannel mask to bins
+  // Subchannel mask to bins
   function automatic logic [15:0] bins_of(input logic [7:0] m);
     logic [15:0] b;
     b = '0;
@@ -44,7 +44,7 @@ module template_builder
     return b;
   endfunction
 
-  // Frame cycle counter (cyc = 1 to 111 after F)
+  // Frame cycle counter
   logic [6:0] cyc;
   logic       run;
 
@@ -93,9 +93,9 @@ module template_builder
   // Slot bits
   logic [SLOTS-1:0] valid, fresh;
 
-  // Scan pipeline (read s + 2, data s + 3, evaluate s + 4)
-  // Slot s is evaluated in cycle s + 4, so slot 63 is judged in cycle 67 and
-  // the first slot write can come in cycle 69.
+  // Scan pipeline
+  // Slot s is read in cycle s + 2 and evaluated in cycle s + 4, so slot 63
+  // is judged in cycle 67 and the first slot write can come in cycle 69.
   logic       scan_rd;             // this cycle is a scan read
   logic       p1_on, ev_on;
   logic [5:0] p1_slot, ev_slot;
@@ -111,7 +111,7 @@ module template_builder
     end
   end
 
-  // Pipe the slot number and its bits
+  // Pipe slot number and bits
   always_ff @(posedge clk) begin
     p1_slot  <= t_addr;
     ev_slot  <= p1_slot;
@@ -119,7 +119,7 @@ module template_builder
     ev_fresh <= fresh[p1_slot];
   end
 
-  // Slot state from the registered span words
+  // Slot state from span words
   // The states are found without forming d = (f - start) mod 2^16, from
   // comparisons with constants registered from f (f holds from cycle 1, the
   // constants from cycle 2, the first evaluation is in cycle 4).
@@ -182,7 +182,7 @@ module template_builder
   assign scan_acc      = (sv && st_active) ? binset : 16'd0;
   assign scan_blank    = (sv && (st_blank || st_head || st_train)) ? binset : 16'd0;
 
-  // Training list (first eight in slot order)
+  // First eight training slots
   logic [5:0]  l_slot  [NLIST];
   logic [15:0] l_bins  [NLIST];
   logic        l_fresh [NLIST];
@@ -202,7 +202,7 @@ module template_builder
     end
   end
 
-  // Record the bins left after lower slots' claims
+  // Record each entry's unclaimed bins
   always_ff @(posedge clk) begin
     if (sv && st_train && l_count < 4'(NLIST)) begin
       l_slot[l_count[2:0]]  <= ev_slot;
@@ -301,7 +301,7 @@ module template_builder
                       && (cyc <= 7'(FRAME_CYCLES - 5));
   assign rmw_wr     = (rp == 2'd3);
 
-  // Form the current entry's new template word
+  // Form the new template word
   logic [255:0] new_word;
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -318,7 +318,7 @@ module template_builder
     end
   end
 
-  // Drive the macro controls and slot bits
+  // Macro controls and slot bits
   always_ff @(posedge clk) begin
     if (core_rst) begin
       t_ce      <= 1'b0;
