@@ -1,12 +1,17 @@
 Runs
 ====
 
-=======================  ================  =========  =========  ====  ========  ===  =========
-Run                      Stage reached     WNS (ps)   TNS (ns)   Hold  Overflow  DRC  Area um2
-=======================  ================  =========  =========  ====  ========  ===  =========
-ripple carries           detailed place    -199.1     -140.6     --    --        --   14,662
-Kogge-Stone and Booth    detailed place    -233.5     -74.2      --    --        --   14,864
-=======================  ================  =========  =========  ====  ========  ===  =========
+==================================  =======================  =========  =========  ======  ========  ===  =========
+Run                                 Stage reached            WNS (ps)   TNS (ns)   Hold    Overflow  DRC  Area um2
+==================================  =======================  =========  =========  ======  ========  ===  =========
+ripple carries                      detailed place           -199.1     -140.6     --      --        --   14,662
+Kogge-Stone and Booth               detailed place           -233.5     -74.2      --      --        --   14,864
+rerun at 2 antennas                 detailed place           -225.4     -75.0      --      --        --   14,383
+ABC split, twiddle, setup repair    detailed place           -14.0      -0.06      --      --        --   14,214
+power stage, slot search, margin    detailed place           +16.6      0          --      --        --   14,180
+same, fabric reset change           detailed place           +10.7      0          --      --        --   14,187
+clock stage on the row above        hold repair, stopped     -187.6     -5.5       -695.5  --        --   --
+==================================  =======================  =========  =========  ======  ========  ===  =========
 
 The routing runs start from later RTL and are recorded in ``routing.rst``.
 Hold is the worst hold slack at FF in ps. The two placement rows are global
@@ -22,6 +27,8 @@ clock stage, no hold repair    clock tree          -228.4    -8.9      --      -
 routing stage                  global route        -99.7     -5.9      -569.6  0         --   14,698
 =============================  ==================  ========  ========  ======  ========  ===  =========
 
-WNS and TNS are at SS over all clocks with ideal clocks, and area counts cells
-and macros. Hold, overflow and DRC come with the clock tree and routing,
-which were not run. The record is ``placement.rst``.
+In the first table, WNS and TNS are at SS over all clocks with ideal clocks,
+and area counts cells and macros. Hold, overflow and DRC come with the clock
+tree and routing, which the placement rows do not reach. The clock-stage row
+has propagated clocks, and its figures are the repair's own, with both
+corners in one session. The record of those rows is ``placement.rst``.
