@@ -86,28 +86,20 @@ estimate_parasitics -global_routing
 timing_summary 8_groute global-route
 save_stage 8_groute
 
-# Route in detail within the layers set above, so no wire goes over the M7 supply pins
+# Route in detail within the layers set above, so no wire goes over the M7 supply pins.
+# Stop at 30 iterations: the first full run held three markers from the 8th to the 64th.
 puts "route: detailed route"
-detailed_route -output_drc $report_dir/9_route_drc.rpt -output_maze $report_dir/9_route_maze.log -verbose 1
-
-# Count the router's violations and the signal wire length
-set handle [open $report_dir/9_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-set block [ord::get_db_block]
-set length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        incr length [$wire getLength]
-    }
-}
-puts [format "route: %d router violations, %.0f um of signal wire" $violations \
-    [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+detailed_route -output_drc $report_dir/9_route_drc.rpt -output_maze $report_dir/9_route_maze.log \
+    -droute_end_iter 30 -verbose 1
 
 # Save the database before extraction, which drops the router's patches
 save_stage 9_route
+
+# Count the markers that the router left; the router's own log gives the wire length
+set handle [open $report_dir/9_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "route: $violations router violations"
 
 # Extract and read the same parasitics for both corners, since the kit has one RC deck
 define_process_corner -ext_model_index 0 X
