@@ -102,6 +102,45 @@ router no longer takes its own layer options::
 The stage now leaves the layers to ``set_routing_layers``, and the detailed
 route was run from the saved ``8_groute.odb``.
 
+Detailed route
+--------------
+
+The first detailed route, from the saved ``8_groute.odb`` at 6 threads,
+took 24 minutes and 11 GB after 3 minutes of pin access. It converged
+quickly and then held three markers to the router's last iteration:
+
+=========  ===========  ==========
+Iteration  Markers      Time
+=========  ===========  ==========
+0          15,665       6 min 43 s
+1          1,479        6 min 44 s
+2          718          2 min 48 s
+3          13           46 s
+6 to 64    3            10 min
+=========  ===========  ==========
+
+It left 339,180 um of signal wire and 631,407 vias, nothing above M7, and
+no wire on M7 apart from 1,199 um. The session then failed in the stage's
+own wire count (``expected integer but got "_30b7ed28a5550000_p_uint64_t"``)
+before it saved the database, so the stage now saves first and takes the
+wire length from the router's log. The router also stops at 30 iterations
+now, which saves about ten minutes that changed nothing.
+
+The three markers are M4 spacing at the bottom pin of a macro that sits on
+another macro with no gap between them::
+
+    violation type: Metal Spacing
+        srcs: inst:u_history.u_bank0.u_macro net:u_history.u_bank1.rdata\[0\]
+        bbox = (82.1820, 66.1920) - (82.2060, 66.2400) on Layer M4
+
+The same happens between banks 2 and 3 and between span macros B and A.
+In each pair the upper macro's ``rd_out[0]`` pin lies 48 nm above the
+shared edge (banks 0 and 1 at y = 66.192 um, span B and A at 67.296 um),
+so its access wire sits within spacing of the lower macro's M4 obstruction.
+The floorplan stacks these macros flush, where the specification asks for
+channels of at least 10 um between macros. The fix belongs to the floorplan,
+and the router cannot clear these markers.
+
 Finishing
 ---------
 
