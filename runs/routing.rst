@@ -120,7 +120,7 @@ Iteration  Markers      Time
 =========  ===========  ==========
 
 It left 339,180 um of signal wire and 631,407 vias, nothing above M7, and
-no wire on M7 apart from 1,199 um. The session then failed in the stage's
+1,167 um on M7 (84,862 um on M2, 113,229 um on M3, 93,064 um on M4). The session then failed in the stage's
 own wire count (``expected integer but got "_30b7ed28a5550000_p_uint64_t"``)
 before it saved the database, so the stage now saves first and takes the
 wire length from the router's log. The router also stops at 30 iterations
