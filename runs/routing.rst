@@ -120,11 +120,12 @@ Iteration  Markers      Time
 =========  ===========  ==========
 
 It left 339,180 um of signal wire and 631,407 vias, nothing above M7, and
-1,167 um on M7 (84,862 um on M2, 113,229 um on M3, 93,064 um on M4). The session then failed in the stage's
-own wire count (``expected integer but got "_30b7ed28a5550000_p_uint64_t"``)
-before it saved the database, so the stage now saves first and takes the
-wire length from the router's log. The router also stops at 30 iterations
-now, which saves about ten minutes that changed nothing.
+1,167 um on M7 (84,862 um on M2, 113,229 um on M3 and 93,064 um on M4).
+The session then failed in the stage's own wire count (``expected integer
+but got "_30b7ed28a5550000_p_uint64_t"``) before it saved the database, so
+the stage now saves first and takes the wire length from the router's log.
+The router also stops at 30 iterations now, which saves about ten minutes
+that changed nothing.
 
 The three markers are M4 spacing at the bottom pin of a macro that sits on
 another macro with no gap between them::
