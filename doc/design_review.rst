@@ -108,7 +108,7 @@ First round
      - The shift input of each scan clock mux passes through clock buffers
        matched to the divider.
      - per-crossing arrival report in both modes at SS and FF
-       (``make crossing-report``)
+       (``make clock-report``)
    * - 11
      - Static IR drop fed from every M7 strap reads about 0.2% and shows
        nothing of the block's grid.
