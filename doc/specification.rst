@@ -263,8 +263,10 @@ Slot allocation
 ~~~~~~~~~~~~~~~
 
 A decoded header that is not dropped is written to the lowest-numbered slot
-whose valid bit is clear, in the next cycle from 66 to 111 after some F in
-which the template builder is not doing a read-modify-write. It writes both
+whose valid bit is clear, in the next cycle from 69 to 111 after some F in
+which the template builder is not doing a read-modify-write. Cycle 69 is the
+first, because the scan judges slot 63 in cycle 67 and only then are the
+frame's ended slots free. It writes both
 span words in one cycle and sets the valid and fresh bits. The template word
 is not written. A slot written in cycles 66 to 111 is first seen by the next
 frame's scan, and a slot freed in a scan can be reused in the same frame.
