@@ -127,6 +127,26 @@ the stage now saves first and takes the wire length from the router's log.
 The router also stops at 30 iterations now, which saves about ten minutes
 that changed nothing.
 
+The second run, with those two changes, routed the same way in 19.5
+minutes of routing (25 minutes and 11.1 GB for the session) and saved
+``9_route.odb`` with the same three markers, 339,180 um of wire and 631,402
+vias. Timing with the extracted parasitics, read for both corners:
+
+==========  ==============  ==============  ==============  ==============
+Clock       setup SS (ps)   setup FF (ps)   hold SS (ps)    hold FF (ps)
+==========  ==============  ==============  ==============  ==============
+clk_core    -55.3           +82.5           -192.8          -171.3
+clk_half    -63.4           +528.3          -465.4          -531.4
+clk_qtr     +137.9          +591.3          -361.7          -427.1
+clk_fab     +454.7          +675.4          +37.0           +13.1
+clk_ring    +5,123.4        +5,406.0        +9.1            +0.1
+==========  ==============  ==============  ==============  ==============
+
+Setup at SS came out 44 ps better on clk_core and 35 ps better on clk_half
+than at global route, with TNS of -1.9 and -1.0 ns on 49 and 26
+endpoints. Hold still fails on 714 clk_core endpoints at SS and 715 at FF,
+and on the divided clocks, which the clock stage must settle first.
+
 The three markers are M4 spacing at the bottom pin of a macro that sits on
 another macro with no gap between them::
 
@@ -145,8 +165,12 @@ and the router cannot clear these markers.
 Finishing
 ---------
 
-The finishing stage was tried on the repaired placement to prove the
-merge. It placed 315,237 fillers of the three flavours (the placer needs a
+On the routed database the finishing stage placed 298,828 fillers, wrote
+``final.odb``, ``final.def`` and ``final.gds`` (98 MB) in 22 s, and the
+merge reported no empty cell beyond the four macro masters and no orphan
+cell. The GDS holds 1,040,710 instances in its top cell, vias included, and
+wires from M1 to M7 only. Before that, the stage was tried on the repaired
+placement to prove the merge. It placed 315,237 fillers of the three flavours (the placer needs a
 filler for each implant, else ``DPL-0050 No fillers found for RVTN``),
 wrote the DEF and merged the GDS in 11 s. The kit ships no GDS for any of
 the four macro masters, so each is allowed as an empty cell by name, and

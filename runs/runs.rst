@@ -25,6 +25,7 @@ placement, M2 0.50, M3 0.35    global route        -42.2     -7.3      -10.1   0
 clock stage                    hold repair, cut    -245.2    -9.7      -714.9  --        --   --
 clock stage, no hold repair    clock tree          -228.4    -8.9      --      --        --   14,620
 routing stage                  global route        -99.7     -5.9      -569.6  0         --   14,698
+routing stage                  detailed route      -63.4     -2.9      -531.4  0         3    14,698
 =============================  ==================  ========  ========  ======  ========  ===  =========
 
 In the first table, WNS and TNS are at SS over all clocks with ideal clocks,
