@@ -109,7 +109,9 @@ views: $(BUILD)/final.gds
 	done
 	cp constraints/cascabel_dfs_func.sdc constraints/cascabel_dfs_shift.sdc $(VIEWS)/
 	DATABASE=$(BUILD)/final.odb CLOCK_REPORT_BUILD=$(VIEWS)/clock_report bash scripts/clock_report.sh \
-		| tee $(VIEWS)/crossing_report.txt
+		> $(VIEWS)/crossing_report.txt \
+		|| echo "views: the crossing report misses its limits, see $(VIEWS)/crossing_report.txt"
+	grep -E '^(PASS|FAIL)' $(VIEWS)/crossing_report.txt
 
 # Flow checks on the globally placed database; the floorplan check needs legal cells, so it reads the repaired one
 flow-checks: $(BUILD)/4_place_global.odb

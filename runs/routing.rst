@@ -32,9 +32,10 @@ slow corner's delays up to the divider::
      0.3  898.8 ^ u_header_decoder.u_duration.age_copy[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
 
 The launch clock reaches its register at 153.2 ps. Part of the miss is the
-known mixing of corners on a generated clock, but hold at SS alone still
-misses by 499 ps on clk_half and 389 ps on clk_qtr after global route. The
-divided trees are therefore not balanced against clk_core, and the tree
+known mixing of corners on a generated clock, but the clock report of the
+routed block, one corner at a time, still has clk_half arriving 378 ps
+after clk_core at FF and 656 ps after it at SS. The divided trees are
+therefore not balanced against clk_core, and the tree
 builder also clocks the history macros about 200 ps after their registers
 (-208.9 ps of hold at ``u_history.u_bank0.u_macro``). Both belong to the
 clock stage.
@@ -176,3 +177,26 @@ wrote the DEF and merged the GDS in 11 s. The kit ships no GDS for any of
 the four macro masters, so each is allowed as an empty cell by name, and
 the merge reported no other empty or orphan cell. Decap cells are left out,
 because after routing they break spacing to the wires.
+
+Views
+-----
+
+The views target's steps were run by hand on the routed block, since
+``make views`` rebuilds ``build/flow/`` from synthesis. Each corner's
+session wrote its SPEF and Liberty view, and the slow one also the LEF
+abstract and the netlist without fillers. Without driving cells in the
+SDC, the fast view keeps the fast clock-to-output (``rpt_tvalid`` rises
+after 103.7 ps at the smallest load, against 184.1 ps in the slow view).
+The crossing report failed in all four corner and mode runs:
+
+==========  ===================  ===================  ==========================
+Corner      clk_core insertion   clk_half insertion   worst core-to-half arrival
+==========  ===================  ===================  ==========================
+SS          286.6 to 576.4 ps    865.0 to 953.3 ps    -656.3 ps
+FF          165.4 to 378.5 ps    477.5 to 553.3 ps    -378.0 ps
+==========  ===================  ===================  ==========================
+
+Not run: sign-off on the routed block (its configuration reads
+``build/flow/``), the kit's DRC deck on the GDS, and the finishing stage
+and views through make.
+
