@@ -71,9 +71,9 @@ puts "route: repair on global-route parasitics"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps
 
-# Repair hold at both corners with at most 1% more buffers. With both corners
-# loaded, the divided clocks carry the slow corner's latency up to their dividers
-# into the fast corner's hold checks, and an open repair stalls on those misses.
+# Repair hold at both corners with at most 1% more buffers. The divided trees
+# arrive up to 650 ps after clk_core, and the fast corner's checks also take the
+# slow latency up to the dividers, so an open repair stalls on those misses.
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 1} message]} {
     puts "route: hold repair stopped: $message"
 }
