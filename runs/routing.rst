@@ -35,10 +35,9 @@ The launch clock reaches its register at 153.2 ps. Part of the miss is the
 known mixing of corners on a generated clock, but the clock report of the
 routed block, one corner at a time, still has clk_half arriving 378 ps
 after clk_core at FF and 656 ps after it at SS. The divided trees are
-therefore not balanced against clk_core, and the tree
-builder also clocks the history macros about 200 ps after their registers
-(-208.9 ps of hold at ``u_history.u_bank0.u_macro``). Both belong to the
-clock stage.
+therefore not balanced against clk_core, and the tree builder also clocks
+the history macros about 200 ps after their registers (-208.9 ps of hold at
+``u_history.u_bank0.u_macro`` at FF). Both belong to the clock stage.
 
 To test routing, the input was built with the clock stage's own tree
 commands and its setup repair, without the hold repair, and legalized. This
