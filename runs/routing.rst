@@ -195,7 +195,10 @@ SS          286.6 to 576.4 ps    865.0 to 953.3 ps    -656.3 ps
 FF          165.4 to 378.5 ps    477.5 to 553.3 ps    -378.0 ps
 ==========  ===================  ===================  ==========================
 
-Not run: sign-off on the routed block (its configuration reads
-``build/flow/``), the kit's DRC deck on the GDS, and the finishing stage
-and views through make.
+The flow's KLayout DRC deck was started on the GDS and stopped after 14
+minutes, still at line 186 of its 561 (4.9 GB), so it gave no result. Not
+run: sign-off on the routed block (its configuration reads
+``build/flow/``), and the routing, finishing and views targets through
+make. The routing stage itself ran in two parts, up to ``8_groute.odb`` and
+then from the detailed route on.
 
