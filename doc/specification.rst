@@ -209,8 +209,7 @@ Condition, first match                   State         Effect on its bins
 blank-only                               blank         residual reported as zero
 ``d < 2``                                head          residual reported as zero
 ``2 <= d < 10``                          training      residual reported as zero, template trained
-``10 <= d``                              active        template subtracted, threshold raised by the
-                                                      margin
+``10 <= d``                              active        template subtracted, MARGIN added to threshold
 =======================================  ============  ==============================================
 
 The value 65280 is ``2^16 - 256``: a slot can be written at most 256 frames
