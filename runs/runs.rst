@@ -26,6 +26,7 @@ clock stage                    hold repair, cut    -245.2    -9.7      -714.9  -
 clock stage, no hold repair    clock tree          -228.4    -8.9      --      --        --   14,620
 routing stage                  global route        -99.7     -5.9      -569.6  0         --   14,698
 routing stage                  detailed route      -63.4     -2.9      -531.4  0         3    14,698
+first full sign-off run        sign-off            -43.6     -1.0      -561.0  0         3    14,698
 =============================  ==================  ========  ========  ======  ========  ===  =========
 
 In the first table, WNS and TNS are at SS over all clocks with ideal clocks,
@@ -33,3 +34,7 @@ and area counts cells and macros. Hold, overflow and DRC come with the clock
 tree and routing, which the placement rows do not reach. The clock-stage row
 has propagated clocks, and its figures are the repair's own, with both
 corners in one session. The record of those rows is ``placement.rst``.
+
+The sign-off row is the sign-off's own figures on the routed block, one
+corner per session with extracted parasitics: setup at SS in func, and the
+worst hold over both modes and corners. Its record is ``signoff_first.rst``.
