@@ -83,14 +83,15 @@ foreach inst $macros {
         set obox [$other getBBox]
         set dx [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax])}]
         set dy [expr {max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax])}]
+        # Two macros may not abut: their M4 pins and obstructions break the spacing rules
         set gap [um [expr {max($dx, $dy)}]]
-        if {$gap > 0.05 && $gap < $macro_channel_um} {
+        if {$gap < $macro_channel_um} {
             lappend gaps "[$inst getName] and [$other getName] [format %.2f $gap] um apart"
         }
     }
 }
 verdict macros/orientation [expr {[llength $bad_orient] == 0}] "[llength $macros] macros, R0 or MY only [join $bad_orient {, }]"
-verdict macros/channels [expr {[llength $gaps] == 0}] "flush or at least $macro_channel_um um apart [join $gaps {, }]"
+verdict macros/channels [expr {[llength $gaps] == 0}] "flush with the core or at least $macro_channel_um um apart [join $gaps {, }]"
 
 # Find the halo blockages and any cell inside a halo
 set halo [expr {round($macro_halo_um * $dbu)}]

@@ -107,35 +107,41 @@ set history_channel 12.0
 lassign [macro_size [lindex $history 0]] history_width history_height
 set block_width [expr {2 * $history_width + $history_channel}]
 set block_x [expr {0.45 * $core_width - $block_width / 2}]
-set block_y [expr {($core_height - 2 * $history_height) / 2}]
+# Each pair is stacked with a channel between its banks, since abutting macros break the M4 spacing rules
+set block_height [expr {2 * $history_height + $macro_channel_um}]
+set block_y [expr {floor(($core_height - $block_height) / 2 / 0.27) * 0.27}]
+set upper_y [expr {ceil(($block_y + $history_height + $macro_channel_um) / 0.27) * 0.27}]
 place_at [lindex $history 0] $block_x $block_y MY
-place_at [lindex $history 1] $block_x [expr {$block_y + $history_height}] MY
+place_at [lindex $history 1] $block_x $upper_y MY
 place_at [lindex $history 2] [expr {$block_x + $history_width + $history_channel}] $block_y R0
-place_at [lindex $history 3] [expr {$block_x + $history_width + $history_channel}] [expr {$block_y + $history_height}] R0
+place_at [lindex $history 3] [expr {$block_x + $history_width + $history_channel}] $upper_y R0
 
 # Place the template flush with the north-east corner, pins west onto the accumulators
 lassign [macro_size $template] template_width template_height
 set template_y [expr {$core_height - $template_height}]
 place_at $template [expr {$core_width - $template_width}] $template_y R0
 
-# Stack span A over span B flush with the east edge, a channel below the template
+# Stack span A over span B flush with the east edge, with channels below the template and between them
 lassign [macro_size $span_a] span_width span_height
 set template_bottom [expr {[[$template getBBox] yMin] / double($dbu) - $margin}]
 set span_a_y [expr {floor(($template_bottom - $macro_channel_um - $span_height) / 0.048) * 0.048}]
+set span_b_y [expr {floor(($span_a_y - $macro_channel_um - $span_height) / 0.048) * 0.048}]
 place_at $span_a [expr {$core_width - $span_width}] $span_a_y R0
-place_at $span_b [expr {$core_width - $span_width}] [expr {$span_a_y - $span_height}] R0
+place_at $span_b [expr {$core_width - $span_width}] $span_b_y R0
 
-# Place the queue flush with the south-east corner, pins west onto the extractor
+# Place the queue flush with the south edge, pins west onto the extractor. It moves west of the
+# spans' column when the column leaves it less than a channel below span B.
 lassign [macro_size $queue] queue_width queue_height
-place_at $queue [expr {$core_width - $queue_width}] 0.0 R0
-if {$span_a_y - $span_height - $queue_height < $macro_channel_um} {
-    error "floorplan: the queue and span B are closer than $macro_channel_um um"
+set queue_x [expr {$core_width - $queue_width}]
+if {$span_b_y - $queue_height < $macro_channel_um} {
+    set queue_x [expr {floor(($core_width - $span_width - $macro_channel_um - $queue_width) / 0.054) * 0.054}]
 }
+place_at $queue $queue_x 0.0 R0
 
 # Place the survivor flush with the north edge beside the history block, pins west onto the decoder
 lassign [macro_size $survivor] survivor_width survivor_height
 set survivor_x [expr {$block_x + $block_width / 2 - $survivor_width / 2}]
-if {$block_y + 2 * $history_height + $macro_channel_um > $core_height - $survivor_height} {
+if {$block_y + $block_height + $macro_channel_um > $core_height - $survivor_height} {
     set survivor_x [expr {$block_x + $block_width + $macro_channel_um}]
 }
 place_at $survivor $survivor_x [expr {$core_height - $survivor_height}] R0

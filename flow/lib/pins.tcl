@@ -5,7 +5,8 @@ proc port_names {patterns} {
 }
 
 # Constrain each interface to its edge and place the pins.
-# East pins use only the gap between the queue and span B, since the flush macros block the rest of that edge.
+# East pins use only the edge below span B, and above the queue where it is flush with that edge,
+# since the flush macros block the rest of it.
 proc place_interface_pins {} {
     global pin_layer_horizontal pin_layer_vertical macro_halo_um
     set block [ord::get_db_block]
@@ -18,7 +19,8 @@ proc place_interface_pins {} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         set box [$inst getBBox]
-        if {$master eq "fakeram_256x64" && [string match *queue* [$inst getName]]} {
+        if {$master eq "fakeram_256x64" && [string match *queue* [$inst getName]]
+                && [$box xMax] >= [[$block getCoreArea] xMax] - $dbu} {
             set queue_top [expr {[$box yMax] / double($dbu)}]
         }
         if {$master eq "fakeram7_64x28"} {
