@@ -11,6 +11,18 @@ foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name input_buffer_$port
 }
 
+# Buffer the scan outputs too, which buffer_ports leaves out because case analysis holds their
+# gates low in functional mode. Each buffer stands at its port.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set index 0} {$index < [llength $scan_chains]} {incr index} {
+    set bterm [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu) + 0.3}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+        -buffer_name output_buffer_scan_out_$index -net_name scan_out_port_$index
+}
+
 # Repair slew, capacitance and fanout at both corners
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
