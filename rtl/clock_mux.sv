@@ -16,7 +16,7 @@ module clock_mux (
   );
 
   // Pick the divided or the shift clock
-  AO22x2_ASAP7_75t_R u_cell (
+  AO22x2_ASAP7_75t_L u_cell (
     .A1 (clk_func),
     .A2 (select_func),
     .B1 (clk_shift),

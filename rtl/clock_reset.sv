@@ -41,7 +41,7 @@ module clock_reset (
   // Both flip-flops are held set while the synchronizer is in reset, which
   // drives QN low, so the divided clocks start low and their first rising
   // edge is the clk_core edge after the synchronizer releases.
-  DFFASRHQNx1_ASAP7_75t_R u_half_divider (
+  DFFASRHQNx1_ASAP7_75t_L u_half_divider (
     .CLK    (clk_core),
     .D      (half_divided),
     .RESETN (1'b1),
@@ -55,7 +55,7 @@ module clock_reset (
     .Y (qtr_toggle)
   );
 
-  DFFASRHQNx1_ASAP7_75t_R u_qtr_divider (
+  DFFASRHQNx1_ASAP7_75t_L u_qtr_divider (
     .CLK    (clk_core),
     .D      (qtr_toggle),
     .RESETN (1'b1),
