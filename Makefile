@@ -21,11 +21,14 @@ PDN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/lib/pins.tcl \
 	constraints/cascabel_dfs_func.sdc
 REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/repair.tcl constraints/cascabel_dfs_func.sdc
-CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl constraints/cascabel_dfs_func.sdc
-ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl constraints/cascabel_dfs_func.sdc
+CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl flow/lib/clock_tree.tcl constraints/cascabel_dfs_func.sdc
+CLOCK_REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock_repair.tcl constraints/cascabel_dfs_func.sdc \
+	constraints/cascabel_dfs_shift.sdc
+ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
+ECO_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/eco.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
 FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl
 
-.PHONY: synth floorplan pdn place repair clock route finish views eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place repair clock clock-repair route finish views eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
 	early clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -33,8 +36,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place_global.odb
 repair: $(BUILD)/6_place_detail.odb
-clock: $(BUILD)/7_clock.odb
+clock: $(BUILD)/7_clock_tree.odb
+clock-repair: $(BUILD)/7_clock.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 finish: $(BUILD)/final.gds
 
 # Rewrite a stage's checksum only when its inputs' content changes, so that
@@ -57,9 +62,13 @@ $(BUILD)/repair.sum: $(BUILD)/place.sum $(REPAIR_INPUTS) FORCE
 	$(checksum)
 $(BUILD)/clock.sum: $(BUILD)/repair.sum $(CLOCK_INPUTS) FORCE
 	$(checksum)
-$(BUILD)/route.sum: $(BUILD)/clock.sum $(ROUTE_INPUTS) FORCE
+$(BUILD)/clock_repair.sum: $(BUILD)/clock.sum $(CLOCK_REPAIR_INPUTS) FORCE
 	$(checksum)
-$(BUILD)/finish.sum: $(BUILD)/route.sum $(FINISH_INPUTS) FORCE
+$(BUILD)/route.sum: $(BUILD)/clock_repair.sum $(ROUTE_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/eco.sum: $(BUILD)/route.sum $(ECO_INPUTS) FORCE
+	$(checksum)
+$(BUILD)/finish.sum: $(BUILD)/eco.sum $(FINISH_INPUTS) FORCE
 	$(checksum)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
@@ -82,9 +91,17 @@ $(BUILD)/6_place_detail.odb: $(BUILD)/repair.sum | $(BUILD)/4_place_global.odb
 	$(TIME) -o $(BUILD)/logs/6_place_detail.time $(OPENROAD) flow/cascabel_dfs/repair.tcl > $(BUILD)/logs/6_place_detail.log
 	@echo "repair: $$(cat $(BUILD)/logs/6_place_detail.time)"
 
-$(BUILD)/7_clock.odb: $(BUILD)/clock.sum | $(BUILD)/6_place_detail.odb
-	$(TIME) -o $(BUILD)/logs/7_clock.time $(OPENROAD) flow/cascabel_dfs/clock.tcl > $(BUILD)/logs/7_clock.log
-	@echo "clock: $$(cat $(BUILD)/logs/7_clock.time)"
+$(BUILD)/7_clock_tree.odb: $(BUILD)/clock.sum | $(BUILD)/6_place_detail.odb
+	$(TIME) -o $(BUILD)/logs/7_clock_tree.time $(OPENROAD) flow/cascabel_dfs/clock.tcl > $(BUILD)/logs/7_clock_tree.log
+	@echo "clock: $$(cat $(BUILD)/logs/7_clock_tree.time)"
+
+# Repair in one session for each mode, functional first
+$(BUILD)/7_clock.odb: $(BUILD)/clock_repair.sum | $(BUILD)/7_clock_tree.odb
+	for mode in func shift; do \
+		MODE=$$mode $(TIME) -o $(BUILD)/logs/7_clock_$$mode.time $(OPENROAD) flow/cascabel_dfs/clock_repair.tcl \
+			> $(BUILD)/logs/7_clock_$$mode.log || exit 1; \
+		echo "clock repair $$mode: $$(cat $(BUILD)/logs/7_clock_$$mode.time)"; \
+	done
 
 # route.tcl sets its own thread count from THREADS, since setup.tcl fixes eight
 $(BUILD)/9_route.odb: $(BUILD)/route.sum | $(BUILD)/7_clock.odb
@@ -92,7 +109,13 @@ $(BUILD)/9_route.odb: $(BUILD)/route.sum | $(BUILD)/7_clock.odb
 		> $(BUILD)/logs/9_route.log
 	@echo "route: $$(cat $(BUILD)/logs/9_route.time)"
 
-$(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/9_route.odb
+# The ECO repairs what the routed, extracted block still misses
+$(BUILD)/10_eco.odb: $(BUILD)/eco.sum | $(BUILD)/9_route.odb
+	$(TIME) -o $(BUILD)/logs/10_eco.time env THREADS=$(THREADS) $(OPENROAD) flow/cascabel_dfs/eco.tcl \
+		> $(BUILD)/logs/10_eco.log
+	@echo "eco: $$(cat $(BUILD)/logs/10_eco.time)"
+
+$(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/10_eco.odb
 	$(TIME) -o $(BUILD)/logs/final.time $(OPENROAD) flow/cascabel_dfs/finish.tcl > $(BUILD)/logs/final.log
 	@echo "finish: $$(cat $(BUILD)/logs/final.time)"
 

@@ -1,24 +1,256 @@
 # Cascabel-DFS clock tree
 
 source flow/lib/stage.tcl
+source flow/lib/clock_tree.tcl
 load_stage 6_place_detail
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Build the trees from LVT buffers on M5 and above
+# Dividers, shift delays and scan clock muxes
+set root_cells {}
+foreach divided {half qtr} {
+    lappend root_cells u_clock_reset.u_${divided}_divider u_clock_reset.u_${divided}_mux.u_cell \
+        u_clock_reset.u_${divided}_mux.u_select
+    for {set stage 0} {$stage < 3} {incr stage} {
+        lappend root_cells u_clock_reset.u_${divided}_delay.u_cell_$stage
+    }
+}
+lappend root_cells u_clock_reset.u_qtr_toggle
+
+# Hold the macros' clock pins back, to hang them on their register trees once these are built
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend macro_clocks [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins held back"
+
+# Hold back the dividers and shift delays, which join the clk_core pin once its tree is built
+set core_net [[$block findBTerm clk_core] getNet]
+set divider_pins {}
+foreach divided {half qtr} {
+    foreach pin [list u_clock_reset.u_${divided}_divider/CLK u_clock_reset.u_${divided}_delay.u_cell_0/A] {
+        set iterm [$block findITerm $pin]
+        lappend divider_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# Hold back the clock gates, which join their mux outputs ahead of the register trees
+set mux_nets [dict create]
+set gate_pins [dict create]
+foreach divided {half qtr} {
+    set net [[[find_inst u_clock_reset.u_${divided}_mux.u_cell] findITerm Y] getNet]
+    dict set mux_nets $divided $net
+    dict set gate_pins $divided {}
+    foreach iterm [net_loads $net] {
+        if {[is_clock_gate [[$iterm getInst] getMaster]]} {
+            dict lappend gate_pins $divided $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# Rename the gated nets, since -clk_nets loses the escapes in names such as gen_bin\[0\]
+set tree_nets [list clk_core clk_half clk_qtr clk_fab clk_ring]
+set gate_index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[is_clock_gate [$inst getMaster]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        $net rename clk_gated_$gate_index
+        lappend tree_nets clk_gated_$gate_index
+        incr gate_index
+    }
+}
+
+# Build every tree from LVT buffers on M5 and above, each gated net as a tree of its own.
+# Leaf clusters of up to 25 sinks within 40 um save a level against the default and halve the core's skew.
 set_wire_rc -clock -layer $min_clock_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer_list -sink_clustering_enable \
-    -apply_ndr none
-set_propagated_clock [all_clocks]
+    -sink_clustering_size 25 -sink_clustering_max_diameter 40 -apply_ndr none -clk_nets $tree_nets
 
-# Re-read the constraints, so that port delays count from the built tree's mean arrival
-set ::clock_tree_built 1
-read_constraints func
-
-# Repair setup and hold at both corners, then legalize
+# Hang each macro on a buffer of its own beside the nearest leaf buffer of its register tree,
+# fed from that leaf's input, so that the macro sees the leaf's arrival and loads no leaf net
+set domain_roots [dict create clk_core $core_net clk_half [dict get $mux_nets half] clk_qtr [dict get $mux_nets qtr]]
+set macro_pins [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm domain
+    lassign [iterm_location $iterm] x y
+    set best ""
+    foreach leaf [leaf_nets [dict get $domain_roots $domain]] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_location $driver] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set feed [[[$best getInst] findITerm A] getNet]
+    $iterm connect $feed
+    dict lappend macro_pins [[$iterm getInst] getName] [pin_name $iterm]
+    puts [format "clock tree: %s fed from %s, %.1f um from its leaf buffer" [pin_name $iterm] [$feed getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+dict for {name pins} $macro_pins {
+    lassign [iterm_location [$block findITerm [lindex $pins 0]]] x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [string map {. _} $name]_clock -net_name [string map {. _} $name]_clock
+}
+
+# Record the register trees' root buffers, then hang the dividers on the pin
+set tree_roots [dict create]
+foreach {domain net} [list core $core_net half [dict get $mux_nets half] qtr [dict get $mux_nets qtr]] {
+    dict set tree_roots $domain [lmap iterm [net_loads $net] {pin_name $iterm}]
+}
+foreach iterm $divider_pins {
+    $iterm connect $core_net
+}
+
+# Move the dividers, shift delays and muxes beside the clk_core pin, where the pin drives them
+# directly with a sharp edge, and drive each divided tree from a trunk buffer there
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMin] + round(0.3 * $dbu)}]
+foreach name $root_cells {
+    set inst [find_inst $name]
+    $inst setLocation $root_x $root_y
+    $inst setPlacementStatus PLACED
+}
+dict for {divided pins} $gate_pins {
+    foreach iterm $pins {
+        $iterm connect [dict get $mux_nets $divided]
+    }
+}
+estimate_parasitics -placement
+set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+insert_buffer -buffer_cell $clock_buffer -load_pins [dict get $tree_roots core] -location $root_location \
+    -buffer_name clk_core_trunk -net_name clk_core_trunk
+foreach divided {half qtr} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+        -load_pins [lmap iterm [net_loads [dict get $mux_nets $divided]] {pin_name $iterm}] \
+        -location $root_location -buffer_name clk_${divided}_trunk -net_name clk_${divided}_trunk
+}
+
+# Drive each divided clock's gates from a buffer among them where there are more than four
+set gate_roots [dict create]
+foreach divided {half qtr} {
+    set pins [dict get $gate_pins $divided]
+    if {[llength $pins] <= 4} {
+        dict set gate_roots $divided [lmap iterm $pins {pin_name $iterm}]
+        dict set gate_nets $divided [lmap iterm $pins {output_net [$iterm getInst]}]
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [iterm_location $iterm] gate_x gate_y
+        set x [expr {$x + $gate_x / double([llength $pins])}]
+        set y [expr {$y + $gate_y / double([llength $pins])}]
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $pins {pin_name $iterm}] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clk_${divided}_gates_root \
+        -net_name clk_${divided}_gates
+    set gate_buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+    dict set gate_roots $divided [list [pin_name [$gate_buffer findITerm A]]]
+    dict set gate_nets $divided [list [output_net $gate_buffer]]
+}
+
+# Sinks of each branch and domain, leaving out the dividers and shift delays
+proc branch_sinks {branch} {
+    global core_net mux_nets gate_nets root_cells
+    switch $branch {
+        core {return [tree_sinks $core_net 1 $root_cells]}
+        half_registers {return [tree_sinks [dict get $mux_nets half] 0 $root_cells]}
+        qtr_registers {return [tree_sinks [dict get $mux_nets qtr] 0 $root_cells]}
+        half_gates {return [concat {*}[lmap net [dict get $gate_nets half] {tree_sinks $net}]]}
+        qtr_gates {return [concat {*}[lmap net [dict get $gate_nets qtr] {tree_sinks $net}]]}
+        half {return [tree_sinks [dict get $mux_nets half] 1 $root_cells]}
+        qtr {return [tree_sinks [dict get $mux_nets qtr] 1 $root_cells]}
+    }
+}
+
+proc report_branches {label} {
+    foreach branch {core half half_registers half_gates qtr qtr_registers qtr_gates} {
+        lassign [arrival_span [branch_sinks $branch]] low high middle
+        puts [format "clock tree: %-8s %-15s %6.1f to %6.1f ps, middle %6.1f, skew %5.1f" $label $branch \
+            $low $high $middle [expr {$high - $low}]]
+    }
+}
+
+# Delay a branch at its root pins until the middle of its arrivals reaches a target
+set delay_buffer BUFx2_ASAP7_75t_L
+set core_insertion_ps 350.0
+set delay_step_ps 18.0
+set balance_tolerance_ps 10.0
+proc delay_branch {branch load_pins target} {
+    global delay_step_ps balance_tolerance_ps
+    for {set round 0} {$round < 5} {incr round} {
+        estimate_parasitics -placement
+        set middle [lindex [arrival_span [branch_sinks $branch]] 2]
+        set gap [expr {$target - $middle}]
+        if {$round > 0 && $count > 0} {
+            set delay_step_ps [expr {max(3.0, ($middle - $before) / $count)}]
+        }
+        if {$gap < $balance_tolerance_ps} break
+        set count [expr {max(1, int(floor($gap / $delay_step_ps + 0.3)))}]
+        set before $middle
+        insert_delay $load_pins $count delay_$branch
+        puts [format "clock tree: %s %.1f ps short, %d delay buffers added" $branch $gap $count]
+    }
+}
+
+estimate_parasitics -placement
+report_branches built
+
+# Balance the gated and free branches of each divided clock
+foreach divided {half qtr} {
+    set registers [lindex [arrival_span [branch_sinks ${divided}_registers]] 2]
+    set gates [lindex [arrival_span [branch_sinks ${divided}_gates]] 2]
+    if {$registers < $gates} {
+        delay_branch ${divided}_registers [dict get $tree_roots $divided] $gates
+    } elseif {[llength [dict get $gate_roots $divided]] == 1} {
+        delay_branch ${divided}_gates [dict get $gate_roots $divided] $registers
+    } elseif {$gates < $registers - $balance_tolerance_ps} {
+        # Delay each unbuffered gate on its own, since one buffer for all would drive their wires
+        set count [expr {max(1, int(floor(($registers - $gates) / $delay_step_ps + 0.3)))}]
+        foreach pin [dict get $gate_roots $divided] {
+            insert_delay [list $pin] $count delay_${divided}_gate
+        }
+        puts [format "clock tree: %s_gates %.1f ps short, %d delay buffers added at each gate" $divided \
+            [expr {$registers - $gates}] $count]
+    }
+}
+
+# Balance the core, half and quarter trees at the latest of them, as far as the core's insertion
+# limit allows, and bring any divided tree that is still earlier up to the core
+set target 0.0
+foreach branch {half qtr} {
+    set target [expr {max($target, [lindex [arrival_span [branch_sinks $branch]] 2])}]
+}
+set core_span [arrival_span [branch_sinks core]]
+set core_target [expr {min($target, $core_insertion_ps - 5.0 - ([lindex $core_span 1] - [lindex $core_span 2]))}]
+delay_branch core [dict get $tree_roots core] $core_target
+set core_middle [lindex [arrival_span [branch_sinks core]] 2]
+foreach divided {half qtr} {
+    delay_branch $divided [lmap iterm [net_loads [dict get $mux_nets $divided]] {pin_name $iterm}] $core_middle
+}
+report_branches balanced
+
+# Legalize the root cells and the new buffers
 detailed_placement
 check_placement -verbose
 global_connect
-save_stage 7_clock
-report_stage 7_clock
+estimate_parasitics -placement
+report_branches legal
+save_stage 7_clock_tree
