@@ -1,7 +1,96 @@
-# Cascabel-DFS ECO
+# Cascabel-DFS ECO on the routed block
 
 source flow/lib/stage.tcl
-load_stage 7_clock
+source flow/lib/timing_summary.tcl
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+set ::clock_tree_built 1
+load_stage 9_route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
 
-# Apply no change yet; write the database under the ECO's name
-save_stage 8_eco
+# Time the routed block on its extracted wires at both corners
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/9_route.spef
+}
+timing_summary 10_eco_before extracted
+
+# Record every cell's master and its nets' pins, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Lock the placed cells, so that only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Repair hold and setup at both corners on the extracted wires
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+
+# Free and legalize the changed cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Reroute every net on a changed cell
+set rerouted [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco: [dict size $rerouted] nets to reroute"
+global_route -end_incremental -congestion_report_file $report_dir/10_eco_congestion.rpt
+check_placement -verbose
+global_connect
+detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+
+# Mend antennas that the rerouted nets break
+set antenna_nets [check_antennas -report_file $report_dir/10_eco_antenna.rpt]
+puts "eco: $antenna_nets nets break the antenna rules"
+if {$antenna_nets > 0} {
+    repair_antennas -iterations 3 -ratio_margin 10
+    detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+    check_antennas -report_file $report_dir/10_eco_antenna_repaired.rpt
+}
+save_stage 10_eco
+
+# Count the router's markers and time the block on wires extracted again
+set handle [open $report_dir/10_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "eco: $violations router violations"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/10_eco.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/10_eco.spef
+}
+timing_summary 10_eco extracted

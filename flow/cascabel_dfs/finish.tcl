@@ -1,7 +1,7 @@
 # Cascabel-DFS finishing
 
 source flow/lib/stage.tcl
-read_db $out_dir/9_route.odb
+read_db $out_dir/10_eco.odb
 
 # Fill every row with plain fillers of each flavour, since the placer matches a
 # gap's implant. Decap cells placed after routing break spacing to the wires.
