@@ -187,6 +187,17 @@ function-signoff:
 
 test: model-test bench function-signoff ci-flow
 
+# Rebuild the level to GDS, ECO included, run the sign-off on it and the own checks on the final database.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/cascabel_dfs
+RECORD ?=
+
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	signoff run signoff/cascabel_dfs.toml -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log
+	$(MAKE) check-floorplan
+	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb
+
 # Own checks: reset and scan simulation, cell mix and clock reports
 CHECKS := build/checks
 CHECK_DB ?= $(CHECKS)/flow/6_place_detail.odb

@@ -34,10 +34,12 @@ for file in "$rtl"/*.sv; do
   [ "$(basename "$file")" = cascabel_pkg.sv ] || sources+=("$file")
 done
 sources+=(macros/*.sv)
+# The kit models RVT cells only, so the LVT clock cells get renamed copies of them
 for group in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
   model="$kit_cells/asap7sc7p5t_$group.v"
   [ -f "$model" ] || fail "no cell model $model"
-  sources+=("$model")
+  sed -E 's/(_ASAP7_75t_)R\b/\1L/g' "$model" > "$build/lvt_$group.v"
+  sources+=("$model" "$build/lvt_$group.v")
 done
 sources+=(tests/reset_sim_tb.sv)
 

@@ -39,8 +39,10 @@ if compgen -G "sim/cells/*.v" >/dev/null; then
   sources+=(sim/cells/*.v)
 else
   kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+  # The kit models RVT cells only, so the LVT clock cells get renamed copies of them
   for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
-    sources+=("$kit_cells/asap7sc7p5t_$group.v")
+    sed -E 's/(_ASAP7_75t_)R\b/\1L/g' "$kit_cells/asap7sc7p5t_$group.v" > "$build/lvt_$group.v"
+    sources+=("$kit_cells/asap7sc7p5t_$group.v" "$build/lvt_$group.v")
   done
 fi
 sources+=(tb/*.sv)
