@@ -187,6 +187,11 @@ function-signoff:
 
 test: model-test bench function-signoff ci-flow
 
+# Regenerate the IR-drop feed points from the power grid
+.PHONY: power-sources
+power-sources: $(BUILD)/3_pdn.odb
+	STAGE=3_pdn OUTPUT=signoff/cascabel_dfs.power.toml $(OPENROAD) scripts/power_sources.tcl | grep 'power sources'
+
 # Rebuild the level to GDS, ECO included, run the sign-off on it and the own checks on the final database.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/cascabel_dfs

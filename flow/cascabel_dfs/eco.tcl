@@ -31,9 +31,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair hold and setup at both corners on the extracted wires
+# Repair only what misses on the extracted wires at either corner. A margin would touch hundreds of
+# met endpoints, and rerouting their cells stopped the router with DRT-1231 on an untouched scan pin.
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+repair_timing -setup -hold -hold_margin 0 -setup_margin 0
 
 # Free and legalize the changed cells
 set changed {}
@@ -70,6 +71,11 @@ puts "eco: [dict size $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file $report_dir/10_eco_congestion.rpt
 check_placement -verbose
 global_connect
+if {[llength $changed] == 0} {
+    puts "eco: nothing misses on the extracted wires, the routed block stands"
+    save_stage 10_eco
+    exit
+}
 detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Mend antennas that the rerouted nets break
