@@ -193,15 +193,18 @@ power-sources: $(BUILD)/3_pdn.odb
 	STAGE=3_pdn OUTPUT=signoff/cascabel_dfs.power.toml $(OPENROAD) scripts/power_sources.tcl | grep 'power sources'
 
 # Rebuild the level to GDS, ECO included, run the sign-off on it and the own checks on the final database.
+# Every part runs even when an earlier one fails.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/cascabel_dfs
 RECORD ?=
 
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
-	signoff run signoff/cascabel_dfs.toml -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log
-	$(MAKE) check-floorplan
-	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb
+	status=0; \
+	signoff run signoff/cascabel_dfs.toml -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) -k checks CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb || status=1; \
+	exit $$status
 
 # Own checks: reset and scan simulation, cell mix and clock reports
 CHECKS := build/checks

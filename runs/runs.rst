@@ -38,3 +38,24 @@ corners in one session. The record of those rows is ``placement.rst``.
 The sign-off row is the sign-off's own figures on the routed block, one
 corner per session with extracted parasitics: setup at SS in func, and the
 worst hold over both modes and corners. Its record is ``signoff_first.rst``.
+
+The third table is the rebuild through ``make finish`` from commit 6160264,
+with the 10 um macro channels, the reinforced east grid, the LVT dividers and
+the designed clock tree. Its records are ``clock_tree.rst`` and
+``signoff_second.rst``.
+
+=============================  ==================  ========  ========  ======  ========  ===  =========
+Run                            Stage reached       WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Area um2
+=============================  ==================  ========  ========  ======  ========  ===  =========
+placement, channels            detailed place      +14.4     0         --      --        --   14,203
+designed tree, func repair     clock repair        +2.2      0         +10.0   --        --   14,677
+shift repair                   clock repair        --        --        +10.0   --        --   14,680
+routing stage                  global route        -1.0      -0.001    +10.0   0         --   14,688
+routing stage                  detailed route      +19.2     0         +1.4    0         0    14,688
+ECO stage                      no change           +19.2     0         +1.4    0         0    14,688
+=============================  ==================  ========  ========  ======  ========  ===  =========
+
+Setup is at SS in func. The clock-repair and routing rows have both corners
+in one session, so their hold is the repair's own view; the shift row gives
+the shift session's hold only. The routed rows are timed on the flow's own
+extraction.

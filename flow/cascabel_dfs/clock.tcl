@@ -117,8 +117,8 @@ foreach iterm $divider_pins {
     $iterm connect $core_net
 }
 
-# Move the dividers, shift delays and muxes beside the clk_core pin, where the pin drives them
-# directly with a sharp edge, and drive each divided tree from a trunk buffer there
+# Move the dividers, shift delays and muxes beside the clk_core pin, where a root buffer of their own
+# gives them a sharp edge, and drive the core tree and each divided tree from a trunk buffer there
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[[$block getCoreArea] yMin] + round(0.3 * $dbu)}]
@@ -136,6 +136,8 @@ estimate_parasitics -placement
 set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 insert_buffer -buffer_cell $clock_buffer -load_pins [dict get $tree_roots core] -location $root_location \
     -buffer_name clk_core_trunk -net_name clk_core_trunk
+insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $divider_pins {pin_name $iterm}] \
+    -location $root_location -buffer_name clk_divider_root -net_name clk_divider_root
 foreach divided {half qtr} {
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
         -load_pins [lmap iterm [net_loads [dict get $mux_nets $divided]] {pin_name $iterm}] \
@@ -192,7 +194,7 @@ proc report_branches {label} {
 set delay_buffer BUFx2_ASAP7_75t_L
 set core_insertion_ps 350.0
 set delay_step_ps 18.0
-set balance_tolerance_ps 10.0
+set balance_tolerance_ps 15.0
 proc delay_branch {branch load_pins target} {
     global delay_step_ps balance_tolerance_ps
     for {set round 0} {$round < 5} {incr round} {
