@@ -111,7 +111,8 @@ $(BUILD)/9_route.odb: $(BUILD)/route.sum | $(BUILD)/7_clock.odb
 
 # The ECO repairs what the routed, extracted block still misses
 $(BUILD)/10_eco.odb: $(BUILD)/eco.sum | $(BUILD)/9_route.odb
-	$(TIME) -o $(BUILD)/logs/10_eco.time env THREADS=$(THREADS) $(OPENROAD) flow/cascabel_dfs/eco.tcl \
+	$(TIME) -o $(BUILD)/logs/10_eco.time env THREADS=$(THREADS) ECO_LOG=$(BUILD)/logs/10_eco.log \
+		$(OPENROAD) flow/cascabel_dfs/eco.tcl \
 		> $(BUILD)/logs/10_eco.log
 	@echo "eco: $$(cat $(BUILD)/logs/10_eco.time)"
 

@@ -31,10 +31,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair only what misses on the extracted wires at either corner. A margin would touch hundreds of
-# met endpoints, and rerouting their cells stopped the router with DRT-1231 on an untouched scan pin.
+# Repair hold within 5 ps at either corner on the extracted wires, since the sign-off's own
+# extraction read up to 3 ps less hold than the flow's on the same block
+set eco_hold_margin_ps 5
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 0 -setup_margin 0
+repair_timing -setup -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 
 # Free and legalize the changed cells
 set changed {}
@@ -76,7 +77,38 @@ if {[llength $changed] == 0} {
     save_stage 10_eco
     exit
 }
-detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+# Route the changed nets. The router can stop with DRT-1231 on a pin of an untouched net next to a
+# new cell: reroute that net too and start again.
+proc route_eco {} {
+    global report_dir
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+            return
+        }
+        set handle [open $::env(ECO_LOG)]
+        set log [read $handle]
+        close $handle
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            error "eco: detailed route failed: $message"
+        }
+        set pin [lindex $pins end]
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: detailed route failed at $pin, which has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: rerouting [$net getName] too, after DRT-1231 at $pin"
+        global_route -start_incremental
+        global_route -end_incremental
+    }
+    error "eco: detailed route failed after $attempt attempts"
+}
+route_eco
 
 # Mend antennas that the rerouted nets break
 set antenna_nets [check_antennas -report_file $report_dir/10_eco_antenna.rpt]
