@@ -48,6 +48,10 @@ least 40 ns while its clocks run. You may release them in any order. The
 block keeps ``rpt_tvalid`` low until both the core and the report stream are
 out of reset.
 
+Inside the block, clk_core reaches its registers 304 to 344 ps after the pin
+at SS and 179 to 206 ps at FF, which the top's clock tree must allow for.
+Port timing counts from that tree's mean arrival.
+
 Hold ``scan_mode`` and ``scan_en`` low in functional use. In scan shift,
 ``scan_mode`` is high and every clock runs at 100 MHz from its pin; the two
 divided clocks then follow the ``clk_core`` pin through delay cells matched

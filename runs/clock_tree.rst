@@ -72,6 +72,28 @@ placement, show the cause of each change:
   slowed their clock edge to 117 ps, and the half tree stayed 100 ps behind
   the core.
 
+Root buffer
+-----------
+
+The sign-off's clocks check then failed the two divider flip-flops, which
+the clk_core pin drove with no tree between. Commit 33b601f puts a BUFx8
+root buffer beside the pin ahead of the dividers and shift delays, and
+raises the balancing tolerance to 15 ps, so that a short gap no longer gets
+a delay buffer at each unbuffered half clock gate. The stage's figures
+became:
+
+==========  =====================  =================
+Tree        Built                  Legalized
+==========  =====================  =================
+clk_core    265 to 305 ps          304 to 344 ps
+clk_half    347 to 405 ps          351 to 409 ps
+clk_qtr     300 to 341 ps          322 to 348 ps
+==========  =====================  =================
+
+The root buffer moved the divided trees about 22 ps later, and the core
+tree, already at its insertion limit, could not follow. The clock report on
+the final database is in ``signoff_second.rst``.
+
 First tree
 ----------
 

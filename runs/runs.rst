@@ -39,7 +39,7 @@ The sign-off row is the sign-off's own figures on the routed block, one
 corner per session with extracted parasitics: setup at SS in func, and the
 worst hold over both modes and corners. Its record is ``signoff_first.rst``.
 
-The third table is the rebuild through ``make finish`` from commit 6160264,
+The third table is the rebuild through ``make signoff`` from commit 33b601f,
 with the 10 um macro channels, the reinforced east grid, the LVT dividers and
 the designed clock tree. Its records are ``clock_tree.rst`` and
 ``signoff_second.rst``.
@@ -48,14 +48,14 @@ the designed clock tree. Its records are ``clock_tree.rst`` and
 Run                            Stage reached       WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Area um2
 =============================  ==================  ========  ========  ======  ========  ===  =========
 placement, channels            detailed place      +14.4     0         --      --        --   14,203
-designed tree, func repair     clock repair        +2.2      0         +10.0   --        --   14,677
-shift repair                   clock repair        --        --        +10.0   --        --   14,680
-routing stage                  global route        -1.0      -0.001    +10.0   0         --   14,688
-routing stage                  detailed route      +19.2     0         +1.4    0         0    14,688
-ECO stage                      no change           +19.2     0         +1.4    0         0    14,688
+designed tree, func repair     clock repair        +2.2      0         +10.0   --        --   14,700
+shift repair                   clock repair        --        --        +10.0   --        --   14,703
+routing stage                  global route        -1.0      -0.001    +10.0   0         --   14,710
+routing stage                  detailed route      +19.6     0         +0.7    0         0    14,710
+ECO stage                      no change           +19.6     0         +0.7    0         0    14,710
 =============================  ==================  ========  ========  ======  ========  ===  =========
 
 Setup is at SS in func. The clock-repair and routing rows have both corners
 in one session, so their hold is the repair's own view; the shift row gives
 the shift session's hold only. The routed rows are timed on the flow's own
-extraction.
+extraction. The func repair added 4,885 hold buffers and the shift repair 36.
