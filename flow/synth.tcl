@@ -51,9 +51,19 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
+# Map each register array to flops word by word, before the generic pass can merge its
+# words into wider ones, so that every flop keeps the RTL's name of its word and bit
+# (merged, u_mask_engine.acc[1][0] held the RTL's acc[8][0]).
+yosys proc
+memory -nomap -nowiden
+memory_map
+opt_clean
+
 # Generic synthesis, flattened, with parallel-prefix carries and Booth multipliers instead of
-# the kit's full-adder map, and no built-in ABC pass. Ripple carries through MAJ cells missed 893 ps by 190 ps.
-synth -top $top -flatten -noabc -booth -extra-map +/choices/$adder_map.v
+# the kit's full-adder map, and no built-in ABC pass. State machines keep the RTL's
+# encoding, so that each state register is compared with its own RTL register.
+# Ripple carries through MAJ cells missed 893 ps by 190 ps.
+synth -top $top -flatten -noabc -nofsm -booth -extra-map +/choices/$adder_map.v
 opt -purge
 
 # Name each flop after the register it holds

@@ -32,7 +32,7 @@ module duration_divider (
   logic [17:0] divisor;
   logic [10:0] quotient;
   logic [10:0] symbols;
-  logic [15:0] frames;
+  logic [12:0] frame_eighths;
   logic [15:0] frame_copy;
   logic [7:0]  age_copy;
   logic [7:0]  bits_per_symbol;
@@ -117,11 +117,13 @@ module duration_divider (
       span_start <= frame_copy - 16'(age_copy);
       age_drop   <= age_copy > 8'(MAX_AGE);
     end
+    // The span of 201 + 40 N_SYM frames always ends in 3'b001, so only its upper
+    // bits are registered.
     if (phase == SCALE) begin
-      frames <= 16'd201 + {symbols, 5'd0} + {2'd0, symbols, 3'd0};
+      frame_eighths <= 13'd25 + {symbols, 2'd0} + {2'd0, symbols};
     end
     if (phase == SPAN) begin
-      span_end <= span_start + frames;
+      span_end <= span_start + {frame_eighths, 3'b001};
     end
   end
 

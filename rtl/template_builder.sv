@@ -62,21 +62,23 @@ module template_builder
   end
 
   // Slot macros
-  // Every macro input comes straight from a flip-flop, and every output is
-  // registered at the pin edge before any logic.
+  // Every macro input comes straight from a flip-flop or a constant, and every
+  // output is registered at the pin edge before any logic. Span A bits 27:25
+  // and span B bits 27:16 are unused and written as zero.
   logic         t_ce, t_we;
   logic [5:0]   t_addr;
   logic [255:0] t_wd, t_rd;
   logic         s_ce, s_we;
   logic [5:0]   s_addr;
-  logic [27:0]  a_wd, b_wd, a_rd, b_rd;
+  logic [24:0]  a_wd;
+  logic [15:0]  b_wd;
+  logic [27:0]  a_rd, b_rd;
 
   sram_64x256 u_template (.clk, .ce(t_ce), .we(t_we), .addr(t_addr), .wdata(t_wd), .rdata(t_rd));
-  sram_64x28  u_span_a   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata(a_wd), .rdata(a_rd));
-  sram_64x28  u_span_b   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata(b_wd), .rdata(b_rd));
+  sram_64x28  u_span_a   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata({3'b000, a_wd}), .rdata(a_rd));
+  sram_64x28  u_span_b   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata({12'h000, b_wd}), .rdata(b_rd));
 
-  // Register the read data at the macro pins. Span A bits 27:25 and span B
-  // bits 27:16 are always written as zero and are not registered.
+  // Register the read data at the macro pins, leaving out the unused bits
   logic [255:0] t_q;
   logic [24:0]  a_q;
   logic [15:0]  b_q;
@@ -213,7 +215,8 @@ module template_builder
 
   // Slot requests and latency
   logic        pending_req;
-  logic [27:0] req_a, req_b;
+  logic [24:0] req_a;
+  logic [15:0] req_b;
   logic [15:0] lb_cnt, req_cnt;
   logic        alloc_go, alloc_drop;   // decisions in this cycle
   logic        aw_now;                 // this cycle is a slot write
@@ -246,8 +249,8 @@ module template_builder
   // Hold the request's span words
   always_ff @(posedge clk) begin
     if (slot_request) begin
-      req_a <= {3'b000, slot_blank, slot_mask, slot_start};
-      req_b <= {12'h000, slot_end};
+      req_a <= {slot_blank, slot_mask, slot_start};
+      req_b <= slot_end;
     end
   end
 
