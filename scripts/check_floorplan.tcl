@@ -27,6 +27,11 @@ proc um {value} {
 # Targets of the specification
 set spec_utilization 0.54
 set spec_aspect 1.5
+# Outline of RTL freeze (specification, floorplan section)
+set spec_core_width 191.754
+set spec_core_height 128.250
+set spec_die_width 196.074
+set spec_die_height 132.570
 set spec_channel_um 10.0
 set spec_top_layer M7
 set spec_chains {clk_core clk_core clk_core clk_core clk_half clk_qtr clk_fab clk_ring}
@@ -56,7 +61,15 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-verdict outline/aspect [expr {abs($core_width / $core_height - $aspect_ratio) < 0.02}] \
+set die [$block getDieArea]
+verdict outline/core [expr {abs($core_width - $spec_core_width) < 0.001 && abs($core_height - $spec_core_height) < 0.001}] \
+    [format "core %.3f x %.3f um, outline of RTL freeze %.3f x %.3f um" $core_width $core_height $spec_core_width $spec_core_height]
+verdict outline/die [expr {abs([um [$die dx]] - $spec_die_width) < 0.001 && abs([um [$die dy]] - $spec_die_height) < 0.001}] \
+    [format "die %.3f x %.3f um, outline of RTL freeze %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $spec_die_width $spec_die_height]
+verdict settings/outline [expr {abs($core_width_um - $spec_core_width) < 0.001 && abs($core_height_um - $spec_core_height) < 0.001 \
+    && abs($die_width_um - $spec_die_width) < 0.001 && abs($die_height_um - $spec_die_height) < 0.001}] \
+    "core $core_width_um x $core_height_um um, die $die_width_um x $die_height_um um"
+verdict outline/aspect [expr {abs($core_width / $core_height - $spec_aspect) < 0.02}] \
     [format "core %.3f x %.3f um, %.3f to 1, long side east-west" $core_width $core_height [expr {$core_width / $core_height}]]
 # Scan flops and taps add about four points to the synthesized 54%.
 verdict outline/utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.06}] \

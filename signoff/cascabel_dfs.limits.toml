@@ -101,3 +101,11 @@ max = 112
 [[goal]]
 figure = "bench_slot_latency_cycles"
 max = 4480
+
+# outline at RTL freeze: 1.5:1, 54% starting utilization of the core
+# (7,801.8 um2 of cells and 5,476.9 um2 of macros in 191.754 x 128.250 um),
+# with an eight-row margin to the die edge (196.074 x 132.570 um)
+[[goal]]
+figure = "die_area_um2"
+min = 25700
+max = 26000

@@ -26,22 +26,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Derive the core from the utilization and aspect ratio
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+# Take the outline fixed at RTL freeze, with the core centred in the die, and report the
+# utilization that this netlist gives in it
+set margin_x [expr {($die_width_um - $core_width_um) / 2}]
+set margin_y [expr {($die_height_um - $core_height_um) / 2}]
+if {abs($margin_x - $margin_y) > 1e-6} {
+    error "floorplan: the core must stand as far from the die edge in x as in y"
+}
+set margin $margin_x
+set core_width $core_width_um
+set core_height $core_height_um
+set utilization [expr {($cell_area + $macro_area) / ($core_width_um * $core_height_um)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
+    $cell_area $macro_area $core_width_um $core_height_um $die_width_um $die_height_um [expr {100 * $utilization}]]
+if {$utilization > $target_utilization + 0.02} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed core, over the %.0f%% planned" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 
 initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -die_area [list 0 0 $die_width_um $die_height_um] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width_um}] [expr {$margin_y + $core_height_um}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Swap flops for their scan twins before anything is placed

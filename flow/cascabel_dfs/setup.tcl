@@ -58,9 +58,14 @@ set abc_period_ps 600
 set half_rate_modules {decode_sequencer viterbi_acs best_state_search viterbi_traceback lsig_check duration_divider}
 set adder_map kogge-stone
 
-# Floorplan
+# Floorplan. The outline was fixed at RTL freeze, so that a netlist change cannot move it:
+# the specification's floorplan section derives it from 54% of the core at 1.5 to 1.
 set target_utilization 0.54
 set aspect_ratio 1.5
+set core_width_um 191.754
+set core_height_um 128.250
+set die_width_um 196.074
+set die_height_um 132.570
 set macro_halo_um 2.0
 set macro_channel_um 10.0
 set tap_cell TAPCELL_ASAP7_75t_[vt_tag $flop_flavour]
