@@ -28,7 +28,7 @@ ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl flow/lib/timing_summa
 ECO_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/eco.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
 FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl
 
-.PHONY: synth floorplan pdn place repair clock clock-repair route finish views eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place repair clock clock-repair route finish views views-commit views-bad eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
 	early clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -120,22 +120,59 @@ $(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/10_eco.odb
 	$(TIME) -o $(BUILD)/logs/final.time $(OPENROAD) flow/cascabel_dfs/finish.tcl > $(BUILD)/logs/final.log
 	@echo "finish: $$(cat $(BUILD)/logs/final.time)"
 
-# Hand-off views from the final database, one OpenROAD session a corner
-VIEWS := build/views
+# Hand-off views from the final database, one OpenROAD session a corner. The
+# target never rebuilds the database: it stops when the final stage is missing.
+VIEWS ?= build/views
+VIEW_FILES := cascabel_dfs.lef cascabel_dfs_SS.lib cascabel_dfs_FF.lib
 
-views: $(BUILD)/final.gds
+views:
+	@for file in $(BUILD)/final.odb $(BUILD)/final.gds; do \
+		[ -f $$file ] || { echo "views: $$file is missing; make finish builds it"; exit 1; }; \
+	done
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/cascabel_dfs.gds
 	for corner in SS FF; do \
-		CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/cascabel_dfs/views.tcl > $(VIEWS)/views_$$corner.log \
+		CORNER=$$corner VIEWS_DIR=$(VIEWS) THREADS=$(THREADS) $(TIME) -o $(VIEWS)/views_$$corner.time \
+			$(OPENROAD) flow/cascabel_dfs/views.tcl > $(VIEWS)/views_$$corner.log \
 			|| { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 		grep '^views:' $(VIEWS)/views_$$corner.log; \
+		echo "views $$corner: $$(cat $(VIEWS)/views_$$corner.time)"; \
 	done
 	cp constraints/cascabel_dfs_func.sdc constraints/cascabel_dfs_shift.sdc $(VIEWS)/
-	DATABASE=$(BUILD)/final.odb CLOCK_REPORT_BUILD=$(VIEWS)/clock_report bash scripts/clock_report.sh \
-		> $(VIEWS)/crossing_report.txt \
+	DATABASE=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) CLOCK_REPORT_BUILD=$(VIEWS)/clock_report bash scripts/clock_report.sh \
+		> $(VIEWS)/clock_report.log \
 		|| echo "views: the crossing report misses its limits, see $(VIEWS)/crossing_report.txt"
+	cp $(VIEWS)/clock_report/crossing_report.txt $(VIEWS)/clock_report/crossings_*.tsv $(VIEWS)/
 	grep -E '^(PASS|FAIL)' $(VIEWS)/crossing_report.txt
+	VIEWS=$(VIEWS) DATABASE=$(BUILD)/final.odb THREADS=$(THREADS) bash scripts/views_readback.sh \
+		2>&1 | tee $(VIEWS)/readback.log
+
+# Copy the LEF and Liberty views into views/, where they are committed, once their read-back has passed
+views-commit:
+	@grep -q '^PASS views-readback' $(VIEWS)/readback.log \
+		|| { echo "views-commit: no passed read-back in $(VIEWS)/readback.log; run make views"; exit 1; }
+	@mkdir -p views
+	cd $(VIEWS) && cp $(VIEW_FILES) $(CURDIR)/views/
+
+# The read-back on a LEF without hdr_valid and on the FF Liberty in place of the SS one; it must fail on both
+VIEWS_BAD := $(VIEWS)/bad
+
+views-bad:
+	@mkdir -p $(VIEWS_BAD)
+	@awk '/^  PIN hdr_valid$$/ {skip = 1} !skip {print} /^  END hdr_valid$$/ {skip = 0}' \
+		$(VIEWS)/cascabel_dfs.lef > $(VIEWS_BAD)/cascabel_dfs.lef
+	@cp $(VIEWS)/cascabel_dfs_FF.lib $(VIEWS_BAD)/cascabel_dfs_SS.lib
+	@echo "views-bad: hdr_valid removed from the LEF, the FF Liberty read as SS"
+	@if VIEWS=$(VIEWS) LEF=$(VIEWS_BAD)/cascabel_dfs.lef LIBERTY_SS=$(VIEWS_BAD)/cascabel_dfs_SS.lib CORNERS=SS \
+		PARTS="lef timing" READBACK_BUILD=$(VIEWS_BAD)/readback DATABASE=$(BUILD)/final.odb THREADS=$(THREADS) \
+		bash scripts/views_readback.sh > $(VIEWS_BAD)/readback.log 2>&1; then \
+		echo "views-bad: the read-back passed the damaged views"; exit 1; \
+	fi
+	@grep -e '^FAIL' -e 'over ' $(VIEWS_BAD)/readback.log
+	@grep -q '^FAIL lef-pins: .*missing {hdr_valid}' $(VIEWS_BAD)/readback.log \
+		&& grep -q '^FAIL liberty-SS: clk_core insertion' $(VIEWS_BAD)/readback.log \
+		|| { echo "views-bad: failed, but not on the missing pin and the clk_core insertion"; exit 1; }
+	@echo "views-bad: failed as it must"
 
 # Flow checks on the globally placed database; the floorplan check needs legal cells, so it reads the repaired one
 flow-checks: $(BUILD)/4_place_global.odb
@@ -193,7 +230,7 @@ test: model-test bench function-signoff ci-flow
 power-sources: $(BUILD)/3_pdn.odb
 	STAGE=3_pdn OUTPUT=signoff/cascabel_dfs.power.toml $(OPENROAD) scripts/power_sources.tcl | grep 'power sources'
 
-# Rebuild the level to GDS, ECO included, run the sign-off on it and the own checks on the final database.
+# Rebuild the level to GDS, ECO included, build its views, run the sign-off on it and the own checks on the final database.
 # Every part runs even when an earlier one fails.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/cascabel_dfs
@@ -202,15 +239,18 @@ RECORD ?=
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/cascabel_dfs.toml -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/cascabel_dfs.toml -D views=$(VIEWS) -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) -k checks CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) -k checks CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		|| status=1; \
 	exit $$status
 
 # Own checks: reset and scan simulation, cell mix and clock reports
 CHECKS := build/checks
 CHECK_DB ?= $(CHECKS)/flow/6_place_detail.odb
 CLOCK_DB ?= $(BUILD)/7_clock.odb
+CLOCK_SPEF_DIR ?=
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
 .PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad
@@ -270,9 +310,10 @@ cell-mix-bad:
 
 .PHONY: clock-report clock-report-bad
 
-# Clock trees at SS and FF in both modes; CLOCK_DB=build/checks/flow/7_clock.odb reads the checks' own clock stage
+# Clock trees at SS and FF in both modes; CLOCK_DB=build/checks/flow/7_clock.odb reads the checks' own clock stage,
+# and CLOCK_SPEF_DIR a folder of SPEF by corner for a routed CLOCK_DB
 clock-report:
-	DATABASE=$(CLOCK_DB) bash scripts/clock_report.sh
+	DATABASE=$(CLOCK_DB) SPEF_DIR=$(CLOCK_SPEF_DIR) bash scripts/clock_report.sh
 
 clock-report-bad:
 	@mkdir -p $(CHECKS)

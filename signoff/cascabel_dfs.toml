@@ -8,6 +8,23 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# Folder that make views writes; -D views=FOLDER reads another
+[vars]
+views = "build/views"
+
+# Committed hand-off views against the ones that make views builds from this database
+[[rebuilt]]
+committed = "views/cascabel_dfs.lef"
+built = "$views/cascabel_dfs.lef"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_SS.lib"
+built = "$views/cascabel_dfs_SS.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_FF.lib"
+built = "$views/cascabel_dfs_FF.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cascabel_dfs_func.sdc"]

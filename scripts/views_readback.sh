@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Cascabel-DFS hand-off views read back
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+views=${VIEWS:-build/views}
+database=${DATABASE:-build/flow/final.odb}
+build=${READBACK_BUILD:-$views/readback}
+corners=${CORNERS:-SS FF}
+parts=${PARTS:-lef gds sdc timing}
+threads=${THREADS:-4}
+lef=${LEF:-$views/cascabel_dfs.lef}
+gds=${GDS:-$views/cascabel_dfs.gds}
+netlist=${NETLIST:-$views/cascabel_dfs.v}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+python=${PYTHON_EXE:-python3}
+
+rm -rf "$build"
+mkdir -p "$build"
+failed=0
+runs=0
+
+# Run one read-back, show its verdicts and count it failed unless it printed its PASS line
+run() {
+  local name=$1 pass=$2 log=$build/$1.log
+  shift 2
+  runs=$((runs + 1))
+  echo "views_readback: $name"
+  "$@" > "$log" 2>&1
+  local status=$?
+  grep -E '^(views_[a-z]+: die|PASS|FAIL)' "$log"
+  if [ $status -ne 0 ] || ! grep -q "^PASS $pass" "$log"; then
+    grep -q "^FAIL " "$log" || { echo "FAIL $name: no verdict (exit $status), see $log"; grep -m 3 -i -e '^Error' -e '^\[ERROR' "$log"; }
+    failed=$((failed + 1))
+  fi
+}
+
+for file in "$database" "$netlist"; do
+  [ -f "$file" ] || { echo "FAIL views-readback: no $file"; exit 1; }
+done
+
+die=""
+if [[ " $parts " == *" lef "* ]]; then
+  run lef "views-lef" env DATABASE="$database" LEF="$lef" NETLIST="$netlist" THREADS="$threads" \
+    openroad -exit -no_init -threads "$threads" scripts/views_lef.tcl
+  die=$(sed -n 's/^views_lef: die \([0-9.]*\) x \([0-9.]*\) um$/\1 \2/p' "$build/lef.log")
+fi
+
+if [[ " $parts " == *" gds "* ]]; then
+  if [ -n "$die" ]; then
+    run gds "views-gds" env GDS="$gds" NETLIST="$netlist" DIE_UM="$die" "$python" scripts/views_gds.py
+  else
+    echo "FAIL gds: the die size comes from the LEF read-back, which did not give it"
+    runs=$((runs + 1))
+    failed=$((failed + 1))
+  fi
+fi
+
+# The constraints go out as they are, so each copy must equal its source
+if [[ " $parts " == *" sdc "* ]]; then
+  runs=$((runs + 1))
+  echo "views_readback: sdc"
+  differing=0
+  for mode in func shift; do
+    if cmp -s "constraints/cascabel_dfs_$mode.sdc" "$views/cascabel_dfs_$mode.sdc"; then
+      echo "PASS sdc-$mode: $views/cascabel_dfs_$mode.sdc equals constraints/cascabel_dfs_$mode.sdc"
+    else
+      echo "FAIL sdc-$mode: $views/cascabel_dfs_$mode.sdc is missing or differs from constraints/cascabel_dfs_$mode.sdc"
+      differing=1
+    fi
+  done
+  failed=$((failed + differing))
+fi
+
+# One OpenSTA session per corner
+if [[ " $parts " == *" timing "* ]]; then
+  for corner in $corners; do
+    liberty_variable=LIBERTY_$corner
+    spef_variable=SPEF_$corner
+    run "timing_$corner" "views-timing $corner" env CORNER="$corner" \
+      LIBERTY="${!liberty_variable:-$views/cascabel_dfs_$corner.lib}" \
+      SPEF="${!spef_variable:-$views/cascabel_dfs_$corner.spef}" \
+      NETLIST="$netlist" READBACK_BUILD="$build" \
+      sta -exit -no_init -threads "$threads" scripts/views_timing.tcl
+    sed -n '/figure (ps)/,/^$/p' "$build/timing_$corner.log"
+  done
+fi
+
+if [ $failed -eq 0 ]; then
+  echo "PASS views-readback: all $runs read-backs of $views passed"
+else
+  echo "FAIL views-readback: $failed of $runs read-backs of $views failed"
+  exit 1
+fi
