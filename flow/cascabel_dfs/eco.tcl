@@ -6,14 +6,19 @@ if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
 set ::clock_tree_built 1
-load_stage 9_route
+read_libraries
+read_db $out_dir/9_route.odb
+set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Time the routed block on its extracted wires at both corners
+# Time the routed block on its extracted wires at both corners. Read the wires ahead of the
+# constraints, whose port budgets take their reference register's arrival when they are read:
+# on placement estimates it stood 2.6 ps late and hid hold at every clk_core input.
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/9_route.spef
 }
+read_constraints func
 timing_summary 10_eco_before extracted
 
 # Record every cell's master and its nets' pins, to find what the repair touches
@@ -31,9 +36,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair hold within 5 ps at either corner on the extracted wires, since the sign-off's own
-# extraction read up to 3 ps less hold than the flow's on the same block
-set eco_hold_margin_ps 5
+# Repair hold within 7 ps at either corner. On the same routed block and wires, the flow's
+# two-corner session read up to 5.1 ps more hold at FF than the sign-off's single-corner one,
+# where XOR and XNOR arcs that only the FF view has are dropped (runs, hold comparison).
+set eco_hold_margin_ps 7
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 
