@@ -177,3 +177,37 @@ Second round
      - The shift mode sets ``scan_mode`` and leaves ``scan_en`` free, so
        the capture cycle is timed at 100 MHz with the shift clocking.
      - sign-off ``slack`` in mode ``shift`` at SS and FF
+
+Implementation
+--------------
+
+Changes to the clock structure that the specification describes were read
+against the requirements and the specification before they landed, with
+concrete cases worked through on a trial tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The root buffer ahead of the dividers put the divided trees about
+       22 ps later, and the core tree, already at its 350 ps insertion
+       limit, could not follow. At SS in the functional mode clk_half
+       reached 351 to 409 ps, and core-to-half arrivals differed by up to
+       81.5 ps against 60 ps.
+     - medium
+     - Every tree uses SLVT buffers, and the flow builds the dividers, the
+       quarter toggle, the scan clock muxes and every clock gate from SLVT
+       cells. The shift delays stay three LVT BUFx2, which match the SLVT
+       divider within about 2 ps. The core tree is padded to at most
+       335 ps. On the trial tree the worst crossing read 21 ps at SS.
+     - per-crossing arrival report at SS and FF in both modes on the
+       routed, extracted database (``make clock-report``), with insertion
+       and skew; ``make cell-mix`` for the SLVT share; sign-off ``slack``
+       and ``clocks`` in both modes
+

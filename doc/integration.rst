@@ -1,103 +1,314 @@
 Integration notes
 =================
 
-Cascabel-DFS is delivered as one hard block, ``cascabel_dfs``, for the
-baseband top. This page tells you what the block expects from the top and
-what you receive with it. Port behaviour is in the interface description,
-and the internal plan in the specification.
+Cascabel-DFS is delivered to the baseband top as one hard ASAP7 block,
+``cascabel_dfs``, placed once for each 5 GHz radio. Its ports and registers
+are specified in the interface description, and its internal plan in the
+specification. The block is not signed off yet. Figures on this page come
+from run C (commit da09618) of the run record *Sign-off on the rebuilt
+block*, unless a table names another source. Run C was built with the
+earlier clock tree of LVT buffers.
 
-Views
------
+Outline and pins
+----------------
 
-``make views`` builds the hand-off views from a routed database. Until the
-block is signed off, the views come from the best routed database and the
-README says which run that was.
+The die is 196.074 x 132.570 um with its origin at the lower left corner,
+and the core is inset by 2.16 um on every side. Routing and supply wiring
+of the block stop at M7. The LEF view blocks M1 to M7 over the whole
+outline, so you can route over the block on M8 and M9, where M8 also
+carries the supply straps described below.
 
-===========  ==========================================  ==============================
-View         File                                        Use
-===========  ==========================================  ==============================
-GDS          ``build/views/cascabel_dfs.gds``            chip assembly
-LEF          ``build/views/cascabel_dfs.lef``            top-level placement and route
-Liberty      ``build/views/cascabel_dfs_{SS,FF}.lib``    top-level timing, one corner each
-Netlist      ``build/views/cascabel_dfs.v``              gate-level simulation, LVS
-SPEF         ``build/views/cascabel_dfs_{SS,FF}.spef``   flat timing of the top
-SDC          ``build/views/cascabel_dfs_func.sdc``,      the block's constraints by mode,
-             ``build/views/cascabel_dfs_shift.sdc``      copied from ``constraints/``
-Crossings    ``build/views/crossing_report.txt``         clock arrivals on every
-                                                         core-half and core-quarter path
-===========  ==========================================  ==============================
+=====  =====  ====================  ==================  ===================================
+Edge   Layer  Pins allowed (um)     Placed, run C (um)  Pins
+=====  =====  ====================  ==================  ===================================
+West   M4     y 4.0 to 128.6        y 5.9 to 23.9       ``smp_data``, ``smp_valid``,
+                                                        ``smp_ant``
+North  M5     x 4.0 to 192.1        x 6.4 to 77.8       ``hdr_data``, ``hdr_valid``,
+                                                        ``hdr_first``, ``hdr_last``,
+                                                        ``hdr_age``
+East   M4     y 4.0 to 49.5         y 4.3 to 21.9       ``rpt_tdata``, ``rpt_tvalid``,
+                                                        ``rpt_tlast``, ``rpt_tready``,
+                                                        ``clk_fab``, ``rst_fab_n``
+South  M5     x 58.0 to 138.0       x 58.1 to 138.0     ``ring_*``, ``scan_*``,
+                                                        ``rst_core_n``, ``clk_ring``,
+                                                        ``rst_ring_n``, ``clk_core``
+=====  =====  ====================  ==================  ===================================
 
-Each Liberty view is written in a session with only its own corner loaded,
-from an SDC without driving cells, so that the fast view keeps the fast
-clock-to-output. That SDC is kept beside the views as
-``cascabel_dfs_func_views.sdc``. The kit has one extraction deck, so both
-SPEF files hold the same parasitics under their corner's name. The SRAM
-macros have no layout in the kit, so they are empty cells (black boxes) in
-the block's GDS.
+Signal pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5. They
+stand at least 0.096 um apart and at least 4 um from the die corners. The east edge above 49.5 um
+is taken by the span and template macros. ``clk_core`` is fixed at the
+centre of the south edge (x 98.028 um, 0.048 x 0.400 um). The other pins
+are placed against the cells after the first global placement, so each run
+can move them within the allowed span. The LEF view holds the exact
+positions.
 
-Clocks and resets
------------------
+The sample bus has 580 ps of input delay from the front end's last
+decimator, so place its drivers at the west edge of the block. Every sample
+pin goes straight to a flip-flop.
 
-Drive ``clk_core`` at 1.12 GHz from the south edge's centre pin. The block
-makes ``clk_half`` and ``clk_qtr`` itself, so the top sees only
-``clk_core``, ``clk_fab`` (500 MHz) and ``clk_ring`` (100 MHz). The three
-pin clocks are asynchronous to each other.
+Clocks
+------
 
-Each reset pin is asynchronous and active low, and must stay low for at
-least 40 ns while its clocks run. You may release them in any order. The
-block keeps ``rpt_tvalid`` low until both the core and the report stream are
-out of reset.
+Drive ``clk_core`` at 1.12 GHz, ``clk_fab`` at 500 MHz and ``clk_ring`` at
+100 MHz. The three are asynchronous to each other. The block divides
+``clk_half`` and ``clk_qtr`` from ``clk_core`` itself, so you see neither.
 
-Inside the block, clk_core reaches its registers 304 to 344 ps after the pin
-at SS and 179 to 206 ps at FF, which the top's clock tree must allow for.
-Port timing counts from that tree's mean arrival.
+Use the insertion delays below when you balance the top's clock tree
+against the block. The clock report gives the earliest and latest late
+arrival at the register and macro clock pins, with the 5% derate, on wires
+estimated from placement. The sign-off's mean arrival is taken midway
+between early and late arrivals on extracted wires, which is why it lies
+below the report's range. The port budgets count from this mean.
 
-Hold ``scan_mode`` and ``scan_en`` low in functional use. In scan shift,
-``scan_mode`` is high and every clock runs at 100 MHz from its pin; the two
-divided clocks then follow the ``clk_core`` pin through delay cells matched
-to the dividers.
+==========  ==========  ==============  ==============  ===========  ===========
+Pin         Registers   SS              FF              Mean, SS     Mean, FF
+==========  ==========  ==============  ==============  ===========  ===========
+clk_core    clk_core    304 to 344 ps   179 to 206 ps   278 ps       165 ps
+clk_core    clk_half    351 to 409 ps   208 to 252 ps   329 ps       197 ps
+clk_core    clk_qtr     321 to 348 ps   184 to 208 ps   302 ps       175 ps
+clk_fab     clk_fab     86 to 90 ps     48 to 52 ps     75 ps        44 ps
+clk_ring    clk_ring    113 to 120 ps   65 to 69 ps     103 ps       60 ps
+==========  ==========  ==============  ==============  ===========  ===========
+
+The ranges come from the clock report (``make clock-report``) that ran on
+the final database of run C, and the means from that run's sign-off. In
+run C, the registers at the clk_core ports lay within 25.1 ps of the mean
+at SS (the sign-off allows 44.6 ps).
+
+Port budgets
+------------
+
+Each delay is the time that the top's own logic takes outside the block,
+counted from the mean clock arrival above. The upper figure is for setup
+and the lower for hold. The same budgets hold in both modes unless the
+table says otherwise. Every input is timed as driven by a
+BUFx4_ASAP7_75t_R and every output with a 5 fF load.
+
+=====================================  ==========  ===============  ===============  =========
+Ports                                  Clock       Input delay      Output delay     Mode
+=====================================  ==========  ===============  ===============  =========
+``smp_data``, ``smp_valid``,           clk_core    0 to 580 ps                       both
+``smp_ant``
+``hdr_*``                              clk_core    0 to 400 ps                       both
+``rpt_tready``                         clk_fab     0 to 1,000 ps                     both
+``rpt_tdata``, ``rpt_tvalid``,         clk_fab                      0 to 1,000 ps    both
+``rpt_tlast``
+``ring_in``, ``ring_in_valid``         clk_ring    0 to 4,000 ps                     both
+``ring_out``, ``ring_out_valid``       clk_ring                     0 to 4,000 ps    both
+``scan_in[i]``                         chain's     0 to 250 ps                       func
+                                       clock
+``scan_in[i]``, ``scan_out[i]``        chain's     0 to 3,000 ps    0 to 3,000 ps    shift
+                                       clock
+``scan_en``                            clk_core    0 to 3,000 ps                     shift
+=====================================  ==========  ===============  ===============  =========
+
+``scan_mode`` and ``scan_en`` are held low in functional use, and
+``scan_mode`` high in shift. The reset pins are asynchronous. Each is
+bounded to one period of the domain that it clears (893 ps for
+``rst_core_n``, 2 ns for ``rst_fab_n``, 10 ns for ``rst_ring_n``, and
+10 ns each in shift), with no hold check.
+
+Resets
+------
+
+Each reset pin is active low. It asserts its domains asynchronously and
+releases through a two-flop synchronizer in each of them. You can release
+the pins in any order, but every clock of a domain must run while its reset
+is low. Edge 1 below is the first rising edge of the domain's clock at
+which the pin is sampled high.
+
+==============  ===========================  =========  ==============================================
+Pin             Domains                      Shortest   First access after release
+==============  ===========================  =========  ==============================================
+``rst_core_n``  clk_core, clk_half, clk_qtr  40 ns      a sample or header beat at clk_core edge 11
+``rst_fab_n``   clk_fab                      40 ns      ``rpt_tvalid`` can rise from clk_fab edge 3,
+                                                        once the core is out of reset too
+``rst_ring_n``  clk_ring                     40 ns      a ring byte at clk_ring edge 3
+==============  ===========================  =========  ==============================================
+
+After ``rst_core_n`` rises, the synchronizer releases at clk_core edge 2 and
+the dividers start. ``clk_half`` and ``clk_qtr`` first rise together at
+edge 3, and the three domains leave reset together at edge 11, where
+``clk_qtr`` rises. From edge 3 on, the rising edges of all three clocks
+coincide on every fourth clk_core edge. The 40 ns is four clk_ring periods.
+It covers the ring's synchronizer of the core's reset level (three clk_ring
+periods at most) and the synchronizers that empty the report FIFO (three
+clk_qtr periods, 10.7 ns).
+
+Crossings
+---------
+
+Paths among clk_core, clk_half and clk_qtr are timed as synchronous. The
+specification limits the clock arrival difference on every core-half and
+core-quarter path to 60 ps at SS and FF, and the crossing report of the
+views gives it for every register pair. In run C the worst pairs ran from
+the header decoder's capture buffer into its clk_half soft-value registers:
+
+=========  ==========  ====================================
+Corner     Mode        Worst arrival difference
+=========  ==========  ====================================
+SS         func        81.5 ps, 1,516 pairs over 60 ps
+FF         func        63.8 ps, 200 pairs over 60 ps
+SS         shift       56.9 ps
+FF         shift       51.7 ps
+=========  ==========  ====================================
+
+The asynchronous crossings all lie inside the block. Their constraints bound
+each one with ``set_max_delay -ignore_clock_latency`` and drop its hold
+check, so keep those exceptions when you time the block flat.
+
+====================================  ====================  ====================================================  ================
+What crosses                          Clocks                Scheme                                                Bound, func
+====================================  ====================  ====================================================  ================
+Report FIFO words and write pointer   clk_qtr to clk_fab    eight-word asynchronous FIFO, Gray write pointer      2.0 ns
+                                                            through a two-flop synchronizer, words read only
+                                                            below it
+FIFO read pointer                     clk_fab to clk_qtr    Gray read pointer through a two-flop synchronizer     2.0 ns
+FIFO flush handshake                  clk_qtr and clk_fab   request and acknowledge through two-flop              2.0 ns
+                                                            synchronizers
+Configuration set                     clk_ring to clk_core  toggle handshake, the set held in clk_ring            893 ps
+                                                            registers until the core acknowledges
+Status snapshot, core reset level     clk_core to clk_ring  toggle handshake, the snapshot held in clk_core       893 ps
+                                                            registers until the ring acknowledges, reset level
+                                                            through a synchronizer
+``rst_core_n``, ``rst_fab_n``,        pins to every domain  asynchronous assertion, release through the           one period of
+``rst_ring_n``                                              domains' own synchronizers                            the domain
+====================================  ====================  ====================================================  ================
+
+In shift mode every bound is 10 ns.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide at a
-10.8 um pitch, running north-south over the whole core. Feed them from the
-chip's M8 straps, which must run east-west at a pitch of 40 um for each net,
-VDD straps 10 um and VSS straps 30 um above the block's origin (then every
-40 um). The IR-drop analysis of the block feeds the grid only at those
-crossings, and the whole 3% static drop belongs to the block, so the top's
-own drop must be budgeted on top of it. Routing and supply wiring of the
-block stop at M7, so M8 and above are free for the top except for the
-supply straps.
+The block has one supply pair, VDD and VSS. Its supply pins are its M7
+straps, 18 of each net, 0.544 um wide, running north-south from y 2.151 to
+130.419 um at a pitch of 10.8 um (die coordinates):
 
-Pins and placement
-------------------
+=====  ==========================  =========  ========================
+Net    Centre of the first strap   Pitch      Centre of the last strap
+=====  ==========================  =========  ========================
+VSS    x 4.160 um                  10.8 um    x 187.760 um
+VDD    x 5.024 um                  10.8 um    x 188.624 um
+=====  ==========================  =========  ========================
 
-=====  ===============================================================
-Edge   Pins
-=====  ===============================================================
-West   ``smp_data``, ``smp_valid``, ``smp_ant``
-North  ``hdr_data``, ``hdr_valid``, ``hdr_first``, ``hdr_last``,
-       ``hdr_age``
-East   ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``, ``rpt_tready``,
-       ``clk_fab``, ``rst_fab_n``
-South  ``ring_*``, ``scan_*``, ``clk_core`` (centre), ``rst_core_n``,
-       ``clk_ring``, ``rst_ring_n``
-=====  ===============================================================
+Your M8 straps must run east-west at a pitch of 40 um for each net, centred
+at y 10, 50, 90 and 130 um for VDD and at y 30, 70 and 110 um for VSS. They
+then cross the block's pins at 72 VDD and 54 VSS points, and the IR
+analysis of the block takes exactly these crossings as ideal supplies
+(``scripts/power_sources.tcl`` writes them from the power grid, and ``make
+power-sources`` reruns it). If your straps lie elsewhere, the block's drop
+must be analysed again with your pitch and offsets.
 
-The sample bus has 580 ps of input delay from the front end's last
-decimator, so its drivers should sit at the west edge of the block, and
-every sample pin goes straight to a flip-flop at the pin. The header bus has
-400 ps, the report stream 1.0 ns each way, and the ring 4 ns each way. Every
-input is timed as driven by a BUFx4 cell and every output with 5 fF.
+The specification allows a static drop of 3% on each rail, and the drops of
+the levels add. Of 0.63 V at SS, the block takes:
+
+=====  ===============  =====================  ==========================
+Rail   Block, run C     Limit                  Left to the levels above
+=====  ===============  =====================  ==========================
+VDD    2.37%, 15.0 mV   3%, 18.9 mV            0.63%, 3.9 mV
+VSS    1.77%, 11.1 mV   3%, 18.9 mV            1.23%, 7.8 mV
+=====  ===============  =====================  ==========================
+
+The worst points lie at span A (VDD) and span B (VSS), at the east edge.
+
+On the bench's sustained workload (76.1 us) the block draws 57.7 mW at SS
+in run C. The macros take 43.0 mW of this, the sequential cells 8.6 mW, the
+clock tree 4.0 mW and the other logic 2.1 mW. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 3 on
-clk_core, 4 on clk_half, 5 on clk_qtr, 6 on clk_fab and 7 on clk_ring. The
-chains are stitched by location after placement, so their lengths come from
-the layout and are printed by ``make scan-sim``. ASAP7 scan flip-flops have
-only an inverted output, so a chain's output is its input inverted once for
-every flip-flop. The divider flip-flops and the asynchronous flip-flops of
-the reset synchronizers are on no chain.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
+by location after placement, so their lengths change from run to run, and
+``make scan-sim`` traces and prints them. Every SDFH cell inverts, so a
+chain inverts when it holds an odd number of flip-flops and inverters.
+
+=====  ========  ============  ===============
+Chain  Clock     Flip-flops    Polarity
+=====  ========  ============  ===============
+0      clk_core  1,632         non-inverting
+1      clk_core  1,632         non-inverting
+2      clk_core  1,634         non-inverting
+3      clk_core  1,631         inverting
+4      clk_half  1,391         inverting
+5      clk_qtr   1,806         non-inverting
+6      clk_fab   85            inverting
+7      clk_ring  376           non-inverting
+=====  ========  ============  ===============
+
+The lengths come from the scan shift simulation on the final database of
+run C. The divider flip-flops and the asynchronous flip-flops of the reset
+synchronizers are on no chain.
+
+To shift, set ``scan_mode`` and ``scan_en`` high and run ``clk_core``,
+``clk_fab`` and ``clk_ring`` at 100 MHz. The divided clocks then follow the
+``clk_core`` pin through delay cells matched to the dividers. The shift
+constraints time every clock at 10 ns with 300 ps of setup and 8 ps of hold
+uncertainty. ``scan_en`` is left free in them, so the capture cycle is timed
+as well as the shift. ``scan_out`` is held low while ``scan_mode`` is low.
+
+Estimates
+---------
+
+The kit's SRAM macros have typical-only timing and power views and no
+layout. The following figures therefore rest on those models and are
+estimates:
+
+- setup and hold at SS and FF of every path into or out of a macro, which
+  is timed on the typical view with a 10% derate, and the hold repair at
+  the macros' inputs
+- the clock arrival at the ten macro clock pins
+- the power, whose macro part is the macros' Liberty power plus 5 mW for
+  the template macro and 1.5 mW for each other macro
+- the IR drop, which counts the same macro power
+
+In the GDS the macros are empty cells, and DRC and LVS take them as their
+LEF pins.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final routed database
+into ``build/views/`` (``VIEWS=`` names another folder). It never rebuilds
+the database and stops when ``build/flow/final.odb`` or
+``build/flow/final.gds`` is missing, so run ``make finish`` or ``make
+signoff`` first. ``make signoff`` builds the views itself before the
+sign-off runs. Until the block is signed off, the views come from the best
+routed database, and the README names its run.
+
+===========  ==========================================  ==============================
+View         File                                        Use
+===========  ==========================================  ==============================
+GDS          ``cascabel_dfs.gds``                        chip assembly
+LEF          ``cascabel_dfs.lef``                        top-level placement and route
+Liberty      ``cascabel_dfs_SS.lib``,                    top-level timing, one corner
+             ``cascabel_dfs_FF.lib``                     each
+Netlist      ``cascabel_dfs.v``                          gate-level simulation, LVS
+SPEF         ``cascabel_dfs_SS.spef``,                   flat timing of the top
+             ``cascabel_dfs_FF.spef``
+SDC          ``cascabel_dfs_func.sdc``,                  the block's constraints by mode
+             ``cascabel_dfs_shift.sdc``
+Crossings    ``crossing_report.txt``                     clock arrivals on every
+                                                         core-half and core-quarter
+                                                         pair, and the asynchronous
+                                                         crossings with their schemes
+===========  ==========================================  ==============================
+
+Each Liberty view is written in a session with only its own corner loaded,
+so that the fast view keeps the fast clock-to-output. It is written from a
+copy of the functional SDC without driving cells, kept beside the views as
+``cascabel_dfs_func_views.sdc``, and leaves out the port delays and the
+derates, so its arcs hold the block's own delays without OCV. The kit has
+one extraction deck, so both SPEF files hold the same parasitics under
+their corner's name. The netlist leaves out the fillers and taps. Both SDC
+files source the sign-off's ``/opt/signoff/sdc.tcl``, whose
+``at_mean_arrival`` counts each port delay from the block's mean clock
+arrival.
+
+``make views`` ends by reading the views back. The LEF is compared with the
+database (size, pins and their sides, supply pins, obstructions), the GDS
+with the netlist, and each Liberty view with the routed netlist and its
+SPEF, within 3 ps. The last line is ``PASS views-readback``. ``make
+views-commit`` then copies the LEF and both Liberty views into ``views/``,
+where they are kept with the sources.

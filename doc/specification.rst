@@ -547,15 +547,15 @@ clk_fab     pin                                      2.0 ns             10 ns
 clk_ring    pin                                      10.0 ns            10 ns
 ==========  =======================================  =================  ===========
 
-Both divider flip-flops are clocked from the clk_core root buffer, ahead of
-the core tree, and drive nothing but the scan clock muxes. The half
-flip-flop toggles every cycle. The quarter flip-flop toggles whenever the
-half flip-flop is low, that is, about to rise. Both start low, so the rising
-edges of all three clocks coincide on every fourth clk_core edge. The
-divided clocks are generated clocks at the muxes' outputs. The shift input of
-each mux passes through a chain of clock buffers whose delay matches the
-divider flip-flop's clock-to-output, so that the divided trees keep their
-insertion delay in both modes.
+Both divider flip-flops are clocked from a root buffer of their own at the
+clk_core pin, ahead of the core tree, and drive nothing but the scan clock
+muxes. The half flip-flop toggles every cycle. The quarter flip-flop toggles
+whenever the half flip-flop is low, that is, about to rise. Both start low,
+so the rising edges of all three clocks coincide on every fourth clk_core
+edge. The divided clocks are generated clocks at the muxes' outputs. The
+shift input of each mux passes through a chain of three LVT BUFx2 whose
+delay matches the divider flip-flop's clock-to-output, so that the divided
+trees keep their insertion delay in both modes.
 
 A two-bit phase counter on the core tree, cleared with the core domain,
 tells core logic which of its cycles end on a clk_half or clk_qtr edge. Data
@@ -694,37 +694,152 @@ each other at SS and FF.
 Floorplan and clocking
 ----------------------
 
+Outline
+~~~~~~~
+
 The outline is a rectangle of 1.5 to 1, long side east-west, at 54%
-utilization counting macros. With about 7,500 um2 of cells and the macros'
-5,477 um2, the core is near 24,000 um2, about 190 by 127 um. The first
-synthesis fixes the real figure, and the run record of that synthesis gives
-it. Data flows from west to east.
+utilization counting macros. It was fixed at RTL freeze from the netlist of
+that commit, which holds 7,801.8 um2 of standard cells and 5,476.9 um2 of
+macros by their LEF outlines, 13,278.7 um2 in all:
+
+==================================  ==========================================
+Step                                Result
+==================================  ==========================================
+Core area at 54%                    13,278.7 / 0.54 = 24,590 um2
+Height at 1.5 to 1                  128.04 um, rounded up to 475 rows of
+                                    0.270 um: 128.250 um
+Width, area over height             191.74 um, rounded up to 3,551 sites of
+                                    0.054 um: 191.754 um
+Core as built                       191.754 x 128.250 um, 1.495 to 1, 54.0%
+Margin to the die edge              eight rows (2.16 um) on every side
+Die                                 196.074 x 132.570 um (25,994 um2)
+==================================  ==========================================
+
+The floorplan uses these fixed numbers, so a later netlist does not move
+the outline. It reports the utilization that the netlist gives in the fixed
+core and stops when that exceeds 56%. The floorplan check in CI holds the
+placed database to the fixed core and die, and to 1.5 to 1.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+Data flows from west to east.
 
 ======================  ===========================================================
 Region                  Contents
 ======================  ===========================================================
 West third              channelizer, sample port registers at the west pins
-North centre            header capture and decoder, survivor memory flush with the
-                        north edge, header pins facing the decoder
+North centre            header capture and decoder, header pins facing the
+                        decoder, survivor memory flush with the north edge east
+                        of the history
 Centre                  history as a 2 x 2 block, pins facing a shared channel that
                         holds their write and read registers, mask engine east of
                         that channel
-North-east              template macro, pins facing west onto the accumulators,
-                        span A and B beside its pin edge
-South-east              extractor, queue macro flush with the east edge with pins
-                        facing west, report stream at the east pins
+North-east              template macro flush with the corner, pins facing west
+                        onto the accumulators, span A and B below it
+South-east              extractor, queue macro flush with the south edge with pins
+                        facing west, report stream at the east pins below span B
 South centre            register ring, clock root, dividers and reset synchronizers
 ======================  ===========================================================
 
-All macro pins lie on one vertical M4 edge, so macro orientations are R0 or
-MY only. Macros sit flush with core edges or with channels of at least 10 um
-between them, and have halos. The power grid uses M1 and M2 rails with
-straps on M5, M6 and M7. M5 straps cross every macro's M4 supply pins, and
-the block's supply pins are the M7 straps. Routing stops at M7. The core,
-half and quarter trees use LVT clock buffers with clock nets on M5 and above.
+All macro pins lie on one vertical M4 edge, the west edge at R0, so macro
+orientations are R0 or MY only. Macros sit flush with core edges or with
+channels of at least 10 um between them, and have 2 um halos. The history
+block is centred at 45% of the core width and centred in height, with a
+12 um register channel between its pairs and a 10 um channel between the
+stacked banks. The west pair is mirrored, so that both pairs face the
+register channel. Span A and span B are stacked flush with the east edge
+below the template, with 10 um channels. The span column leaves less than
+a channel below span B, so the queue moves west of that column. The history
+block leaves less than a channel above it, so the survivor memory stands
+10 um east of the block.
 
-For IR drop, the template macro counts 5 mW and every other macro 1.5 mW, on
-top of the macros' own Liberty power, so the drop is an upper estimate. The
-block is fed only where the chip's M8 straps, at the pitch given in the
-integration notes, cross its M7 pins. The whole 3% drop belongs to this
-block.
+The floorplan of the current netlist places the macros as follows (lower
+left corner of the placed outline in die coordinates, the core starting at
+2.160, 2.160):
+
+=========================================  ==================  =========  =========  ===========  ===============
+Instance                                   Master              x (um)     y (um)     Orientation  Size (um)
+=========================================  ==================  =========  =========  ===========  ===============
+``u_history.u_bank0.u_macro``              fakeram_256x64      65.729     19.200     MY           16.720 x 42.000
+``u_history.u_bank1.u_macro``              fakeram_256x64      65.729     71.280     MY           16.720 x 42.000
+``u_history.u_bank2.u_macro``              fakeram_256x64      94.449     19.200     R0           16.720 x 42.000
+``u_history.u_bank3.u_macro``              fakeram_256x64      94.449     71.280     R0           16.720 x 42.000
+``u_header_decoder.u_survivors.u_macro``   fakeregfile_64x64   121.169    102.384    R0           8.360 x 28.000
+``u_template_builder.u_template.u_macro``  fakeram7_64x256     160.664    83.568     R0           33.250 x 46.800
+``u_template_builder.u_span_a.u_macro``    fakeram7_64x28      179.284    67.536     R0           14.630 x 6.000
+``u_template_builder.u_span_b.u_macro``    fakeram7_64x28      179.284    51.504     R0           14.630 x 6.000
+``u_pulse_extractor.u_queue.u_macro``      fakeram_256x64      152.550    2.160      R0           16.720 x 42.000
+=========================================  ==================  =========  =========  ===========  ===============
+
+Power grid
+~~~~~~~~~~
+
+The grid has one supply pair, VDD and VSS, on these layers:
+
+=====  ========================  ==============  =========  ===============================
+Layer  Shape                     Width (um)      Each net   Connection
+=====  ========================  ==============  =========  ===============================
+M1     rails along the rows      0.018           0.54 um    to M2
+M2     rails along the rows      0.018           0.54 um    to M5
+M5     straps, north-south       0.120           5.4 um     to M6
+M6     straps, east-west         0.288           5.4 um     to M7
+M7     straps, north-south,      0.544, 0.32     10.8 um    supply pins of the block
+       the block's pins          apart
+=====  ========================  ==============  =========  ===============================
+
+The first M7 pair starts 2.0 um from the core's west edge and every strap
+runs over the whole core height. The V6 cuts between M6 and M7 are spaced
+80 nm apart, because the default array leaves 34 nm where the rules ask
+for 45 nm.
+
+The history, queue, template and survivor macros get M5 straps of 0.120 um
+at a 2.7 um pitch across their M4 supply pins, tied to M6. The span macros
+are only 6 um tall, so each gets a dense M5 (0.216 um at 1.35 um) and M6
+(0.544 um at 1.35 um) grid over the macro and its halo, tied down to M2 and
+up to M7. The span macros sit up to 20 um along M7 from the nearest M8 feed
+of each net. A second core grid without pins therefore adds five M7 strap
+pairs between every two pin pairs, from the pin pair west of the spans to
+the east edge. It carries no pins, since a macro grid on M7 would cut the
+pin straps. Signal routing stops at M7.
+
+For IR drop, the template macro counts 5 mW and every other macro 1.5 mW,
+on top of the macros' own Liberty power, so the drop is an upper estimate.
+The block is fed only where the chip's M8 straps cross its M7 pins, at the
+pitch and offsets given in the integration notes. The 3% limit of each rail
+is shared with the levels above, because their drops add, and the
+integration notes give the share that the block leaves.
+
+Clock tree
+~~~~~~~~~~
+
+Every tree is built from SLVT buffers (BUFx4, BUFx8 and BUFx12) with its
+nets on M5 to M7. SLVT shortens each stage by 11 to 18%, which lets the
+divided trees, three cells longer at the root, fit the core's insertion
+window. Before the tree is built, the flow swaps the divider flip-flops,
+the scan clock muxes, the quarter toggle and every clock gate to their SLVT
+masters. The shift delay chains stay LVT, because three LVT BUFx2 match the
+SLVT divider's clock-to-output more closely.
+
+====================  ===================================================================
+Part                  Structure
+====================  ===================================================================
+Root                  a BUFx8 SLVT beside the clk_core pin drives the dividers and the
+                      shift delays, and a BUFx12 SLVT trunk there drives the core tree
+Divided trunks        a BUFx16f SLVT after each scan clock mux drives that divided tree
+Register trees        leaf clusters of up to 25 sinks within 40 um, each gated net a tree
+                      of its own
+Macros                each macro on a BUFx8 SLVT of its own beside the nearest leaf buffer
+                      of its register tree, fed from that leaf's input, so that the macro
+                      sees the leaf's arrival and loads no leaf net
+Balance               the earlier of the gated and free branches of each divided clock is
+                      delayed to the other, then the core tree is padded with LVT BUFx2
+                      toward the middle of the divided trees' arrivals, and a divided tree
+                      still earlier is delayed to the core
+====================  ===================================================================
+
+The padding of the core tree aims its latest sink at 335 ps with parasitics
+estimated from placement, 15 ps inside the 350 ps limit, and never adds a
+buffer that would pass that aim. Legalization then adds a few ps, and the
+extracted wires of the routed block read about 20 ps less than the
+estimate. Branches within 15 ps of their target get no delay buffer.

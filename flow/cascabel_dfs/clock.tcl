@@ -18,6 +18,27 @@ foreach divided {half qtr} {
 }
 lappend root_cells u_clock_reset.u_qtr_toggle
 
+# Swap the dividers, muxes, quarter toggle and clock gates to the clock tree's flavour. The shift
+# delays stay LVT, since three LVT buffers match the faster divider's clock-to-output better.
+proc clock_flavour_master {master} {
+    global clock_flavour
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_[vt_tag $clock_flavour]]
+    set swapped [[ord::get_db] findMaster $name]
+    if {$swapped eq "NULL"} {
+        error "clock tree: no master $name"
+    }
+    return $swapped
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {([lsearch -exact $root_cells $name] >= 0 && ![string match *_delay.* $name]) || [is_clock_gate [$inst getMaster]]} {
+        $inst swapMaster [clock_flavour_master [$inst getMaster]]
+        incr swapped
+    }
+}
+puts "clock tree: $swapped root cells and clock gates swapped to $clock_flavour"
+
 # Hold the macros' clock pins back, to hang them on their register trees once these are built
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -70,7 +91,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 }
 
-# Build every tree from LVT buffers on M5 and above, each gated net as a tree of its own.
+# Build every tree from the clock flavour's buffers on M5 and above, each gated net as a tree of its own.
 # Leaf clusters of up to 25 sinks within 40 um save a level against the default and halve the core's skew.
 set_wire_rc -clock -layer $min_clock_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer_list -sink_clustering_enable \
@@ -103,7 +124,7 @@ foreach entry $macro_clocks {
 estimate_parasitics -placement
 dict for {name pins} $macro_pins {
     lassign [iterm_location [$block findITerm [lindex $pins 0]]] x y
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name [string map {. _} $name]_clock -net_name [string map {. _} $name]_clock
 }
@@ -136,10 +157,10 @@ estimate_parasitics -placement
 set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 insert_buffer -buffer_cell $clock_buffer -load_pins [dict get $tree_roots core] -location $root_location \
     -buffer_name clk_core_trunk -net_name clk_core_trunk
-insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $divider_pins {pin_name $iterm}] \
+insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $divider_pins {pin_name $iterm}] \
     -location $root_location -buffer_name clk_divider_root -net_name clk_divider_root
 foreach divided {half qtr} {
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+    insert_buffer -buffer_cell $clock_trunk_buffer \
         -load_pins [lmap iterm [net_loads [dict get $mux_nets $divided]] {pin_name $iterm}] \
         -location $root_location -buffer_name clk_${divided}_trunk -net_name clk_${divided}_trunk
 }
@@ -191,11 +212,12 @@ proc report_branches {label} {
 }
 
 # Delay a branch at its root pins until the middle of its arrivals reaches a target
-set delay_buffer BUFx2_ASAP7_75t_L
-set core_insertion_ps 350.0
-set delay_step_ps 18.0
+set delay_buffer $clock_delay_buffer
+# Balance the core to at most 335 ps, 15 ps inside its limit, for legalization, routing and the ECO
+set core_insertion_ps 335.0
+set delay_step_ps 20.0
 set balance_tolerance_ps 15.0
-proc delay_branch {branch load_pins target} {
+proc delay_branch {branch load_pins target {ceiling ""}} {
     global delay_step_ps balance_tolerance_ps
     for {set round 0} {$round < 5} {incr round} {
         estimate_parasitics -placement
@@ -206,6 +228,10 @@ proc delay_branch {branch load_pins target} {
         }
         if {$gap < $balance_tolerance_ps} break
         set count [expr {max(1, int(floor($gap / $delay_step_ps + 0.3)))}]
+        if {$ceiling ne ""} {
+            set count [expr {min($count, int(floor(($ceiling - $middle) / $delay_step_ps)))}]
+            if {$count < 1} break
+        }
         set before $middle
         insert_delay $load_pins $count delay_$branch
         puts [format "clock tree: %s %.1f ps short, %d delay buffers added" $branch $gap $count]
@@ -241,8 +267,8 @@ foreach branch {half qtr} {
     set target [expr {max($target, [lindex [arrival_span [branch_sinks $branch]] 2])}]
 }
 set core_span [arrival_span [branch_sinks core]]
-set core_target [expr {min($target, $core_insertion_ps - 5.0 - ([lindex $core_span 1] - [lindex $core_span 2]))}]
-delay_branch core [dict get $tree_roots core] $core_target
+set core_target [expr {min($target, $core_insertion_ps - ([lindex $core_span 1] - [lindex $core_span 2]))}]
+delay_branch core [dict get $tree_roots core] $core_target $core_target
 set core_middle [lindex [arrival_span [branch_sinks core]] 2]
 foreach divided {half qtr} {
     delay_branch $divided [lmap iterm [net_loads [dict get $mux_nets $divided]] {pin_name $iterm}] $core_middle

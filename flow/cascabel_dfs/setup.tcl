@@ -85,9 +85,14 @@ set setup_margin_ps 0
 # Legalization took up to 7 ps from repaired paths, so repair at placement to twice that
 set place_setup_margin_ps 15
 
-# Clock tree
-set clock_buffer BUFx12_ASAP7_75t_L
-set clock_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Clock tree in SLVT, which shortens every stage by 11 to 18%, so that the divided
+# trees, three cells longer at the root, fit the core's insertion window
+set clock_flavour SLVT
+set clock_buffer BUFx12_ASAP7_75t_[vt_tag $clock_flavour]
+set clock_buffer_list [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size [vt_tag $clock_flavour]}]
+set clock_root_buffer BUFx8_ASAP7_75t_[vt_tag $clock_flavour]
+set clock_trunk_buffer BUFx16f_ASAP7_75t_[vt_tag $clock_flavour]
+set clock_delay_buffer BUFx2_ASAP7_75t_L
 
 # Scan
 set scan_cell SDFHx1_ASAP7_75t_[vt_tag $flop_flavour]
