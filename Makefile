@@ -28,7 +28,7 @@ ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl flow/lib/timing_summa
 ECO_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/eco.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
 FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl
 
-.PHONY: synth floorplan pdn place repair clock clock-repair route finish views views-commit views-bad eco picture ci-flow flow-checks check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place repair clock clock-repair route finish views views-commit views-bad eco picture picture-routed ci-flow flow-checks check-floorplan check-floorplan-bad \
 	early clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -201,6 +201,15 @@ early: $(BUILD)/4_place_global.odb
 picture: $(BUILD)/6_place_detail.odb
 	STAGE=6_place_detail DUMP=$(BUILD)/placement.txt $(OPENROAD) scripts/layout_dump.tcl > $(BUILD)/logs/picture.log
 	klayout -zz -r scripts/layout_picture.py -rd dump_file=$(BUILD)/placement.txt -rd png_file=runs/placement.png
+
+# Picture of the routed layout from the final GDS. The target never rebuilds
+# the GDS: it stops when the final stage is missing.
+picture-routed:
+	@for file in $(BUILD)/final.gds $(BUILD)/final.lyt; do \
+		[ -f $$file ] || { echo "picture-routed: $$file is missing; make finish builds it"; exit 1; }; \
+	done
+	klayout -zz -r scripts/layout_routed.py -rd gds_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/final.lyt \
+		-rd png_file=runs/layout.png
 
 ci-flow: flow-checks check-floorplan check-floorplan-bad early
 
