@@ -97,6 +97,23 @@ set_wire_rc -clock -layer $min_clock_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer_list -sink_clustering_enable \
     -sink_clustering_size 25 -sink_clustering_max_diameter 40 -apply_ndr none -clk_nets $tree_nets
 
+# Bring leaf buffers back to their sinks and split the leaves that the clustering left wider
+# than 50 um in half perimeter. Buffers placed inside the history macros were legalized to their
+# channel, up to 60 um from the traceback's registers, whose clock slew reached 91 ps at TT.
+set moved 0
+set split 0
+foreach root $tree_nets {
+    set root_net [$block findNet $root]
+    if {$root_net eq "NULL"} {
+        error "clock tree: no net $root"
+    }
+    foreach leaf [leaf_nets $root_net] {
+        incr moved [centre_leaf_buffer $leaf 20.0]
+        incr split [split_wide_leaf $leaf 50.0]
+    }
+}
+puts "clock tree: $moved leaf buffers moved to their sinks, $split wide leaves split"
+
 # Hang each macro on a buffer of its own beside the nearest leaf buffer of its register tree,
 # fed from that leaf's input, so that the macro sees the leaf's arrival and loads no leaf net
 set domain_roots [dict create clk_core $core_net clk_half [dict get $mux_nets half] clk_qtr [dict get $mux_nets qtr]]

@@ -148,3 +148,97 @@ proc clock_delay_serial {} {
     }
     return [incr clock_delay_count]
 }
+
+# Split a leaf net whose sinks spread over more than a span, by a copy of its buffer on the
+# same input that takes the half of the sinks farther from the driver
+proc split_wide_leaf {net span_um} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+        return 0
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] < 4} {
+        return 0
+    }
+    set points {}
+    foreach iterm $loads {
+        lappend points [concat [iterm_location $iterm] [list $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span_um * $dbu} {
+        return 0
+    }
+
+    # Halve the sinks along the longer side, and move the half away from the driver
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set low [lrange $points 0 [expr {$half - 1}]]
+    set high [lrange $points $half end]
+    set driver_position [lindex [iterm_location $driver] $axis]
+    set far $high
+    if {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position)} {
+        set far $low
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far]))}]
+
+    # Copy the buffer beside the far half, on the leaf's input net
+    set source [$driver getInst]
+    set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_split]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach point $far {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    puts [format "clock tree: %s spread over %.1f x %.1f um, %d of %d sinks moved to %s" [$net getName] \
+        [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [llength $far] [llength $loads] [$copy getName]]
+    return 1
+}
+
+# Move a leaf buffer that stands far from its sinks, where legalization pushed it out of a
+# macro, onto the sink nearest their middle
+proc centre_leaf_buffer {net distance_um} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+        return 0
+    }
+    set loads [net_loads $net]
+    if {![llength $loads]} {
+        return 0
+    }
+    set points [lmap iterm $loads {iterm_location $iterm}]
+    set x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] [expr {[llength $points] / 2}]]
+    set y [lindex [lsort -integer [lmap point $points {lindex $point 1}]] [expr {[llength $points] / 2}]]
+    lassign [iterm_location $driver] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $distance_um * $dbu} {
+        return 0
+    }
+    set best ""
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set target $point
+        }
+    }
+    set inst [$driver getInst]
+    $inst setLocation {*}$target
+    $inst setPlacementStatus PLACED
+    puts [format "clock tree: %s moved %.1f um to its sinks" [$inst getName] \
+        [expr {(abs($driver_x - [lindex $target 0]) + abs($driver_y - [lindex $target 1])) / double($dbu)}]]
+    return 1
+}
+
