@@ -4,10 +4,9 @@ Integration notes
 Cascabel-DFS is delivered to the baseband top as one hard ASAP7 block,
 ``cascabel_dfs``, placed once for each 5 GHz radio. Its ports and registers
 are specified in the interface description, and its internal plan in the
-specification. The block is not signed off yet. Figures on this page come
-from run C (commit da09618) of the run record *Sign-off on the rebuilt
-block*, unless a table names another source. Run C was built with the
-earlier clock tree of LVT buffers.
+specification. Figures on this page come from run E (commit 11fbeac) of the
+run record *Release 1.0*, unless a table names another source. The block's
+sign-off verdict is given in the README.
 
 Outline and pins
 ----------------
@@ -19,14 +18,14 @@ outline, so you can route over the block on M8 and M9, where M8 also
 carries the supply straps described below.
 
 =====  =====  ====================  ==================  ===================================
-Edge   Layer  Pins allowed (um)     Placed, run C (um)  Pins
+Edge   Layer  Pins allowed (um)     Placed, run E (um)  Pins
 =====  =====  ====================  ==================  ===================================
-West   M4     y 4.0 to 128.6        y 5.9 to 23.9       ``smp_data``, ``smp_valid``,
+West   M4     y 4.0 to 128.6        y 10.9 to 24.2      ``smp_data``, ``smp_valid``,
                                                         ``smp_ant``
-North  M5     x 4.0 to 192.1        x 6.4 to 77.8       ``hdr_data``, ``hdr_valid``,
+North  M5     x 4.0 to 192.1        x 4.0 to 74.9       ``hdr_data``, ``hdr_valid``,
                                                         ``hdr_first``, ``hdr_last``,
                                                         ``hdr_age``
-East   M4     y 4.0 to 49.5         y 4.3 to 21.9       ``rpt_tdata``, ``rpt_tvalid``,
+East   M4     y 4.0 to 49.5         y 4.0 to 20.6       ``rpt_tdata``, ``rpt_tvalid``,
                                                         ``rpt_tlast``, ``rpt_tready``,
                                                         ``clk_fab``, ``rst_fab_n``
 South  M5     x 58.0 to 138.0       x 58.1 to 138.0     ``ring_*``, ``scan_*``,
@@ -55,25 +54,29 @@ Drive ``clk_core`` at 1.12 GHz, ``clk_fab`` at 500 MHz and ``clk_ring`` at
 
 Use the insertion delays below when you balance the top's clock tree
 against the block. The clock report gives the earliest and latest late
-arrival at the register and macro clock pins, with the 5% derate, on wires
-estimated from placement. The sign-off's mean arrival is taken midway
-between early and late arrivals on extracted wires, which is why it lies
-below the report's range. The port budgets count from this mean.
+arrival at the register and macro clock pins, with the 5% derate, on the
+extracted wires of the routed block. The sign-off's mean arrival is the
+average over a domain's registers of the point midway between early and
+late arrival, so the derate cancels. It lies about 5% below a register's
+late arrival, and therefore below the report's range or in its lower part.
+The port budgets count from this mean.
 
-==========  ==========  ==============  ==============  ===========  ===========
-Pin         Registers   SS              FF              Mean, SS     Mean, FF
-==========  ==========  ==============  ==============  ===========  ===========
-clk_core    clk_core    304 to 344 ps   179 to 206 ps   278 ps       165 ps
-clk_core    clk_half    351 to 409 ps   208 to 252 ps   329 ps       197 ps
-clk_core    clk_qtr     321 to 348 ps   184 to 208 ps   302 ps       175 ps
-clk_fab     clk_fab     86 to 90 ps     48 to 52 ps     75 ps        44 ps
-clk_ring    clk_ring    113 to 120 ps   65 to 69 ps     103 ps       60 ps
-==========  ==========  ==============  ==============  ===========  ===========
+==========  ==========  ==================  ==================  ===========  ===========
+Pin         Registers   SS                  FF                  Mean, SS     Mean, FF
+==========  ==========  ==================  ==================  ===========  ===========
+clk_core    clk_core    265.6 to 294.5 ps   164.5 to 186.1 ps   259.3 ps     163.3 ps
+clk_core    clk_half    287.2 to 345.1 ps   185.6 to 221.5 ps   297.9 ps     193.1 ps
+clk_core    clk_qtr     282.5 to 317.5 ps   172.6 to 197.9 ps   278.9 ps     174.0 ps
+clk_fab     clk_fab     69.4 to 72.3 ps     42.5 to 45.2 ps     65.9 ps      41.0 ps
+clk_ring    clk_ring    96.1 to 102.4 ps    58.7 to 64.4 ps     92.9 ps      58.1 ps
+==========  ==========  ==================  ==================  ===========  ===========
 
-The ranges come from the clock report (``make clock-report``) that ran on
-the final database of run C, and the means from that run's sign-off. In
-run C, the registers at the clk_core ports lay within 25.1 ps of the mean
-at SS (the sign-off allows 44.6 ps).
+The figures are for the functional mode. The ranges come from the clock
+report that ``make views`` ran on the final database of run E with the
+views' SPEF, and the means from that run's sign-off. In shift mode the
+divided clocks arrive up to 9 ps earlier at SS, because the matched delay
+chains stand in for the dividers. In run E, the registers at the clk_core
+ports lay within 12.9 ps of the mean at SS (the sign-off allows 44.6 ps).
 
 Port budgets
 ------------
@@ -141,16 +144,18 @@ Crossings
 Paths among clk_core, clk_half and clk_qtr are timed as synchronous. The
 specification limits the clock arrival difference on every core-half and
 core-quarter path to 60 ps at SS and FF, and the crossing report of the
-views gives it for every register pair. In run C the worst pairs ran from
-the header decoder's capture buffer into its clk_half soft-value registers:
+views gives it for every register pair. In run E none of the 2,045 pairs
+exceeded 60 ps in any corner or mode. The worst pairs ran from the header
+decoder's request register on clk_core into its sequencer on clk_half,
+whose clock arrives later:
 
 =========  ==========  ====================================
 Corner     Mode        Worst arrival difference
 =========  ==========  ====================================
-SS         func        81.5 ps, 1,516 pairs over 60 ps
-FF         func        63.8 ps, 200 pairs over 60 ps
-SS         shift       56.9 ps
-FF         shift       51.7 ps
+SS         func        32.6 ps
+FF         func        33.0 ps
+SS         shift       23.8 ps
+FF         shift       26.6 ps
 =========  ==========  ====================================
 
 The asynchronous crossings all lie inside the block. Their constraints bound
@@ -203,7 +208,7 @@ The specification allows a static drop of 3% on each rail, and the drops of
 the levels add. Of 0.63 V at SS, the block takes:
 
 =====  ===============  =====================  ==========================
-Rail   Block, run C     Limit                  Left to the levels above
+Rail   Block, run E     Limit                  Left to the levels above
 =====  ===============  =====================  ==========================
 VDD    2.37%, 15.0 mV   3%, 18.9 mV            0.63%, 3.9 mV
 VSS    1.77%, 11.1 mV   3%, 18.9 mV            1.23%, 7.8 mV
@@ -211,9 +216,9 @@ VSS    1.77%, 11.1 mV   3%, 18.9 mV            1.23%, 7.8 mV
 
 The worst points lie at span A (VDD) and span B (VSS), at the east edge.
 
-On the bench's sustained workload (76.1 us) the block draws 57.7 mW at SS
-in run C. The macros take 43.0 mW of this, the sequential cells 8.6 mW, the
-clock tree 4.0 mW and the other logic 2.1 mW. The activity comes from a
+On the bench's sustained workload (76.1 us) the block draws 58.4 mW at SS
+in run E. The macros take 43.0 mW of this, the sequential cells 8.6 mW, the
+clock tree 4.8 mW and the other logic 2.0 mW. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Scan
@@ -227,18 +232,18 @@ chain inverts when it holds an odd number of flip-flops and inverters.
 =====  ========  ============  ===============
 Chain  Clock     Flip-flops    Polarity
 =====  ========  ============  ===============
-0      clk_core  1,632         non-inverting
-1      clk_core  1,632         non-inverting
-2      clk_core  1,634         non-inverting
+0      clk_core  1,631         inverting
+1      clk_core  1,631         inverting
+2      clk_core  1,633         inverting
 3      clk_core  1,631         inverting
-4      clk_half  1,391         inverting
+4      clk_half  1,389         inverting
 5      clk_qtr   1,806         non-inverting
 6      clk_fab   85            inverting
 7      clk_ring  376           non-inverting
 =====  ========  ============  ===============
 
 The lengths come from the scan shift simulation on the final database of
-run C. The divider flip-flops and the asynchronous flip-flops of the reset
+run E. The divider flip-flops and the asynchronous flip-flops of the reset
 synchronizers are on no chain.
 
 To shift, set ``scan_mode`` and ``scan_en`` high and run ``clk_core``,
@@ -274,8 +279,8 @@ into ``build/views/`` (``VIEWS=`` names another folder). It never rebuilds
 the database and stops when ``build/flow/final.odb`` or
 ``build/flow/final.gds`` is missing, so run ``make finish`` or ``make
 signoff`` first. ``make signoff`` builds the views itself before the
-sign-off runs. Until the block is signed off, the views come from the best
-routed database, and the README names its run.
+sign-off runs. The views of this release come from the final database of
+run E.
 
 ===========  ==========================================  ==============================
 View         File                                        Use
@@ -299,16 +304,22 @@ Each Liberty view is written in a session with only its own corner loaded,
 so that the fast view keeps the fast clock-to-output. It is written from a
 copy of the functional SDC without driving cells, kept beside the views as
 ``cascabel_dfs_func_views.sdc``, and leaves out the port delays and the
-derates, so its arcs hold the block's own delays without OCV. The kit has
-one extraction deck, so both SPEF files hold the same parasitics under
-their corner's name. The netlist leaves out the fillers and taps. Both SDC
-files source the sign-off's ``/opt/signoff/sdc.tcl``, whose
-``at_mean_arrival`` counts each port delay from the block's mean clock
-arrival.
+derates, so its arcs hold the block's own delays without OCV. Each output
+has only the late clock-to-output arc, which the top also takes for hold.
+On ``rpt_*`` and ``ring_out*`` this is optimistic by about 10 ps at SS and
+5 ps at FF (the read-back found 8.7 to 10.1 ps and 4.0 to 4.8 ps on
+``rpt_tvalid``, ``rpt_tlast`` and ``ring_out_valid``), so derate the
+block's arcs at the top and keep that margin on hold at these outputs.
+
+The kit has one extraction deck, so both SPEF files hold the same
+parasitics under their corner's name. The netlist leaves out the fillers
+and taps. Both SDC files source the sign-off's ``/opt/signoff/sdc.tcl``,
+so the top's timing session needs that file. Its ``at_mean_arrival`` refers
+each port delay to the register nearest the block's mean clock arrival.
 
 ``make views`` ends by reading the views back. The LEF is compared with the
 database (size, pins and their sides, supply pins, obstructions), the GDS
 with the netlist, and each Liberty view with the routed netlist and its
-SPEF, within 3 ps. The last line is ``PASS views-readback``. ``make
-views-commit`` then copies the LEF and both Liberty views into ``views/``,
-where they are kept with the sources.
+SPEF, within 3 ps apart from the early clock-to-output above. The last line
+is ``PASS views-readback``. ``make views-commit`` then copies the LEF and
+both Liberty views into ``views/``, where they are kept with the sources.

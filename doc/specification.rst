@@ -840,6 +840,8 @@ Balance               the earlier of the gated and free branches of each divided
 
 The padding of the core tree aims its latest sink at 335 ps with parasitics
 estimated from placement, 15 ps inside the 350 ps limit, and never adds a
-buffer that would pass that aim. Legalization then adds a few ps, and the
-extracted wires of the routed block read about 20 ps less than the
-estimate. Branches within 15 ps of their target get no delay buffer.
+buffer that would pass that aim. Legalization then moves the arrivals by a
+few ps, and the extracted wires of the routed block read about 20 ps less
+than the estimate. In run E of the run record *Release 1.0*, the latest
+core sink stood at 318.6 ps after legalization and at 294.5 ps (SS) on the
+extracted wires. Branches within 15 ps of their target get no delay buffer.

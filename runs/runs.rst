@@ -59,3 +59,20 @@ Setup is at SS in func. The clock-repair and routing rows have both corners
 in one session, so their hold is the repair's own view; the shift row gives
 the shift session's hold only. The routed rows are timed on the flow's own
 extraction. The func repair added 4,885 hold buffers and the shift repair 36.
+
+The fourth table is the closure of the crossing window and the register
+comparison (``closure.rst``) and the release run (``release.rst``). Run D was
+built in a clean clone of commit d42c1a7 with the SLVT clock stage of
+commit 2348153, run E in a clean clone of commit 11fbeac. Figures are the
+sign-off's own: setup at SS in func and the worst hold over both modes and
+all three corners.
+
+=============================  ==================  ========  ========  ======  ========  ===  =========
+Run                            Stage reached       WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Area um2
+=============================  ==================  ========  ========  ======  ========  ===  =========
+run D, SLVT tree               sign-off            +27.6     0         +1.6    0         0    14,536
+run E, leaf buffers at sinks   sign-off            +30.2     0         +6.7    0         0    14,543
+=============================  ==================  ========  ========  ======  ========  ===  =========
+
+Area is the sign-off's cell area and macro area. Run D failed the clock
+slew at TT on one leaf of the traceback's gated tree, which run E mends.
