@@ -845,3 +845,23 @@ few ps, and the extracted wires of the routed block read about 20 ps less
 than the estimate. In run E of the run record *Release 1.0*, the latest
 core sink stood at 318.6 ps after legalization and at 294.5 ps (SS) on the
 extracted wires. Branches within 15 ps of their target get no delay buffer.
+
+Margins at sign-off
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 (run E of the run record *Release 1.0*) left the following
+margins against the limits of this specification. Clock figures come from
+the clock report on extracted wires, the rest from the sign-off.
+
+===================================  ==========  ==========================
+Limit                                Value       Left at sign-off
+===================================  ==========  ==========================
+Setup, SS                            0           +30.2 ps
+Hold, FF (worst corner)              0           +6.7 ps
+clk_core insertion, SS               350 ps      55 ps (latest sink 295 ps)
+clk_half and clk_qtr insertion, SS   420 ps      75 ps and 102 ps
+Skew in a domain                     80 ps       22 ps (clk_half, SS)
+Crossing arrival difference          60 ps       27 ps (33.0 ps, FF, func)
+Static IR drop, VDD and VSS          3%          0.63% and 1.23%
+SLVT share of cells                  35%         25.5 points (9.5%)
+===================================  ==========  ==========================

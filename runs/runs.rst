@@ -76,3 +76,7 @@ run E, leaf buffers at sinks   sign-off            +30.2     0         +6.7    0
 
 Area is the sign-off's cell area and macro area. Run D failed the clock
 slew at TT on one leaf of the traceback's gated tree, which run E mends.
+
+At commit e99a605, which commits run E's views and changes no flow input,
+``make signoff RECORD=--record`` and ``signoff run --release`` ended
+``SIGNOFF PASS`` on the same database (``release.rst``).
