@@ -15,7 +15,7 @@ TIME := /usr/bin/time -f "%e s, %M kB"
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 FLOW_COMMON := flow/cascabel_dfs/setup.tcl flow/lib/stage.tcl
-SYNTH_INPUTS = flow/synth.tcl flow/cascabel_dfs/setup.tcl $(DESIGN_JSON) $(RTL_FILES)
+SYNTH_INPUTS = flow/synth.tcl flow/cascabel_dfs/setup.tcl $(BUILD)/synth_design.txt $(RTL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/floorplan.tcl flow/scan.tcl flow/lib/pins.tcl
 PDN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/lib/pins.tcl \
@@ -49,6 +49,13 @@ define checksum
 	@cat $(filter-out FORCE,$^) | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Synthesis reads only the top and the file list of design.json, so bench edits leave the flow alone
+$(BUILD)/synth_design.txt: $(DESIGN_JSON) FORCE
+	@mkdir -p $(BUILD)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"]); print("\n".join(d["files"]))' \
+		$(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(checksum)
