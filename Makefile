@@ -130,7 +130,8 @@ $(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/10_eco.odb
 # Hand-off views from the final database, one OpenROAD session a corner. The
 # target never rebuilds the database: it stops when the final stage is missing.
 VIEWS ?= build/views
-VIEW_FILES := cascabel_dfs.lef cascabel_dfs_SS.lib cascabel_dfs_FF.lib
+LIBERTY_VIEWS := $(foreach corner,SS FF,$(foreach side,late early,cascabel_dfs_func_$(corner)_$(side).lib))
+VIEW_FILES := cascabel_dfs.lef $(LIBERTY_VIEWS) cascabel_dfs_func_handoff.sdc cascabel_dfs_shift_handoff.sdc
 
 views:
 	@for file in $(BUILD)/final.odb $(BUILD)/final.gds; do \
@@ -139,13 +140,22 @@ views:
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/cascabel_dfs.gds
 	for corner in SS FF; do \
-		CORNER=$$corner VIEWS_DIR=$(VIEWS) THREADS=$(THREADS) $(TIME) -o $(VIEWS)/views_$$corner.time \
+		CORNER=$$corner MODE=func VIEWS_DIR=$(VIEWS) THREADS=$(THREADS) $(TIME) -o $(VIEWS)/views_$$corner.time \
 			$(OPENROAD) flow/cascabel_dfs/views.tcl > $(VIEWS)/views_$$corner.log \
 			|| { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 		grep '^views:' $(VIEWS)/views_$$corner.log; \
 		echo "views $$corner: $$(cat $(VIEWS)/views_$$corner.time)"; \
+		python3 scripts/views_liberty.py $(VIEWS)/model/cascabel_dfs_func_$$corner.lib \
+			$(VIEWS)/model/cascabel_dfs_func_$$corner.tsv $(VIEWS)/cascabel_dfs_func_$${corner}_late.lib \
+			$(VIEWS)/cascabel_dfs_func_$${corner}_early.lib --library cascabel_dfs_func_$$corner || exit 1; \
 	done
-	cp constraints/cascabel_dfs_func.sdc constraints/cascabel_dfs_shift.sdc $(VIEWS)/
+	for mode in func shift; do \
+		MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) OUTPUT=$(VIEWS)/cascabel_dfs_$${mode}_handoff.sdc \
+			WORK=$(VIEWS)/handoff_sdc THREADS=3 $(TIME) -o $(VIEWS)/handoff_sdc_$$mode.time \
+			openroad -exit -no_init -threads 1 scripts/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 \
+			|| { tail -5 $(VIEWS)/handoff_sdc_$$mode.log; exit 1; }; \
+		echo "hand-off SDC $$mode: $$(cat $(VIEWS)/handoff_sdc_$$mode.time)"; \
+	done
 	DATABASE=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) CLOCK_REPORT_BUILD=$(VIEWS)/clock_report bash scripts/clock_report.sh \
 		> $(VIEWS)/clock_report.log \
 		|| echo "views: the crossing report misses its limits, see $(VIEWS)/crossing_report.txt"
@@ -159,27 +169,46 @@ views-commit:
 	@grep -q '^PASS views-readback' $(VIEWS)/readback.log \
 		|| { echo "views-commit: no passed read-back in $(VIEWS)/readback.log; run make views"; exit 1; }
 	@mkdir -p views
+	rm -f views/*.lib views/*.sdc
 	cd $(VIEWS) && cp $(VIEW_FILES) $(CURDIR)/views/
 
-# The read-back on a LEF without hdr_valid and on the FF Liberty in place of the SS one; it must fail on both
+# The read-back on a LEF without hdr_valid and with the late SS view in place of the early one; it must fail on both
 VIEWS_BAD := $(VIEWS)/bad
 
 views-bad:
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/^  PIN hdr_valid$$/ {skip = 1} !skip {print} /^  END hdr_valid$$/ {skip = 0}' \
 		$(VIEWS)/cascabel_dfs.lef > $(VIEWS_BAD)/cascabel_dfs.lef
-	@cp $(VIEWS)/cascabel_dfs_FF.lib $(VIEWS_BAD)/cascabel_dfs_SS.lib
-	@echo "views-bad: hdr_valid removed from the LEF, the FF Liberty read as SS"
-	@if VIEWS=$(VIEWS) LEF=$(VIEWS_BAD)/cascabel_dfs.lef LIBERTY_SS=$(VIEWS_BAD)/cascabel_dfs_SS.lib CORNERS=SS \
+	@echo "views-bad: hdr_valid removed from the LEF, the late SS view read as the early one"
+	@if VIEWS=$(VIEWS) LEF=$(VIEWS_BAD)/cascabel_dfs.lef EARLY_SS=$(VIEWS)/cascabel_dfs_func_SS_late.lib CORNERS=SS \
 		PARTS="lef timing" READBACK_BUILD=$(VIEWS_BAD)/readback DATABASE=$(BUILD)/final.odb THREADS=$(THREADS) \
 		bash scripts/views_readback.sh > $(VIEWS_BAD)/readback.log 2>&1; then \
 		echo "views-bad: the read-back passed the damaged views"; exit 1; \
 	fi
-	@grep -e '^FAIL' -e 'over ' $(VIEWS_BAD)/readback.log
+	@grep -e '^FAIL' $(VIEWS_BAD)/readback.log | head -8
 	@grep -q '^FAIL lef-pins: .*missing {hdr_valid}' $(VIEWS_BAD)/readback.log \
-		&& grep -q '^FAIL liberty-SS: clk_core insertion' $(VIEWS_BAD)/readback.log \
-		|| { echo "views-bad: failed, but not on the missing pin and the clk_core insertion"; exit 1; }
+		&& grep -q '^FAIL liberty-func_SS: early rpt_' $(VIEWS_BAD)/readback.log \
+		|| { echo "views-bad: failed, but not on the missing pin and the early clock-to-output"; exit 1; }
 	@echo "views-bad: failed as it must"
+
+# The hand-off SDC against the sign-off's own worst slacks, which make signoff runs after the sign-off
+HANDOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+.PHONY: handoff-sdc-check handoff-sdc-bad
+handoff-sdc-check:
+	VIEWS=$(VIEWS) SIGNOFF_REPORT=$(HANDOFF_REPORT) READBACK_BUILD=$(VIEWS)/handoff_sdc_check THREADS=3 \
+		bash scripts/handoff_sdc_check.sh 2>&1 | tee $(VIEWS)/handoff_sdc_check.log
+
+# The same read-back with the report FIFO's clk_qtr to clk_fab bound dropped; it must fail on func setup
+handoff-sdc-bad:
+	@if VIEWS=$(VIEWS) SIGNOFF_REPORT=$(HANDOFF_REPORT) READBACK_BUILD=$(VIEWS)/handoff_sdc_bad THREADS=3 \
+		CASE=tests/cases/handoff_sdc_fifo_bound.sed bash scripts/handoff_sdc_check.sh > $(VIEWS)/handoff_sdc_bad.log 2>&1; then \
+		echo "handoff-sdc-bad: the read-back passed an SDC without the FIFO bound"; exit 1; \
+	fi
+	@grep '^FAIL' $(VIEWS)/handoff_sdc_bad.log
+	@grep -q '^FAIL func-SS-setup' $(VIEWS)/handoff_sdc_bad.log \
+		|| { echo "handoff-sdc-bad: failed, but not on func setup at SS"; exit 1; }
+	@echo "handoff-sdc-bad: failed as it must"
 
 # Flow checks on the globally placed database; the floorplan check needs legal cells, so it reads the repaired one
 flow-checks: $(BUILD)/4_place_global.odb
@@ -257,6 +286,7 @@ signoff: $(BUILD)/final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/cascabel_dfs.toml -D views=$(VIEWS) -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) handoff-sdc-check || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) -k checks CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 		|| status=1; \

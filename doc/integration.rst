@@ -280,46 +280,130 @@ the database and stops when ``build/flow/final.odb`` or
 ``build/flow/final.gds`` is missing, so run ``make finish`` or ``make
 signoff`` first. ``make signoff`` builds the views itself before the
 sign-off runs. The views of this release come from the final database of
-run E.
+run F.
 
 ===========  ==========================================  ==============================
 View         File                                        Use
 ===========  ==========================================  ==============================
 GDS          ``cascabel_dfs.gds``                        chip assembly
 LEF          ``cascabel_dfs.lef``                        top-level placement and route
-Liberty      ``cascabel_dfs_SS.lib``,                    top-level timing, one corner
-             ``cascabel_dfs_FF.lib``                     each
+Liberty      ``cascabel_dfs_func_SS_late.lib``,          top-level timing in the
+             ``cascabel_dfs_func_SS_early.lib``,         functional mode, a late and an
+             ``cascabel_dfs_func_FF_late.lib``,          early view for each corner
+             ``cascabel_dfs_func_FF_early.lib``
 Netlist      ``cascabel_dfs.v``                          gate-level simulation, LVS
 SPEF         ``cascabel_dfs_SS.spef``,                   flat timing of the top
              ``cascabel_dfs_FF.spef``
-SDC          ``cascabel_dfs_func.sdc``,                  the block's constraints by mode
-             ``cascabel_dfs_shift.sdc``
+SDC          ``cascabel_dfs_func_handoff.sdc``,          the block's constraints by
+             ``cascabel_dfs_shift_handoff.sdc``          mode, every value resolved
 Crossings    ``crossing_report.txt``                     clock arrivals on every
                                                          core-half and core-quarter
                                                          pair, and the asynchronous
                                                          crossings with their schemes
 ===========  ==========================================  ==============================
 
-Each Liberty view is written in a session with only its own corner loaded,
-so that the fast view keeps the fast clock-to-output. It is written from a
-copy of the functional SDC without driving cells, kept beside the views as
-``cascabel_dfs_func_views.sdc``, and leaves out the port delays and the
-derates, so its arcs hold the block's own delays without OCV. Each output
-has only the late clock-to-output arc, which the top also takes for hold.
-On ``rpt_*`` and ``ring_out*`` this is optimistic by about 10 ps at SS and
-5 ps at FF (the read-back found 8.7 to 10.1 ps and 4.0 to 4.8 ps on
-``rpt_tvalid``, ``rpt_tlast`` and ``ring_out_valid``), so derate the
-block's arcs at the top and keep that margin on hold at these outputs.
+Liberty views
+~~~~~~~~~~~~~
+
+Read the late view of a corner as the maximum library and the early view
+as the minimum library of the same corner. In OpenSTA this is
+``read_liberty -max cascabel_dfs_func_SS_late.lib`` and ``read_liberty
+-min cascabel_dfs_func_SS_early.lib``, and timers with a minimum library
+command take the early view there. Setup checks at the top then use the
+block's late clock-to-output and hold checks its early one. The two views
+differ only in the clock-to-output tables. The setup and hold constraints
+at the inputs and the clock tree delays are the same in both.
+
+The block's OCV is inside the arcs. Each figure is measured on the routed
+block with the derates of its constraints (5% early and late on cells and
+wires, 10% on the macros): the late clock-to-output with late delays, the
+early one with early delays, each setup constraint as late data against the
+early clock and each hold constraint as early data against the late clock.
+Do not derate the block's arcs again. Set its instance to 1.0 at the top,
+for example ``set_timing_derate -cell_delay -early 1.0 [get_cells u_dfs]``
+and the same with ``-late``, and derate your own cells and wires as usual.
+A clock-to-output table holds the measured delay at the constraints' load
+of 5 fF, and follows the output driver's own table at other loads, scaled
+by the derate.
+
+Each view is written in a session with only its own corner loaded, so that
+the fast view keeps the fast delays. OpenSTA's ``write_timing_model`` gives
+the arcs and their load tables, and ``scripts/views_liberty.py`` then puts
+the measured figures into them. The clock tree arcs give the block's
+earliest and latest clock arrival at its registers and macros, derated.
+The chains of the divided clocks enter the model at ``scan_in[4]``
+(clk_half) and ``scan_in[5]`` (clk_qtr). Their arcs are related to
+``clk_core``, their source, because a divided clock reaches no pin, and
+they hold at the clk_core period, as in the block's own timing. The reset
+pins have setup arcs only. Under their ``set_max_delay
+-ignore_clock_latency`` bounds these hold the data delay and the recovery
+time, so your clock latency at the pin does not belong in their check.
+Bound the reset paths at the top as the hand-off SDC does.
+
+There is no Liberty view of the shift mode. Time the scan ports at the top
+flat, with the netlist, the SPEF and the shift mode's hand-off SDC.
+
+Netlist, SPEF and SDC
+~~~~~~~~~~~~~~~~~~~~~
 
 The kit has one extraction deck, so both SPEF files hold the same
 parasitics under their corner's name. The netlist leaves out the fillers
-and taps. Both SDC files source the sign-off's ``/opt/signoff/sdc.tcl``,
-so the top's timing session needs that file. Its ``at_mean_arrival`` refers
-each port delay to the register nearest the block's mean clock arrival.
+and taps.
+
+The hand-off SDC of each mode reads in your own timing session as it
+stands. ``scripts/handoff_sdc.tcl`` writes it from the block's constraints
+in timing sessions on the final database, with every value resolved and
+the constraints' comments kept, so each exception keeps its reason. It
+sources no file and uses no procedure, variable or loop. Each port delay
+counts from a named register clock pin (``-reference_pin``). That pin is
+the register whose clock arrival lies nearest the mean of its clock's
+registers at SS, TT and FF together, so one file serves every corner. The
+block's sign-off picks the nearest pin at each corner on its own, and the
+file's header lists, for each clock, how far the late and early arrival of
+the chosen pin lie from that corner's pin. Port paths can move against the
+block's figures by those amounts, at most 0.67 ps on clk_core and 2.33 ps
+on clk_qtr in run F.
+
+``make handoff-sdc-check``, which ``make signoff`` runs after the sign-off,
+times the netlist, the SPEF and each hand-off SDC in OpenSTA for each mode
+and corner, with TT on the SS parasitics. The worst setup and hold slacks
+must lie within 1 ps of the sign-off's own figures. ``make
+handoff-sdc-bad`` drops the report FIFO's clk_qtr to clk_fab bound and must
+fail on the functional setup slack. The read-back compares worst slacks
+only, so an exception whose loss leaves every worst path alone goes unseen
+by it. Dropping the same crossing's hold false path is such a case, since
+its hold slack at FF stays near 145 ps.
+
+Read-back
+~~~~~~~~~
 
 ``make views`` ends by reading the views back. The LEF is compared with the
-database (size, pins and their sides, supply pins, obstructions), the GDS
-with the netlist, and each Liberty view with the routed netlist and its
-SPEF, within 3 ps apart from the early clock-to-output above. The last line
-is ``PASS views-readback``. ``make views-commit`` then copies the LEF and
-both Liberty views into ``views/``, where they are kept with the sources.
+database (size, pins and their sides, supply pins, obstructions), and the
+GDS with the netlist. For each corner, a wrapper links the model with the
+late view as maximum and the early view as minimum library, as the top
+will, and every setup, hold and clock-to-output arc is timed on both edges
+from clocks at the pins. Each figure is compared with the same figure of
+the netlist and SPEF views timed with the block's derates, and the clock
+tree arcs with the block's latency report, all within 3 ps. The last line
+is ``PASS views-readback``. ``make views-bad`` runs the read-back on a LEF
+without ``hdr_valid`` and with the late SS view in place of the early one,
+and must fail on both. ``make views-commit`` copies the LEF and the four
+Liberty views into ``views/``, where the sign-off compares them with each
+new build.
+
+In run F each corner's read-back compared 795 figures:
+
+=========================  ======  ====================  ====================
+Figure                     Arcs    Largest, SS           Largest, FF
+=========================  ======  ====================  ====================
+Setup constraint           243     0.00 ps               0.00 ps
+Hold constraint            240     0.00 ps               0.00 ps
+Late clock-to-output       150     0.48 ps               0.48 ps
+Early clock-to-output      150     0.43 ps               0.43 ps
+Clock tree delays          12      0.00 ps               0.00 ps
+=========================  ======  ====================  ====================
+
+The clock-to-output differences come from the load tables, since the model
+sees the 5 fF without the block's own wire to the pin. On every output the
+early clock-to-output lies 25 to 30 ps below the late one at SS, and 13 to
+16 ps below it at FF.

@@ -7,7 +7,7 @@ views=${VIEWS:-build/views}
 database=${DATABASE:-build/flow/final.odb}
 build=${READBACK_BUILD:-$views/readback}
 corners=${CORNERS:-SS FF}
-parts=${PARTS:-lef gds sdc timing}
+parts=${PARTS:-lef gds timing}
 threads=${THREADS:-4}
 lef=${LEF:-$views/cascabel_dfs.lef}
 gds=${GDS:-$views/cascabel_dfs.gds}
@@ -56,33 +56,20 @@ if [[ " $parts " == *" gds "* ]]; then
   fi
 fi
 
-# The constraints go out as they are, so each copy must equal its source
-if [[ " $parts " == *" sdc "* ]]; then
-  runs=$((runs + 1))
-  echo "views_readback: sdc"
-  differing=0
-  for mode in func shift; do
-    if cmp -s "constraints/cascabel_dfs_$mode.sdc" "$views/cascabel_dfs_$mode.sdc"; then
-      echo "PASS sdc-$mode: $views/cascabel_dfs_$mode.sdc equals constraints/cascabel_dfs_$mode.sdc"
-    else
-      echo "FAIL sdc-$mode: $views/cascabel_dfs_$mode.sdc is missing or differs from constraints/cascabel_dfs_$mode.sdc"
-      differing=1
-    fi
-  done
-  failed=$((failed + differing))
-fi
-
 # One OpenSTA session per corner
 if [[ " $parts " == *" timing "* ]]; then
   for corner in $corners; do
-    liberty_variable=LIBERTY_$corner
+    late_variable=LATE_$corner
+    early_variable=EARLY_$corner
     spef_variable=SPEF_$corner
-    run "timing_$corner" "views-timing $corner" env CORNER="$corner" \
-      LIBERTY="${!liberty_variable:-$views/cascabel_dfs_$corner.lib}" \
+    run "timing_$corner" "views-timing func_$corner" env CORNER="$corner" MODE=func \
+      LATE="${!late_variable:-$views/cascabel_dfs_func_${corner}_late.lib}" \
+      EARLY="${!early_variable:-$views/cascabel_dfs_func_${corner}_early.lib}" \
       SPEF="${!spef_variable:-$views/cascabel_dfs_$corner.spef}" \
+      MODEL_SDC="$views/model/cascabel_dfs_func_model.sdc" \
       NETLIST="$netlist" READBACK_BUILD="$build" \
       sta -exit -no_init -threads "$threads" scripts/views_timing.tcl
-    sed -n '/figure (ps)/,/^$/p' "$build/timing_$corner.log"
+    sed -n '/figure  *arcs/,/^$/p' "$build/timing_$corner.log"
   done
 fi
 

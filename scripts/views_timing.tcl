@@ -1,12 +1,17 @@
-# Cascabel-DFS Liberty view against the routed block
+# Cascabel-DFS Liberty views against the routed block
 
 source flow/cascabel_dfs/setup.tcl
+source flow/lib/port_arcs.tcl
 set corner $::env(CORNER)
-set liberty $::env(LIBERTY)
+set mode $::env(MODE)
+set late_view $::env(LATE)
+set early_view $::env(EARLY)
 set netlist $::env(NETLIST)
 set spef $::env(SPEF)
+set model_sdc $::env(MODEL_SDC)
 set build $::env(READBACK_BUILD)
 set tolerance_ps [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 3.0}]
+set name ${mode}_$corner
 file mkdir $build
 set failures 0
 
@@ -20,127 +25,128 @@ proc check {name passed detail} {
     }
 }
 
-# Ports compared, with the clock of their registers
-set inputs {smp_valid clk_core hdr_valid clk_core hdr_last clk_core rpt_tready clk_fab ring_in_valid clk_ring}
-set outputs {rpt_tvalid clk_fab rpt_tlast clk_fab ring_out_valid clk_ring}
-set clocks {clk_core clk_fab clk_ring}
+proc read_figures {file} {
+    set figures [dict create]
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line \t] kind port clock edge value
+        if {$kind ni {load derate}} {
+            dict set figures [list $kind $port $edge] $value
+        }
+    }
+    close $handle
+    return $figures
+}
 
-# Take the clocks, the mode's case analysis and the output load from the
-# block's functional constraints. The model was written without port delays,
-# derates and uncertainty, so both sides of the comparison leave them out.
-set handle [open constraints/cascabel_dfs_func.sdc]
+# Split the constraints into whole commands
+set handle [open $model_sdc]
+set constraints [read $handle]
+close $handle
 set commands {}
 set command ""
-foreach line [split [read $handle] \n] {
+foreach line [split $constraints \n] {
     append command " " [string trimright $line "\\"]
     if {[string index $line end] ne "\\"} {
         lappend commands [string trim $command]
         set command ""
     }
 }
+
+# Wrap the model in a top with the netlist's ports
+puts "views_timing: $name late view $late_view, early view $early_view"
+read_liberty -max $late_view
+read_liberty -min $early_view
+set handle [open $netlist]
+set declarations {}
+set names {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);} $line -> direction range port]} {
+        lappend declarations "  $direction $range $port;"
+        lappend names $port
+    } elseif {[regexp {^\s*endmodule} $line]} {
+        break
+    }
+}
 close $handle
-set block_constraints {}
-set pin_clocks {}
-foreach command $commands {
-    set word [lindex [split $command] 0]
-    if {$word in {create_clock create_generated_clock set_case_analysis set_load}} {
-        lappend block_constraints $command
-    }
-    if {$word in {create_clock set_load}} {
-        lappend pin_clocks $command
-    }
-}
-
-proc ps {seconds} {
-    return [sta::time_sta_ui $seconds]
-}
-
-# Worst path end of one kind from or to a port, in one clock's group. The next
-# search frees it, so read it at once.
-proc worst_end {direction port clock kind} {
-    set ends [find_timing_paths -$direction [get_ports $port] -path_delay $kind -path_group $clock \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        error "no $kind path $direction $port in $clock"
-    }
-    return [lindex $ends 0]
-}
-
-proc port_delays {} {
-    global inputs outputs
-    foreach {port clock} $inputs {
-        set_input_delay 0.0 -clock $clock [get_ports $port]
-    }
-    foreach {port clock} $outputs {
-        set_output_delay 0.0 -clock $clock [get_ports $port]
-    }
-}
-
-# Setup and hold of each input, and the clock-to-output of each output, as the model's arcs give them
-proc measure {side} {
-    global inputs outputs figures
-    foreach {port clock} $inputs {
-        set period [get_property [get_clocks $clock] period]
-        dict set figures $side "$port setup" [expr {$period - [get_property [worst_end from $port $clock max] slack]}]
-        dict set figures $side "$port hold" [expr {-[get_property [worst_end from $port $clock min] slack]}]
-    }
-    foreach {port clock} $outputs {
-        dict set figures $side "$port clock-to-output" [ps [[worst_end to $port $clock max] data_arrival_time]]
-        dict set figures $side "$port early clock-to-output" [ps [[worst_end to $port $clock min] data_arrival_time]]
-    }
-}
-
-# Read the model into a wrapper
-puts "views_timing: $corner model $liberty"
-read_liberty $liberty
-set wrapper $build/views_wrapper_$corner.v
+set wrapper $build/views_wrapper_$name.v
 set handle [open $wrapper w]
-set names [concat $clocks [dict keys $inputs] [dict keys $outputs]]
 puts $handle "module views_wrapper ([join $names {, }]);"
-foreach name [concat $clocks [dict keys $inputs]] {
-    puts $handle "  input $name;"
-}
-foreach name [dict keys $outputs] {
-    puts $handle "  output $name;"
-}
-puts $handle "  $design_name u_block ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+puts $handle [join $declarations \n]
+puts $handle "  $design_name u_block ([join [lmap port $names {format ".%s(%s)" $port $port}] {, }]);"
 puts $handle "endmodule"
 close $handle
 read_verilog $wrapper
 link_design views_wrapper
 set model_cell [get_property [get_cells u_block] liberty_cell]
-check liberty-$corner-cell [expr {$model_cell ni {"" NULL}}] "$design_name links as a Liberty cell in the wrapper"
+check liberty-$name-cell [expr {$model_cell ni {"" NULL}}] "$design_name links as a Liberty cell with [llength $names] ports"
 if {$model_cell in {"" NULL}} {
-    puts "FAIL views-timing $corner"
+    puts "FAIL views-timing $name"
     exit 1
 }
 
-# Time the model with the clocks propagated, as the top will once its tree is built
-foreach command $pin_clocks {
-    eval $command
+# Time the model as the top will once its tree is built: clocks at the
+# pins, propagated, the block's output load and no derate
+foreach command $commands {
+    if {[regexp {^(create_clock|set_load) } $command]} {
+        eval $command
+    }
 }
-port_delays
 set_propagated_clock [all_clocks]
-measure model
-
-# Find the model's clock tree delays with ideal clocks, where OpenSTA takes
-# them off the clock pin: the early one from setup, the late one from hold.
-unset_propagated_clock [all_clocks]
-foreach clock $clocks {
-    foreach {port input_clock} $inputs {
-        if {$input_clock eq $clock} {
-            break
+set known [port_arcs::liberty_clocks $late_view]
+dict for {port clock} [dict get $known inputs] {
+    set_input_delay 0.0 -clock $clock [get_ports $port]
+}
+dict for {port clock} [dict get $known outputs] {
+    set_output_delay 0.0 -clock $clock [get_ports $port]
+}
+set model [dict create]
+dict for {port clock} [dict get $known inputs] {
+    set period [get_property [get_clocks $clock] period]
+    foreach edge {rise fall} {
+        set path [port_arcs::worst_path -${edge}_from [get_ports $port] -path_delay max]
+        if {$path ne ""} {
+            dict set model [list setup $port $edge] [expr {$period - [get_property $path slack]}]
+        }
+        set path [port_arcs::worst_path -${edge}_from [get_ports $port] -path_delay min]
+        if {$path ne ""} {
+            dict set model [list hold $port $edge] [expr {-[get_property $path slack]}]
         }
     }
-    set period [get_property [get_clocks $clock] period]
-    dict set figures model "$clock insertion early" \
-        [expr {$period - [dict get $figures model "$port setup"] - [get_property [worst_end from $port $clock max] slack]}]
-    dict set figures model "$clock insertion late" \
-        [expr {[get_property [worst_end from $port $clock min] slack] + [dict get $figures model "$port hold"]}]
+}
+dict for {port clock} [dict get $known outputs] {
+    foreach edge {rise fall} {
+        foreach {kind side} {late max early min} {
+            set path [port_arcs::worst_path -${edge}_to [get_ports $port] -path_delay $side]
+            if {$path ne ""} {
+                dict set model [list $kind $port $edge] [port_arcs::ps [$path data_arrival_time]]
+            }
+        }
+    }
+}
+
+# Read the clock tree delays from the views' text, since the timer reports
+# no latency inside a model: early from the early view, late from the late one
+foreach {kind view type} [list insertion_early $early_view min_clock_tree_path insertion_late $late_view max_clock_tree_path] {
+    set handle [open $view]
+    set pin ""
+    set arc ""
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+            set arc ""
+        } elseif {[regexp {timing_type : (\w+);} $line -> arc]} {
+        } elseif {$arc eq $type && [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge]} {
+        } elseif {$arc eq $type && [regexp {^\s*values\("([^"]+)"\)} $line -> value]} {
+            dict set model [list $kind $pin $edge] $value
+        }
+    }
+    close $handle
 }
 
 # Time the routed block from its netlist and SPEF views
-puts "views_timing: $corner block $netlist"
+puts "views_timing: $name block $netlist"
 foreach lib [concat $std_libs($corner) $macro_libs] {
     read_liberty $lib
 }
@@ -157,10 +163,10 @@ foreach cell [get_cells *] {
         lappend physical $master
     }
 }
-check netlist-$corner [expr {[llength $unlinked] == 0 && [llength $physical] == 0}] \
+check netlist-$name [expr {[llength $unlinked] == 0 && [llength $physical] == 0}] \
     "[llength [get_cells *]] instances, without Liberty {[lsort -unique $unlinked]}, fillers or taps {[lsort -unique $physical]}"
 
-puts "views_timing: $corner parasitics $spef"
+puts "views_timing: $name parasitics $spef"
 read_spef $spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -169,78 +175,81 @@ set annotation [sta::redirect_string_end]
 set loaded {}
 set unannotated 0
 foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [string match Found* $pin_name]} {
         continue
     }
     incr unannotated
-    set pin [get_pins -quiet $name]
+    set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
-        lappend loaded $name
+        lappend loaded $pin_name
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ni {"" NULL} && [llength [get_pins -of_objects $net]] > 1} {
-        lappend loaded $name
+        lappend loaded $pin_name
     }
 }
 regexp {Found (\d+) partially} $annotation -> partial
-check spef-$corner [expr {[info exists partial] && $partial == 0 && [llength $loaded] == 0}] \
+check spef-$name [expr {[info exists partial] && $partial == 0 && [llength $loaded] == 0}] \
     "$unannotated drivers without parasitics, all without loads; partially annotated [expr {[info exists partial] ? $partial : {unread}}], loaded {[lrange $loaded 0 7]}"
 
-foreach command $block_constraints {
-    eval $command
-}
-set_propagated_clock [all_clocks]
-port_delays
+# Measure the block with its derates, as make views did on the database
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set block_file $build/block_$name.tsv
+port_arcs::measure $block_file $known $constraints "# Generated by scripts/views_timing.tcl: $mode arcs of the netlist and SPEF views at $corner, ps"
+set block [read_figures $block_file]
 
-# Take the insertion from the block's clock latency report, rising edge
-foreach clock $clocks {
-    sta::redirect_string_begin
-    report_clock_latency -clock $clock -digits 3
-    set report [sta::redirect_string_end]
-    if {![regexp {rise -> rise\n.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $report -> early late]} {
-        check liberty-$corner 0 "no $clock latency in report_clock_latency"
-        continue
-    }
-    dict set figures block "$clock insertion early" $early
-    dict set figures block "$clock insertion late" $late
-}
-measure block
-
-# Compare and print the table
-puts ""
-puts [format "%-38s %8s %8s %10s" "$corner figure (ps)" model block difference]
+# Compare every figure of either side
+set table $build/compare_$name.tsv
+set handle [open $table w]
+puts $handle "# Generated by scripts/views_timing.tcl: $mode at $corner, model against block, ps"
 set misses {}
-foreach name [dict keys [dict get $figures model]] {
-    if {![dict exists $figures block $name]} {
-        lappend misses "$name has no figure from the block"
-    }
-}
-foreach {name block} [dict get $figures block] {
-    if {![dict exists $figures model $name]} {
-        lappend misses "$name has no figure from the model"
+set worst [dict create]
+foreach key [lsort -unique [concat [dict keys $model] [dict keys $block]]] {
+    lassign $key kind port edge
+    if {![dict exists $model $key]} {
+        lappend misses "$kind $port $edge has no figure from the model"
         continue
     }
-    set model [dict get $figures model $name]
-    set difference [expr {$model - $block}]
-    set note ""
-    # The model writes only the late clock-to-output, so its early one is shown but not judged
-    if {[string match "*early clock-to-output" $name]} {
-        set note "  late arc only"
-    } elseif {abs($difference) > $tolerance_ps} {
-        set note "  over $tolerance_ps"
-        lappend misses [format "%s differs by %.2f ps" $name $difference]
+    if {![dict exists $block $key]} {
+        lappend misses "$kind $port $edge has no figure from the block"
+        continue
     }
-    puts [format "%-38s %8.2f %8.2f %10.2f%s" $name $model $block $difference $note]
+    set difference [expr {[dict get $model $key] - [dict get $block $key]}]
+    puts $handle [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $kind $port $edge [dict get $model $key] [dict get $block $key] $difference]
+    if {abs($difference) > $tolerance_ps} {
+        lappend misses [format "%s %s %s differs by %.2f ps" $kind $port $edge $difference]
+    }
+    dict incr counts $kind
+    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+        dict set worst $kind [list $difference $port $edge [dict get $model $key] [dict get $block $key]]
+    }
+}
+close $handle
+
+# Print the largest difference of each kind
+puts ""
+puts [format "%-16s %6s  %-22s %9s %9s %10s" "$name figure" arcs "largest at" model block difference]
+foreach kind {setup hold late early insertion_early insertion_late} {
+    if {![dict exists $worst $kind]} {
+        lappend misses "no $kind figure on either side"
+        continue
+    }
+    lassign [dict get $worst $kind] difference port edge model_value block_value
+    puts [format "%-16s %6d  %-22s %9.2f %9.2f %10.2f" $kind [dict get $counts $kind] "$port $edge" $model_value $block_value $difference]
 }
 puts ""
-foreach miss $misses {
-    check "liberty-$corner" 0 $miss
+foreach miss [lrange $misses 0 19] {
+    check liberty-$name 0 $miss
+}
+if {[llength $misses] > 20} {
+    check liberty-$name 0 "and [expr {[llength $misses] - 20}] more, see $table"
 }
 
 if {$failures} {
-    puts "FAIL views-timing $corner: $failures figures or checks missed"
+    puts "FAIL views-timing $name: $failures figures or checks missed"
     exit 1
 }
-puts "PASS views-timing $corner: every figure of the model within $tolerance_ps ps of the routed block"
+puts "PASS views-timing $name: all [dict size $block] figures of the late and early views within $tolerance_ps ps of the routed block"

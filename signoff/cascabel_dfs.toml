@@ -18,12 +18,28 @@ committed = "views/cascabel_dfs.lef"
 built = "$views/cascabel_dfs.lef"
 
 [[rebuilt]]
-committed = "views/cascabel_dfs_SS.lib"
-built = "$views/cascabel_dfs_SS.lib"
+committed = "views/cascabel_dfs_func_SS_late.lib"
+built = "$views/cascabel_dfs_func_SS_late.lib"
 
 [[rebuilt]]
-committed = "views/cascabel_dfs_FF.lib"
-built = "$views/cascabel_dfs_FF.lib"
+committed = "views/cascabel_dfs_func_SS_early.lib"
+built = "$views/cascabel_dfs_func_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_func_FF_late.lib"
+built = "$views/cascabel_dfs_func_FF_late.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_func_FF_early.lib"
+built = "$views/cascabel_dfs_func_FF_early.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_func_handoff.sdc"
+built = "$views/cascabel_dfs_func_handoff.sdc"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_shift_handoff.sdc"
+built = "$views/cascabel_dfs_shift_handoff.sdc"
 
 [[mode]]
 name = "func"
