@@ -115,7 +115,9 @@ otherwise                                      slot written, SLOT_WRITES + 1
 The decoder is busy for about 500 clk_core cycles after the last beat, so a
 header whose beat 0 comes within that time of the previous header's last
 beat is dropped. A slot is written at most 4,480 clk_core cycles after the
-last beat (about 550 in the workload), and SLOT_LATENCY then holds that delay.
+last beat, and SLOT_LATENCY then holds that delay. The specification gives
+the exact latency as built, which is 484 or 485 cycles unless the request
+waits for the frame's slot-write window.
 
 Report port
 -----------
@@ -206,7 +208,8 @@ Number    Name                   Bits   Access        Contents (reset value)
 Counters wrap. Registers 0x08 to 0x13 are a snapshot that the core sends
 continuously, at most 200 ns old while clk_core and clk_ring run. They read
 zero after rst_ring_n until the first snapshot arrives, and show the cleared
-counters within 200 ns after the core leaves reset. A written configuration
+counters within 200 ns after the core leaves reset. While the core is in
+reset, they keep the last snapshot taken before the reset. A written configuration
 reaches the core within 200 ns and takes effect at the core's next processed
 frame, about 100 ns later, which the ``_IN_EFFECT`` registers show.
 

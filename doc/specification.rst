@@ -380,6 +380,21 @@ registers the last beat at the pin to the edge at which the span macros
 capture the slot write. The SLOT_LATENCY status register holds the latency of
 the latest slot write, and SLOT_WRITES counts slot writes.
 
+As built, the latency is exact. Count cycles as the reference model does,
+with cycle 0 at clk_core edge 11 after rst_core_n. If the last beat is on the
+pins in cycle ``L``, the slot write can be taken from cycle ``L + 484``, or
+``L + 485`` when ``L`` is odd, because the decoder runs on clk_half. It is
+taken at the first decision point from then on, and the latency is that
+cycle minus ``L``. Decision points are cycles ``F + 68`` to ``F + 110``,
+where F falls 14 cycles after the cycle in which the frame's trigger sample
+(sample 15 of the last combined antenna, in the next frame) is on the pins.
+While the frame's training list has entries left, a decision point with no
+request waiting starts a template read-modify-write, and the next decision
+point then comes four cycles later. No read-modify-write starts after
+``F + 107``. A request that finds no decision point left in its frame waits
+for the next F. The latency is therefore 484 or 485 cycles when the request
+finds a decision point free, and longer by the wait otherwise.
+
 ======================================================  =============
 Step                                                    clk_core
                                                         cycles
@@ -488,6 +503,10 @@ captures the next one. A status register read on the ring returns the latest
 snapshot, which is at most 200 ns old while both clocks run. Counters of the
 clk_qtr domain reach the snapshot through clk_core registers, since the two
 clocks are related.
+
+The holding registers load only in the cycle of a capture and hold until the
+next one. While the core is in reset it captures nothing, so the ring keeps
+showing the last snapshot taken before the reset until the core has left it.
 
 Unit connections
 ----------------
@@ -631,6 +650,13 @@ shift    clk_core, clk_fab and clk_ring at         scan_mode = 1; scan_en is lef
          100 MHz; clk_half and clk_qtr from the    so that the capture cycle is timed
          clk_core pin through the matched path     as well as the shift
 =======  ========================================  ===================================
+
+With scan_mode high and scan_en low, clk_half and clk_qtr are both taken
+from the clk_core pin, so every register of the three related domains is
+clocked at each clk_core edge. Nothing else is specified for functional use
+in that mode, except that a core reset clears the counters of all three
+domains (RECORDS, QUEUE_DROPS and FIFO_LOST included) as it does in the func
+mode. You must change scan_mode only while the block is idle.
 
 Scan has eight chains, each inside one clock tree: four on clk_core and one
 each on clk_half, clk_qtr, clk_fab and clk_ring. Chain ``i`` runs from

@@ -24,9 +24,9 @@ of simulation.
 Run                    What it covers
 =====================  =========================================================================
 test=workload          720 frames of packets of 20 to 160 MHz at mixed rates, noise and 42 radar
-                       pulses; logs every packet's header-to-slot latency and prints
-                       ``FIGURE slot_latency_cycles`` and ``FIGURE frame_cycles``; the activity
-                       for power
+                       pulses; checks every packet's header-to-slot latency to the cycle against
+                       the model and prints ``FIGURE slot_latency_cycles`` and
+                       ``FIGURE frame_cycles``; the activity for power
 test=ages              ``hdr_age`` 0, 30, 205, 214 (accepted) and 215 (dropped), a start one frame
                        late, slot windows across the wrap of the delayed frame number, the margin,
                        a 255-frame run
@@ -40,10 +40,14 @@ test=reset_core        rst_core_n alone with a record offered under backpressure
 test=reset_fab         a full queue (265 records held), rst_fab_n with a record offered and swept
                        over a FIFO transfer, record accounting
 test=reset_ring        ring packets, every configuration bit both ways, each reset alone and all
-                       together with a set pending, a ring reset inside a core reset
+                       together with a set pending, the snapshot held through eight core resets
+                       started across the snapshot handshake, a ring reset inside a core reset
 test=reset_sweep       from a random start, both resets across the configuration handshake and
                        rst_core_n across a FIFO transfer
 test=reset_ring, seed  the ring case from a second random start
+test=scan_mode         records counted in the func mode, then scan_mode high with scan_en low
+                       and a core reset, which must clear RECORDS through clk_qtr edges taken
+                       from the clk_core pin
 =====================  =========================================================================
 
 Every reset in the bench lasts the minimum 40 ns. Random starts use
@@ -53,27 +57,57 @@ sign-off also use.
 Mutants and coverage
 --------------------
 
-The sign-off's mutant check catches at least 26 of 30 mutants over all
-modules and 14 of 20 in control logic, and the runs cover 100% of the RTL's
-lines and 99% of its branches (``make function-signoff``). The wrappers
-``clock_delay`` and ``clock_mux`` are kept free of mutants, since only
-timing can judge a delay cell or the phase of a clock. These mutants still
-survive, each for the reason given:
+The sign-off's mutant check catches 28 of 30 mutants over all modules and
+20 of 20 in control logic, and the runs cover 100% of the RTL's lines and
+99.3% of its branches. These figures are from a run of ``signoff run
+signoff/cascabel_dfs.toml --only bench,coverage,mutants`` on 2026-12-24,
+with the RTL of commit 88d6cbd and the bench of release 1.0.1. The gate-level runs of the same bench passed on
+the release's synthesized and routed netlists (``--only gatesim``, 22 of 22
+items). The wrappers ``clock_delay`` and ``clock_mux`` are kept free of
+mutants, since only timing can judge a delay cell or the phase of a clock.
 
-========================================  ==========================================================
-Survivor                                  Why no port-level test shows it
-========================================  ==========================================================
-first-step decision bit of a state other  a path that starts outside state 0 begins 512 behind and
-than 0 in the add-compare-select array    never survives, and no traceback reads that bit
-survivor memory write enable stuck at 1   the extra writes reach only row 0 while idle or before its
-                                          real write, and no traceback reads it then
-one case item of the duration divider     the result reaches clk_core one clk_half cycle earlier;
-                                          only SLOT_LATENCY moves, which the specification gives
-                                          only as a bound
-clock input of the quarter delay chain    only the shift mode's clocking changes
-threshold snapshot capture condition      only the cycle of the snapshot moves, within the 200 ns
-                                          that the interface allows
-========================================  ==========================================================
+Three mutants that survived version 1.0 are now caught:
+
+========================================  ==================  ==============================================
+Mutant                                    Caught by           How
+========================================  ==================  ==============================================
+one case item of the duration divider     test=workload       the request reaches clk_core one clk_half cycle
+                                                              early, so packets written at once show a
+                                                              latency two cycles short of the model's
+clock input of the quarter delay chain    test=scan_mode      clk_qtr stands still in scan mode, so the core
+                                                              reset leaves RECORDS at its old count
+threshold snapshot capture condition      test=reset_ring     the holding register follows the threshold in
+                                                              effect, so a core reset shows the default
+                                                              instead of the last snapshot
+========================================  ==================  ==============================================
+
+The two that remain change no output, and the project's own proofs in
+``tests/proofs`` show it. You run them with ``bash tests/proofs/run.sh``,
+which writes ``tests/proofs/results.txt``. Each proof also has a bad task that
+must fail, and did. The ``survivor_rows`` proof takes about 31 minutes on one
+thread, so it runs outside CI.
+
+========================================  ==============================================================
+Survivor                                  Proof
+========================================  ==============================================================
+first-step decision bit of a state other  ``traceback_last_row``: a miter of two tracebacks, one of which
+than 0 in the add-compare-select array    gets arbitrary data on the row of every last read, has equal
+                                          outputs in every cycle (abc pdr). ``survivor_rows``: on the
+                                          sequencer, traceback, L-SIG checks and duration divider with
+                                          free data, a row written at a first step is read only as a
+                                          traceback's last read. The mutant changes only the data of
+                                          such rows, so no output changes.
+survivor memory write enable stuck at 1   ``survivor_rows``: no read meets a row whose latest write
+                                          would be one of the extra writes of an idle cycle (counting a
+                                          write at the same edge), so every read returns what the real
+                                          design stores.
+========================================  ==============================================================
+
+The proofs run the traceback's gated registers on the ungated clk_half.
+Every use of the registered row follows an enabled edge, and the state and
+bit registers load only in enabled cycles, so this changes none of what the
+proofs compare. The sign-off's own proof of these two mutants cuts out the
+macro and ran out of time, so it still lists them as survivors.
 
 What is not simulated
 ---------------------
@@ -82,11 +116,13 @@ What is not simulated
   which would take 7.3 million clk_core cycles. The same modular arithmetic
   is exercised by the wrap of the delayed frame number in the first 256
   frames after reset (``test=ages``) and by the model's own tests.
-- The shift mode's functional behaviour (scan_mode high, scan_en low) is
-  not specified, and no run checks it; its timing is checked in the shift
-  mode of the constraints.
-- SLOT_LATENCY is checked only against the 4,480-cycle bound and a lower
-  bound, since the specification gives no exact figure.
+- In the shift mode (scan_mode high, scan_en low) only the clocking of the
+  divided domains and the core reset are specified, and test=scan_mode checks
+  only that the core reset clears the clk_qtr counters. Records, headers and
+  the report stream are not simulated in that mode. Its timing is checked in
+  the shift mode of the constraints.
+- SLOT_LATENCY is checked to the cycle only in test=workload, where the
+  bench polls it after every slot write. Other runs check the slot counts.
 
 Own scripts
 -----------

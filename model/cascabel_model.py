@@ -24,6 +24,14 @@ BLOCK_CAPACITY = 265
 # Nominal header timing in clk_core cycles, last beat to hand-off to clk_core
 DECODER_LATENCY = 484
 
+# Exact slot-write timing as built, in the cycles of the sample and header streams
+REQUEST_DELAY = 483
+STROBE_DELAY = 12
+DECIDE_FIRST = 68
+DECIDE_LAST = 110
+UPDATE_LAST = 107
+UPDATE_CYCLES = 4
+
 COUNTER_WIDTHS = {
     "SLOT_WRITES": 16,
     "HEADERS_DROPPED": 16,
@@ -66,6 +74,7 @@ class HeaderOutcome:
     blank_only: bool = False
     write_frame: int = None
     write_cycle: int = None
+    latency: int = None
 
 
 @dataclass
@@ -309,6 +318,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
     write_index = 0
     free_after_scan = []
     strobe_log = []
+    training_counts = []
 
     for position, (n, strobe_cycle) in enumerate(strobes):
         f = (n - HISTORY_FRAMES) & 0xFFFF
@@ -360,6 +370,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         # Train templates, lower slots claiming shared bins
         if training and not primed:
             result.ambiguous.append(f"frame {n}: slots {training} train before the history is primed")
+        training_counts.append(min(len(training), MAX_TRAINING_UPDATES))
         if len(training) > MAX_TRAINING_UPDATES:
             result.ambiguous.append(f"frame {n}: {len(training)} slots in training, more than the builder updates")
         claimed = set()
@@ -437,10 +448,43 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
     result.templates = [slot.template for slot in slots]
 
     check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, timing_tolerance)
+    slot_latencies(result, headers, writes, strobe_cycles, training_counts)
     check_config_writes(result, config_checks, strobes, strobe_log, schedule)
 
     result.counters = {name: value & ((1 << COUNTER_WIDTHS[name]) - 1) for name, value in counters.items()}
     return result
+
+
+def slot_latencies(result, headers, writes, strobe_cycles, training_counts):
+    # The decoder raises its request 483 cycles after the last beat, or 484
+    # when the beat is registered at an odd clk_core edge, because the
+    # decoder runs on clk_half. A request is taken at the first decision point
+    # of a frame's window, cycles 68 to 110 after F, that is not inside a
+    # training update, and the latency counts from the beat to the cycle
+    # after that decision.
+    requests = sorted((headers[index].last_cycle + REQUEST_DELAY + (headers[index].last_cycle & 1), index)
+                      for index, _ in writes)
+    waiting = []
+    position = 0
+    for strobe, updates in zip(strobe_cycles, training_counts):
+        frame_start = strobe + STROBE_DELAY
+        started = 0
+        busy_until = 0
+        for cycle in range(DECIDE_FIRST, DECIDE_LAST + 1):
+            now = frame_start + cycle
+            while position < len(requests) and requests[position][0] + 1 <= now:
+                waiting.append(requests[position][1])
+                position += 1
+            if cycle < busy_until:
+                continue
+            if waiting:
+                index = waiting.pop(0)
+                outcome = result.header_outcomes[index]
+                if outcome.kind in ("slot", "blank_only"):
+                    outcome.latency = now - headers[index].last_cycle
+            elif started < updates and cycle <= UPDATE_LAST:
+                started += 1
+                busy_until = cycle + UPDATE_CYCLES
 
 
 def window_position(strobe_cycles, cycle):

@@ -39,6 +39,8 @@ module cascabel_dfs_tb;
   localparam logic [7:0] OP_WAIT_SLOTS = 8'h17;
   localparam logic [7:0] OP_RING_FIRST = 8'h18;
   localparam logic [7:0] OP_RELEASE = 8'h19;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h1A;
+  localparam logic [7:0] OP_SLOT_LATENCY = 8'h1B;
 
   // ring packet byte 0
   localparam logic [7:0] RING_READ_REQUEST = {2'b00, NODE_ID};
@@ -517,7 +519,8 @@ module cascabel_dfs_tb;
       ring_low_edges = 0;
     end
     if (ring_reset_acted && $isunknown(ring_out_valid)) fail("ring_out_valid is unknown after reset");
-    if (ring_reset_acted && scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional use", scan_out));
+    if (ring_reset_acted && !scan_mode && scan_out !== 8'h00)
+      fail($sformatf("scan_out is %h in functional use", scan_out));
     if (!rst_ring_n && ring_low_edges >= 2 && ring_out_valid === 1'b1)
       fail("ring_out_valid high while rst_ring_n is asserted");
     if (ring_out_valid === 1'b1 && rst_ring_n) begin
@@ -706,6 +709,10 @@ module cascabel_dfs_tb;
   int poll_writes = 0;
   int slots_logged = 0;
   int latency_max = 0;
+  int latency_expected [1024];
+  bit latency_given [1024];
+  int latencies_given = 0;
+  int latencies_matched = 0;
 
   initial begin
     logic [31:0] writes_before;
@@ -727,6 +734,13 @@ module cascabel_dfs_tb;
         if (header >= 0 && slots_logged < 1024)
           write_phase[slots_logged] = (header_last_cycle[header] + int'(latency[15:0])) % 112;
         if (latency[15:0] > 16'd4480) fail($sformatf("slot latency %0d exceeds 4480 cycles", latency[15:0]));
+        if (writes_before[15:0] < 16'd1024 && latency_given[writes_before[15:0]]) begin
+          if (int'(latency[15:0]) != latency_expected[writes_before[15:0]])
+            fail($sformatf("slot write %0d: latency %0d cycles, %0d expected", writes_before[15:0], latency[15:0],
+                           latency_expected[writes_before[15:0]]));
+          else
+            latencies_matched++;
+        end
         if (latency[15:0] < 16'd24) fail($sformatf("slot latency %0d is implausibly short", latency[15:0]));
         slots_logged++;
         poll_writes = int'(writes_before[15:0]);
@@ -903,6 +917,10 @@ module cascabel_dfs_tb;
     if (frames == 0) fail("no residual frames counted");
     else $display("FIGURE frame_cycles %0.3f", cycles / real'(frames));
     $display("FIGURE slot_latency_cycles %0d", latency_max);
+    if (latencies_given > 0) begin
+      $display("%s %0d of %0d slot latencies exact", stamp(), latencies_matched, latencies_given);
+      if (latencies_matched != latencies_given) fail("a slot latency was not checked");
+    end
     check_write_phases();
   endtask
 
@@ -933,6 +951,7 @@ module cascabel_dfs_tb;
     $readmemh($sformatf("tests/cases/%s/headers.hex", test_name), header_word);
     $readmemh($sformatf("tests/cases/%s/records.hex", test_name), record_word);
     $display("%s run %s, clk_core period %0.6f ns", stamp(), test_name, core_period);
+    for (int i = 0; i < 1024; i++) latency_given[i] = 1'b0;
 
     // Let the reset pins fall after time 0, so that their asynchronous
     // assertion is an event whatever state the flip-flops start in
@@ -992,6 +1011,17 @@ module cascabel_dfs_tb;
         OP_WAIT_SAMPLES: while (sample_on) @(posedge clk_core);
         OP_WAIT_HEADERS: while (header_on) @(posedge clk_core);
         OP_WAIT_SLOTS: wait_slots(longint'(command[47:0]));
+        OP_SCAN_MODE: begin
+          // Change the static select only while clk_core is low, so that the divided clocks see no extra edge
+          @(negedge clk_core);
+          scan_mode = command[0];
+          $display("%s scan_mode %0d, scan_en %0d", stamp(), scan_mode, scan_en);
+        end
+        OP_SLOT_LATENCY: begin
+          latency_expected[command[31:16]] = int'(command[15:0]);
+          latency_given[command[31:16]] = 1'b1;
+          latencies_given++;
+        end
         default: fail($sformatf("unknown script operation %h", operation));
       endcase
     end

@@ -45,7 +45,7 @@ OP = {
     "wait_records": 0x0B, "account": 0x0C, "poll": 0x0D, "figures": 0x0E, "print": 0x0F,
     "wait_offer": 0x10, "wait_transfer": 0x11, "ring_raw": 0x12, "ring_write_read": 0x13,
     "wait_config": 0x14, "wait_samples": 0x15, "wait_headers": 0x16, "wait_slots": 0x17, "ring_first": 0x18,
-    "release": 0x19,
+    "release": 0x19, "scan_mode": 0x1A, "slot_latency": 0x1B,
 }
 
 REG = {
@@ -337,6 +337,17 @@ class Case:
         if entries:
             self.op("headers", (int(junk) << 49) | (len(entries) << 24) | first)
 
+    def slot_latencies(self, epoch):
+        # Give each slot write of the epoch, numbered as SLOT_WRITES counts it, its exact latency
+        outcomes = [(header.last_cycle + outcome.latency, outcome.latency)
+                    for header, outcome in zip(epoch.headers, epoch.result.header_outcomes)
+                    if outcome.kind in ("slot", "blank_only")]
+        if any(latency is None for _, latency in outcomes):
+            raise SystemExit(f"{self.name}: a slot write has no exact latency")
+        for number, (_, latency) in enumerate(sorted(outcomes), start=1):
+            self.op("slot_latency", (number << 16) | latency)
+        return len(outcomes)
+
     def expect(self, records):
         if id(records) not in self.record_base:
             self.record_base[id(records)] = len(self.record_words)
@@ -536,6 +547,9 @@ def workload(seed):
     case.start_samples(epoch)
     case.start_headers(epoch)
     case.expect(result.records)
+    written = case.slot_latencies(epoch)
+    print(f"  {written} slot latencies from {min(o.latency for o in result.header_outcomes if o.latency)} "
+          f"to {max(o.latency for o in result.header_outcomes if o.latency)} cycles")
     case.op("poll", 1)
     case.print("traffic")
     case.op("wait_samples")
@@ -942,6 +956,20 @@ def reset_ring(seed):
     case.ring_read("RING_STATE", 0)
     case.ring_read("ORDER_ERRORS", 0)
 
+    # A core reset sends no snapshot, so the ring keeps showing one from before it.
+    # The resets start at several points of the snapshot handshake.
+    case.print("held")
+    for offset_ns in (0, 7, 13, 19, 26, 33, 41, 48):
+        case.wait_ns(offset_ns)
+        case.reset(CORE, ns=0)
+        case.wait_ns(120)
+        case.check_in_effect(second)
+        case.release(CORE)
+        case.start_samples(loop, loop=True)
+        case.op("wait_config", 5000)
+        settle(case)
+        case.check_in_effect(second)
+
     # A long rst_core_n shows in RING_STATE, and a set written during it waits for the core.
     # rst_ring_n inside it leaves the status registers at zero, since the core sends no snapshot.
     case.print("long")
@@ -980,6 +1008,43 @@ def reset_ring(seed):
     settle(case)
     case.check_in_effect(DEFAULT)
     case.ring_read("ORDER_ERRORS", 0)
+    case.write()
+
+
+def scan_mode(seed):
+    case = Case("scan_mode", seed, "scan_mode high with scan_en low: a core reset clears the clk_qtr counters")
+    rng = case.rng
+    epoch = Epoch(rng, 300)
+    planner = Planner(rng)
+    add_pulses(epoch, planner, 6, 4, 30)
+    result = epoch.run("scan_mode")
+    if result.counters["RECORDS"] == 0:
+        raise Redraw("scan_mode")
+
+    # Count records in the func mode first
+    case.watchdog(epoch_run_ns(epoch, 120) + 6000)
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(ALWAYS)
+    case.start_samples(epoch)
+    case.expect(result.records)
+    case.print("func")
+    case.op("wait_samples")
+    case.wait_ns(2000)
+    case.op("wait_records", 40000)
+    case.ring_read("RECORDS", result.counters["RECORDS"])
+
+    # Switch to scan clocking while idle, then reset the core
+    # Only a clk_qtr edge taken from the clk_core pin can clear RECORDS now.
+    case.print("scan")
+    case.op("scan_mode", 1)
+    case.wait_ns(100)
+    case.ring_read("RECORDS", result.counters["RECORDS"])
+    case.reset(CORE)
+    case.wait_ns(400)
+    for name in ("RECORDS", "QUEUE_DROPS", "FIFO_LOST", "RESIDUAL_FRAMES", "SLOT_WRITES"):
+        case.ring_read(name, 0)
+    case.ring_read("RING_STATE", 0)
     case.write()
 
 
@@ -1225,6 +1290,7 @@ CASE_BUILDERS = {
     "reset_ring": (reset_ring, 701),
     "reset_sweep": (reset_sweep, 801),
     "errors": (errors, 901),
+    "scan_mode": (scan_mode, 1001),
 }
 
 
