@@ -279,8 +279,9 @@ into ``build/views/`` (``VIEWS=`` names another folder). It never rebuilds
 the database and stops when ``build/flow/final.odb`` or
 ``build/flow/final.gds`` is missing, so run ``make finish`` or ``make
 signoff`` first. ``make signoff`` builds the views itself before the
-sign-off runs. The views of this release come from the final database of
-run F.
+sign-off runs. The committed views were built by ``make views`` at commit
+033c0cf on the final database of run E, which the flow rebuilds byte for
+byte.
 
 ===========  ==========================================  ==============================
 View         File                                        Use
@@ -362,7 +363,7 @@ block's sign-off picks the nearest pin at each corner on its own, and the
 file's header lists, for each clock, how far the late and early arrival of
 the chosen pin lie from that corner's pin. Port paths can move against the
 block's figures by those amounts, at most 0.67 ps on clk_core and 2.33 ps
-on clk_qtr in run F.
+on clk_qtr in the committed views.
 
 ``make handoff-sdc-check``, which ``make signoff`` runs after the sign-off,
 times the netlist, the SPEF and each hand-off SDC in OpenSTA for each mode
@@ -391,7 +392,8 @@ and must fail on both. ``make views-commit`` copies the LEF and the four
 Liberty views into ``views/``, where the sign-off compares them with each
 new build.
 
-In run F each corner's read-back compared 795 figures:
+In the build of the committed views each corner's read-back compared 795
+figures:
 
 =========================  ======  ====================  ====================
 Figure                     Arcs    Largest, SS           Largest, FF

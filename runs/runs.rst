@@ -80,3 +80,14 @@ slew at TT on one leaf of the traceback's gated tree, which run E mends.
 At commit e99a605, which commits run E's views and changes no flow input,
 ``make signoff RECORD=--record`` and ``signoff run --release`` ended
 ``SIGNOFF PASS`` on the same database (``release.rst``).
+
+For version 1.0.1, ``make finish`` in a clean checkout of commit 88d6cbd,
+whose only flow change is the checksum of synthesis inputs, rebuilt the
+block on eight threads in about an hour. Its synthesized netlist and final
+DEF equal run E's byte for byte. ``make views`` at commit 033c0cf built the
+late and early Liberty views and the hand-off SDC on run E's final
+database, which are committed in ``views/``; both read-backs passed
+(``make views``, ``make handoff-sdc-check`` against run E's sign-off) and
+both bad cases failed as they must (``make views-bad``, ``make
+handoff-sdc-bad``). The release run of version 1.0.1 reuses the rebuilt
+stages.
