@@ -89,5 +89,6 @@ late and early Liberty views and the hand-off SDC on run E's final
 database, which are committed in ``views/``; both read-backs passed
 (``make views``, ``make handoff-sdc-check`` against run E's sign-off) and
 both bad cases failed as they must (``make views-bad``, ``make
-handoff-sdc-bad``). The release run of version 1.0.1 reuses the rebuilt
-stages.
+handoff-sdc-bad``). Run F, ``make signoff RECORD=--record`` at commit
+b987dac with the rebuilt stages, and ``signoff run --release`` beside it
+ended ``SIGNOFF PASS`` (``release_1_0_1.rst``).

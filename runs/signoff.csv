@@ -9,7 +9,7 @@ cascabel_dfs,exceptions,27
 cascabel_dfs,hold_slack_ns,0.006656
 cascabel_dfs,max_delays_ns,12.8929
 cascabel_dfs,period_ns,0.892857
-cascabel_dfs,power_mw,58.4137
+cascabel_dfs,power_mw,58.4136
 cascabel_dfs,setup_slack_ns,0.030177
 cascabel_dfs,synth_cells,57752
 cascabel_dfs,timed_endpoints,52748
