@@ -146,6 +146,7 @@ module cascabel_dfs (
   channelizer u_channelizer (
     .clk            (clk_core),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
     .smp_ant        (smp_ant),
@@ -160,6 +161,7 @@ module cascabel_dfs (
   history u_history (
     .clk            (clk_core),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .frame_event    (frame_event),
     .frame_number   (frame_number),
     .frame_energy   (frame_energy),
@@ -196,6 +198,7 @@ module cascabel_dfs (
   template_builder u_template_builder (
     .clk           (clk_core),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .frame_strobe  (frame_strobe),
     .delayed_frame (delayed_frame),
     .last_beat     (last_beat),
@@ -216,6 +219,7 @@ module cascabel_dfs (
   mask_engine u_mask_engine (
     .clk            (clk_core),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .frame_strobe   (frame_strobe),
     .delayed_frame  (delayed_frame),
     .delayed_energy (delayed_energy),
@@ -304,6 +308,7 @@ module cascabel_dfs (
   status_bridge u_status_bridge (
     .clk                      (clk_core),
     .core_rst                 (core_rst),
+    .scan_en                  (scan_en),
     .core_phase               (core_phase),
     .frame_strobe             (frame_strobe),
     .set_request              (set_request),

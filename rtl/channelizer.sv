@@ -5,6 +5,7 @@ module channelizer
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
+  input  logic         scan_en,
   // sample port pins
   input  logic [23:0]  smp_data,
   input  logic         smp_valid,
@@ -229,8 +230,34 @@ module channelizer
   // sample of a frame, when samples arrive four in every seven cycles.
   assign ev_now = p4_valid && p4_last && (p4_slot == 4'd15) && started;
 
-  always_ff @(posedge clk) begin
-    if (p4_valid && p4_last && (p4_slot != 4'd15)) stage_e[p4_bin] <= energy;
+  // The staged energies and the frame energies each have a clock gate, on
+  // when one of their words loads and while the core is in reset. The words
+  // keep their load enables, so an extra edge loads nothing new.
+  logic stage_load;
+  logic stage_clk;
+  logic energy_clk;
+
+  assign stage_load = p4_valid && p4_last && (p4_slot != 4'd15);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load || core_rst),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (ev_now || core_rst),
+    .test_enable (scan_en),
+    .gclk        (energy_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (stage_load) stage_e[p4_bin] <= energy;
+  end
+
+  always_ff @(posedge energy_clk) begin
     if (ev_now) begin
       for (int k = 0; k < 15; k++) frame_energy[16*k +: 16] <= stage_e[k];
       frame_energy[255:240] <= energy;

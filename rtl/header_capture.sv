@@ -3,6 +3,7 @@
 module header_capture (
   input  logic                clk,
   input  logic                core_rst,
+  input  logic                scan_en,
   input  logic                half_edge,
   input  logic [63:0]         hdr_data,
   input  logic                hdr_valid,
@@ -103,19 +104,40 @@ module header_capture (
   end
 
   // Store the beats
-  always_ff @(posedge clk) begin
-    if (beat_zero) begin
-      capture_buffer[63:0] <= pin_data;
-    end
-    for (int beat = 1; beat < BEATS; beat++) begin
-      if (next_beat && (beat_count == 5'(beat))) begin
-        capture_buffer[64*beat +: 64] <= pin_data;
+  // Six clock gates each serve four beats of the buffer, 256 flip-flops, and
+  // the first also the start frame, the age and the early start. A gate is
+  // on when one of its beats loads and while the core is in reset; the
+  // beats keep their load enables, so an extra edge loads nothing new.
+  localparam int GROUPS = BEATS / 4;
+
+  logic [GROUPS-1:0] capture_enable;
+  logic [GROUPS-1:0] capture_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_capture
+    assign capture_enable[g] = ((g == 0) && beat_zero)
+                               || (next_beat && (beat_count[4:2] == 3'(g)))
+                               || core_rst;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_enable[g]),
+      .test_enable (scan_en),
+      .gclk        (capture_clk[g])
+    );
+
+    always_ff @(posedge capture_clk[g]) begin
+      for (int beat = 4 * g; beat < 4 * g + 4; beat++) begin
+        if (beat == 0) begin
+          if (beat_zero) capture_buffer[63:0] <= pin_data;
+        end else if (next_beat && (beat_count == 5'(beat))) begin
+          capture_buffer[64*beat +: 64] <= pin_data;
+        end
       end
     end
   end
 
   // Note the start frame, the age and an early start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk[0]) begin
     if (beat_zero) begin
       header_frame <= port_frame;
       header_age   <= pin_age;

@@ -75,6 +75,7 @@ module header_decoder (
   header_capture u_capture (
     .clk            (clk_core),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .half_edge      (core_phase[0]),
     .hdr_data       (hdr_data),
     .hdr_valid      (hdr_valid),
@@ -157,7 +158,8 @@ module header_decoder (
 
   // Keep the survivors in a ring of 64 rows
   sram_64x64 u_survivors (
-    .clk   (clk_half),
+    .clk     (clk_half),
+    .scan_en (scan_en),
     .ren   (read_enable),
     .raddr (read_address),
     .rdata (read_data),

@@ -5,6 +5,7 @@ module history
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
+  input  logic         scan_en,
   input  logic         frame_event,
   input  logic [15:0]  frame_number,
   input  logic [255:0] frame_energy,
@@ -49,18 +50,28 @@ module history
 
   assign bank_ce = frame_event || wr_cycle;
 
-  sram_256x64 u_bank0 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+  sram_256x64 u_bank0 (.clk, .scan_en, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
                        .wdata(frame_energy[63:0]),    .rdata(rdata[0]));
-  sram_256x64 u_bank1 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+  sram_256x64 u_bank1 (.clk, .scan_en, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
                        .wdata(frame_energy[127:64]),  .rdata(rdata[1]));
-  sram_256x64 u_bank2 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+  sram_256x64 u_bank2 (.clk, .scan_en, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
                        .wdata(frame_energy[191:128]), .rdata(rdata[2]));
-  sram_256x64 u_bank3 (.clk, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
+  sram_256x64 u_bank3 (.clk, .scan_en, .ce(bank_ce), .we(wr_cycle), .addr(frame_number[7:0]),
                        .wdata(frame_energy[255:192]), .rdata(rdata[3]));
 
   // Register the read data at the bank pins, only for F. It is valid from
-  // cycle 2 after F and holds until cycle 2 after the next F.
-  always_ff @(posedge clk) begin
+  // cycle 2 after F and holds until cycle 2 after the next F. The register's
+  // clock gate is on in the cycle after F and while the core is in reset.
+  logic energy_clk;
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (rd_f || core_rst),
+    .test_enable (scan_en),
+    .gclk        (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
     if (rd_f) delayed_energy <= {rdata[3], rdata[2], rdata[1], rdata[0]};
   end
 

@@ -5,6 +5,7 @@ module mask_engine
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
+  input  logic         scan_en,
   // frame
   input  logic         frame_strobe,    // F
   input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
@@ -79,8 +80,27 @@ module mask_engine
   logic [16:0] lim_lo, lim_hi;
 
   // Register u in cycle 68. The template builder reads train_u from
-  // cycle 69 until cycle 68 of the next processed frame.
-  always_ff @(posedge clk) begin
+  // cycle 69 until cycle 68 of the next processed frame. These registers,
+  // and the reported ones below, each have a clock gate, on in their load
+  // cycle and while the core is in reset; they keep their load enables.
+  logic u_clk;
+  logic res_clk;
+
+  clock_gate u_u_gate (
+    .clk         (clk),
+    .enable      (at_u || core_rst),
+    .test_enable (scan_en),
+    .gclk        (u_clk)
+  );
+
+  clock_gate u_res_gate (
+    .clk         (clk),
+    .enable      (at_res || core_rst),
+    .test_enable (scan_en),
+    .gclk        (res_clk)
+  );
+
+  always_ff @(posedge u_clk) begin
     if (at_u) begin
       for (int k = 0; k < 16; k++) begin
         // Subtract only when acc <= E, so that the difference fits in 16 bits
@@ -105,7 +125,7 @@ module mask_engine
   end
 
   // Register the reported residual
-  always_ff @(posedge clk) begin
+  always_ff @(posedge res_clk) begin
     if (at_res) res_value <= r;
   end
 
@@ -116,18 +136,24 @@ module mask_engine
   always_ff @(posedge clk) begin
     if (core_rst) begin
       res_toggle     <= 1'b0;
-      res_frame      <= '0;
-      res_hit        <= '0;
-      res_max_run    <= MAX_RUN_DEFAULT;
       residual_frame <= 1'b0;
     end else begin
       residual_frame <= at_res;
       if (at_res) begin
-        res_toggle  <= !res_toggle;
-        res_frame   <= delayed_frame;
-        res_hit     <= hit;
-        res_max_run <= cfg_max_run;
+        res_toggle <= !res_toggle;
       end
+    end
+  end
+
+  always_ff @(posedge res_clk) begin
+    if (core_rst) begin
+      res_frame   <= '0;
+      res_hit     <= '0;
+      res_max_run <= MAX_RUN_DEFAULT;
+    end else if (at_res) begin
+      res_frame   <= delayed_frame;
+      res_hit     <= hit;
+      res_max_run <= cfg_max_run;
     end
   end
 

@@ -192,7 +192,8 @@ module pulse_extractor
   assign queue_read_grant = queue_read && !write_now;
 
   sram_256x64 u_queue (
-    .clk   (clk_qtr),
+    .clk     (clk_qtr),
+    .scan_en (scan_en),
     .ce    (write_now || queue_read),
     .we    (write_now),
     .addr  (write_now ? queue_tail[7:0] : queue_read_address),

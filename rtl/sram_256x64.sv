@@ -2,6 +2,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,10 +10,23 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
-  // Read data is valid only in the cycle after a read and unknown after
-  // any other cycle, so every read must be captured in a register.
+  // Gate the macro's clock with its own chip enable
+  // A cycle without chip enable gives the macro no edge, so it charges no
+  // clock-pin power and its read data holds. Read data is used only in the
+  // cycle after a read, so every read must be captured in a register. The
+  // gate follows the enable in reset, since the macro holds no reset state,
+  // and scan_en opens it in shift.
+  logic gclk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

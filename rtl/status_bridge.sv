@@ -5,6 +5,7 @@ module status_bridge
 (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        scan_en,
   input  logic [1:0]  core_phase,
   input  logic        frame_strobe,
   // configuration set from the ring
@@ -70,13 +71,28 @@ module status_bridge
     .data_out (set_request_seen)
   );
 
-  always_ff @(posedge clk) begin
+  // The set's copy and the configuration in effect share a clock gate, on
+  // while a set is taken, at F and while the core is in reset. The
+  // registers keep their load enables, so an extra edge loads nothing new.
+  logic set_take;
+  logic config_clk;
+
+  assign set_take = set_request_seen != set_acknowledge;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (set_take || frame_strobe || core_rst),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (core_rst) begin
       set_acknowledge <= 1'b0;
       copy_threshold <= THRESHOLD_DEFAULT;
       copy_margin <= MARGIN_DEFAULT;
       copy_max_run <= MAX_RUN_DEFAULT;
-    end else if (set_request_seen != set_acknowledge) begin
+    end else if (set_take) begin
       set_acknowledge <= set_request_seen;
       copy_threshold <= set_threshold;
       copy_margin <= set_margin;
@@ -85,7 +101,7 @@ module status_bridge
   end
 
   // Put the copy into effect at the next frame
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (core_rst) begin
       cfg_threshold <= THRESHOLD_DEFAULT;
       cfg_margin <= MARGIN_DEFAULT;
@@ -138,8 +154,18 @@ module status_bridge
   end
 
   // Holding registers load only here and then hold until the ring acknowledges,
-  // so they need no reset.
-  always_ff @(posedge clk) begin
+  // so they need no reset. Their clock gate is on in the capture cycle and
+  // while the core is in reset.
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (capture || core_rst),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (capture) begin
       snapshot_slot_latency <= latest_latency;
       snapshot_slot_writes <= slot_writes;

@@ -5,6 +5,7 @@ module template_builder
 (
   input  logic         clk,             // clk_core
   input  logic         core_rst,
+  input  logic         scan_en,
   // frame
   input  logic         frame_strobe,    // F
   input  logic [15:0]  delayed_frame,   // f, valid from cycle 1 after F
@@ -74,9 +75,9 @@ module template_builder
   logic [15:0]  b_wd;
   logic [27:0]  a_rd, b_rd;
 
-  sram_64x256 u_template (.clk, .ce(t_ce), .we(t_we), .addr(t_addr), .wdata(t_wd), .rdata(t_rd));
-  sram_64x28  u_span_a   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata({3'b000, a_wd}), .rdata(a_rd));
-  sram_64x28  u_span_b   (.clk, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata({12'h000, b_wd}), .rdata(b_rd));
+  sram_64x256 u_template (.clk, .scan_en, .ce(t_ce), .we(t_we), .addr(t_addr), .wdata(t_wd), .rdata(t_rd));
+  sram_64x28  u_span_a   (.clk, .scan_en, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata({3'b000, a_wd}), .rdata(a_rd));
+  sram_64x28  u_span_b   (.clk, .scan_en, .ce(s_ce), .we(s_we), .addr(s_addr), .wdata({12'h000, b_wd}), .rdata(b_rd));
 
   // Register the read data at the macro pins, leaving out the unused bits
   logic [255:0] t_q;
@@ -322,6 +323,13 @@ module template_builder
   end
 
   // Macro controls and slot bits
+  // A scan cycle enables the slot macros only for a valid slot, since an
+  // invalid slot's words are never used: its state is qualified by ev_valid,
+  // and a slot's valid bit cannot change between this cycle and the one
+  // that registers ev_valid. Each macro's clock gate follows its chip enable.
+  logic scan_valid;   // the slot that the next scan cycle reads is valid
+  assign scan_valid = valid[6'(cyc - 7'd1)];
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       t_ce      <= 1'b0;
@@ -336,9 +344,9 @@ module template_builder
       valid     <= '0;
       fresh     <= '0;
     end else begin
-      t_ce      <= scan_next || rmw_go || rmw_wr;
+      t_ce      <= (scan_next && scan_valid) || rmw_go || rmw_wr;
       t_we      <= rmw_wr;
-      s_ce      <= scan_next || alloc_go;
+      s_ce      <= (scan_next && scan_valid) || alloc_go;
       s_we      <= alloc_go;
       scan_rd   <= scan_next;
       aw_now    <= alloc_go;

@@ -109,3 +109,9 @@ max = 4480
 figure = "die_area_um2"
 min = 25700
 max = 26000
+
+# power recovery: signed-off power at SS on the whole workload run, stated
+# macro powers included, down from 58.4 mW by gating the SRAM clocks
+[[goal]]
+figure = "power_mw"
+max = 40.0
