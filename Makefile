@@ -299,15 +299,31 @@ CLOCK_DB ?= $(BUILD)/7_clock.odb
 CLOCK_SPEF_DIR ?=
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
-.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad
+.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad \
+	gate-activity gate-activity-bad
 
-checks: reset-sim scan-sim cell-mix clock-report
-checks-bad: reset-sim-bad scan-sim-bad cell-mix-bad clock-report-bad
+checks: reset-sim scan-sim cell-mix clock-report gate-activity
+checks-bad: reset-sim-bad scan-sim-bad cell-mix-bad clock-report-bad gate-activity-bad
 
 # Copy the placed database, so that a rerun of the flow does not change it under the checks
 checks-copy:
 	mkdir -p $(CHECKS)/flow
 	cp $(BUILD)/6_place_detail.odb $(CHECKS)/flow/
+
+# Each clock gate's enabled share of the workload run against the specification's table
+gate-activity:
+	bash scripts/gate_activity.sh
+
+# A gate held open must fail the report
+gate-activity-bad:
+	rm -rf build/gate_activity_bad
+	mkdir -p build/gate_activity_bad
+	cp -r rtl build/gate_activity_bad/rtl
+	sed -i -f tests/cases/gate_activity_enable_high.sed build/gate_activity_bad/rtl/history.sv
+	! cmp -s rtl/history.sv build/gate_activity_bad/rtl/history.sv
+	if GATE_RTL=build/gate_activity_bad/rtl GATE_BUILD=build/gate_activity_bad/run bash scripts/gate_activity.sh; then \
+		echo "gate-activity-bad: the report passed a gate held open"; exit 1; \
+	else echo "gate-activity-bad: the report failed, as it must"; fi
 
 reset-sim:
 	bash scripts/reset_sim.sh

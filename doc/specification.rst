@@ -582,10 +582,134 @@ handed from clk_core to a divided clock is launched from registers that hold
 for the receiver's whole period, and data handed back is sampled on a core
 edge that coincides with the sender's edge.
 
-Clock gates (ICG cells behind ``clock_gate``, with ``scan_en`` on the test
-enable) stop the decoder's add-compare-select array and traceback between
-headers, and the extractor's trackers between frames. Every gate's enable is
-forced on while its domain is in reset, so its registers see the reset.
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ICG cell behind ``clock_gate``, with ``scan_en`` on
+its test enable, so in shift every gate is open and every scan flip-flop and
+macro sees every shift edge. There are three kinds.
+
+* Register gates stop registers that hold. The decoder's add-compare-select
+  array and traceback stop between headers, the extractor's trackers between
+  frames. On clk_core, register-bank gates stop banks of at least 80
+  flip-flops outside their load cycles. A bank's enable is the OR of its
+  load conditions, and each register keeps its load enable, so an extra edge
+  loads nothing new.
+* Every register gate is forced on while its domain is in reset, so its
+  registers see the reset.
+* Macro gates, one in each SRAM wrapper and one for each of the survivor
+  memory's clock pins, take the net on the macro's own enable pin as their
+  enable and add no condition of their own. A cycle without an edge is then
+  a cycle without chip enable, after which the read data holds instead of
+  becoming unknown. Every read is still captured in the cycle after it and
+  used only under the slot's state or the reader's valid. The macro gates
+  follow their enables in reset, because the macros hold no reset state.
+
+The span and template macros read in every scan cycle only for a valid slot.
+Their chip enables in the scan cycles are qualified by the slot's valid
+flip-flop, one cycle ahead of the read. The valid bit cannot change between
+that cycle and the one that registers it for the slot's evaluation, so an
+invalid slot, whose words are never used, leaves both macros without an
+edge. The accumulate loop's registers (template word, span words and
+accumulators) stay on the free core tree, because a gate stage would cost
+about 50 ps of the loop's setup margin for about 0.2 mW.
+
+The table gives each gate's enabled share of its clock's edges over the
+whole workload run (``+test=workload``, 85,253 clk_core edges), measured on
+the RTL by ``make gate-activity``, which compares every gate with this table
+and fails when a gate is off by more than 0.15 points or is missing on
+either side.
+
+.. gate-table-start
+
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| Gate                                                     | Clock     | Enable                                   | Enabled, %  |
++==========================================================+===========+==========================================+=============+
+| ``u_history.u_bank0.u_clock_gate``                       | clk_core  | history chip enable (frame event, write) | 1.69        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_history.u_bank1.u_clock_gate``                       | clk_core  | history chip enable                      | 1.69        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_history.u_bank2.u_clock_gate``                       | clk_core  | history chip enable                      | 1.69        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_history.u_bank3.u_clock_gate``                       | clk_core  | history chip enable                      | 1.69        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_template_builder.u_template.u_clock_gate``           | clk_core  | template chip enable                     | 5.79        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_template_builder.u_span_a.u_clock_gate``             | clk_core  | span chip enable                         | 5.60        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_template_builder.u_span_b.u_clock_gate``             | clk_core  | span chip enable                         | 5.60        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_survivors.u_write_gate``            | clk_half  | survivor write enable                    | 5.86        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_survivors.u_read_gate``             | clk_half  | survivor read enable                     | 5.86        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.u_queue.u_clock_gate``               | clk_qtr   | queue chip enable (record write or read) | 0.38        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_capture.gen_capture[0].u_gate``     | clk_core  | header beats 0 to 3, core reset          | 0.13        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_capture.gen_capture[1].u_gate``     | clk_core  | header beats 4 to 7, core reset          | 0.13        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_capture.gen_capture[2].u_gate``     | clk_core  | header beats 8 to 11, core reset         | 0.13        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_capture.gen_capture[3].u_gate``     | clk_core  | header beats 12 to 15, core reset        | 0.13        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_capture.gen_capture[4].u_gate``     | clk_core  | header beats 16 to 19, core reset        | 0.13        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_capture.gen_capture[5].u_gate``     | clk_core  | header beats 20 to 23, core reset        | 0.13        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_channelizer.u_stage_gate``                           | clk_core  | staged energy load, core reset           | 12.73       |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_channelizer.u_energy_gate``                          | clk_core  | frame event, core reset                  | 0.91        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_history.u_energy_gate``                              | clk_core  | cycle after F, core reset                | 0.91        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_mask_engine.u_u_gate``                               | clk_core  | cycle 68 after F, core reset             | 0.91        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_mask_engine.u_res_gate``                             | clk_core  | cycle 69 after F, core reset             | 0.91        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_status_bridge.u_config_gate``                        | clk_core  | set taken, F, core reset                 | 0.91        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_status_bridge.u_snapshot_gate``                      | clk_core  | snapshot capture, core reset             | 3.04        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_acs_gate``                          | clk_half  | add-compare-select steps, half reset     | 5.87        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_header_decoder.u_traceback_gate``                    | clk_half  | traceback data or step, half reset       | 5.90        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[0].u_gate``                  | clk_qtr   | bin 0 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[1].u_gate``                  | clk_qtr   | bin 1 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[2].u_gate``                  | clk_qtr   | bin 2 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[3].u_gate``                  | clk_qtr   | bin 3 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[4].u_gate``                  | clk_qtr   | bin 4 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[5].u_gate``                  | clk_qtr   | bin 5 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[6].u_gate``                  | clk_qtr   | bin 6 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[7].u_gate``                  | clk_qtr   | bin 7 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[8].u_gate``                  | clk_qtr   | bin 8 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[9].u_gate``                  | clk_qtr   | bin 9 tracker step, reset                | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[10].u_gate``                 | clk_qtr   | bin 10 tracker step, reset               | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[11].u_gate``                 | clk_qtr   | bin 11 tracker step, reset               | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[12].u_gate``                 | clk_qtr   | bin 12 tracker step, reset               | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[13].u_gate``                 | clk_qtr   | bin 13 tracker step, reset               | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[14].u_gate``                 | clk_qtr   | bin 14 tracker step, reset               | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+| ``u_pulse_extractor.gen_bin[15].u_gate``                 | clk_qtr   | bin 15 tracker step, reset               | 3.39        |
++----------------------------------------------------------+-----------+------------------------------------------+-------------+
+
+.. gate-table-end
+
 
 Resets
 ------
