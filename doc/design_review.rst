@@ -211,3 +211,73 @@ concrete cases worked through on a trial tree.
        and skew; ``make cell-mix`` for the SLVT share; sign-off ``slack``
        and ``clocks`` in both modes
 
+
+Power recovery
+--------------
+
+The clock gating of version 1.1 was read against the requirements and the
+specification before any RTL changed, with the cases below worked through
+on the timing and power figures of version 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - An ICGx1 cannot drive a macro clock pin. In place of the BUFx8 on
+       the template macro's clock (about 28 fF), ICGx1 in SLVT gives about
+       187 ps of slew at TT and 280 ps at SS, past the macro's maximum
+       transition, and about 133 ps of delay at SS against 43 ps. The
+       macro's arrival grows, FF hold on macro inputs (+5 ps in 1.0.1) is
+       lost, and the survivor memory passes 420 ps on clk_half. One buffer
+       drove both survivor pins in 1.0.1.
+     - high
+     - Each macro gate is sized to its pin's load like the leaf buffer
+       that it replaces (ICGx8DC in SLVT), one for each survivor pin,
+       placed where that buffer stood and fed from its leaf input. Hold is
+       repaired afterwards.
+     - sign-off ``clocks`` and ``electrical`` at every corner, which
+       include the ten macro clock pins; ``make clock-report`` with the
+       macro pins as sinks; sign-off ``slack`` (FF hold on macro inputs)
+   * - 20
+     - Gate windows that are not the macros' enables. The history reads and
+       writes at every frame event, overruns included, so a window of F and
+       F + 1 drops the overrun frames of the errors run, and 256 frames later
+       the banks return stale words (all ones from the all-ones start) and
+       records appear that the model lacks. The survivor write comes one
+       clk_half cycle after the add-compare-select step, so a window on the
+       steps loses the last row of subchannel 7.
+     - medium
+     - Each macro gate's enable is the net on the macro's own enable pin.
+       The span and template enables are qualified by the valid flip-flop
+       in the scan cycles.
+     - test=errors and test=subchannels on the RTL (``make bench``) and on
+       both netlists from three random starts and from all ones (sign-off
+       ``gatesim``)
+   * - 21
+     - Gating the template-word registers slows the accumulate loop. They
+       launch the add into the accumulators, the loop that closed at
+       +30.2 ps at SS, and a gate stage costs about 50 ps, for about
+       0.2 mW.
+     - medium
+     - The loop's registers stay on the free core tree. Every other gated
+       core branch is balanced against the free one.
+     - func setup at SS with the paths into the accumulators listed in the
+       run record *Release 1.1*; ``make clock-report``, which lists gated
+       and free core sinks apart
+   * - 22
+     - A stuck-high enable changes no output, and with the bench locked no
+       new test can catch it. Two such survivors in 1.0.1 left 28 of 30
+       against a bar of 26, so a few more fail the mutant check.
+     - medium
+     - Registers behind a bank gate keep their load enable, and each macro
+       gate uses its macro's enable net, so a stuck-high enable is neutral
+       in the mutant proof.
+     - sign-off ``mutants`` on the new RTL before layout, at the default
+       draw and at seed 7, with the gate mutants' verdicts in the
+       verification notes

@@ -57,16 +57,71 @@ sign-off also use.
 Mutants and coverage
 --------------------
 
-The sign-off's mutant check catches 28 of 30 mutants over all modules and
-20 of 20 in control logic, and the runs cover 100% of the RTL's lines and
-99.3% of its branches. These figures are from a run of ``signoff run
-signoff/cascabel_dfs.toml --only bench,coverage,mutants`` on 2026-12-24,
-with the RTL of commit 88d6cbd and the bench of release 1.0.1. The gate-level runs of the same bench passed on
-the release's synthesized and routed netlists (``--only gatesim``, 22 of 22
-items). The wrappers ``clock_delay`` and ``clock_mux`` are kept free of
+The sign-off's mutant check was run on the RTL of version 1.1 (commit
+05f41ce) before any layout, at the default draw and at seed 7, with
+``signoff run signoff/cascabel_dfs.toml --only mutants,coverage`` and
+``--only mutants --seed 7``. The bars are 26 of 30 over all modules and 14
+of 20 in control logic.
+
+=============  ================  ================  =========================
+Draw           All modules       Control logic     Proved equivalent
+=============  ================  ================  =========================
+default        27 of 30          20 of 20          3 and 3
+seed 7         26 of 30          17 of 20          1 and 0
+=============  ================  ================  =========================
+
+The runs cover 100% of the RTL's lines and 99.1% of its branches (431 of
+435). One of the four branches left is the implicit else of the reported
+residual's registers, whose clock gate opens only in their load cycle and
+in reset. The wrappers ``clock_delay`` and ``clock_mux`` are kept free of
 mutants, since only timing can judge a delay cell or the phase of a clock.
 
-Three mutants that survived version 1.0 are now caught:
+These mutants of the clock gates and the gated macros were drawn:
+
+=====  ====================================================  ===================
+Draw   Mutant                                                Verdict
+=====  ====================================================  ===================
+def.   test enable stuck at 1 at the reported residual's     proved equivalent
+       gate
+def.   history bank 2 gated clock stuck at 1 at the macro    caught, test=scan_mode
+def.   template write enable stuck at 1 at the macro         caught, test=subchannels
+def.   span A write data bit stuck at 1 at the macro         caught, test=subchannels
+def.   survivor write enable stuck at 1 at the macro         survived
+def.   staged energy load condition, slot test inverted      caught, test=scan_mode
+7      test enable stuck at 1 at the configuration gate      proved equivalent
+7      history bank 1 gated clock inverted at the macro      caught, test=scan_mode
+7      traceback gate enable stuck at 0                      caught, test=workload
+7      span B write enable inverted at the macro             caught, test=workload
+7      survivor write address bit 0 inverted at the macro    caught, test=workload
+7      template address bit 0 stuck at 1 at the macro        caught, test=workload
+=====  ====================================================  ===================
+
+The survivors are:
+
+=====  ========================================================  ==============================================
+Draw   Survivor                                                  Likely cause
+=====  ========================================================  ==============================================
+def.   first-step decision bit of state 29                       changes no output (proof below)
+def.   survivor memory write enable stuck at 1 at the macro pin  changes no output (proof below); the write
+                                                                 clock's gate still follows the true enable
+def.   bit 7 of the order-error snapshot stuck at 0              no run reaches 128 order errors; the locked
+                                                                 bench has no such case
+7      blanked bin 4 ignored in the residual                     no run leaves a residual above threshold on a
+                                                                 blanked bin 4
+7      bit 1 of a metric compare in the best-state search        the pair's metrics never differ only there
+7      first stage of the clk_fab reset synchronizer stuck at 1  the second stage still delays the release
+7      one branch metric bit of state 24                         no run's soft values reach that bit's weight
+7      slot end condition stuck at 0 (control)                   no run needs a freed slot again within its frames
+7      snapshot capture phase check stuck at 1 (control)         the counters it samples hold in the other phases
+7      ring snapshot condition stuck at 1 (control)              the ring copies the same held snapshot again
+=====  ========================================================  ==============================================
+
+Except for the two with proofs, the causes in the last column are inferred
+from each mutant's change and the bench's cases, and were neither traced in
+simulation nor proved. The bench is locked, so these stay listed as
+survivors.
+
+Three mutants that survived version 1.0 were caught in version 1.0.1 by then new checks of the bench:
 
 ========================================  ==================  ==============================================
 Mutant                                    Caught by           How
