@@ -386,4 +386,11 @@ clock-report-bad:
 	@grep -e 'six BUFx2' -e '^  clk_half ' -e 'watched' -e '^FAIL' $(CHECKS)/clock_report_bad.log
 	@grep -q '^  clk_half .*skew over' $(CHECKS)/clock_report_bad.log \
 		|| { echo "clock-report-bad: failed, but not on the skew of clk_half"; exit 1; }
+	@if CASE=tests/cases/clock_macro_delay.tcl CORNERS=SS MODES=func DATABASE=$(CLOCK_DB) \
+		CLOCK_REPORT_BUILD=$(CHECKS)/clock_report_macro_bad bash scripts/clock_report.sh > $(CHECKS)/clock_report_macro_bad.log 2>&1; then \
+		echo "clock-report-bad: the check passed a macro clock pin behind eight extra buffers"; exit 1; \
+	fi
+	@grep -e '8 BUFx2' -e '^  clk_core ' -e 'watched' -e '^FAIL' $(CHECKS)/clock_report_macro_bad.log
+	@grep -qE '^  clk_core .*(insertion|skew) over' $(CHECKS)/clock_report_macro_bad.log \
+		|| { echo "clock-report-bad: failed, but not on the insertion or skew of clk_core"; exit 1; }
 	@echo "clock-report-bad: failed as it must"

@@ -162,10 +162,155 @@ foreach clock $domains {
     }
 }
 
+# Find the macros and their clock pins. all_registers returns the macros whose
+# Liberty has checks on the clock pin, which leaves out the survivor memory's
+# write clock, so every macro clock pin is taken from the Liberty port instead.
+set expected_macro_pins 10
+set macro_domain [dict create]
+set macro_count 0
+set macro_pin_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getName] ni $macro_masters} continue
+    incr macro_count
+    set macro [string map {\\ {}} [$inst getName]]
+
+    # List the clock ports of its Liberty cell
+    set library_cell [get_property [get_cells [$inst getName]] liberty_cell]
+    set clock_ports {}
+    if {$library_cell ne ""} {
+        foreach port [get_lib_pins -quiet [get_name $library_cell]/*] {
+            if {[get_property $port is_clock]} {
+                lappend clock_ports [get_name $port]
+            }
+        }
+    }
+    set clock_ports [lsort -unique $clock_ports]
+    if {![llength $clock_ports]} {
+        show "clock_report: no clock pin found on macro $macro ([$master getName])"
+        incr failures
+        continue
+    }
+
+    # Take the register domain if known, else the latest domain at the pin
+    foreach port $clock_ports {
+        incr macro_pin_count
+        set name $macro/$port
+        set clock ""
+        if {[dict exists $domain_of $name]} {
+            set clock [dict get $domain_of $name]
+        } else {
+            set reaching [lmap item [get_property [get_pins $name] clocks] {get_name $item}]
+            foreach candidate $domains {
+                if {$candidate in $reaching} {
+                    set clock $candidate
+                }
+            }
+        }
+        if {$clock eq ""} {
+            show "clock_report: no clock reaches macro pin $name"
+            incr failures
+            continue
+        }
+        dict set macro_domain $name $clock
+    }
+}
+puts "clock_report: $macro_pin_count clock pins on $macro_count macros"
+if {$macro_pin_count != $expected_macro_pins} {
+    show "clock_report: $macro_pin_count macro clock pins found, $expected_macro_pins expected"
+    incr failures
+}
+
+# Add the macro pins to the register sinks
+set sink_domain $domain_of
+dict for {name clock} $macro_domain {
+    dict set sink_domain $name $clock
+}
+
+# Trace every clock gate output through buffers and inverters to its sinks.
+# The trace stops at the next clock gate, so a sink belongs to its nearest gate.
+set repeater [dict create]
+set gate_of [dict create]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gate_count
+    set gate [string map {\\ {}} [$inst getName]]
+    set output [$inst findITerm GCLK]
+    set nets {}
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+    }
+    set seen [dict create]
+    set reached 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach terminal [$net getITerms] {
+            if {![$terminal isInputSignal]} continue
+            set load [$terminal getInst]
+            set load_master [$load getMaster]
+
+            # Sort each master once: one signal input and one output is a buffer or an inverter
+            set master_name [$load_master getName]
+            if {![dict exists $repeater $master_name]} {
+                set inputs 0
+                set outputs 0
+                foreach port [$load_master getMTerms] {
+                    if {[$port getSigType] in {POWER GROUND}} continue
+                    switch [$port getIoType] {
+                        INPUT {incr inputs}
+                        OUTPUT {incr outputs}
+                    }
+                }
+                dict set repeater $master_name [expr {![$load_master isBlock] && ![$load_master isSequential]
+                    && $inputs == 1 && $outputs == 1}]
+            }
+
+            # Follow repeaters, record sinks and nested gates
+            if {[dict get $repeater $master_name]} {
+                foreach other [$load getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend nets [$other getNet]
+                    }
+                }
+                continue
+            }
+            set name "[string map {\\ {}} [$load getName]]/[[$terminal getMTerm] getName]"
+            if {[dict exists $sink_domain $name]} {
+                dict set gate_of $name $gate
+                incr reached
+            } elseif {[string match ICG* $master_name]} {
+                incr reached
+            }
+        }
+    }
+
+    # A gate without sinks points at a name that the trace did not match
+    if {!$reached} {
+        show "clock_report: no sink found behind clock gate $gate"
+        incr failures
+    }
+}
+puts "clock_report: [dict size $gate_of] sinks behind $gate_count clock gates"
+
+# Sort the sinks into free, gated and macro
+set kind_of [dict create]
+dict for {name clock} $sink_domain {
+    if {[dict exists $macro_domain $name]} {
+        dict set kind_of $name macro
+    } elseif {[dict exists $gate_of $name]} {
+        dict set kind_of $name gated
+    } else {
+        dict set kind_of $name free
+    }
+}
+
 # Read the rising clock arrival at every sink
 set arrival [dict create]
 set unread {}
-dict for {name clock} $domain_of {
+dict for {name clock} $sink_domain {
     set value [get_property [get_pins $name] arrival_max_rise]
     if {![string is double -strict $value]} {
         lappend unread $name
@@ -179,13 +324,16 @@ if {[llength $unread]} {
     exit 1
 }
 
-# Insertion delay and skew by domain
+# Insertion delay and skew by domain, then by kind of sink
 show [format "  %-9s %6s %10s %7s %8s %7s %8s" domain sinks "min ps" "max ps" limit "skew ps" limit]
+set free_middle [dict create]
 foreach clock $domains {
     set values {}
+    set by_kind {free {} gated {} macro {}}
     dict for {name value} $arrival {
-        if {[dict get $domain_of $name] eq $clock} {
+        if {[dict get $sink_domain $name] eq $clock} {
             lappend values $value
+            dict lappend by_kind [dict get $kind_of $name] $value
         }
     }
     if {![llength $values]} {
@@ -212,7 +360,48 @@ foreach clock $domains {
     }
     show [format "  %-9s %6d %10.1f %7.1f %8s %7.1f %8.1f%s" $clock [llength $values] $earliest $latest $limit \
         $skew $skew_limit_ps $verdict]
+
+    # Show each kind without a verdict
+    dict for {kind kind_values} $by_kind {
+        if {![llength $kind_values]} {
+            show [format "    %-7s %6d %10s %7s %8s %7s" $kind 0 - - "" -]
+            continue
+        }
+        set kind_values [lsort -real $kind_values]
+        set kind_earliest [lindex $kind_values 0]
+        set kind_latest [lindex $kind_values end]
+        show [format "    %-7s %6d %10.1f %7.1f %8s %7.1f" $kind [llength $kind_values] $kind_earliest $kind_latest "" \
+            [expr {$kind_latest - $kind_earliest}]]
+        if {$kind eq "free"} {
+            dict set free_middle $clock [expr {($kind_earliest + $kind_latest) / 2.0}]
+        }
+    }
 }
+
+# Place every macro clock pin against the middle of its domain's free registers
+show [format "  %-44s %-50s %-9s %10s %12s" "macro clock pin" gate domain "arrival ps" "to free ps"]
+foreach name [lsort [dict keys $macro_domain]] {
+    set clock [dict get $macro_domain $name]
+    set gate [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : "-"}]
+    set offset "-"
+    if {[dict exists $free_middle $clock]} {
+        set offset [format %+.1f [expr {[dict get $arrival $name] - [dict get $free_middle $clock]}]]
+    }
+    show [format "  %-44s %-50s %-9s %10.1f %12s" $name $gate $clock [dict get $arrival $name] $offset]
+}
+
+# List every sink with its kind and gate
+set sink_file $out_dir/sinks_${corner}_$mode.tsv
+set handle [open $sink_file w]
+puts $handle "# Generated by scripts/clock_report.tcl from $database, $corner $mode, parasitics $parasitics"
+puts $handle [join {pin domain kind gate arrival_ps} \t]
+foreach name [lsort [dict keys $sink_domain]] {
+    set gate [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : "-"}]
+    puts $handle [join [list $name [dict get $sink_domain $name] [dict get $kind_of $name] $gate \
+        [format %.1f [dict get $arrival $name]]] \t]
+}
+close $handle
+puts "clock_report: wrote $sink_file"
 
 proc clock_pin_of {pin} {
     global domain_of
@@ -383,8 +572,12 @@ if {[info exists watch_pin]} {
     set watched [lsearch -all -inline -exact -index 3 $worst $watch_pin]
     set watched [concat $watched [lsearch -all -inline -exact -index 2 $worst $watch_pin]]
     set watched [lsort -real -decreasing -index 0 $watched]
-    set largest [expr {[llength $watched] ? [format %.1f [lindex $watched 0 1]] : "none"}]
-    show "  watched $watch_pin: [llength $watched] pairs, largest difference $largest ps"
+    set largest [expr {[llength $watched] ? [format "%.1f ps" [lindex $watched 0 1]] : "none"}]
+    set watched_arrival "none"
+    if {[dict exists $arrival $watch_pin]} {
+        set watched_arrival [format "%.1f ps" [dict get $arrival $watch_pin]]
+    }
+    show "  watched $watch_pin: arrival $watched_arrival, [llength $watched] pairs, largest difference $largest"
 }
 
 # List the register pairs between asynchronous clocks from the netlist. Only
