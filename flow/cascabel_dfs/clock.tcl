@@ -39,22 +39,52 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $swapped root cells and clock gates swapped to $clock_flavour"
 
-# Hold the macros' clock pins back, to hang them on their register trees once these are built
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend macro_clocks [list $iterm [$net getName]]
-            $iterm disconnect
-        }
+# Sort the clock gates into macro gates, which drive one macro clock pin each, and clk_core's
+# register-bank gates. A macro gate takes the place of the leaf buffer that drove its pin, so it
+# gets a drive like that buffer's. A bank gate is copied onto each leaf that holds its registers
+# and drives at most one leaf cluster.
+set core_net [[$block findBTerm clk_core] getNet]
+set macro_gate_cell ICGx8DC_ASAP7_75t_[vt_tag $clock_flavour]
+set bank_gate_cell ICGx5_ASAP7_75t_[vt_tag $clock_flavour]
+set macro_gates {}
+set bank_gates {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![is_clock_gate [$inst getMaster]]} continue
+    set loads [net_loads [output_net $inst]]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        lappend macro_gates $inst
+        $inst swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    } elseif {[[$inst findITerm CLK] getNet] eq $core_net} {
+        lappend bank_gates $inst
+        $inst swapMaster [[ord::get_db] findMaster $bank_gate_cell]
     }
 }
-puts "clock tree: [llength $macro_clocks] macro clock pins held back"
+
+# Hold the macro gates back, to hang them on their register trees once these are built
+set macro_clocks {}
+foreach inst $macro_gates {
+    set iterm [$inst findITerm CLK]
+    lappend macro_clocks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "clock tree: [llength $macro_clocks] macro clock gates held back"
+
+# Hang the banks' registers on the clk_core pin, so that the core tree clusters them with the
+# free registers, and hold the bank gates back
+set bank_of_sink [dict create]
+set bank_sinks 0
+foreach inst $bank_gates {
+    foreach iterm [net_loads [output_net $inst]] {
+        dict set bank_of_sink [pin_name $iterm] $inst
+        $iterm disconnect
+        $iterm connect $core_net
+        incr bank_sinks
+    }
+    [$inst findITerm CLK] disconnect
+}
+puts "clock tree: [llength $bank_gates] register-bank gates held back, $bank_sinks registers on the core tree"
 
 # Hold back the dividers and shift delays, which join the clk_core pin once its tree is built
-set core_net [[$block findBTerm clk_core] getNet]
 set divider_pins {}
 foreach divided {half qtr} {
     foreach pin [list u_clock_reset.u_${divided}_divider/CLK u_clock_reset.u_${divided}_delay.u_cell_0/A] {
@@ -83,7 +113,7 @@ foreach divided {half qtr} {
 set tree_nets [list clk_core clk_half clk_qtr clk_fab clk_ring]
 set gate_index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {[is_clock_gate [$inst getMaster]]} {
+    if {[is_clock_gate [$inst getMaster]] && [lsearch -exact [concat $macro_gates $bank_gates] $inst] < 0} {
         set net [[$inst findITerm GCLK] getNet]
         $net rename clk_gated_$gate_index
         lappend tree_nets clk_gated_$gate_index
@@ -114,15 +144,18 @@ foreach root $tree_nets {
 }
 puts "clock tree: $moved leaf buffers moved to their sinks, $split wide leaves split"
 
-# Hang each macro on a buffer of its own beside the nearest leaf buffer of its register tree,
-# fed from that leaf's input, so that the macro sees the leaf's arrival and loads no leaf net
+# Balance branches to 15 ps, with delay buffers of about 20 ps
+set delay_buffer $clock_delay_buffer
+set delay_step_ps 20.0
+set balance_tolerance_ps 15.0
+
+# Hang each macro gate where the macro's leaf buffer stood, at its clock pin, fed from the input
+# of the nearest leaf buffer of its register tree, so that the macro sees the leaf's arrival
+# and loads no leaf net
 set domain_roots [dict create clk_core $core_net clk_half [dict get $mux_nets half] clk_qtr [dict get $mux_nets qtr]]
-set macro_pins [dict create]
-foreach entry $macro_clocks {
-    lassign $entry iterm domain
-    lassign [iterm_location $iterm] x y
+proc nearest_leaf_driver {root x y} {
     set best ""
-    foreach leaf [leaf_nets [dict get $domain_roots $domain]] {
+    foreach leaf [leaf_nets $root] {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [iterm_location $driver] leaf_x leaf_y
@@ -132,19 +165,83 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
+    return [list $best $best_distance]
+}
+foreach entry $macro_clocks {
+    lassign $entry inst domain
+    set pin [lindex [net_loads [output_net $inst]] 0]
+    lassign [iterm_location $pin] x y
+    lassign [nearest_leaf_driver [dict get $domain_roots $domain] $x $y] best best_distance
     set feed [[[$best getInst] findITerm A] getNet]
-    $iterm connect $feed
-    dict lappend macro_pins [[$iterm getInst] getName] [pin_name $iterm]
-    puts [format "clock tree: %s fed from %s, %.1f um from its leaf buffer" [pin_name $iterm] [$feed getName] \
-        [expr {$best_distance / double($dbu)}]]
+    [$inst findITerm CLK] connect $feed
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock tree: %s gated by %s, fed from %s, %.1f um from its leaf buffer" [pin_name $pin] \
+        [$inst getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Put a copy of the bank gate in place of each leaf buffer that drives its registers, fed from
+# the leaf's input, so that the bank's registers see about the leaf's arrival. A leaf buffer
+# left without sinks is removed.
+set gate_copies [dict create]
+set removed 0
+foreach leaf [leaf_nets $core_net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} continue
+    set buffer [$driver getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set groups [dict create]
+    foreach iterm [net_loads $leaf] {
+        set name [pin_name $iterm]
+        if {[dict exists $bank_of_sink $name]} {
+            dict lappend groups [dict get $bank_of_sink $name] $iterm
+        }
+    }
+    dict for {gate pins} $groups {
+        if {![dict exists $gate_copies $gate]} {
+            set copy $gate
+            set net [output_net $gate]
+        } else {
+            set base [string map {\\ {} [ _ ] _ . _} [$gate getName]]
+            set copy [odb::dbInst_create $block [$gate getMaster] ${base}_leaf[llength [dict get $gate_copies $gate]]]
+            foreach term {ENA SE} {
+                [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+            }
+            set net [odb::dbNet_create $block [$copy getName]_clock]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+        }
+        dict lappend gate_copies $gate $copy
+        [$copy findITerm CLK] connect $feed
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[$buffer getLocation]
+        $copy setPlacementStatus PLACED
+    }
+    if {![llength [net_loads $leaf]]} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+        incr removed
+    }
+}
+dict for {name gate} $bank_of_sink {
+    set driver [[[$block findITerm $name] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_gate [[$driver getInst] getMaster]]} {
+        error "clock tree: bank register $name of [$gate getName] left off its gate"
+    }
+}
+set bank_gates [concat {*}[dict values $gate_copies]]
+dict for {gate copies} $gate_copies {
+    puts [format "clock tree: %s on %d leaves" [$gate getName] [llength $copies]]
+}
+puts "clock tree: [llength $bank_gates] bank gates in all, $removed leaf buffers left without sinks removed"
 estimate_parasitics -placement
-dict for {name pins} $macro_pins {
-    lassign [iterm_location [$block findITerm [lindex $pins 0]]] x y
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name [string map {. _} $name]_clock -net_name [string map {. _} $name]_clock
-}
+set free_core_middle [lindex [arrival_span [tree_sinks $core_net 0 $root_cells]] 2]
+set bank_span [arrival_span [concat {*}[lmap gate $bank_gates {tree_sinks [output_net $gate]}]]]
+puts [format "clock tree: bank registers %.1f to %.1f ps, free core middle %.1f ps" {*}[lrange $bank_span 0 1] \
+    $free_core_middle]
 
 # Record the register trees' root buffers, then hang the dividers on the pin
 set tree_roots [dict create]
@@ -208,9 +305,12 @@ foreach divided {half qtr} {
 
 # Sinks of each branch and domain, leaving out the dividers and shift delays
 proc branch_sinks {branch} {
-    global core_net mux_nets gate_nets root_cells
+    global core_net mux_nets gate_nets root_cells bank_gates macro_clocks
     switch $branch {
         core {return [tree_sinks $core_net 1 $root_cells]}
+        core_free {return [tree_sinks $core_net 0 $root_cells]}
+        core_banks {return [concat {*}[lmap gate $bank_gates {tree_sinks [output_net $gate]}]]}
+        macros {return [concat {*}[lmap entry $macro_clocks {tree_sinks [output_net [lindex $entry 0]]}]]}
         half_registers {return [tree_sinks [dict get $mux_nets half] 0 $root_cells]}
         qtr_registers {return [tree_sinks [dict get $mux_nets qtr] 0 $root_cells]}
         half_gates {return [concat {*}[lmap net [dict get $gate_nets half] {tree_sinks $net}]]}
@@ -221,7 +321,7 @@ proc branch_sinks {branch} {
 }
 
 proc report_branches {label} {
-    foreach branch {core half half_registers half_gates qtr qtr_registers qtr_gates} {
+    foreach branch {core core_free core_banks macros half half_registers half_gates qtr qtr_registers qtr_gates} {
         lassign [arrival_span [branch_sinks $branch]] low high middle
         puts [format "clock tree: %-8s %-15s %6.1f to %6.1f ps, middle %6.1f, skew %5.1f" $label $branch \
             $low $high $middle [expr {$high - $low}]]
@@ -229,11 +329,8 @@ proc report_branches {label} {
 }
 
 # Delay a branch at its root pins until the middle of its arrivals reaches a target
-set delay_buffer $clock_delay_buffer
 # Balance the core to at most 335 ps, 15 ps inside its limit, for legalization, routing and the ECO
 set core_insertion_ps 335.0
-set delay_step_ps 20.0
-set balance_tolerance_ps 15.0
 proc delay_branch {branch load_pins target {ceiling ""}} {
     global delay_step_ps balance_tolerance_ps
     for {set round 0} {$round < 5} {incr round} {
@@ -291,6 +388,47 @@ foreach divided {half qtr} {
     delay_branch $divided [lmap iterm [net_loads [dict get $mux_nets $divided]] {pin_name $iterm}] $core_middle
 }
 report_branches balanced
+
+# Pad the core's early leaves toward its latest sink. Bank gates and macro gates on leaf inputs
+# load those nets unevenly, which spreads the core tree's arrivals, and the earliest core
+# registers meet the latest clk_half registers at the header hand-off.
+set core_latest [lindex [arrival_span [branch_sinks core]] 1]
+set leaf_floor_ps [expr {$core_latest - 40.0}]
+set leaf_drivers {}
+foreach leaf [leaf_nets $core_net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} continue
+    if {[llength [lmap iterm [net_loads $leaf] {expr {[[$iterm getInst] getName] in $root_cells ? 1 : [continue]}}]]} continue
+    lappend leaf_drivers [list [$driver getInst] A]
+}
+foreach gate [concat $bank_gates [lmap entry $macro_clocks {lindex $entry 0}]] {
+    if {[lsearch -exact [lmap entry $macro_clocks {lindex $entry 0}] $gate] >= 0
+            && [lindex [lsearch -inline -index 0 $macro_clocks $gate] 1] ne "clk_core"} continue
+    lappend leaf_drivers [list $gate CLK]
+}
+# Pad in rounds, since a delay buffer in front of a leaf adds 10 to 20 ps, whatever drives it
+set padded [dict create]
+set pad_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach entry $leaf_drivers {
+        lassign $entry inst pin
+        lassign [arrival_span [tree_sinks [output_net $inst]]] earliest latest
+        if {$earliest >= $leaf_floor_ps - 5.0} continue
+        set count [expr {max(1, int(round(($leaf_floor_ps - $earliest) / 20.0)))}]
+        set count [expr {min($count, int(floor(($core_latest - 5.0 - $latest) / 20.0)))}]
+        if {$count < 1} continue
+        insert_delay [list [pin_name [$inst findITerm $pin]]] $count delay_leaf
+        dict set padded [$inst getName] 1
+        incr added $count
+    }
+    estimate_parasitics -placement
+    incr pad_buffers $added
+    if {!$added} break
+}
+puts [format "clock tree: %d core leaves earlier than %.1f ps padded with %d delay buffers" [dict size $padded] \
+    $leaf_floor_ps $pad_buffers]
+report_branches padded
 
 # Legalize the root cells and the new buffers
 detailed_placement
