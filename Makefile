@@ -134,6 +134,7 @@ LIBERTY_VIEWS := $(foreach corner,SS FF,$(foreach side,late early,cascabel_dfs_f
 VIEW_FILES := cascabel_dfs.lef $(LIBERTY_VIEWS) cascabel_dfs_func_handoff.sdc cascabel_dfs_shift_handoff.sdc
 
 views:
+	@rm -f $(VIEWS)/views.sum
 	@for file in $(BUILD)/final.odb $(BUILD)/final.gds; do \
 		[ -f $$file ] || { echo "views: $$file is missing; make finish builds it"; exit 1; }; \
 	done
@@ -163,6 +164,22 @@ views:
 	grep -E '^(PASS|FAIL)' $(VIEWS)/crossing_report.txt
 	VIEWS=$(VIEWS) DATABASE=$(BUILD)/final.odb THREADS=$(THREADS) bash scripts/views_readback.sh \
 		2>&1 | tee $(VIEWS)/readback.log
+
+# Build the views only when the folder lacks a passed read-back of this final database and these scripts
+VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/final.gds $(FLOW_COMMON) flow/cascabel_dfs/views.tcl flow/lib/port_arcs.tcl \
+	scripts/views_liberty.py scripts/views_timing.tcl scripts/views_readback.sh scripts/views_lef.tcl scripts/views_gds.py \
+	scripts/handoff_sdc.tcl scripts/clock_report.sh scripts/clock_report.tcl scripts/crossing_report.py \
+	constraints/cascabel_dfs_func.sdc constraints/cascabel_dfs_shift.sdc
+
+.PHONY: views-current
+views-current:
+	@mkdir -p $(VIEWS)
+	@cat $(VIEW_INPUTS) | sha1sum > $(VIEWS)/views.sum.new
+	@if cmp -s $(VIEWS)/views.sum.new $(VIEWS)/views.sum && grep -q '^PASS views-readback' $(VIEWS)/readback.log; then \
+		rm $(VIEWS)/views.sum.new; echo "views: $(VIEWS) holds a passed read-back of these inputs"; \
+	else \
+		rm -f $(VIEWS)/views.sum; $(MAKE) views && mv $(VIEWS)/views.sum.new $(VIEWS)/views.sum; \
+	fi
 
 # Copy the LEF and Liberty views into views/, where they are committed, once their read-back has passed
 views-commit:
@@ -268,7 +285,7 @@ bench:
 function-signoff:
 	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
-test: model-test bench function-signoff ci-flow
+test: model-test bench gate-activity gate-activity-bad function-signoff ci-flow
 
 # Regenerate the IR-drop feed points from the power grid
 .PHONY: power-sources
@@ -284,7 +301,7 @@ RECORD ?=
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) views-current || status=1; \
 	signoff run signoff/cascabel_dfs.toml -D views=$(VIEWS) -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -299,7 +316,7 @@ CLOCK_DB ?= $(BUILD)/7_clock.odb
 CLOCK_SPEF_DIR ?=
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
-.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad \
+.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad power-cts \
 	gate-activity gate-activity-bad
 
 checks: reset-sim scan-sim cell-mix clock-report gate-activity
@@ -309,6 +326,11 @@ checks-bad: reset-sim-bad scan-sim-bad cell-mix-bad clock-report-bad gate-activi
 checks-copy:
 	mkdir -p $(CHECKS)/flow
 	cp $(BUILD)/6_place_detail.odb $(CHECKS)/flow/
+
+# Power on the clock-tree database, from the clock gates' shares in the specification
+power-cts: $(BUILD)/7_clock.odb
+	mkdir -p build/power_cts
+	DATABASE=$(BUILD)/7_clock.odb OUT=build/power_cts/power_cts.txt $(CHECK_OPENROAD) scripts/power_cts.tcl
 
 # Each clock gate's enabled share of the workload run against the specification's table
 gate-activity:

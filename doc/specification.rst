@@ -979,13 +979,20 @@ Root                  a BUFx8 SLVT beside the clk_core pin drives the dividers a
 Divided trunks        a BUFx16f SLVT after each scan clock mux drives that divided tree
 Register trees        leaf clusters of up to 25 sinks within 40 um, each gated net a tree
                       of its own
-Macros                each macro on a BUFx8 SLVT of its own beside the nearest leaf buffer
-                      of its register tree, fed from that leaf's input, so that the macro
-                      sees the leaf's arrival and loads no leaf net
+Macros                each macro clock pin behind its own gate, an ICGx8DC SLVT sized like
+                      the BUFx8 leaf buffer that it replaces, placed at the pin and fed from
+                      the input of the nearest leaf buffer of its register tree, so that the
+                      macro sees the leaf's arrival and loads no leaf net
+Register banks        the banks' registers are clustered with the free core registers, and
+                      a copy of their ICGx5 SLVT gate then takes the place of each leaf
+                      buffer that drives them, fed from the leaf's input; a leaf buffer left
+                      without sinks is removed
 Balance               the earlier of the gated and free branches of each divided clock is
                       delayed to the other, then the core tree is padded with LVT BUFx2
                       toward the middle of the divided trees' arrivals, and a divided tree
-                      still earlier is delayed to the core
+                      still earlier is delayed to the core. Finally every core leaf, free
+                      or gated, whose earliest sink is more than 40 ps ahead of the core's
+                      latest is padded in front of its driver.
 ====================  ===================================================================
 
 The padding of the core tree aims its latest sink at 335 ps with parasitics

@@ -12,6 +12,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair slew and capacitance on the nets that the clock stage loaded. The bank gates' copies
+# share their original's enable and test enable, and case analysis hides the scan enable tree
+# from repair_design in the functional mode.
+if {$mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 detailed_placement
