@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
 # where XOR and XNOR arcs that only the FF view has are dropped (runs, hold comparison).
 set eco_hold_margin_ps 7
 global_route -start_incremental
+
+# Repair slew on the scan enable tree as well, which case analysis hides in the functional
+# mode. The bank gates' copies hang on it, and its routed wires read longer than estimated.
+repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 
 # Free and legalize the changed cells
