@@ -316,7 +316,7 @@ CLOCK_DB ?= $(BUILD)/7_clock.odb
 CLOCK_SPEF_DIR ?=
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
-.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad power-cts \
+.PHONY: checks checks-bad checks-copy reset-sim reset-sim-bad scan-sim scan-sim-bad cell-mix cell-mix-bad power-cts path-report \
 	gate-activity gate-activity-bad
 
 checks: reset-sim scan-sim cell-mix clock-report gate-activity
@@ -326,6 +326,12 @@ checks-bad: reset-sim-bad scan-sim-bad cell-mix-bad clock-report-bad gate-activi
 checks-copy:
 	mkdir -p $(CHECKS)/flow
 	cp $(BUILD)/6_place_detail.odb $(CHECKS)/flow/
+
+# Worst setup and hold paths and the setup paths into the accumulators, SS, on the views' SPEF
+path-report:
+	mkdir -p build/path_report
+	OUT_DIR=build/path_report CORNER=SS SPEF=$(VIEWS)/cascabel_dfs_SS.spef DATABASE=$(BUILD)/final.odb \
+		OUTPUT=build/path_report/paths_SS.txt $(CHECK_OPENROAD) scripts/path_report.tcl | grep -E '^(PASS|FAIL)'
 
 # Power on the clock-tree database, from the clock gates' shares in the specification
 power-cts: $(BUILD)/7_clock.odb

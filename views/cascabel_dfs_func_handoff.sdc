@@ -7,11 +7,11 @@
 # (setup) and early (hold) arrival between the two pins, listed below in ps.
 #
 # clock     reference pin                                           from mean  SS late SS early  TT late TT early  FF late FF early
-# clk_core  u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK                    0.03     0.65    -0.67     0.39    -0.36     0.24    -0.29
-# clk_fab   u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK         0.01    -0.07     0.07     0.00     0.00     0.00     0.00
-# clk_ring  u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK         0.05     0.05     0.04     0.03     0.03    -0.08     0.03
-# clk_half  u_header_decoder.decoded_metric[6]$_DFFE_PP_/CLK             0.45    -0.64    -0.35    -0.11     0.08    -0.44    -0.57
-# clk_qtr   u_pulse_extractor.gen_bin[3].start[4]$_DFF_P_/CLK            2.14     2.13     1.73    -0.42    -0.28    -2.33    -1.42
+# clk_core  u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK           0.11    -0.52     0.71     1.68    -1.89     1.62    -1.56
+# clk_fab   rpt_tdata[18]$_SDFFE_PN0P_/CLK                               0.11    -0.14    -0.10     0.00     0.00     0.00     0.00
+# clk_ring  set_threshold[15]$_DFFE_PP_/CLK                              0.14     0.03    -0.23    -0.00     0.11     0.21     0.05
+# clk_half  u_header_decoder.decoded_metric[3]$_DFFE_PP_/CLK             0.82    -0.74     2.57     0.00     0.00     0.00     0.00
+# clk_qtr   u_report_stream.fetch[8]$_SDFFE_PN0P_/CLK                    1.64     0.00     0.00    -0.62    -0.55     0.68    -0.71
 
 # Cascabel-DFS functional mode constraints (ps, fF)
 
@@ -54,42 +54,42 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # West sample bus
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -max 580.0 [get_ports {smp_data* smp_valid smp_ant*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {smp_data* smp_valid smp_ant*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -max 580.0 [get_ports {smp_data* smp_valid smp_ant*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {smp_data* smp_valid smp_ant*}]
 
 # North header bus
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
 
 # East report stream
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK}] -max 1000.0 [get_ports rpt_tready]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports rpt_tready]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK}] -max 1000.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[18]$_SDFFE_PN0P_/CLK}] -max 1000.0 [get_ports rpt_tready]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[18]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports rpt_tready]
+set_output_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[18]$_SDFFE_PN0P_/CLK}] -max 1000.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[18]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
 
 # Scan inputs, which reach the scan flops' SI pins in every mode
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.u_bf2.d_im[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.decoded_metric[6]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.decoded_metric[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_pulse_extractor.gen_bin[3].start[4]$_DFF_P_/CLK}] -max 250.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_pulse_extractor.gen_bin[3].start[4]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK}] -max 250.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[1]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK}] -max 250.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_header_decoder.capture_buffer[905]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.decoded_metric[3]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.decoded_metric[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_report_stream.fetch[8]$_SDFFE_PN0P_/CLK}] -max 250.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_report_stream.fetch[8]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[18]$_SDFFE_PN0P_/CLK}] -max 250.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[18]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {set_threshold[15]$_DFFE_PP_/CLK}] -max 250.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {set_threshold[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
 
 # South register ring
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK}] -max 4000.0 [get_ports {ring_in* ring_in_valid}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK}] -max 4000.0 [get_ports {ring_out* ring_out_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.residual_frames[21]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {set_threshold[15]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports {ring_in* ring_in_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {set_threshold[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {set_threshold[15]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports {ring_out* ring_out_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {set_threshold[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_valid}]
 
 # Report FIFO, clk_qtr to clk_fab
 # Bound the Gray write pointer, the FIFO words and the flush handshake to one clk_fab period instead of cutting them, so a word has settled before its pointer is synchronized.
