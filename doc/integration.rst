@@ -4,8 +4,8 @@ Integration notes
 Cascabel-DFS is delivered to the baseband top as one hard ASAP7 block,
 ``cascabel_dfs``, placed once for each 5 GHz radio. Its ports and registers
 are specified in the interface description, and its internal plan in the
-specification. Figures on this page come from run E (commit 11fbeac) of the
-run record *Release 1.0*, unless a table names another source. The block's
+specification. Figures on this page come from run H (commit 4e8127e) of the
+run record *Release 1.1*, unless a table names another source. The block's
 sign-off verdict is given in the README.
 
 Outline and pins
@@ -64,19 +64,20 @@ The port budgets count from this mean.
 ==========  ==========  ==================  ==================  ===========  ===========
 Pin         Registers   SS                  FF                  Mean, SS     Mean, FF
 ==========  ==========  ==================  ==================  ===========  ===========
-clk_core    clk_core    265.6 to 294.5 ps   164.5 to 186.1 ps   259.3 ps     163.3 ps
-clk_core    clk_half    287.2 to 345.1 ps   185.6 to 221.5 ps   297.9 ps     193.1 ps
-clk_core    clk_qtr     282.5 to 317.5 ps   172.6 to 197.9 ps   278.9 ps     174.0 ps
-clk_fab     clk_fab     69.4 to 72.3 ps     42.5 to 45.2 ps     65.9 ps      41.0 ps
-clk_ring    clk_ring    96.1 to 102.4 ps    58.7 to 64.4 ps     92.9 ps      58.1 ps
+clk_core    clk_core    269.4 to 315.6 ps   171.3 to 214.5 ps   271.4 ps     172.8 ps
+clk_core    clk_half    272.9 to 332.0 ps   172.2 to 210.5 ps   285.5 ps     181.9 ps
+clk_core    clk_qtr     264.9 to 301.1 ps   163.9 to 188.4 ps   262.5 ps     165.1 ps
+clk_fab     clk_fab     69.4 to 72.1 ps     42.4 to 45.2 ps     65.6 ps      40.8 ps
+clk_ring    clk_ring    95.0 to 104.4 ps    58.2 to 66.9 ps     91.4 ps      57.3 ps
 ==========  ==========  ==================  ==================  ===========  ===========
 
 The figures are for the functional mode. The ranges come from the clock
-report that ``make views`` ran on the final database of run E with the
-views' SPEF, and the means from that run's sign-off. In shift mode the
+report that ``make views`` ran on the final database of run H with the
+views' SPEF, and the means from that run's sign-off. The clk_core ranges
+include the ten macro clock pins and the registers behind clock gates. In shift mode the
 divided clocks arrive up to 9 ps earlier at SS, because the matched delay
-chains stand in for the dividers. In run E, the registers at the clk_core
-ports lay within 12.9 ps of the mean at SS (the sign-off allows 44.6 ps).
+chains stand in for the dividers. In run H, the registers at the clk_core
+ports lay within 14.4 ps of the mean at SS (the sign-off allows 44.6 ps).
 
 Port budgets
 ------------
@@ -144,18 +145,19 @@ Crossings
 Paths among clk_core, clk_half and clk_qtr are timed as synchronous. The
 specification limits the clock arrival difference on every core-half and
 core-quarter path to 60 ps at SS and FF, and the crossing report of the
-views gives it for every register pair. In run E none of the 2,045 pairs
-exceeded 60 ps in any corner or mode. The worst pairs ran from the header
-decoder's request register on clk_core into its sequencer on clk_half,
-whose clock arrives later:
+views gives it for every register pair. In run H none of the 2,045 pairs
+exceeded 60 ps in any corner or mode. The worst pair in the functional mode
+runs from the mask engine's hit register on clk_core into the pulse
+extractor on clk_qtr, and in shift mode from the header capture buffer into
+the decoder:
 
 =========  ==========  ====================================
 Corner     Mode        Worst arrival difference
 =========  ==========  ====================================
-SS         func        32.6 ps
-FF         func        33.0 ps
-SS         shift       23.8 ps
-FF         shift       26.6 ps
+SS         func        36.0 ps
+FF         func        31.4 ps
+SS         shift       41.0 ps
+FF         shift       36.8 ps
 =========  ==========  ====================================
 
 The asynchronous crossings all lie inside the block. Their constraints bound
@@ -208,18 +210,36 @@ The specification allows a static drop of 3% on each rail, and the drops of
 the levels add. Of 0.63 V at SS, the block takes:
 
 =====  ===============  =====================  ==========================
-Rail   Block, run E     Limit                  Left to the levels above
+Rail   Block, run H     Limit                  Left to the levels above
 =====  ===============  =====================  ==========================
-VDD    2.37%, 15.0 mV   3%, 18.9 mV            0.63%, 3.9 mV
-VSS    1.77%, 11.1 mV   3%, 18.9 mV            1.23%, 7.8 mV
+VDD    1.03%, 6.5 mV    3%, 18.9 mV            1.97%, 12.4 mV
+VSS    1.04%, 6.6 mV    3%, 18.9 mV            1.96%, 12.3 mV
 =====  ===============  =====================  ==========================
 
-The worst points lie at span A (VDD) and span B (VSS), at the east edge.
+The worst points lie at span A (VDD) and at the south-west corner (VSS).
 
-On the bench's sustained workload (76.1 us) the block draws 58.4 mW at SS
-in run E. The macros take 43.0 mW of this, the sequential cells 8.6 mW, the
-clock tree 4.8 mW and the other logic 2.0 mW. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+On the bench's sustained workload (76.1 us) the block draws 30.99 mW at SS
+in run H, against the specification's 40 mW. Version 1.0.1 (commit b987dac)
+drew 58.41 mW on the same run.
+
+==========================  =========  ========
+Kind                        1.0.1, mW  1.1, mW
+==========================  =========  ========
+Macros, stated power        17.00      17.00
+Macros, Liberty power       26.03      2.06
+Flip-flops and latches      8.58       5.14
+Clock gates                 0.01       0.58
+Clock tree                  4.84       4.23
+Other logic                 1.96       1.98
+==========================  =========  ========
+
+The saving comes from clock gating. Each SRAM's clock stops in every cycle
+without chip enable, and 13 banks of registers that hold between their load
+cycles are gated too. The gates' enabled shares on the workload are in the
+specification's clock gate table, and a traffic mix that enables the
+memories more often draws more. The activity comes from a simulation
+without cell delays, so glitch power is left out, and the macros' own power
+rests on their views and the stated figures.
 
 Scan
 ----
@@ -243,7 +263,8 @@ Chain  Clock     Flip-flops    Polarity
 =====  ========  ============  ===============
 
 The lengths come from the scan shift simulation on the final database of
-run E. The divider flip-flops and the asynchronous flip-flops of the reset
+run H. In shift, ``scan_en`` opens every clock gate, so every scan
+flip-flop and macro sees every shift edge. The divider flip-flops and the asynchronous flip-flops of the reset
 synchronizers are on no chain.
 
 To shift, set ``scan_mode`` and ``scan_en`` high and run ``clk_core``,
@@ -279,9 +300,9 @@ into ``build/views/`` (``VIEWS=`` names another folder). It never rebuilds
 the database and stops when ``build/flow/final.odb`` or
 ``build/flow/final.gds`` is missing, so run ``make finish`` or ``make
 signoff`` first. ``make signoff`` builds the views itself before the
-sign-off runs. The committed views were built by ``make views`` at commit
-033c0cf on the final database of run E, which the flow rebuilds byte for
-byte.
+sign-off runs, unless ``build/views`` already holds a passed read-back of
+the same final database and view scripts. The committed views were built by
+``make views`` on the final database of run H.
 
 ===========  ==========================================  ==============================
 View         File                                        Use

@@ -1006,19 +1006,20 @@ extracted wires. Branches within 15 ps of their target get no delay buffer.
 Margins at sign-off
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 (run E of the run record *Release 1.0*) left the following
+Release 1.1 (run H of the run record *Release 1.1*) left the following
 margins against the limits of this specification. Clock figures come from
 the clock report on extracted wires, the rest from the sign-off.
 
 ===================================  ==========  ==========================
 Limit                                Value       Left at sign-off
 ===================================  ==========  ==========================
-Setup, SS                            0           +30.2 ps
-Hold, FF (worst corner)              0           +6.7 ps
-clk_core insertion, SS               350 ps      55 ps (latest sink 295 ps)
-clk_half and clk_qtr insertion, SS   420 ps      75 ps and 102 ps
-Skew in a domain                     80 ps       22 ps (clk_half, SS)
-Crossing arrival difference          60 ps       27 ps (33.0 ps, FF, func)
-Static IR drop, VDD and VSS          3%          0.63% and 1.23%
-SLVT share of cells                  35%         25.5 points (9.5%)
+Setup, SS                            0           +19.8 ps
+Hold, FF (worst corner)              0           +5.5 ps (shift)
+clk_core insertion, SS               350 ps      34 ps (latest sink 316 ps)
+clk_half and clk_qtr insertion, SS   420 ps      88 ps and 119 ps
+Skew in a domain                     80 ps       21 ps (clk_half, SS)
+Crossing arrival difference          60 ps       19 ps (41.0 ps, SS, shift)
+Static IR drop, VDD and VSS          3%          1.97% and 1.96%
+SLVT share of cells                  35%         25.1 points (9.9%)
+Power on the workload, SS            40 mW       9.0 mW (30.99 mW)
 ===================================  ==========  ==========================

@@ -194,6 +194,13 @@ reset-sim           four-state Icarus simulation; no control output unknown afte
 scan-sim            shift through each of the eight chains on the placed netlist
 cell-mix            SLVT share (35% at most) and utilization
 clock-report        insertion delay, skew and the per-crossing arrival report at SS
-                    and FF in both modes
+                    and FF in both modes, with the ten macro clock pins as sinks
+                    and free, gated and macro sinks listed apart
 check-floorplan     floorplan and scan targets on the placed database
+gate-activity       each clock gate's enabled share of the workload run against the
+                    specification's clock gate table (bad case: one gate held open)
 ==================  ================================================================
+
+Two more scripts are reports, not checks: ``make power-cts`` estimates the
+power on the clock-tree database, and ``make path-report`` lists the worst
+paths at SS on the extracted wires. Each fails when an input is missing.

@@ -92,3 +92,21 @@ both bad cases failed as they must (``make views-bad``, ``make
 handoff-sdc-bad``). Run F, ``make signoff RECORD=--record`` at commit
 b987dac with the rebuilt stages, and ``signoff run --release`` beside it
 ended ``SIGNOFF PASS`` (``release_1_0_1.rst``).
+
+For version 1.1, the clock-gated RTL of commit 05f41ce went through the flow
+with three clock stages. Figures are the sign-off's own where a run reached
+it, else the flow's (placement estimates at CTS, the clock report's skew on
+clk_core at SS func).
+
+===================================  ==================  ========  ========  ======  =============  =========
+Run                                  Stage reached       WNS (ps)  TNS (ns)  Hold    Skew, core     Power mW
+===================================  ==================  ========  ========  ======  =============  =========
+bank gates on trees of their own     clock tree          --        --        --      94.3 ps        --
+run G, gate copies at the leaves     sign-off            +17.3     0         +6.3    68.9 ps        30.61
+run H, early leaves padded           sign-off            +19.8     0         +5.5    38.6 ps        30.99
+===================================  ==================  ========  ========  ======  =============  =========
+
+Run G failed only ``electrical``, on the slew of the gate copies' test
+enables (up to 0.65 ns against 0.32 ns), and also missed the core-half
+arrival window at CTS by 2.6 ps. Run H is the release run of 1.1
+(``release_1_1.rst``).
