@@ -18,7 +18,7 @@ FLOW_COMMON := flow/cascabel_dfs/setup.tcl flow/lib/stage.tcl
 SYNTH_INPUTS = flow/synth.tcl flow/cascabel_dfs/setup.tcl $(BUILD)/synth_design.txt $(RTL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/floorplan.tcl flow/scan.tcl flow/lib/pins.tcl
 PDN_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/pdn.tcl
-PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/lib/pins.tcl \
+PLACE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/place.tcl flow/scan.tcl flow/lib/pins.tcl flow/lib/spares.tcl \
 	constraints/cascabel_dfs_func.sdc
 REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/repair.tcl constraints/cascabel_dfs_func.sdc
 CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl flow/lib/clock_tree.tcl constraints/cascabel_dfs_func.sdc
@@ -26,7 +26,7 @@ CLOCK_REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock_repair.tcl constra
 	constraints/cascabel_dfs_shift.sdc
 ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
 ECO_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/eco.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
-FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl
+FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl scripts/gds_clear_dates.py
 
 .PHONY: synth floorplan pdn place repair clock clock-repair route finish views views-commit views-bad eco picture picture-routed ci-flow flow-checks check-floorplan check-floorplan-bad \
 	early clean-flow FORCE
@@ -422,3 +422,27 @@ clock-report-bad:
 	@grep -qE '^  clk_core .*(insertion|skew) over' $(CHECKS)/clock_report_macro_bad.log \
 		|| { echo "clock-report-bad: failed, but not on the insertion or skew of clk_core"; exit 1; }
 	@echo "clock-report-bad: failed as it must"
+
+# Base layers of the final block against the release's record: tool versions, instance list and GDS
+.PHONY: base-check base-record base-check-bad
+BASE_RECORD ?= runs/base_release.txt
+
+base-check:
+	BASE_RECORD=$(BASE_RECORD) bash scripts/base_check.sh
+
+base-record:
+	WRITE=1 BASE_RECORD=$(BASE_RECORD) bash scripts/base_check.sh
+
+# A copy with one spare moved by one site must miss a record of this very build
+base-check-bad:
+	@mkdir -p build/base_bad
+	@WRITE=1 BASE_BUILD=build/base_bad/record BASE_RECORD=build/base_bad/record.txt bash scripts/base_check.sh > build/base_bad/record.log 2>&1 \
+		|| { echo "base-check-bad: could not record this build"; exit 1; }
+	@if CASE=tests/cases/base_spare_moved.tcl BASE_BUILD=build/base_bad/moved BASE_RECORD=build/base_bad/record.txt \
+		bash scripts/base_check.sh > build/base_bad/moved.log 2>&1; then \
+		echo "base-check-bad: the check passed a copy with a spare moved"; exit 1; \
+	fi
+	@grep -e '^base_case' -e '^[<>]' -e '^FAIL' build/base_bad/moved.log
+	@grep -q '^> instances_sha256' build/base_bad/moved.log \
+		|| { echo "base-check-bad: failed, but not on the instance checksum"; exit 1; }
+	@echo "base-check-bad: failed as it must"

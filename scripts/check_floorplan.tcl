@@ -329,9 +329,10 @@ for {set index 0} {$index < 8} {incr index} {
         [expr {$ends_ok ? "ends cleanly at scan_out\[$index\]" : "ends badly"}]]
 }
 
-# Every scan flop is on a chain, and no other flop is
+# Every scan flop is on a chain, and no other flop is. Spare flip-flops stay off the chains.
 set stray 0
 set excluded 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
@@ -339,10 +340,15 @@ foreach inst [$block getInsts] {
     }
     if {[[$inst getMaster] isSequential] && ![string match SDFH* $master] && ![[$inst getMaster] isBlock] \
             && ![string match ICG* $master]} {
-        incr excluded
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr excluded
+        }
     }
 }
-verdict scan/coverage [expr {$stray == 0}] "$stray scan flops off every chain, $excluded asynchronous flops left off"
+verdict scan/coverage [expr {$stray == 0}] \
+    "$stray scan flops off every chain, $excluded asynchronous flops and $spare_flops spare flip-flops left off"
 
 puts "$failures checks failed"
 exit [expr {$failures ? 1 : 0}]

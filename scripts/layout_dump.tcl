@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
         set group macro
     } elseif {[string match TAPCELL* [$master getName]]} {
         continue
+    } elseif {[string match spare_* [$inst getName]]} {
+        set group spare
     } elseif {[regexp {^u_([a-z_]+)\.} [$inst getName] -> unit]} {
         set group $unit
     } else {

@@ -8,6 +8,7 @@ colours = {
     "channelizer": 0x2f6fdf, "history": 0x1fa0a0, "header_decoder": 0xd0a020, "template_builder": 0x9040c0,
     "mask_engine": 0xd04040, "pulse_extractor": 0x40a040, "report_stream": 0x806020, "register_ring": 0xe07020,
     "status_bridge": 0xa0a0a0, "clock_reset": 0x000000, "top": 0x606060, "macro": 0x303030, "strap": 0xc03030,
+    "spare": 0xff00ff,
 }
 
 # Build a layout with one layer for each unit
@@ -28,7 +29,11 @@ with open(dump_file) as handle:
             outline = layout.layer(100, 0, "die")
             top.shapes(outline).insert(pya.Box(x0, y0, x1, y1))
             continue
-        top.shapes(layers.get(group, layers["top"])).insert(pya.Box(x0, y0, x1, y1))
+        box = pya.Box(x0, y0, x1, y1)
+        # Enlarge spare cells by 1 um so that their clusters show at this scale
+        if group == "spare":
+            box = box.enlarged(1000, 1000)
+        top.shapes(layers.get(group, layers["top"])).insert(box)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -44,7 +49,7 @@ for name, colour in colours.items():
     props.fill_color = colour
     props.frame_color = colour
     props.dither_pattern = 0
-    props.width = 0 if name != "macro" else 1
+    props.width = {"macro": 1, "spare": 2}.get(name, 0)
     view.insert_layer(view.end_layers(), props)
 props = pya.LayerPropertiesNode()
 props.source = "100/0"

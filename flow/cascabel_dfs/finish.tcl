@@ -51,4 +51,8 @@ exec klayout -zz -rd design_name=$design_name -rd in_def=$out_dir/final.def \
     -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$out_dir/final.gds \
     -rd tech_file=$lyt_file -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# Clear the write dates that the GDS writer stamps, so that a rebuild of the
+# same commit gives the same bytes
+exec python3 $root/scripts/gds_clear_dates.py $out_dir/final.gds >@ stdout 2>@ stderr
 puts "finish: wrote $out_dir/final.gds"

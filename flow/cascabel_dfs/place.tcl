@@ -3,12 +3,17 @@
 source flow/lib/stage.tcl
 source flow/lib/pins.tcl
 source flow/scan.tcl
+source flow/lib/spares.tcl
 load_stage 3_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Spread cells without the pins, then place the pins against them
 global_placement -skip_io -density $place_density
 place_interface_pins
+
+# Fix the spare clusters. The first placement only locates the accumulate loop,
+# which stays free of them, and the control logic, which gets twice as many.
+insert_spares
 
 # Place for timing with both corners loaded
 global_placement -timing_driven -density $place_density
