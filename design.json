@@ -91,7 +91,8 @@
       "+test=reset_ring",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=slot_reuse"
     ],
     "timescale": "1ns/1ps"
   },

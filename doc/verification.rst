@@ -17,8 +17,8 @@ You run everything that CI runs with ``make test``.
 Bench runs
 ----------
 
-The runs are the plusargs of ``design.json``. Together they take about 5 s
-of simulation.
+The runs are the plusargs of ``design.json``. Together the twelve take about
+5 s of simulation (4.8 s in the sign-off's bench check of version 1.2).
 
 =====================  =========================================================================
 Run                    What it covers
@@ -48,6 +48,11 @@ test=reset_ring, seed  the ring case from a second random start
 test=scan_mode         records counted in the func mode, then scan_mode high with scan_en low
                        and a core reset, which must clear RECORDS through clk_qtr edges taken
                        from the clk_core pin
+test=slot_reuse        66 headers 620 cycles apart, so that slot 0 ends and is written again
+                       three frames later, two headers that pass only with every branch metric
+                       bit into state 24, a packet that blanks bin 4 over a pulse and 200 order
+                       errors, then rst_ring_n inside a long rst_core_n, after which every status
+                       register must read zero
 =====================  =========================================================================
 
 Every reset in the bench lasts the minimum 40 ns. Random starts use
@@ -96,7 +101,7 @@ def.   staged energy load condition, slot test inverted      caught, test=scan_m
 7      template address bit 0 stuck at 1 at the macro        caught, test=workload
 =====  ====================================================  ===================
 
-The survivors are:
+The survivors of version 1.1 were:
 
 =====  ========================================================  ==============================================
 Draw   Survivor                                                  Likely cause
@@ -116,10 +121,10 @@ def.   bit 7 of the order-error snapshot stuck at 0              no run reaches 
 7      ring snapshot condition stuck at 1 (control)              the ring copies the same held snapshot again
 =====  ========================================================  ==============================================
 
-Except for the two with proofs, the causes in the last column are inferred
+Except for the two with proofs, the causes in the last column were inferred
 from each mutant's change and the bench's cases, and were neither traced in
-simulation nor proved. The bench is locked, so these stay listed as
-survivors.
+simulation nor proved. The bench was locked for version 1.1, so these stayed
+listed as survivors.
 
 Three mutants that survived version 1.0 were caught in version 1.0.1 by then new checks of the bench:
 
@@ -136,11 +141,13 @@ threshold snapshot capture condition      test=reset_ring     the holding regist
                                                               instead of the last snapshot
 ========================================  ==================  ==============================================
 
-The two that remain change no output, and the project's own proofs in
-``tests/proofs`` show it. You run them with ``bash tests/proofs/run.sh``,
-which writes ``tests/proofs/results.txt``. Each proof also has a bad task that
-must fail, and did. The ``survivor_rows`` proof takes about 31 minutes on one
-thread, so it runs outside CI.
+The two that remained in version 1.1, and one of those answered in version
+1.2, change no output, and the project's own proofs in ``tests/proofs`` show
+it. You run them with ``bash tests/proofs/run.sh``, which writes
+``tests/proofs/results.txt``. Each proof also has a bad task that must fail,
+and did. The ``survivor_rows`` proof takes about 20 minutes on one thread (1,287 s
+in the run that wrote the present ``results.txt``) and ``best_state_pair``
+about 8 minutes, so the proofs run outside CI.
 
 ========================================  ==============================================================
 Survivor                                  Proof
@@ -156,6 +163,19 @@ survivor memory write enable stuck at 1   ``survivor_rows``: no read meets a row
                                           would be one of the extra writes of an idle cycle (counting a
                                           write at the same edge), so every read returns what the real
                                           design stores.
+bit 1 of state 49's metric at the         ``best_state_pair``: the add-compare-select array drives the
+compare of states 48 and 49 in the        real search and a copy with that bit of the compare stuck at 0
+best-state search                         (k-induction, smtbmc with yices). While a subchannel's 24 steps
+                                          run, both copies give the same best metric and agree on whether
+                                          the best state is 0. Two invariants of the array, proved with
+                                          it, close the induction: a metric below 512 has the parity of
+                                          the soft values so far and of state bits 4 to 1 as its low bit,
+                                          and some metric stays below 512. The metrics of states 48 and 49
+                                          then differ by an even number, so the stuck bit can only turn a
+                                          tie between them. The traceback, L-SIG checks and reference
+                                          selection use nothing else, since a subchannel passes only from
+                                          state 0. The bad task clears bit 9 of state 1's metric at the
+                                          compare of states 0 and 1 instead, and fails at step 4.
 ========================================  ==============================================================
 
 The proofs run the traceback's gated registers on the ungated clk_half.
@@ -163,6 +183,86 @@ Every use of the registered row follows an enabled edge, and the state and
 bit registers load only in enabled cycles, so this changes none of what the
 proofs compare. The sign-off's own proof of these two mutants cuts out the
 macro and ran out of time, so it still lists them as survivors.
+
+Survivors of version 1.1 in version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 1.2 answers the eight survivors of version 1.1 with one more bench
+run, ``test=slot_reuse``, and one more proof, ``best_state_pair``. The RTL and
+the released runs with their cases are unchanged. The mutant check was run
+again on that RTL with these commands:
+
+.. code-block:: text
+
+   signoff run signoff/cascabel_dfs.toml --only mutants,coverage --out build/signoff/mutants_default -j 4
+   signoff run signoff/cascabel_dfs.toml --only mutants --seed 7 --out build/signoff/mutants_seed7 -j 4
+
+The draw did not move, so each mutant has the same number in
+``mutants/mutants.csv`` of the run before and after, and
+``mutants/runs/NUMBER.log.cmd`` repeats it. The last column gives the first
+error that the mutant's run printed (ring registers 0x09 SLOT_WRITES, 0x0A
+HEADERS_DROPPED, 0x0D ORDER_ERRORS).
+
+=====  ===  =================================  ==================  ===========================================
+Draw   No.  Survivor of version 1.1            Answer              Evidence
+=====  ===  =================================  ==================  ===========================================
+def.   14   bit 7 of the order-error snapshot  caught,             ``register 0d reads 00000048, 000000c8
+            stuck at 0                         test=slot_reuse     expected``
+7      7    blanked bin 4 ignored in the       caught,             ``record 001640409d804e17 received, none
+            residual                           test=slot_reuse     expected``
+7      18   bit 1 of state 49's metric at the  proved,             ``best_state_pair`` prove task PASS, bad
+            compare of states 48 and 49        best_state_pair     task FAIL (table above)
+7      24   first stage of the clk_fab reset   survives            moves only the first offer after
+            synchronizer stuck at 1                                rst_fab_n (below)
+7      28   bit 3 of the branch metric from    caught,             ``register 09 reads 0000003f, 00000041
+            state 49 into state 24 stuck at 0  test=slot_reuse     expected``
+7      95   slot end condition stuck at 0      caught,             ``register 09 reads 00000040, 00000041
+                                               test=slot_reuse     expected``
+7      97   snapshot capture phase check       survives            moves only the moment of a capture
+            stuck at 1                                             (below)
+7      108  ring snapshot condition stuck at   caught,             ``register 0a reads 00000001, 00000000
+            1                                  test=slot_reuse     expected``
+=====  ===  =================================  ==================  ===========================================
+
+The tallies with the new run, from the same two commands:
+
+=============  ================  ================  =========================
+Draw           All modules       Control logic     Proved equivalent
+=============  ================  ================  =========================
+default        28 of 30          20 of 20          3 and 3
+seed 7         28 of 30          19 of 20          1 and 0
+=============  ================  ================  =========================
+
+Coverage, from the default run, is unchanged: 100% of lines (1,032) and
+99.08% of branches (431 of 435), with the same four branches left.
+
+Two survivors of seed 7 remain. No check that the specification supports
+can catch either, and neither can be proved to change no output:
+
+- With the first stage of the clk_fab reset synchronizer stuck at 1, the
+  clk_fab domain leaves reset one clk_fab edge early. The report FIFO is empty
+  at that point in every case, because its writer flushes until its own
+  synchronizer sees the reset end, so the only change is that the first record
+  after rst_fab_n can be offered one clk_qtr period sooner. A copy of the bench
+  that printed every rise of ``rpt_tvalid`` (not part of the bench) saw this
+  once in the fourteen resets of rst_fab_n in ``test=reset_fab``, at clk_fab
+  edge 13 instead of 15. The interface description (Resets and first accesses) only
+  lets ``rpt_tvalid`` rise from edge 3, which both meet.
+- With the phase check stuck at 1, a snapshot is captured as soon as the
+  ring's acknowledge is seen, instead of in the next cycle that ends on a
+  clk_qtr edge, so up to three clk_core cycles earlier. In the RTL the clk_qtr
+  counters hold between their own edges, so every capture takes values that
+  the counters really held. A status read may return the old snapshot or the
+  new one (interface description, Where requests meet), and no ring read of
+  the twelve runs printed a different value with the mutant on.
+
+The sign-off's own analysis of both finds a sequence after which an output
+differs, so a proof that they change nothing cannot exist.
+
+The sign-off still lists the first-step decision bit and the survivor write
+enable at the default draw, and the compare bit at seed 7, as survivors,
+because its own proof of them did not finish. The proofs above answer all
+three.
 
 What is not simulated
 ---------------------

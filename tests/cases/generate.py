@@ -1202,6 +1202,148 @@ def close_call_header(epoch, rng, pair, first_cycle):
             return header
 
 
+def altered_decode(soft, state, bit):
+    # Decode one subchannel as the decoder does, but with one bit of the branch metric from
+    # the odd predecessor into one state cleared after the first step
+    coded = deinterleave(soft)
+    metrics = [0] + [512] * 63
+    rows = []
+    for t in range(1, 25):
+        v0, v1 = coded[2 * t - 2], coded[2 * t - 1]
+        following = []
+        row = 0
+        for target in range(64):
+            even = (target & 31) << 1
+            sums = []
+            for predecessor in (even, even + 1):
+                branch = branch_metric(EXPECTED[predecessor][target >> 5], v0, v1)
+                if t > 1 and target == state and predecessor == even + 1:
+                    branch &= ~(1 << bit)
+                sums.append(metrics[predecessor] + branch)
+            if sums[1] < sums[0]:
+                row |= 1 << target
+            following.append(min(sums))
+        metrics = following
+        rows.append(row)
+    best = min(range(64), key=lambda candidate: (metrics[candidate], candidate))
+    bits = [0] * 24
+    current = best
+    for t in range(24, 0, -1):
+        bits[t - 1] = current >> 5
+        current = ((current & 31) << 1) | ((rows[t - 1] >> current) & 1)
+    return best == 0 and sum(bits[:18]) % 2 == 0 and bits[4] == 0 and bits[3] == 1
+
+
+def branch_close_call_header(rng, first_cycle, age):
+    # A 20 MHz header on subchannel 0 that passes, and would fail with bit 3 of the branch metric
+    # from state 49 into state 24 cleared. The other subchannels carry L-SIGs with the reserved bit set.
+    others = [encode_soft(0b1011, rng.randrange(4096), rng, 0.0, reserved=1) for _ in range(7)]
+    while True:
+        rate_code = rng.choice(list(N_DBPS))
+        soft = encode_soft(rate_code, rng.randrange(4096), rng, rng.uniform(4.0, 9.0))
+        beats = header_beats([soft] + others)
+        if decode_header(beats) is not None and not altered_decode(soft, 24, 3):
+            return Header(first_cycle, first_cycle + 23, None, age, beats, None)
+
+
+def slot_reuse(seed):
+    case = Case("slot_reuse", seed, "slots freed at their end and written again, with close calls and held status")
+    rng = case.rng
+
+    # Headers 620 cycles apart, more than the decoder's busy time and its timing tolerance.
+    # Every packet but the first is long enough to outlast the run.
+    spacing = 620
+    cycles = []
+    cycle = frame_cycle(2, 40)
+    while len(cycles) < SLOTS + 2:
+        # Keep beat 0 clear of the frame boundaries
+        if not 12 <= cycle % FRAME <= FRAME - 30:
+            cycle += 40
+        cycles.append(cycle)
+        cycle += spacing
+    epoch = Epoch(rng, cycles[-1] // FRAME + 12)
+
+    # Order errors: 200 accepted samples with the next antenna's index, so that bit 7 is set
+    order_errors = 0
+    first_error = 100 * PER_FRAME
+    for index in range(first_error, first_error + 400):
+        lane = index % LANE_ANTENNAS
+        if lane < ANTENNAS:
+            epoch.antenna_override[index] = (lane + 1) % ANTENNAS
+            order_errors += 1
+
+    # The first packet is one symbol long, and its age puts its end, and so the freeing of
+    # slot 0, two frames or more from every slot write (estimated here, checked by the model)
+    write_frames = [(first + 23 + 485 - 15) // FRAME - 1 for first in cycles]
+    first_p0 = cycles[0] // FRAME
+    for first_age in range(214, 100, -1):
+        end_frame = first_p0 - first_age + 256 + 242
+        if end_frame < write_frames[-1] - 2 and all(abs(end_frame - frame) >= 2 for frame in write_frames):
+            break
+    else:
+        raise Redraw("slot_reuse")
+
+    headers = epoch.headers
+    blank_start = 20
+    for index, first in enumerate(cycles):
+        p0 = first // FRAME
+        rate_code = rng.choice(list(N_DBPS))
+        if index == 0:
+            headers.append(epoch.packet_header(rate_code, one_symbol(rate_code), 1, first, first_age))
+        elif index == 16:
+            # A packet on subchannel 5 whose head and training frames blank bin 4
+            headers.append(epoch.packet_header(rate_code, 4095, 1 << 5, first, p0 - blank_start))
+        elif index in (30, 40):
+            headers.append(branch_close_call_header(rng, first, 214))
+        elif index == 45:
+            # Noise on every subchannel, so that HEADERS_DROPPED holds a count
+            noise = [random_soft(rng) for _ in range(8)]
+            while decode_header(header_beats(noise)) is not None:
+                noise = [random_soft(rng) for _ in range(8)]
+            headers.append(Header(first, first + 23, None, 214, header_beats(noise), None))
+        else:
+            subchannel = (0, 1, 2, 3, 4, 7)[index % 6]
+            headers.append(epoch.packet_header(rate_code, 4095, 1 << subchannel, first, 214))
+
+    # A pulse on bin 4 in the blanked frames, and one before them that must be reported
+    epoch.add_pulse(blank_start + 2, 4, 4, 400)
+    epoch.add_pulse(12, 2, 4, 400)
+    result = epoch.run("slot_reuse")
+    kinds = [outcome.kind for outcome in result.header_outcomes]
+    assert kinds[45] == "drop_no_pass" and kinds.count("drop_no_pass") == 1, summary(kinds)
+    reused = [index for index, outcome in enumerate(result.header_outcomes) if outcome.slot == 0][1:]
+    assert result.counters["SLOT_WRITES"] == SLOTS + 1 and len(reused) == 1, summary(kinds)
+    assert result.counters["ORDER_ERRORS"] == order_errors and order_errors & 0x80
+    starts = [(record_fields(word)["start"], record_fields(word)["bin"]) for word in result.records]
+    assert starts == [(12, 4)], starts
+    print(f"  slot 0 ends in frame {end_frame} and takes header {reused[0]} in frame "
+          f"{result.header_outcomes[reused[0]].write_frame}")
+
+    begin(case, epoch, ns_after=200)
+    case.expect(result.records)
+    case.print("traffic")
+    close(case, epoch, result)
+    case.ring_read("FIFO_LOST", 0)
+
+    # rst_ring_n inside a long rst_core_n: every status register reads zero, since the core
+    # holds its last snapshot and sends no new one
+    case.print("held")
+    case.reset(CORE, ns=0)
+    case.wait_ns(200)
+    case.reset(RING)
+    case.ring_first()
+    case.wait_ns(300)
+    for name in ("SLOT_LATENCY", "SLOT_WRITES", "HEADERS_DROPPED", "RESIDUAL_FRAMES", "OVERRUNS", "ORDER_ERRORS",
+                 "RECORDS", "QUEUE_DROPS", "FIFO_LOST", "THRESHOLD_IN_EFFECT", "MARGIN_IN_EFFECT",
+                 "MAX_RUN_IN_EFFECT"):
+        case.ring_read(name, 0)
+    case.release(CORE)
+    case.wait_ns(600)
+    case.check_in_effect(DEFAULT)
+    case.ring_read("HEADERS_DROPPED", 0)
+    case.write()
+
+
 def sweep_epoch(rng):
     # Noise and a spread of one-frame pulses that keep records in the FIFO at frame 256 and on
     epoch = Epoch(rng, 272)
@@ -1291,6 +1433,7 @@ CASE_BUILDERS = {
     "reset_sweep": (reset_sweep, 801),
     "errors": (errors, 901),
     "scan_mode": (scan_mode, 1001),
+    "slot_reuse": (slot_reuse, 1101),
 }
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Survivor memory proofs
+# Mutant proofs
 set -uo pipefail
 cd "$(dirname "$0")"
 
@@ -13,12 +13,19 @@ status=0
 } > "$results"
 
 # run each task and keep its verdict
-for proof in traceback_last_row survivor_rows; do
+for proof in traceback_last_row survivor_rows best_state_pair; do
   for task in prove bad; do
     echo "proof $proof, task $task"
     log=$work/$proof.$task.log
     sby -f -d "$work/${proof}_$task" "$proof.sby" "$task" > "$log" 2>&1
     verdict=$(grep -o 'DONE ([A-Z]*' "$log" | tail -n 1 | cut -d'(' -f2)
+
+    # Yosys numbers the compare cells itself, so confirm that the mutated cell reads state 49
+    if [ "$proof" = best_state_pair ] && ! grep -q 'connect .A .metrics \[549:539\]' "$work/${proof}_$task/model/design.log"; then
+      echo "best_state_pair: cell \$96 is not the compare of states 48 and 49"
+      verdict=WRONGCELL
+    fi
+
     seconds=$(grep -o 'Elapsed clock time.*(\([0-9]*\))' "$log" | tail -n 1 | grep -o '([0-9]*)' | tr -d '()')
     expected=PASS
     [ "$task" = bad ] && expected=FAIL
