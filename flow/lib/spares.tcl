@@ -192,7 +192,7 @@ proc spare_cluster {id kind x y {search_um ""}} {
             error "spares: no master $master_name"
         }
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                 incr inputs
             }
         }
@@ -252,7 +252,7 @@ proc spare_cluster {id kind x y {search_um ""}} {
         if {[string match tie* $label]} continue
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             if {[$master isSequential]} {
                 lappend flop_pins $iterm
             } else {
@@ -440,6 +440,12 @@ proc insert_spares {} {
         set kind [expr {$fills % 2 ? "b" : "a"}]
         set id [format f%s%02d $kind $fills]
         set added [spare_cluster $id $kind {*}$point 10.0]
+
+        # Look farther around points inside the loop, where the nearest free rows
+        # can lie more than 10 um away
+        if {!$added} {
+            set added [spare_cluster $id $kind {*}$point 14.0]
+        }
         if {!$added} {
             puts [format "spares: no room for a cluster near (%.1f, %.1f), %.1f um from the nearest" {*}$point $worst]
             lset distances $worst_index 0
@@ -450,6 +456,14 @@ proc insert_spares {} {
         incr fills
         lassign [dict get $spare_clusters $id] cx cy
         set distances [lmap {x y} $samples distance $distances {expr {min($distance, hypot($cx - $x, $cy - $y))}}]
+
+        # Give up on a point that the new cluster leaves uncovered, so that it draws no more
+        set reach [lindex $distances $worst_index]
+        if {$reach > $spare_cover_um} {
+            puts [format "spares: (%.1f, %.1f) stays %.1f um from the nearest cluster" {*}$point $reach]
+            lset distances $worst_index 0
+            lappend uncovered $point
+        }
     }
     puts "spares: $fills clusters added to fill gaps"
 
