@@ -285,7 +285,7 @@ bench:
 function-signoff:
 	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
-test: model-test bench gate-activity gate-activity-bad function-signoff ci-flow
+test: model-test bench gate-activity gate-activity-bad function-signoff ci-flow spare-report spare-report-bad
 
 # Regenerate the IR-drop feed points from the power grid
 .PHONY: power-sources
@@ -302,6 +302,8 @@ RECORD ?=
 signoff: $(BUILD)/final.gds
 	status=0; \
 	$(MAKE) views-current || status=1; \
+	$(MAKE) spare-report SPARE_DB=$(BUILD)/final.odb SPARE_SPEF_DIR=$(VIEWS) || status=1; \
+	$(MAKE) base-check-bad || status=1; \
 	signoff run signoff/cascabel_dfs.toml -D views=$(VIEWS) -j 6 --out $(SIGNOFF_OUT) $(RECORD) | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -446,3 +448,34 @@ base-check-bad:
 	@grep -q '^> instances_sha256' build/base_bad/moved.log \
 		|| { echo "base-check-bad: failed, but not on the instance checksum"; exit 1; }
 	@echo "base-check-bad: failed as it must"
+
+# Spare cells by cluster, their ties and reach, and on a routed block the free clock leaves at SS and FF.
+# make test reads the placed block; make signoff passes the final one with its SPEF.
+SPARE_DB ?= $(BUILD)/4_place_global.odb
+SPARE_SPEF_DIR ?=
+SPARE_NAME = $(basename $(notdir $(SPARE_DB)))
+.PHONY: spare-report spare-report-bad
+spare-report: $(SPARE_DB)
+	@mkdir -p $(BUILD)/logs
+	DATABASE=$(SPARE_DB) SPEF_DIR=$(SPARE_SPEF_DIR) SPARE_REPORT_BUILD=$(BUILD)/spare_report_$(SPARE_NAME) \
+		THREADS=$(THREADS) bash scripts/spare_report.sh | tee $(BUILD)/logs/spare_report_$(SPARE_NAME).log
+
+# A spare input left open and the history channel without its clusters must each fail the report
+spare-report-bad: $(BUILD)/4_place_global.odb
+	@mkdir -p $(BUILD)/logs
+	@if CASE=tests/cases/spare_open_input.tcl DATABASE=$(BUILD)/4_place_global.odb \
+		SPARE_REPORT_BUILD=$(BUILD)/spare_report_open_input THREADS=$(THREADS) bash scripts/spare_report.sh \
+		> $(BUILD)/logs/spare_report_open_input.log 2>&1; then \
+		echo "spare-report-bad: the report passed a spare input left open"; exit 1; fi
+	@grep -e '^spare_report: case' -e 'inputs open' -e '^FAIL' $(BUILD)/logs/spare_report_open_input.log
+	@pin=$$(sed -n 's/^spare_report: case left \([^ ]*\) open.*/\1/p' $(BUILD)/logs/spare_report_open_input.log); \
+		[ -n "$$pin" ] && grep -qx "    $$pin" $(BUILD)/logs/spare_report_open_input.log \
+		|| { echo "spare-report-bad: failed, but not on the open input"; exit 1; }
+	@if CASE=tests/cases/spare_no_history_channel.tcl DATABASE=$(BUILD)/4_place_global.odb \
+		SPARE_REPORT_BUILD=$(BUILD)/spare_report_no_history_channel THREADS=$(THREADS) bash scripts/spare_report.sh \
+		> $(BUILD)/logs/spare_report_no_history_channel.log 2>&1; then \
+		echo "spare-report-bad: the report passed the history channel without its clusters"; exit 1; fi
+	@grep -e '^spare_report: case' -e 'worst cell' -e 'beyond' -e '^FAIL' $(BUILD)/logs/spare_report_no_history_channel.log
+	@grep -q '^FAIL spare-reach' $(BUILD)/logs/spare_report_no_history_channel.log \
+		|| { echo "spare-report-bad: failed, but not on the distance check"; exit 1; }
+	@echo "spare-report-bad: failed as it must"
