@@ -130,7 +130,7 @@ $(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/10_eco.odb
 # Hand-off views from the final database, one OpenROAD session a corner. The
 # target never rebuilds the database: it stops when the final stage is missing.
 VIEWS ?= build/views
-LIBERTY_VIEWS := $(foreach corner,SS FF,$(foreach side,late early,cascabel_dfs_func_$(corner)_$(side).lib))
+LIBERTY_VIEWS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach side,late early,cascabel_dfs_$(mode)_$(corner)_$(side).lib)))
 VIEW_FILES := cascabel_dfs.lef $(LIBERTY_VIEWS) cascabel_dfs_func_handoff.sdc cascabel_dfs_shift_handoff.sdc
 
 views:
@@ -140,16 +140,16 @@ views:
 	done
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/cascabel_dfs.gds
-	for corner in SS FF; do \
-		CORNER=$$corner MODE=func VIEWS_DIR=$(VIEWS) THREADS=$(THREADS) $(TIME) -o $(VIEWS)/views_$$corner.time \
-			$(OPENROAD) flow/cascabel_dfs/views.tcl > $(VIEWS)/views_$$corner.log \
-			|| { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
-		grep '^views:' $(VIEWS)/views_$$corner.log; \
-		echo "views $$corner: $$(cat $(VIEWS)/views_$$corner.time)"; \
-		python3 scripts/views_liberty.py $(VIEWS)/model/cascabel_dfs_func_$$corner.lib \
-			$(VIEWS)/model/cascabel_dfs_func_$$corner.tsv $(VIEWS)/cascabel_dfs_func_$${corner}_late.lib \
-			$(VIEWS)/cascabel_dfs_func_$${corner}_early.lib --library cascabel_dfs_func_$$corner || exit 1; \
-	done
+	for mode in func shift; do for corner in SS FF; do session=$${mode}_$$corner; \
+		CORNER=$$corner MODE=$$mode VIEWS_DIR=$(VIEWS) THREADS=$(THREADS) $(TIME) -o $(VIEWS)/views_$$session.time \
+			$(OPENROAD) flow/cascabel_dfs/views.tcl > $(VIEWS)/views_$$session.log \
+			|| { tail -5 $(VIEWS)/views_$$session.log; exit 1; }; \
+		grep '^views:' $(VIEWS)/views_$$session.log; \
+		echo "views $$session: $$(cat $(VIEWS)/views_$$session.time)"; \
+		python3 scripts/views_liberty.py $(VIEWS)/model/cascabel_dfs_$$session.lib $(VIEWS)/model/cascabel_dfs_$$session.tsv \
+			$(VIEWS)/cascabel_dfs_$${session}_late.lib $(VIEWS)/cascabel_dfs_$${session}_early.lib \
+			--library cascabel_dfs_$$session || exit 1; \
+	done; done
 	for mode in func shift; do \
 		MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) OUTPUT=$(VIEWS)/cascabel_dfs_$${mode}_handoff.sdc \
 			WORK=$(VIEWS)/handoff_sdc THREADS=3 $(TIME) -o $(VIEWS)/handoff_sdc_$$mode.time \
@@ -189,15 +189,16 @@ views-commit:
 	rm -f views/*.lib views/*.sdc
 	cd $(VIEWS) && cp $(VIEW_FILES) $(CURDIR)/views/
 
-# The read-back on a LEF without hdr_valid and with the late SS view in place of the early one; it must fail on both
+# The read-back on a LEF without hdr_valid and with the late SS view of each mode read as the early one; it must fail on all three
 VIEWS_BAD := $(VIEWS)/bad
 
 views-bad:
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/^  PIN hdr_valid$$/ {skip = 1} !skip {print} /^  END hdr_valid$$/ {skip = 0}' \
 		$(VIEWS)/cascabel_dfs.lef > $(VIEWS_BAD)/cascabel_dfs.lef
-	@echo "views-bad: hdr_valid removed from the LEF, the late SS view read as the early one"
-	@if VIEWS=$(VIEWS) LEF=$(VIEWS_BAD)/cascabel_dfs.lef EARLY_SS=$(VIEWS)/cascabel_dfs_func_SS_late.lib CORNERS=SS \
+	@echo "views-bad: hdr_valid removed from the LEF, the late SS view of each mode read as the early one"
+	@if VIEWS=$(VIEWS) LEF=$(VIEWS_BAD)/cascabel_dfs.lef EARLY_FUNC_SS=$(VIEWS)/cascabel_dfs_func_SS_late.lib \
+		EARLY_SHIFT_SS=$(VIEWS)/cascabel_dfs_shift_SS_late.lib MODES="func shift" CORNERS=SS \
 		PARTS="lef timing" READBACK_BUILD=$(VIEWS_BAD)/readback DATABASE=$(BUILD)/final.odb THREADS=$(THREADS) \
 		bash scripts/views_readback.sh > $(VIEWS_BAD)/readback.log 2>&1; then \
 		echo "views-bad: the read-back passed the damaged views"; exit 1; \
@@ -205,7 +206,8 @@ views-bad:
 	@grep -e '^FAIL' $(VIEWS_BAD)/readback.log | head -8
 	@grep -q '^FAIL lef-pins: .*missing {hdr_valid}' $(VIEWS_BAD)/readback.log \
 		&& grep -q '^FAIL liberty-func_SS: early rpt_' $(VIEWS_BAD)/readback.log \
-		|| { echo "views-bad: failed, but not on the missing pin and the early clock-to-output"; exit 1; }
+		&& grep -q '^FAIL liberty-shift_SS: early ' $(VIEWS_BAD)/readback.log \
+		|| { echo "views-bad: failed, but not on the missing pin and the early clock-to-output of both modes"; exit 1; }
 	@echo "views-bad: failed as it must"
 
 # The hand-off SDC against the sign-off's own worst slacks, which make signoff runs after the sign-off

@@ -273,6 +273,8 @@ To shift, set ``scan_mode`` and ``scan_en`` high and run ``clk_core``,
 constraints time every clock at 10 ns with 300 ps of setup and 8 ps of hold
 uncertainty. ``scan_en`` is left free in them, so the capture cycle is timed
 as well as the shift. ``scan_out`` is held low while ``scan_mode`` is low.
+The shift views (see Views) let you time these pins at the top without the
+block's netlist.
 
 Estimates
 ---------
@@ -313,11 +315,16 @@ Liberty      ``cascabel_dfs_func_SS_late.lib``,          top-level timing in the
              ``cascabel_dfs_func_SS_early.lib``,         functional mode, a late and an
              ``cascabel_dfs_func_FF_late.lib``,          early view for each corner
              ``cascabel_dfs_func_FF_early.lib``
+Liberty,     ``cascabel_dfs_shift_SS_late.lib``,         top-level timing of scan in the
+shift        ``cascabel_dfs_shift_SS_early.lib``,        shift mode, a late and an early
+             ``cascabel_dfs_shift_FF_late.lib``,         view for each corner
+             ``cascabel_dfs_shift_FF_early.lib``
 Netlist      ``cascabel_dfs.v``                          gate-level simulation, LVS
 SPEF         ``cascabel_dfs_SS.spef``,                   flat timing of the top
              ``cascabel_dfs_FF.spef``
-SDC          ``cascabel_dfs_func_handoff.sdc``,          the block's constraints by
-             ``cascabel_dfs_shift_handoff.sdc``          mode, every value resolved
+SDC          ``cascabel_dfs_func_SS_handoff.sdc``, the   the block's constraints by
+             same for TT and FF, and for ``shift``       mode and corner, every value
+                                                         resolved
 Crossings    ``crossing_report.txt``                     clock arrivals on every
                                                          core-half and core-quarter
                                                          pair, and the asynchronous
@@ -346,24 +353,109 @@ for example ``set_timing_derate -cell_delay -early 1.0 [get_cells u_dfs]``
 and the same with ``-late``, and derate your own cells and wires as usual.
 A clock-to-output table holds the measured delay at the constraints' load
 of 5 fF, and follows the output driver's own table at other loads, scaled
-by the derate.
+by the derate. The timer adds the pin's own capacitance (the block's net to
+the pin) to your load, so the measured delay stands where the table reads
+5 fF plus that capacitance.
 
-Each view is written in a session with only its own corner loaded, so that
-the fast view keeps the fast delays. OpenSTA's ``write_timing_model`` gives
-the arcs and their load tables, and ``scripts/views_liberty.py`` then puts
-the measured figures into them. The clock tree arcs give the block's
-earliest and latest clock arrival at its registers and macros, derated.
-The chains of the divided clocks enter the model at ``scan_in[4]``
-(clk_half) and ``scan_in[5]`` (clk_qtr). Their arcs are related to
-``clk_core``, their source, because a divided clock reaches no pin, and
-they hold at the clk_core period, as in the block's own timing. The reset
-pins have setup arcs only. Under their ``set_max_delay
--ignore_clock_latency`` bounds these hold the data delay and the recovery
-time, so your clock latency at the pin does not belong in their check.
+Each view is written in a session of its own mode and corner, with only
+that corner's Liberty loaded, so that the fast view keeps the fast delays.
+OpenSTA's ``write_timing_model`` gives the arcs and their load tables, and
+``scripts/views_liberty.py`` then puts the measured figures into them. The
+clock tree arcs give the block's earliest and latest clock arrival at its
+registers and macros, derated. Every input arc is measured from a clock
+edge at the block's pin. The chains of the divided clocks enter the model
+at ``scan_in[4]`` (clk_half) and ``scan_in[5]`` (clk_qtr). Their arcs are
+related to ``clk_core``, their source, because a divided clock reaches no
+pin, so they include the divider and its tree, and they hold at the
+clk_core period. The reset pins have setup arcs only. Under their
+``set_max_delay -ignore_clock_latency`` bounds these hold the data delay
+and the recovery time, so your clock latency at the pin does not belong in
+their check.
 Bound the reset paths at the top as the hand-off SDC does.
 
-There is no Liberty view of the shift mode. Time the scan ports at the top
-flat, with the netlist, the SPEF and the shift mode's hand-off SDC.
+The views of release 1.1 timed the inputs of the divided chains from an
+edge of clk_half or clk_qtr, which starts after the divider. Their hold arcs
+were short by the divider's delay and their setup arcs long by the same
+amount. On the spare-cell database of commit ddf09f1 the hold arcs of
+``scan_in[4]`` and ``scan_in[5]`` are 93 to 111 ps larger than in 1.1 at SS
+and 56 to 69 ps larger at FF, and their setup arcs 81 to 90 ps and 50 to
+56 ps smaller. The 1.1 views also measured the clock-to-output without the
+extracted wire from the output buffer to the pin. The other arcs moved with
+the new placement, by at most 59 ps (setup of ``hdr_data[28]``) and on
+clock-to-output by at most 29 ps.
+
+Shift views
+~~~~~~~~~~~
+
+The shift views let you time scan at the top without the block's netlist.
+They are written from the block's shift constraints, with ``scan_mode``
+high and ``scan_en`` free, so every arc covers both the shift and the
+capture cycle. Read them in a timing session of the shift mode:
+
+- Read ``cascabel_dfs_shift_SS_late.lib`` as the maximum and
+  ``cascabel_dfs_shift_SS_early.lib`` as the minimum library, or the two FF
+  views, and set the block's instance to a derate of 1.0, as for the
+  functional views.
+- Use your own shift constraints. Run ``clk_core``, ``clk_fab`` and
+  ``clk_ring`` at 100 MHz, propagated through your tree to the block's
+  pins, and hold ``scan_mode`` high. The views have no arc from
+  ``scan_mode`` and are valid only while it is high.
+- Leave ``scan_en`` free, so that you time the capture cycle as well as the
+  shift, as the block's sign-off does.
+- Constrain your own side of ``scan_in``, ``scan_out`` and ``scan_en``
+  with your scan controller's or tester's timing. The block's shift
+  hand-off SDC is not read with the views. The block's exceptions are
+  already in the arcs, and its scan budgets are those of the table under
+  Port budgets.
+
+The libraries are named ``cascabel_dfs_shift_SS_late`` and so on, apart
+from the functional ones, but the cell is ``cascabel_dfs`` in both modes.
+Read the views of one mode in a session, and time the functional and the
+shift mode in sessions of their own.
+
+======================================  ===============================  ====================
+Ports                                   Related pin                      Arcs
+======================================  ===============================  ====================
+``scan_in[0]`` to ``scan_in[5]``        ``clk_core``                     setup, hold
+``scan_in[6]``                          ``clk_fab``                      setup, hold
+``scan_in[7]``                          ``clk_ring``                     setup, hold
+``scan_out[0]`` to ``scan_out[5]``      ``clk_core``                     clock-to-output
+``scan_out[6]``                         ``clk_fab``                      clock-to-output
+``scan_out[7]``                         ``clk_ring``                     clock-to-output
+``scan_en``                             ``clk_core``, ``clk_fab``,       setup, hold
+                                        ``clk_ring``
+``scan_mode``                           none
+other ports                             as in the functional views       as in the functional
+                                                                         views
+======================================  ===============================  ====================
+
+In shift the ``clk_core`` pin clocks the clk_half and clk_qtr registers
+through the scan clock muxes. Chains 4 and 5 are therefore related to
+``clk_core``, and so is the part of ``scan_en`` that reaches those
+registers. ``scan_en`` reaches every domain, so it has a setup and a hold
+arc to each clock pin, each the worst over the registers that the pin
+clocks. For the same reason the clock tree arcs of ``clk_core`` cover the
+clk_half and clk_qtr registers in the shift views (17.1 to 315.1 ps on the
+rising edge at SS), while in the functional views those registers lie
+behind the dividers and the arcs cover the clk_core registers only (17.1
+to 289.2 ps). The arcs of the ports outside scan are equal in both modes.
+Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to 10 ps, because
+the matched delay stands in for the divider in shift.
+
+The largest figures at the scan pins, and the smallest early
+clock-to-output, from ``make views`` on the spare-cell database of commit
+ddf09f1:
+
+======================================  =================================  =================================
+Figure                                  SS                                 FF
+======================================  =================================  =================================
+``scan_in`` setup                       77.6 ps (``scan_in[6]``)           35.7 ps (``scan_in[6]``)
+``scan_in`` hold                        207.1 ps (``scan_in[4]``)          131.5 ps (``scan_in[5]``)
+``scan_en`` setup (``clk_core``)        1,494.8 ps                         995.9 ps
+``scan_en`` hold (``clk_core``)         155.6 ps                           114.0 ps
+``scan_out`` late                       606.1 ps (``scan_out[3]``)         363.9 ps (``scan_out[4]``)
+``scan_out`` early, smallest            276.0 ps (``scan_out[7]``)         154.9 ps (``scan_out[7]``)
+======================================  =================================  =================================
 
 Netlist, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
@@ -372,61 +464,117 @@ The kit has one extraction deck, so both SPEF files hold the same
 parasitics under their corner's name. The netlist leaves out the fillers
 and taps.
 
-The hand-off SDC of each mode reads in your own timing session as it
-stands. ``scripts/handoff_sdc.tcl`` writes it from the block's constraints
-in timing sessions on the final database, with every value resolved and
-the constraints' comments kept, so each exception keeps its reason. It
-sources no file and uses no procedure, variable or loop. Each port delay
-counts from a named register clock pin (``-reference_pin``). That pin is
-the register whose clock arrival lies nearest the mean of its clock's
-registers at SS, TT and FF together, so one file serves every corner. The
-block's sign-off picks the nearest pin at each corner on its own, and the
-file's header lists, for each clock, how far the late and early arrival of
-the chosen pin lie from that corner's pin. Port paths can move against the
-block's figures by those amounts, at most 0.67 ps on clk_core and 2.33 ps
-on clk_qtr in the committed views.
+The hand-off SDC holds the block's constraints of one mode at one corner,
+and it reads in your own timing session as it stands. There is one file
+for each mode (``func``, ``shift``) and corner (SS, TT, FF), named
+``cascabel_dfs_<mode>_<corner>_handoff.sdc``. Read the file of the mode and
+corner that a session times, in a session with only that corner loaded, as
+the block's sign-off does. TT uses the SS parasitics.
+
+``scripts/handoff_sdc.tcl`` writes the files from the block's constraints
+in one timing session a corner on the final database, with every value
+resolved and the constraints' comments kept, so each exception keeps its
+reason. A file sources nothing and uses no procedure, variable or loop.
+Each port delay counts from a named register clock pin
+(``-reference_pin``). At each corner the block's sign-off takes the
+register whose clock arrival, midway between early and late, lies nearest
+the mean of its clock's registers. A port path timed from another pin moves
+against the block's figures by the difference between the two pins in late
+arrival (setup) or early arrival (hold).
+
+The script ranks every register of a clock by its largest late or early
+difference from the sign-off's pin at SS, TT and FF. It writes one file per
+mode when the best pin of every clock stays within 1 ps at all three
+corners, and one file per mode and corner otherwise. On the final database
+of run H no single pin stays within 1 ps on clk_core or clk_half, so each
+corner has a file of its own, whose pins are the sign-off's own and differ
+from them by 0.00 ps. Each file's header gives the ranking, the pins chosen
+and their measured differences.
+
+========  =================================================  ===============
+Clock     Best single register over SS, TT and FF            Largest
+                                                             difference (ps)
+========  =================================================  ===============
+clk_core  ``delayed_energy[247]``                            1.73
+clk_half  ``u_header_decoder.u_traceback.survivor_row[19]``  2.51
+clk_qtr   ``u_report_stream.fetch[8]``                       0.71
+clk_ring  ``u_register_ring.records[8]``                     0.22
+clk_fab   ``rpt_tdata[18]``                                  0.14
+========  =================================================  ===============
 
 ``make handoff-sdc-check``, which ``make signoff`` runs after the sign-off,
-times the netlist, the SPEF and each hand-off SDC in OpenSTA for each mode
-and corner, with TT on the SS parasitics. The worst setup and hold slacks
-must lie within 1 ps of the sign-off's own figures. ``make
-handoff-sdc-bad`` drops the report FIFO's clk_qtr to clk_fab bound and must
-fail on the functional setup slack. The read-back compares worst slacks
-only, so an exception whose loss leaves every worst path alone goes unseen
-by it. Dropping the same crossing's hold false path is such a case, since
-its hold slack at FF stays near 145 ps.
+reads the files back for each mode and corner on the netlist and the SPEF.
+Timed in OpenSTA with the hand-off SDC, the worst setup and hold slacks
+must lie within 1 ps of the sign-off's figures. The same netlist and SPEF
+are then timed with the block's own constraints, and the worst setup and
+hold slack of every launch and capture clock pair and of every port group
+is compared between the two sessions, each row within 1 ps. A row with
+paths on one side only is a miss. A clock pair holds the paths between the
+block's registers, macros and clock gates. A port group holds the paths
+from the inputs, or to the outputs, of one name prefix (``smp_``,
+``hdr_``, ``rpt_``, ``ring_``, ``scan_`` and ``rst_``, each direction a
+group). The block's own constraints are timed in OpenROAD, on the netlist
+linked with the LEF views. Their arrival helper leaves the macros out of
+the mean clock arrival only when it finds them in a database, as in the
+sign-off. Plain OpenSTA counts the nine macro clock pins and takes another
+clk_core pin, which moved the hold slack at SS by 1.36 ps in a trial.
+
+On run H's final database the read-back gave:
+
+=====================  ======  =================================
+Comparison             Rows    Largest difference (ps)
+=====================  ======  =================================
+Worst slacks           12      0.000
+Pairs and port groups  408     0.000 (180 rows without paths on
+                               either side)
+=====================  ======  =================================
+
+``make handoff-sdc-bad`` runs the read-back on two damaged copies of the
+files, and each must fail. Without the report FIFO's clk_qtr to clk_fab
+bound, the functional setup slack at SS drops by 489 ps, and the clk_qtr
+to clk_fab setup row fails in both modes. Without the same crossing's hold
+false path, the crossing's hold slack at FF is 139 ps, so every worst slack
+stays as it was. Only the clk_qtr to clk_fab hold row fails then, in both
+modes and at every corner, with paths on the hand-off side only.
 
 Read-back
 ~~~~~~~~~
 
 ``make views`` ends by reading the views back. The LEF is compared with the
 database (size, pins and their sides, supply pins, obstructions), and the
-GDS with the netlist. For each corner, a wrapper links the model with the
-late view as maximum and the early view as minimum library, as the top
-will, and every setup, hold and clock-to-output arc is timed on both edges
-from clocks at the pins. Each figure is compared with the same figure of
-the netlist and SPEF views timed with the block's derates, and the clock
-tree arcs with the block's latency report, all within 3 ps. The last line
-is ``PASS views-readback``. ``make views-bad`` runs the read-back on a LEF
-without ``hdr_valid`` and with the late SS view in place of the early one,
-and must fail on both. ``make views-commit`` copies the LEF and the four
-Liberty views into ``views/``, where the sign-off compares them with each
-new build.
+GDS with the netlist. For each mode and corner, a wrapper links the model
+with the late view as maximum and the early view as minimum library, as the
+top will, and every setup, hold and clock-to-output arc is timed on both
+edges from clocks at the pins, each against its own related pin. Each
+figure is compared with the same figure of the netlist and SPEF views timed
+with the block's derates and that mode's constraints, and the clock tree
+arcs with the block's latency report, all within 3 ps. A figure on one side
+without its match on the other is a miss. The last line is ``PASS
+views-readback``. ``make views-bad`` runs the read-back on a LEF without
+``hdr_valid`` and with the late SS view of each mode in place of the
+early one, and must fail on the missing pin and on the early
+clock-to-output of both modes. ``make views-commit`` copies the LEF, the
+eight Liberty views
+and the hand-off SDC files into ``views/``, where the sign-off compares
+them with each new build.
 
-In the build of the committed views each corner's read-back compared 795
-figures:
+In ``make views`` on the spare-cell database of commit ddf09f1, each
+corner's read-back compared 795 figures in the functional mode and 839 in
+shift. Every difference, in both modes and at both corners, rounded to
+0.00 ps:
 
-=========================  ======  ====================  ====================
-Figure                     Arcs    Largest, SS           Largest, FF
-=========================  ======  ====================  ====================
-Setup constraint           243     0.00 ps               0.00 ps
-Hold constraint            240     0.00 ps               0.00 ps
-Late clock-to-output       150     0.48 ps               0.48 ps
-Early clock-to-output      150     0.43 ps               0.43 ps
-Clock tree delays          12      0.00 ps               0.00 ps
-=========================  ======  ====================  ====================
+=========================  ==========  ===========
+Figure                     Arcs, func  Arcs, shift
+=========================  ==========  ===========
+Setup constraint           243         249
+Hold constraint            240         246
+Late clock-to-output       150         166
+Early clock-to-output      150         166
+Clock tree delays          12          12
+=========================  ==========  ===========
 
-The clock-to-output differences come from the load tables, since the model
-sees the 5 fF without the block's own wire to the pin. On every output the
-early clock-to-output lies 25 to 30 ps below the late one at SS, and 13 to
-16 ps below it at FF.
+On every functional output the early clock-to-output lies 25 to 33 ps below
+the late one at SS, and 14 to 17 ps below it at FF. On ``scan_out`` it lies
+38 to 79 ps below at SS, and 21 to 48 ps below at FF. With the late SS view
+read as the early one, every one of the 166 early clock-to-output figures of
+the shift read-back missed by more than 3 ps.

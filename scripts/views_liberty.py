@@ -86,7 +86,7 @@ def write_view(raw_lines, figures, derates, loads, side, library, comment):
     used = set()
     out = []
     pin = related = timing_type = table = None
-    axis = None
+    axis = pin_capacitance = None
     replaced = 0
     for line in raw_lines:
         match = re.match(r'\s*library\s*\(\s*"?([^")]+)"?\s*\)', line)
@@ -97,7 +97,10 @@ def write_view(raw_lines, figures, derates, loads, side, library, comment):
             line = re.sub(r'comment\s*:\s*".*";', f'comment : "{comment}";', line)
         match = re.match(r'\s*pin\("?([^")]+)"?\)', line)
         if match:
-            pin, related, timing_type = match.group(1), None, None
+            pin, related, timing_type, pin_capacitance = match.group(1), None, None, None
+        match = re.match(r'\s*capacitance\s*:\s*([\d.]+);', line)
+        if match:
+            pin_capacitance = float(match.group(1))
         match = re.match(r'\s*timing\(\)', line)
         if match:
             related = timing_type = None
@@ -135,11 +138,13 @@ def write_view(raw_lines, figures, derates, loads, side, library, comment):
                 sys.exit(f"views_liberty: no measured figure for {' '.join(key)}")
             used.add(key)
             if timing_type == "rising_edge":
-                if axis is None or pin not in loads:
-                    sys.exit(f"views_liberty: {pin} has no load axis or no measured load")
-                # Keep the measured delay at the block's load and scale the driver's share by the derate
+                if axis is None or pin not in loads or pin_capacitance is None:
+                    sys.exit(f"views_liberty: {pin} has no load axis, no capacitance or no measured load")
+                # Keep the measured delay at the block's load and scale the driver's share by the derate.
+                # The top adds the pin's capacitance, the block's own net, to its load, so the figure
+                # goes where the table reads that sum.
                 raw = numbers(match.group(2))
-                reference = interpolate(axis, raw, loads[pin])
+                reference = interpolate(axis, raw, loads[pin] + pin_capacitance)
                 values = [figures[key] + derates[side] * (value - reference) for value in raw]
             else:
                 values = [figures[key]]

@@ -7,6 +7,7 @@ views=${VIEWS:-build/views}
 database=${DATABASE:-build/flow/final.odb}
 build=${READBACK_BUILD:-$views/readback}
 corners=${CORNERS:-SS FF}
+modes=${MODES:-func shift}
 parts=${PARTS:-lef gds timing}
 threads=${THREADS:-4}
 lef=${LEF:-$views/cascabel_dfs.lef}
@@ -56,20 +57,23 @@ if [[ " $parts " == *" gds "* ]]; then
   fi
 fi
 
-# One OpenSTA session per corner
+# One OpenSTA session per mode and corner. LATE_FUNC_SS, EARLY_SHIFT_FF and
+# the like name another view to read back, SPEF_SS another SPEF.
 if [[ " $parts " == *" timing "* ]]; then
-  for corner in $corners; do
-    late_variable=LATE_$corner
-    early_variable=EARLY_$corner
-    spef_variable=SPEF_$corner
-    run "timing_$corner" "views-timing func_$corner" env CORNER="$corner" MODE=func \
-      LATE="${!late_variable:-$views/cascabel_dfs_func_${corner}_late.lib}" \
-      EARLY="${!early_variable:-$views/cascabel_dfs_func_${corner}_early.lib}" \
-      SPEF="${!spef_variable:-$views/cascabel_dfs_$corner.spef}" \
-      MODEL_SDC="$views/model/cascabel_dfs_func_model.sdc" \
-      NETLIST="$netlist" READBACK_BUILD="$build" \
-      sta -exit -no_init -threads "$threads" scripts/views_timing.tcl
-    sed -n '/figure  *arcs/,/^$/p' "$build/timing_$corner.log"
+  for mode in $modes; do
+    for corner in $corners; do
+      late_variable=LATE_${mode^^}_$corner
+      early_variable=EARLY_${mode^^}_$corner
+      spef_variable=SPEF_$corner
+      run "timing_${mode}_$corner" "views-timing ${mode}_$corner" env CORNER="$corner" MODE="$mode" \
+        LATE="${!late_variable:-$views/cascabel_dfs_${mode}_${corner}_late.lib}" \
+        EARLY="${!early_variable:-$views/cascabel_dfs_${mode}_${corner}_early.lib}" \
+        SPEF="${!spef_variable:-$views/cascabel_dfs_$corner.spef}" \
+        MODEL_SDC="$views/model/cascabel_dfs_${mode}_model.sdc" \
+        NETLIST="$netlist" READBACK_BUILD="$build" \
+        sta -exit -no_init -threads "$threads" scripts/views_timing.tcl
+      sed -n '/figure  *arcs/,/^$/p' "$build/timing_${mode}_$corner.log"
+    done
   done
 fi
 

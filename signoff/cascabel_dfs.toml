@@ -34,6 +34,22 @@ committed = "views/cascabel_dfs_func_FF_early.lib"
 built = "$views/cascabel_dfs_func_FF_early.lib"
 
 [[rebuilt]]
+committed = "views/cascabel_dfs_shift_SS_late.lib"
+built = "$views/cascabel_dfs_shift_SS_late.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_shift_SS_early.lib"
+built = "$views/cascabel_dfs_shift_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_shift_FF_late.lib"
+built = "$views/cascabel_dfs_shift_FF_late.lib"
+
+[[rebuilt]]
+committed = "views/cascabel_dfs_shift_FF_early.lib"
+built = "$views/cascabel_dfs_shift_FF_early.lib"
+
+[[rebuilt]]
 committed = "views/cascabel_dfs_func_handoff.sdc"
 built = "$views/cascabel_dfs_func_handoff.sdc"
 
