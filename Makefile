@@ -131,7 +131,8 @@ $(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/10_eco.odb
 # target never rebuilds the database: it stops when the final stage is missing.
 VIEWS ?= build/views
 LIBERTY_VIEWS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach side,late early,cascabel_dfs_$(mode)_$(corner)_$(side).lib)))
-VIEW_FILES := cascabel_dfs.lef $(LIBERTY_VIEWS) cascabel_dfs_func_handoff.sdc cascabel_dfs_shift_handoff.sdc
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,SS TT FF,cascabel_dfs_$(mode)_$(corner)_handoff.sdc))
+VIEW_FILES := cascabel_dfs.lef $(LIBERTY_VIEWS) $(HANDOFF_SDC)
 
 views:
 	@rm -f $(VIEWS)/views.sum
@@ -151,8 +152,8 @@ views:
 			--library cascabel_dfs_$$session || exit 1; \
 	done; done
 	for mode in func shift; do \
-		MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) OUTPUT=$(VIEWS)/cascabel_dfs_$${mode}_handoff.sdc \
-			WORK=$(VIEWS)/handoff_sdc THREADS=3 $(TIME) -o $(VIEWS)/handoff_sdc_$$mode.time \
+		MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) SDC_DIR=$(VIEWS) \
+			WORK=$(VIEWS)/handoff_sdc THREADS=1 $(TIME) -o $(VIEWS)/handoff_sdc_$$mode.time \
 			openroad -exit -no_init -threads 1 scripts/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 \
 			|| { tail -5 $(VIEWS)/handoff_sdc_$$mode.log; exit 1; }; \
 		echo "hand-off SDC $$mode: $$(cat $(VIEWS)/handoff_sdc_$$mode.time)"; \
@@ -215,18 +216,22 @@ HANDOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 .PHONY: handoff-sdc-check handoff-sdc-bad
 handoff-sdc-check:
-	VIEWS=$(VIEWS) SIGNOFF_REPORT=$(HANDOFF_REPORT) READBACK_BUILD=$(VIEWS)/handoff_sdc_check THREADS=3 \
+	VIEWS=$(VIEWS) SIGNOFF_REPORT=$(HANDOFF_REPORT) READBACK_BUILD=$(VIEWS)/handoff_sdc_check THREADS=1 JOBS=3 \
 		bash scripts/handoff_sdc_check.sh 2>&1 | tee $(VIEWS)/handoff_sdc_check.log
 
-# The same read-back with the report FIFO's clk_qtr to clk_fab bound dropped; it must fail on func setup
+# The read-back without the report FIFO's hold false path, then without its bound; each must fail on its row
 handoff-sdc-bad:
-	@if VIEWS=$(VIEWS) SIGNOFF_REPORT=$(HANDOFF_REPORT) READBACK_BUILD=$(VIEWS)/handoff_sdc_bad THREADS=3 \
-		CASE=tests/cases/handoff_sdc_fifo_bound.sed bash scripts/handoff_sdc_check.sh > $(VIEWS)/handoff_sdc_bad.log 2>&1; then \
-		echo "handoff-sdc-bad: the read-back passed an SDC without the FIFO bound"; exit 1; \
-	fi
-	@grep '^FAIL' $(VIEWS)/handoff_sdc_bad.log
-	@grep -q '^FAIL func-SS-setup' $(VIEWS)/handoff_sdc_bad.log \
-		|| { echo "handoff-sdc-bad: failed, but not on func setup at SS"; exit 1; }
+	@for case in hold bound; do \
+		if VIEWS=$(VIEWS) SIGNOFF_REPORT=$(HANDOFF_REPORT) READBACK_BUILD=$(VIEWS)/handoff_sdc_bad_$$case THREADS=1 JOBS=3 \
+			CASE=tests/cases/handoff_sdc_fifo_$$case.sed bash scripts/handoff_sdc_check.sh > $(VIEWS)/handoff_sdc_bad_$$case.log 2>&1; then \
+			echo "handoff-sdc-bad: the read-back passed the $$case case"; exit 1; \
+		fi; \
+		grep '^FAIL' $(VIEWS)/handoff_sdc_bad_$$case.log; \
+	done
+	@grep -q '^FAIL func-FF: .*clk_qtr to clk_fab hold' $(VIEWS)/handoff_sdc_bad_hold.log \
+		|| { echo "handoff-sdc-bad: the hold case failed, but not on the clk_qtr to clk_fab hold row at FF"; exit 1; }
+	@grep -q '^FAIL func-SS: .*clk_qtr to clk_fab setup' $(VIEWS)/handoff_sdc_bad_bound.log \
+		|| { echo "handoff-sdc-bad: the bound case failed, but not on the clk_qtr to clk_fab setup row at SS"; exit 1; }
 	@echo "handoff-sdc-bad: failed as it must"
 
 # Flow checks on the globally placed database; the floorplan check needs legal cells, so it reads the repaired one

@@ -578,3 +578,115 @@ the late one at SS, and 14 to 17 ps below it at FF. On ``scan_out`` it lies
 38 to 79 ps below at SS, and 21 to 48 ps below at FF. With the late SS view
 read as the early one, every one of the 166 early clock-to-output figures of
 the shift read-back missed by more than 3 ps.
+
+Metal-only changes
+------------------
+
+The base layers hold spare cells, so that a change of function after tape-out
+can be made in metal and vias alone. The flow places them after the first
+global placement, fixes them at their sites, and lets the timing-driven
+placement fill around them. The release build holds 131 clusters of 1,539
+cells, 262 of them tie cells, which take 0.67 points of the placed
+utilization (``make spare-report``).
+
+Spare set
+~~~~~~~~~
+
+A cluster holds one of three sets. Full sets of kinds ``a`` and ``b``
+alternate, so that each pair of neighbouring clusters offers both polarities
+of every gate, two flip-flops and four hold delay cells.
+
+==========  ===============================  ===============================  ============================
+Cell        Kind ``a``                       Kind ``b``                       Kind ``h`` (half)
+==========  ===============================  ===============================  ============================
+Inverter    ``INVx1_ASAP7_75t_R``            ``INVx3_ASAP7_75t_R``            ``INVx2_ASAP7_75t_R``
+Buffer      ``BUFx2_ASAP7_75t_R``            ``BUFx4_ASAP7_75t_R``            ``BUFx2_ASAP7_75t_R``
+LVT buffer  ``BUFx2_ASAP7_75t_L``            ``BUFx4_ASAP7_75t_L``            ``BUFx4_ASAP7_75t_L``
+Gates       ``NAND2x1``, ``AOI21x1``,        ``NOR2x1``, ``OAI21x1``,         ``NAND2x1``, ``NOR2x1``
+            ``AOI22x1``, ``XOR2x1`` (RVT)    ``OAI22x1``, ``XNOR2x1`` (RVT)   (RVT)
+Flip-flop   ``DFFHQNx1_ASAP7_75t_L``         ``DFFHQNx1_ASAP7_75t_L``         ``DFFHQNx1_ASAP7_75t_L``
+Hold delay  ``HB1xp67``, ``HB2xp67`` (RVT)   ``HB3xp67``, ``HB4xp67`` (RVT)   ``HB2xp67`` (RVT)
+==========  ===============================  ===============================  ============================
+
+Clusters stand in these places, each as two stacked rows of cells:
+
+==========  ================================================================
+Cluster     Place
+==========  ================================================================
+``a``/``b`` a 15 um grid over the core, the two kinds in a checkerboard
+``c``       the corner of each 15 um square whose registers are mostly
+            control registers (20 or more), which doubles the density there
+``h``       every 20 um along each channel of 20 um or less between two
+            macros, such as the history channel (``hhist``)
+``f``       gaps that the others leave, until every sampled row site lies
+            within 13 um of a cluster centre
+==========  ================================================================
+
+No spare stands over the accumulate loop of the mask engine and the
+template builder (the 4 um tiles that hold two or more of its registers),
+because cells there would lengthen its paths. Cells are named
+``spare_<cluster>_<cell>`` (``spare_a0305_nand2``, for example). Every input
+is tied low through the cluster's own ``TIELOx1_ASAP7_75t_L`` cells, nine
+inputs at most on each (``spare_<cluster>_tie<n>``, net
+``spare_<cluster>_tie<n>_low``), and every output is open. Gates, delay
+cells and ties are marked dont_touch, and so are their tie nets. The
+flip-flops have clock and data tied low, are on no scan chain and in no
+clock tree, and are not dont_touch, since the tree builder stops on a
+dont_touch net at a clock pin.
+
+``make spare-report`` lists the clusters, checks every tie and open output
+and the 15 um reach from every standard cell, and gives for each cluster and
+clock domain the free leaf clock buffer to use. ``make test`` runs it on the
+placed block and ``make signoff`` on the final one, with the extracted
+wires.
+
+Using a spare gate
+~~~~~~~~~~~~~~~~~~
+
+Take the gate from the nearest cluster, disconnect the inputs that you need
+from its tie net, and connect them and the output to the logic. The tie cell
+stays in place for the cluster's other inputs. Clear dont_touch on the used
+cell in your ECO script only. Route the change incrementally: start an
+incremental global route, make the connections, destroy the wires of each
+touched net, end the incremental route, and run the detailed router.
+
+Using a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Connect the clock pin to the leaf buffer that the spare report names for
+the cluster and the flop's domain. That leaf is free, never behind a clock
+gate, and its arrival must lie within 10 ps of the arrivals of the flop's
+launching and capturing registers at SS and at FF. Never take the nearest
+leaf on trust. About half of the clk_core leaves are copies of the bank
+gates, and near the header capture the nearest one is enabled on 0.13% of
+edges, so a flop there would load only in load cycles, in reset and in
+shift.
+
+Repair hold on every new path in both modes at SS, TT and FF, with the
+cluster's delay cells. The flow's own ECO stage repairs hold in the
+functional mode only, while the block's worst hold is a shift path at FF.
+
+The spare flip-flop stays off the scan chains, because restitching a chain
+needs changes in the base layers. Its state is then neither set nor read
+by scan, so the stuck-at faults of the flop and of the logic between it and
+the nearest scanned register are left out of the scan coverage. List them
+with the change.
+
+Judging the change
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is judged against this release rebuilt, since the
+repository holds no database, DEF or GDS. The taped-out DEF and GDS are
+kept outside it. Before you start, build the tagged commit in a clean clone
+with ``make finish`` and run ``make base-check``. It compares the tool
+versions and the checksums of the instance list (every instance's name,
+master, place and orientation, fill included) and of the GDS with
+``runs/base_release.txt``, and stops the change on any difference, because
+a drifted rebuild would pass the sign-off's frozen check against itself
+while its metal no longer fits the silicon. The GDS is written without
+dates, so the same commit and tools give the same bytes.
+
+Give the change a sign-off configuration of its own whose ``[frozen]``
+section starts from the rebuilt final database and keeps ``base_layers``,
+``pins`` and ``outline``. The sign-off then fails the change if any cell,
+fill included, was added, removed or moved.

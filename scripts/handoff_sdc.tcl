@@ -4,11 +4,12 @@ source flow/cascabel_dfs/setup.tcl
 set mode $::env(MODE)
 set source_sdc [expr {[info exists ::env(SOURCE_SDC)] ? $::env(SOURCE_SDC) : "constraints/${design_name}_$mode.sdc"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/final.odb"}]
-set spef_dir $::env(SPEF_DIR)
-set output $::env(OUTPUT)
-set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "[file rootname $output]_arrivals"}]
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/views"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : $spef_dir}]
+set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$sdc_dir/handoff_sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 set handoff_corners {SS TT FF}
+set bound_ps 1.0
 set helper /opt/signoff/sdc.tcl
 
 proc fail {message} {
@@ -98,7 +99,7 @@ foreach file [list $source_sdc $database $spef_dir/${design_name}_SS.spef $spef_
         fail "no $file"
     }
 }
-file mkdir $work [file dirname $output]
+file mkdir $work $sdc_dir
 
 # Record the source's commands with every object query left as text
 namespace eval recorder {
@@ -128,7 +129,7 @@ namespace eval recorder {
     proc at_mean_arrival {clock} {
         variable mark
         if {[info exists ::reference($clock)]} {
-            set pin $::reference($clock)
+            set pin [lindex $::reference($clock) 0]
         } elseif {$::trial} {
             set pin trial/CLK
         } else {
@@ -247,18 +248,25 @@ lassign [resolve_source] body delays
 puts "handoff_sdc: $source_sdc resolves, $delays port delays"
 set trial 0
 
-# Measure each corner in its own session, as the sign-off times one corner per session
+# Measure the three corners at once, each in a session of its own, as the sign-off times one corner per session
 foreach corner $handoff_corners {
     set log $work/${mode}_$corner.log
     puts "handoff_sdc: measuring $mode at $corner, log $log"
     file delete $work/${mode}_$corner.tsv
     set ::env(CORNER) $corner
-    set status [catch {exec openroad -exit -no_init -threads $threads [info script] > $log 2>@1} message]
-    unset ::env(CORNER)
-    if {$status} {
-        fail "the $corner session stopped ($message), see $log"
+    set session($corner) [open |[list openroad -exit -no_init -threads $threads [info script] >& $log] w]
+}
+unset ::env(CORNER)
+
+# Wait for every session before judging any, so that none is left running
+set stopped {}
+foreach corner $handoff_corners {
+    if {[catch {close $session($corner)} message]} {
+        lappend stopped "$corner ($message)"
     }
-    set handle [open $log]
+}
+foreach corner $handoff_corners {
+    set handle [open $work/${mode}_$corner.log]
     foreach line [split [read $handle] \n] {
         if {[string match "handoff_sdc: *" $line]} {
             puts $line
@@ -266,18 +274,23 @@ foreach corner $handoff_corners {
     }
     close $handle
 }
+if {[llength $stopped]} {
+    fail "the sessions at [join $stopped {, }] stopped, see $work"
+}
 
 # Read the arrivals back
 set clocks {}
 foreach corner $handoff_corners {
+    if {![file exists $work/${mode}_$corner.tsv]} {
+        fail "the $corner session wrote no $work/${mode}_$corner.tsv"
+    }
     set handle [open $work/${mode}_$corner.tsv]
     set ended 0
     foreach line [split [read $handle] \n] {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
             mean {
-                lassign $fields - clock time
-                set mean($clock,$corner) $time
+                lassign $fields - clock
                 if {$clock ni $clocks} {
                     lappend clocks $clock
                 }
@@ -307,70 +320,159 @@ foreach corner $handoff_corners {
     }
 }
 
-# Take per clock the pin whose arrival lies nearest the mean at every corner at once
-foreach clock $clocks {
+proc all_present {times corners} {
+    foreach corner $corners {
+        if {![dict exists $times $corner]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Rank a clock's pins by their largest late or early difference from the pin that the sign-off takes at each of the corners
+proc rank_pins {clock corners} {
+    global arrival nearest early_arrival late_arrival
     set ranked {}
     dict for {pin times} [dict get $arrival $clock] {
-        if {[dict size $times] != [llength $handoff_corners]} {
+        if {![all_present $times $corners]} {
             continue
         }
-        set distance 0.0
-        foreach corner $handoff_corners {
-            set distance [expr {max($distance, abs([dict get $times $corner] - $mean($clock,$corner)))}]
+        set largest 0.0
+        set differences {}
+        foreach corner $corners {
+            set signoff_pin $nearest($clock,$corner)
+            if {![info exists late_arrival($clock,$signoff_pin,$corner)]} {
+                fail "the sign-off's $clock pin $signoff_pin at $corner has no single early and late arrival"
+            }
+            set late [expr {$late_arrival($clock,$pin,$corner) - $late_arrival($clock,$signoff_pin,$corner)}]
+            set early [expr {$early_arrival($clock,$pin,$corner) - $early_arrival($clock,$signoff_pin,$corner)}]
+            set largest [expr {max($largest, abs($late), abs($early))}]
+            lappend differences $late $early
         }
-        lappend ranked [list $distance $pin]
+        lappend ranked [list $largest $pin $differences]
     }
     if {![llength $ranked]} {
-        fail "no register of $clock is clocked upright at every corner"
+        fail "no register of $clock is clocked upright at [join $corners {, }]"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance pin
-    set reference($clock) $pin
-    set offset($clock) $distance
-    puts [format "handoff_sdc: %s reference %s, %.2f ps from the mean at worst" $clock $pin $distance]
-    foreach corner $handoff_corners {
-        set single $nearest($clock,$corner)
-        set late_apart($clock,$corner) [expr {$late_arrival($clock,$pin,$corner) - $late_arrival($clock,$single,$corner)}]
-        set early_apart($clock,$corner) [expr {$early_arrival($clock,$pin,$corner) - $early_arrival($clock,$single,$corner)}]
-    }
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
 }
 
-lassign [resolve_source] body delays
-
-# Write the header and the commands
-set handle [open $output w]
-puts $handle "# Generated by scripts/handoff_sdc.tcl from $source_sdc and the final routed database"
-puts $handle "#"
-puts $handle "# Port delays count from one register clock pin per clock, the one whose rising clock arrival, midway"
-puts $handle "# between early and late, lies nearest the mean of the clock's registers at SS, TT and FF at once (TT on"
-puts $handle "# the SS parasitics), so that one file serves every corner. The block's sign-off takes the nearest pin at"
-puts $handle "# each corner on its own. Port paths here therefore move against its figures by the difference in late"
-puts $handle "# (setup) and early (hold) arrival between the two pins, listed below in ps."
-puts $handle "#"
-puts $handle [format "# %-9s %-55s %9s %8s %8s %8s %8s %8s %8s" clock "reference pin" "from mean" \
-    "SS late" "SS early" "TT late" "TT early" "FF late" "FF early"]
+# Try one pin per clock for every corner
+set single_file 1
 foreach clock $clocks {
-    set numbers [join [lmap corner $handoff_corners {list $late_apart($clock,$corner) $early_apart($clock,$corner)}]]
-    puts $handle [format "# %-9s %-55s %9.2f %8.2f %8.2f %8.2f %8.2f %8.2f %8.2f" $clock $reference($clock) \
-        $offset($clock) {*}$numbers]
-}
-puts $handle ""
-set blank 1
-set units 0
-foreach line $body {
-    if {$line eq "" && $blank} {
-        continue
+    lassign [rank_pins $clock $handoff_corners] largest pin differences
+    set single($clock) [list $pin $largest $differences]
+    puts [format "handoff_sdc: %s best single pin %s, %.2f ps from the sign-off's pins at worst" $clock $pin $largest]
+    if {$largest > $bound_ps} {
+        set single_file 0
     }
-    set blank [expr {$line eq ""}]
-    puts $handle $line
+}
 
-    # State the units after the source's title, since the file leaves the library behind
-    if {!$units} {
-        puts $handle ""
-        puts $handle "# Units"
-        puts $handle "set_units -time ps -capacitance fF"
-        set units 1
+set mode_names {func "Functional mode" shift "Scan shift mode"}
+set mode_name [dict get $mode_names $mode]
+proc parasitics {corners} {
+    if {"TT" ni $corners} {
+        return ""
+    }
+    return [expr {[llength $corners] == 1 ? " (on the SS parasitics)" : " (TT on the SS parasitics)"}]
+}
+
+# Write one hand-off SDC with the pins in ::reference
+proc write_handoff {output corners introduction} {
+    global clocks reference source_sdc
+    lassign [resolve_source] body delays
+
+    set handle [open $output w]
+    puts $handle "# Generated by scripts/handoff_sdc.tcl from $source_sdc and the final routed database"
+    puts $handle "#"
+    foreach line $introduction {
+        puts $handle [string trimright "# $line"]
+    }
+    puts $handle "#"
+    set columns {}
+    foreach corner $corners {
+        lappend columns "$corner late" "$corner early"
+    }
+    puts $handle [format "# %-9s %-55s %s" clock "reference pin" [join [lmap column $columns {format %9s $column}] ""]]
+    foreach clock $clocks {
+        lassign $reference($clock) pin differences
+        puts $handle [format "# %-9s %-55s %s" $clock $pin [join [lmap difference $differences {format %9.2f $difference}] ""]]
+    }
+    puts $handle ""
+    set blank 1
+    set units 0
+    foreach line $body {
+        if {$line eq "" && $blank} {
+            continue
+        }
+        set blank [expr {$line eq ""}]
+        puts $handle $line
+
+        # State the units after the source's title, since the file leaves the library behind
+        if {!$units} {
+            puts $handle ""
+            puts $handle "# Units"
+            puts $handle "set_units -time ps -capacitance fF"
+            set units 1
+        }
+    }
+    close $handle
+    puts "handoff_sdc: wrote $output, [llength $body] lines, $delays port delays"
+}
+
+# Remove the other form's files, so that a later read-back cannot take a stale one
+set mode_file $sdc_dir/${design_name}_${mode}_handoff.sdc
+set corner_files {}
+foreach corner $handoff_corners {
+    dict set corner_files $corner $sdc_dir/${design_name}_${mode}_${corner}_handoff.sdc
+}
+foreach stale [expr {$single_file ? [dict values $corner_files] : [list $mode_file]}] {
+    if {[file exists $stale]} {
+        file delete $stale
+        puts "handoff_sdc: removed $stale"
     }
 }
-close $handle
-puts "handoff_sdc: wrote $output, [llength $body] lines, $delays port delays"
+
+set bound [format %.0f $bound_ps]
+set pin_lines [list \
+    "Port delays count from one register clock pin per clock. A port path moves against the block's sign-off" \
+    "by the difference in late (setup) and early (hold) clock arrival between that pin and the pin that the" \
+    "sign-off takes at the same corner, the register whose arrival midway between early and late lies nearest" \
+    "the mean of its clock's registers."]
+
+if {$single_file} {
+    foreach clock $clocks {
+        lassign $single($clock) pin largest differences
+        set reference($clock) [list $pin $differences]
+    }
+    write_handoff $mode_file $handoff_corners [list \
+        "$mode_name at SS, TT and FF[parasitics $handoff_corners], one file for every corner." \
+        "" \
+        {*}$pin_lines \
+        "Each clock's pin here is the one whose largest difference over the three corners is smallest. The" \
+        "differences, measured on the final database in ps, all lie within the read-back's $bound ps bound:"]
+} else {
+    set ranking [list \
+        "No single pin per clock stays within the read-back's $bound ps bound at SS, TT and FF together. The" \
+        "best single pin's largest difference over the three corners is, in ps:" \
+        ""]
+    foreach clock $clocks {
+        lassign $single($clock) pin largest
+        lappend ranking [format "  %-9s %6.2f  %s" $clock $largest $pin]
+    }
+    foreach corner $handoff_corners {
+        foreach clock $clocks {
+            set reference($clock) [list $nearest($clock,$corner) {0.0 0.0}]
+        }
+        write_handoff [dict get $corner_files $corner] [list $corner] [list \
+            "$mode_name at $corner[parasitics [list $corner]]. Read this file in a timing session with only the" \
+            "$corner corner loaded. Each mode has one file for each of SS, TT and FF." \
+            "" \
+            {*}$pin_lines \
+            "" \
+            {*}$ranking \
+            "" \
+            "This file therefore takes the sign-off's own pin at $corner:"]
+    }
+}
 puts "PASS handoff-sdc $mode"
