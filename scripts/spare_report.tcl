@@ -605,7 +605,7 @@ if {$spef ne ""} {
         set nets [get_nets -quiet -of_objects $pin]
         if {![llength $nets]} continue
         set net [sta::sta_to_db_net $nets]
-        if {[dict exists $clock_nets [$net getName]]} {
+        if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
             lappend bare_clock_nets [$net getName]
         }
     }
