@@ -25,7 +25,8 @@ CLOCK_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock.tcl flow/lib/clock_tree.t
 CLOCK_REPAIR_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/clock_repair.tcl constraints/cascabel_dfs_func.sdc \
 	constraints/cascabel_dfs_shift.sdc
 ROUTE_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/route.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
-ECO_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/eco.tcl flow/lib/timing_summary.tcl constraints/cascabel_dfs_func.sdc
+ECO_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/eco.tcl flow/lib/timing_summary.tcl flow/lib/clock_tree.tcl \
+	constraints/cascabel_dfs_func.sdc
 FINISH_INPUTS := $(FLOW_COMMON) flow/cascabel_dfs/finish.tcl scripts/gds_clear_dates.py
 
 .PHONY: synth floorplan pdn place repair clock clock-repair route finish views views-commit views-bad eco picture picture-routed ci-flow flow-checks check-floorplan check-floorplan-bad \

@@ -2,6 +2,7 @@
 
 source flow/lib/stage.tcl
 source flow/lib/timing_summary.tcl
+source flow/lib/clock_tree.tcl
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
@@ -41,6 +42,40 @@ foreach inst [$block getInsts] {
 # where XOR and XNOR arcs that only the FF view has are dropped (runs, hold comparison).
 set eco_hold_margin_ps 7
 global_route -start_incremental
+
+# Give registers that hang on a trunk net of the tree a leaf buffer of their own. The tree
+# builder left a sequencer register on a clk_half net that spans 60 um between buffers, whose
+# clock slew at TT (65 ps) broke the 60 ps limit.
+set trunk_registers [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} continue
+    set branches 0
+    set registers {}
+    foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[is_buffer $master] || [is_clock_gate $master]} {
+            incr branches
+        } elseif {[is_register $master] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend registers $iterm
+        }
+    }
+    if {$branches && [llength $registers]} {
+        dict set trunk_registers [$net getName] $registers
+    }
+}
+set trunk_index 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name registers} $trunk_registers {
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set buffer_name clkbuf_eco_[incr trunk_index]
+        insert_buffer -buffer_cell [lindex $clock_buffer_list 0] -load_pins [list [pin_name $iterm]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name -net_name clknet_eco_$trunk_index
+        puts "eco: [[$iterm getInst] getName] on trunk net $name gets $buffer_name"
+    }
+}
+puts "eco: $trunk_index registers on trunk nets given a leaf buffer"
 
 # Repair slew on the scan enable tree as well, which case analysis hides in the functional
 # mode. The bank gates' copies hang on it, and its routed wires read longer than estimated.
