@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
 set eco_hold_margin_ps 7
 global_route -start_incremental
 
-# Give registers that hang on a trunk net of the tree a leaf buffer of their own. The tree
-# builder left a sequencer register on a clk_half net that spans 60 um between buffers, whose
-# clock slew at TT (65 ps) broke the 60 ps limit.
+# Give a register that hangs on a branching net of the tree, with a clock slew over 50 ps at SS,
+# a leaf buffer of its own. The tree builder left a sequencer register on a clk_half net that
+# spans 60 um between buffers (71 ps at SS, 65 ps at TT against the limit of 60 ps), while the
+# next worst register clock pin on such a net reads 43 ps at SS.
+set trunk_slew_limit_ps 50.0
 set trunk_registers [dict create]
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -56,7 +58,8 @@ foreach net [$block getNets] {
         set master [[$iterm getInst] getMaster]
         if {[is_buffer $master] || [is_clock_gate $master]} {
             incr branches
-        } elseif {[is_register $master] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        } elseif {[is_register $master] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+                && [get_property [get_pins [pin_name $iterm]] slew_max] > $trunk_slew_limit_ps} {
             lappend registers $iterm
         }
     }
@@ -72,10 +75,10 @@ dict for {name registers} $trunk_registers {
         set buffer_name clkbuf_eco_[incr trunk_index]
         insert_buffer -buffer_cell [lindex $clock_buffer_list 0] -load_pins [list [pin_name $iterm]] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name -net_name clknet_eco_$trunk_index
-        puts "eco: [[$iterm getInst] getName] on trunk net $name gets $buffer_name"
+        puts "eco: [[$iterm getInst] getName] on branching net $name gets $buffer_name"
     }
 }
-puts "eco: $trunk_index registers on trunk nets given a leaf buffer"
+puts "eco: $trunk_index registers on branching nets given a leaf buffer"
 
 # Repair slew on the scan enable tree as well, which case analysis hides in the functional
 # mode. The bank gates' copies hang on it, and its routed wires read longer than estimated.
