@@ -22,6 +22,7 @@ KINDS = [
     ("clock_tree", "Clock tree"),
     ("other", "Other logic"),
     ("fill", "Fill and tap cells"),
+    ("spare", "Spare cells"),
 ]
 
 # Clock tree buffers by name
@@ -216,6 +217,8 @@ def classify(run, stated, drivers):
             kinds["macro_stated"][0] += 1
             kinds["macro_stated"][1] += stated[cell]
             kind = "macro_liberty"
+        elif instance.startswith("spare_"):
+            kind = "spare"
         elif cell.startswith("ICG"):
             kind = "clock_gate"
         elif REGISTER_CELL.match(cell):
