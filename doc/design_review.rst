@@ -281,3 +281,79 @@ on the timing and power figures of version 1.0.1.
      - sign-off ``mutants`` on the new RTL before layout, at the default
        draw and at seed 7, with the gate mutants' verdicts in the
        verification notes
+
+Spare cells and hand-off
+------------------------
+
+The plan for spare cells and the hand-off clean-up of version 1.2 was read
+in the same way, on the placement, trees and hand-off files of version 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The base for a metal-only change cannot be rebuilt or checked. The
+       GDS writer stamps the time of writing, so two builds of one commit
+       never match. Committing the routed DEF is out of scope, and a
+       drifted rebuild passes a frozen base-layer check against itself
+       while its metal no longer fits the silicon.
+     - high
+     - The GDS is written without dates. The tool versions and a checksum
+       of every instance's name, master, place and orientation (fill
+       included) and of the GDS are recorded at release. A later change
+       stops when its rebuilt start misses them. The taped-out DEF and GDS
+       are kept outside the repository.
+     - ``make base-check`` on a second build of the release commit in a
+       fresh clone against the release's record; ``make base-check-bad``,
+       a copy with one spare moved by one site, which must fail
+   * - 24
+     - A used spare flip-flop on the nearest leaf gets a gated or skewed
+       clock. 325 clk_core leaves are bank-gate copies, and near the header
+       capture the nearest is enabled on 0.13% of edges. Free leaves spread
+       30.5 ps at SS, and the worst hold (+5.5 ps at FF) is a shift path
+       that the ECO stage, which repairs hold in the functional mode only,
+       does not see.
+     - high
+     - An ECO joins a free leaf of the flop's domain within 10 ps of the
+       flop's partners, named per cluster and domain by the spare report.
+       Each pair of clusters has four hold delay cells, and the ECO repairs
+       hold in both modes.
+     - ``make spare-report`` on the final block, with its leaf list at SS
+       and FF; hold in both modes at every corner in the sign-off of the
+       later change
+   * - 25
+     - A 20 um grid misses the 15 um rule and lands in the accumulate loop.
+       The farthest point from a node is 14.1 um, the history's register
+       channel gets a grid column for only 40% of offsets, leaving its
+       registers 21 to 25 um from a cluster, and nodes in the mask engine
+       put 16 cells among accumulators with +20.6 ps of setup slack.
+     - medium
+     - A 15 um grid of small clusters of two alternating kinds, half
+       clusters every 20 um along the macro channels, no spare in the
+       accumulate loop's tiles, and clusters fixed before the
+       timing-driven placement.
+     - ``make spare-report``, whose distance check fails on a copy without
+       the history channel's clusters (``make spare-report-bad``); func
+       setup at SS into the accumulators in ``make path-report``
+   * - 26
+     - The hand-off SDC fix has no working form. The script ranks
+       reference pins by the distance of their midpoint, not by the late
+       and early differences that are compared. A top reads one SDC per
+       session, and the sign-off reports only the worst setup and hold of
+       each mode and corner, so a comparison by clock pair has nothing to
+       compare against.
+     - medium
+     - Pins are ranked by their largest late or early difference at any
+       corner. One file per mode ships if it holds 1 ps, otherwise one per
+       mode and corner. Figures by clock pair and port group come from
+       OpenSTA on the block's own SDC against the hand-off SDC on the same
+       netlist and SPEF, and a path on one side only is a miss.
+     - ``make handoff-sdc-check`` over every clock pair, port group, mode
+       and corner; ``make handoff-sdc-bad``, whose SDC without the report
+       FIFO's hold false path must fail at FF

@@ -4,8 +4,8 @@ Integration notes
 Cascabel-DFS is delivered to the baseband top as one hard ASAP7 block,
 ``cascabel_dfs``, placed once for each 5 GHz radio. Its ports and registers
 are specified in the interface description, and its internal plan in the
-specification. Figures on this page come from run H (commit 4e8127e) of the
-run record *Release 1.1*, unless a table names another source. The block's
+specification. Figures on this page come from run K (commit 6d3f0a9) of the
+run record *Release 1.2*, unless a table names another source. The block's
 sign-off verdict is given in the README.
 
 Outline and pins
@@ -64,20 +64,20 @@ The port budgets count from this mean.
 ==========  ==========  ==================  ==================  ===========  ===========
 Pin         Registers   SS                  FF                  Mean, SS     Mean, FF
 ==========  ==========  ==================  ==================  ===========  ===========
-clk_core    clk_core    269.4 to 315.6 ps   171.3 to 214.5 ps   271.4 ps     172.8 ps
-clk_core    clk_half    272.9 to 332.0 ps   172.2 to 210.5 ps   285.5 ps     181.9 ps
-clk_core    clk_qtr     264.9 to 301.1 ps   163.9 to 188.4 ps   262.5 ps     165.1 ps
-clk_fab     clk_fab     69.4 to 72.1 ps     42.4 to 45.2 ps     65.6 ps      40.8 ps
-clk_ring    clk_ring    95.0 to 104.4 ps    58.2 to 66.9 ps     91.4 ps      57.3 ps
+clk_core    clk_core    261.9 to 314.4 ps   165.2 to 216.6 ps   260.7 ps     166.0 ps
+clk_core    clk_half    279.9 to 321.2 ps   181.8 to 215.0 ps   280.0 ps     184.0 ps
+clk_core    clk_qtr     262.5 to 293.4 ps   161.3 to 182.2 ps   259.8 ps     162.6 ps
+clk_fab     clk_fab     69.0 to 74.1 ps     42.7 to 47.4 ps     65.8 ps      41.7 ps
+clk_ring    clk_ring    96.3 to 104.0 ps    58.6 to 66.6 ps     93.2 ps      58.5 ps
 ==========  ==========  ==================  ==================  ===========  ===========
 
 The figures are for the functional mode. The ranges come from the clock
-report that ``make views`` ran on the final database of run H with the
-views' SPEF, and the means from that run's sign-off. The clk_core ranges
+report that ``make signoff`` ran on the final database of run K with the
+sign-off's SPEF, and the means from that run's sign-off. The clk_core ranges
 include the ten macro clock pins and the registers behind clock gates. In shift mode the
-divided clocks arrive up to 9 ps earlier at SS, because the matched delay
-chains stand in for the dividers. In run H, the registers at the clk_core
-ports lay within 14.4 ps of the mean at SS (the sign-off allows 44.6 ps).
+divided clocks arrive up to 11 ps earlier at SS, because the matched delay
+chains stand in for the dividers. In run K, the registers at the ports lay
+within 32.6 ps of their clock's mean (the sign-off allows 44.6 ps).
 
 Port budgets
 ------------
@@ -145,19 +145,17 @@ Crossings
 Paths among clk_core, clk_half and clk_qtr are timed as synchronous. The
 specification limits the clock arrival difference on every core-half and
 core-quarter path to 60 ps at SS and FF, and the crossing report of the
-views gives it for every register pair. In run H none of the 2,045 pairs
-exceeded 60 ps in any corner or mode. The worst pair in the functional mode
-runs from the mask engine's hit register on clk_core into the pulse
-extractor on clk_qtr, and in shift mode from the header capture buffer into
-the decoder:
+views gives it for every register pair. In run K none of the 2,045 pairs
+exceeded 60 ps in any corner or mode. The worst pair in both modes runs
+from the header capture buffer on clk_core into the decoder on clk_half:
 
 =========  ==========  ====================================
 Corner     Mode        Worst arrival difference
 =========  ==========  ====================================
-SS         func        36.0 ps
-FF         func        31.4 ps
-SS         shift       41.0 ps
-FF         shift       36.8 ps
+SS         func        56.8 ps
+FF         func        49.3 ps
+SS         shift       45.6 ps
+FF         shift       41.8 ps
 =========  ==========  ====================================
 
 The asynchronous crossings all lie inside the block. Their constraints bound
@@ -210,28 +208,29 @@ The specification allows a static drop of 3% on each rail, and the drops of
 the levels add. Of 0.63 V at SS, the block takes:
 
 =====  ===============  =====================  ==========================
-Rail   Block, run H     Limit                  Left to the levels above
+Rail   Block, run K     Limit                  Left to the levels above
 =====  ===============  =====================  ==========================
 VDD    1.03%, 6.5 mV    3%, 18.9 mV            1.97%, 12.4 mV
-VSS    1.04%, 6.6 mV    3%, 18.9 mV            1.96%, 12.3 mV
+VSS    1.06%, 6.7 mV    3%, 18.9 mV            1.94%, 12.2 mV
 =====  ===============  =====================  ==========================
 
 The worst points lie at span A (VDD) and at the south-west corner (VSS).
 
-On the bench's sustained workload (76.1 us) the block draws 30.99 mW at SS
-in run H, against the specification's 40 mW. Version 1.0.1 (commit b987dac)
-drew 58.41 mW on the same run.
+On the bench's sustained workload (76.1 us) the block draws 30.84 mW at SS
+in run K, against the specification's 40 mW. Version 1.1 (commit 4e8127e)
+drew 30.99 mW and version 1.0.1 (commit b987dac) 58.41 mW on the same run.
 
-==========================  =========  ========
-Kind                        1.0.1, mW  1.1, mW
-==========================  =========  ========
-Macros, stated power        17.00      17.00
-Macros, Liberty power       26.03      2.06
-Flip-flops and latches      8.58       5.14
-Clock gates                 0.01       0.58
-Clock tree                  4.84       4.23
-Other logic                 1.96       1.98
-==========================  =========  ========
+==========================  =========  ========  ========
+Kind                        1.0.1, mW  1.1, mW   1.2, mW
+==========================  =========  ========  ========
+Macros, stated power        17.00      17.00     17.00
+Macros, Liberty power       26.03      2.06      2.06
+Flip-flops and latches      8.58       5.14      5.14
+Clock gates                 0.01       0.58      0.59
+Clock tree                  4.84       4.23      4.07
+Other logic                 1.96       1.98      1.97
+Spare cells                 --         --        0.01
+==========================  =========  ========  ========
 
 The saving comes from clock gating. Each SRAM's clock stops in every cycle
 without chip enable, and 13 banks of registers that hold between their load
@@ -263,7 +262,7 @@ Chain  Clock     Flip-flops    Polarity
 =====  ========  ============  ===============
 
 The lengths come from the scan shift simulation on the final database of
-run H. In shift, ``scan_en`` opens every clock gate, so every scan
+run K. In shift, ``scan_en`` opens every clock gate, so every scan
 flip-flop and macro sees every shift edge. The divider flip-flops and the asynchronous flip-flops of the reset
 synchronizers are on no chain.
 
@@ -304,7 +303,9 @@ the database and stops when ``build/flow/final.odb`` or
 signoff`` first. ``make signoff`` builds the views itself before the
 sign-off runs, unless ``build/views`` already holds a passed read-back of
 the same final database and view scripts. The committed views were built by
-``make views`` on the final database of run H.
+``make views`` on the final database of run J, whose flow inputs and
+instance checksum are those of run K, and the sign-off's ``rebuilt`` check
+of run K found them equal to its own.
 
 ===========  ==========================================  ==============================
 View         File                                        Use
@@ -376,7 +377,7 @@ Bound the reset paths at the top as the hand-off SDC does.
 The views of release 1.1 timed the inputs of the divided chains from an
 edge of clk_half or clk_qtr, which starts after the divider. Their hold arcs
 were short by the divider's delay and their setup arcs long by the same
-amount. On the spare-cell database of commit ddf09f1 the hold arcs of
+amount. On a trial database with spare cells (run I) the hold arcs of
 ``scan_in[4]`` and ``scan_in[5]`` are 93 to 111 ps larger than in 1.1 at SS
 and 56 to 69 ps larger at FF, and their setup arcs 81 to 90 ps and 50 to
 56 ps smaller. The 1.1 views also measured the clock-to-output without the
@@ -443,8 +444,8 @@ Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to 10 ps, because
 the matched delay stands in for the divider in shift.
 
 The largest figures at the scan pins, and the smallest early
-clock-to-output, from ``make views`` on the spare-cell database of commit
-ddf09f1:
+clock-to-output, from ``make views`` on the trial database with spare
+cells (run I). Run K's views differ from these by the placement:
 
 ======================================  =================================  =================================
 Figure                                  SS                                 FF
@@ -486,21 +487,21 @@ The script ranks every register of a clock by its largest late or early
 difference from the sign-off's pin at SS, TT and FF. It writes one file per
 mode when the best pin of every clock stays within 1 ps at all three
 corners, and one file per mode and corner otherwise. On the final database
-of run H no single pin stays within 1 ps on clk_core or clk_half, so each
-corner has a file of its own, whose pins are the sign-off's own and differ
-from them by 0.00 ps. Each file's header gives the ranking, the pins chosen
-and their measured differences.
+of the release no single pin stays within 1 ps on clk_core or clk_qtr, so
+each corner has a file of its own, whose pins are the sign-off's own and
+differ from them by 0.00 ps. Each file's header gives the ranking, the pins
+chosen and their measured differences.
 
-========  =================================================  ===============
-Clock     Best single register over SS, TT and FF            Largest
-                                                             difference (ps)
-========  =================================================  ===============
-clk_core  ``delayed_energy[247]``                            1.73
-clk_half  ``u_header_decoder.u_traceback.survivor_row[19]``  2.51
-clk_qtr   ``u_report_stream.fetch[8]``                       0.71
-clk_ring  ``u_register_ring.records[8]``                     0.22
-clk_fab   ``rpt_tdata[18]``                                  0.14
-========  =================================================  ===============
+========  ======================================================  ===============
+Clock     Best single register over SS, TT and FF                 Largest
+                                                                  difference (ps)
+========  ======================================================  ===============
+clk_core  ``u_channelizer.p1_ihl[6]``                             1.28
+clk_half  ``u_header_decoder.metrics[171]``                       0.32
+clk_qtr   ``u_pulse_extractor.gen_bin[0].start[9]``               1.33
+clk_ring  ``u_register_ring.queue_drops[12]``                     0.12
+clk_fab   ``rpt_tdata[5]``                                        0.06
+========  ======================================================  ===============
 
 ``make handoff-sdc-check``, which ``make signoff`` runs after the sign-off,
 reads the files back for each mode and corner on the netlist and the SPEF.
@@ -513,19 +514,20 @@ paths on one side only is a miss. A clock pair holds the paths between the
 block's registers, macros and clock gates. A port group holds the paths
 from the inputs, or to the outputs, of one name prefix (``smp_``,
 ``hdr_``, ``rpt_``, ``ring_``, ``scan_`` and ``rst_``, each direction a
-group). The block's own constraints are timed in OpenROAD, on the netlist
+group), split by the clock at the far end, so that one chain's error cannot
+hide behind another's slack. The block's own constraints are timed in OpenROAD, on the netlist
 linked with the LEF views. Their arrival helper leaves the macros out of
 the mean clock arrival only when it finds them in a database, as in the
 sign-off. Plain OpenSTA counts the nine macro clock pins and takes another
 clk_core pin, which moved the hold slack at SS by 1.36 ps in a trial.
 
-On run H's final database the read-back gave:
+On run K's final database the read-back gave:
 
 =====================  ======  =================================
 Comparison             Rows    Largest difference (ps)
 =====================  ======  =================================
 Worst slacks           12      0.000
-Pairs and port groups  408     0.000 (180 rows without paths on
+Pairs and port groups  948     0.000 (528 rows without paths on
                                either side)
 =====================  ======  =================================
 
@@ -558,7 +560,7 @@ eight Liberty views
 and the hand-off SDC files into ``views/``, where the sign-off compares
 them with each new build.
 
-In ``make views`` on the spare-cell database of commit ddf09f1, each
+In ``make views`` on the final database of run J, each
 corner's read-back compared 795 figures in the functional mode and 839 in
 shift. Every difference, in both modes and at both corners, rounded to
 0.00 ps:
@@ -573,9 +575,9 @@ Early clock-to-output      150         166
 Clock tree delays          12          12
 =========================  ==========  ===========
 
-On every functional output the early clock-to-output lies 25 to 33 ps below
-the late one at SS, and 14 to 17 ps below it at FF. On ``scan_out`` it lies
-38 to 79 ps below at SS, and 21 to 48 ps below at FF. With the late SS view
+On every functional output the early clock-to-output lies 25 to 32 ps below
+the late one at SS, and 13 to 17 ps below it at FF. On ``scan_out`` it lies
+37 to 83 ps below at SS, and 20 to 49 ps below at FF. With the late SS view
 read as the early one, every one of the 166 early clock-to-output figures of
 the shift read-back missed by more than 3 ps.
 
@@ -657,8 +659,8 @@ Connect the clock pin to the leaf buffer that the spare report names for
 the cluster and the flop's domain. That leaf is free, never behind a clock
 gate, and its arrival must lie within 10 ps of the arrivals of the flop's
 launching and capturing registers at SS and at FF. Never take the nearest
-leaf on trust. About half of the clk_core leaves are copies of the bank
-gates, and near the header capture the nearest one is enabled on 0.13% of
+leaf on trust. Of the 525 clk_core leaves, 340 are copies of the bank
+gates (``make spare-report``, run K), and near the header capture the nearest one is enabled on 0.13% of
 edges, so a flop there would load only in load cycles, in reset and in
 shift.
 
@@ -678,10 +680,13 @@ Judging the change
 A metal-only change is judged against this release rebuilt, since the
 repository holds no database, DEF or GDS. The taped-out DEF and GDS are
 kept outside it. Before you start, build the tagged commit in a clean clone
-with ``make finish`` and run ``make base-check``. It compares the tool
-versions and the checksums of the instance list (every instance's name,
-master, place and orientation, fill included) and of the GDS with
-``runs/base_release.txt``, and stops the change on any difference, because
+with ``make finish`` on eight threads (the flow's fixed count) and run
+``make base-check BASE_RECORD=FILE``, where ``FILE`` is
+``runs/base_release.txt`` of the commit that records the release (the
+tagged commit cannot hold its own build's record). The target compares the
+tool versions and the checksums of the instance list (every instance's
+name, master, place and orientation, fill included) and of the GDS with
+that record, and stops the change on any difference, because
 a drifted rebuild would pass the sign-off's frozen check against itself
 while its metal no longer fits the silicon. The GDS is written without
 dates, so the same commit and tools give the same bytes.
