@@ -48,20 +48,45 @@ foreach exception $exceptions {
         }
     }
 }
+# Spare flip-flops have their clock tied low, so they stand apart from the unclocked registers
 set lines {}
 set missing_inputs 0
+set unclocked ""
+set unclocked_pins {}
+set spare_clocks 0
 foreach line [split [string trim $setup_log] \n] {
     if {[string match "*input ports missing set_input_delay*" $line]} {
         set missing_inputs 1
         continue
     }
+    if {[string match "Warning:*unclocked register/latch pins*" $line]} {
+        set unclocked $line
+        continue
+    }
     if {[string match "Warning:*" $line]} {
         set missing_inputs 0
+        if {$unclocked ne "" && [llength $unclocked_pins]} {
+            lappend lines $unclocked {*}$unclocked_pins
+        }
+        set unclocked ""
+        set unclocked_pins {}
     }
     if {[string trim $line] eq "" || ($missing_inputs && [string trim $line] in $asynchronous)} continue
+    if {$unclocked ne ""} {
+        if {[string match spare_*_dff/CLK [string trim $line]]} {
+            incr spare_clocks
+        } else {
+            lappend unclocked_pins $line
+        }
+        continue
+    }
     lappend lines $line
 }
-verdict constrained/$mode [expr {[llength $lines] == 0}] "[llength $lines] lines from check_setup"
+if {$unclocked ne "" && [llength $unclocked_pins]} {
+    lappend lines $unclocked {*}$unclocked_pins
+}
+verdict constrained/$mode [expr {[llength $lines] == 0}] \
+    "[llength $lines] lines from check_setup, $spare_clocks spare flip-flop clock pins tied low left out"
 foreach line [lrange $lines 0 9] {
     puts "  $line"
 }
