@@ -612,17 +612,17 @@ Hold delay  ``HB1xp67``, ``HB2xp67`` (RVT)   ``HB3xp67``, ``HB4xp67`` (RVT)   ``
 
 Clusters stand in these places, each as two stacked rows of cells:
 
-==========  ================================================================
-Cluster     Place
-==========  ================================================================
-``a``/``b`` a 15 um grid over the core, the two kinds in a checkerboard
-``c``       the corner of each 15 um square whose registers are mostly
-            control registers (20 or more), which doubles the density there
-``h``       every 20 um along each channel of 20 um or less between two
-            macros, such as the history channel (``hhist``)
-``f``       gaps that the others leave, until every sampled row site lies
-            within 13 um of a cluster centre
-==========  ================================================================
+============  ================================================================
+Cluster       Place
+============  ================================================================
+``a``, ``b``  a 15 um grid over the core, the two kinds in a checkerboard
+``c``         the corner of each 15 um square whose registers are mostly
+              control registers (20 or more), which doubles the density there
+``h``         every 20 um along each channel of 20 um or less between two
+              macros, such as the history channel (``hhist``)
+``f``         gaps that the others leave, until every sampled row site lies
+              within 13 um of a cluster centre
+============  ================================================================
 
 No spare stands over the accumulate loop of the mask engine and the
 template builder (the 4 um tiles that hold two or more of its registers),

@@ -110,3 +110,22 @@ Run G failed only ``electrical``, on the slew of the gate copies' test
 enables (up to 0.65 ns against 0.32 ns), and also missed the core-half
 arrival window at CTS by 2.6 ps. Run H is the release run of 1.1
 (``release_1_1.rst``).
+
+For version 1.2, the RTL of 1.1 went through the flow with spare cells.
+Figures are the sign-off's own.
+
+===================================  ==================  ========  ========  ======  =============  =========
+Run                                  Stage reached       WNS (ps)  TNS (ns)  Hold    Skew, core     Power mW
+===================================  ==================  ========  ========  ======  =============  =========
+run I, spares, clock pins open       sign-off            +19.9     0         +6.0    48.0 ps        31.14
+run J, clock pins tied               sign-off            +11.1     0         +2.5    52.5 ps        30.84
+run K, release                       sign-off            +11.1     0         +2.5    52.5 ps        30.84
+===================================  ==================  ========  ========  ======  =============  =========
+
+Run I (commit ddf09f1) failed ``structure``, ``constrained`` and ``clocks``
+on the spare flip-flops' open clock pins and on one register's clock slew
+at TT (119.5 ps at ``u_header_decoder.u_sequencer.row[5]``). Run J
+(commits 4848b6d, then a75258f from its routed stage with the ECO's leaf
+buffer) passed every sign-off check with the views that are committed.
+Run K is the release run of 1.2 (``release_1_2.rst``). A second build of
+commit 6d3f0a9 in a fresh clone gave the same instance and GDS checksums.
