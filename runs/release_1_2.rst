@@ -245,6 +245,6 @@ them apart (commit 5574af3, after the tag). In a clean clone with an empty
 HOME, ``.ci/run`` passed the model tests, the bench, the gate activity
 report and its bad case and the sign-off's function checks, then failed
 ``flow-checks``; after the fix, ``make ci-flow spare-report
-spare-report-bad`` passed in the same clone. A whole ``.ci/run`` at commit
-5574af3 was not run. The new filter was not run on an input with a
+spare-report-bad`` passed in the same clone. A whole ``.ci/run`` in a
+clean clone of commit 127e75e, with an empty HOME, then exited 0. The new filter was not run on an input with a
 register left unclocked outside the spares.
