@@ -487,3 +487,4 @@ spare-report-bad: $(BUILD)/4_place_global.odb
 	@grep -q '^FAIL spare-reach' $(BUILD)/logs/spare_report_no_history_channel.log \
 		|| { echo "spare-report-bad: failed, but not on the distance check"; exit 1; }
 	@echo "spare-report-bad: failed as it must"
+include eco/eco.mk

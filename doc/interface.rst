@@ -139,6 +139,13 @@ Bits         Field
 0            last record of its residual frame
 ===========  =============================================
 
+A run gives a record when it ends with a length of at most MAX_RUN and below
+255. Revision 2 adds one case: with MAX_RUN at 255, a run that ends after
+reaching length 255 gives a record whose length field is 255, read as 255
+frames or more, with its start frame, peak and saturated sum. Revision 1 gives
+no record for such a run. Software tells the two revisions apart by bits 15 to
+8 of ID.
+
 Records come out in the order that the extractor produced them: by residual
 frame, and by bin within a frame. The block holds exactly 265 records that
 have not been transferred: 256 in its queue (a record read from the queue
@@ -183,11 +190,14 @@ Registers
 ========  =====================  =====  ============  ============================================
 Number    Name                   Bits   Access        Contents (reset value)
 ========  =====================  =====  ============  ============================================
-0x00      ID                     32     read          0xDF5C0102 (last byte is ANTENNAS)
+0x00      ID                     32     read          0xDF5C0202 in revision 2, 0xDF5C0102 in
+                                                      revision 1 (bits 15 to 8: revision; bits 7
+                                                      to 0: ANTENNAS)
 0x01      THRESHOLD              16     read, write   residual threshold (0x0100)
 0x02      MARGIN                 16     read, write   added to the threshold on bins of active
                                                       slots (0x0040)
-0x03      MAX_RUN                8      read, write   longest run reported, in frames (0x40)
+0x03      MAX_RUN                8      read, write   longest run reported, in frames; 0xFF also
+                                                      reports saturated runs in revision 2 (0x40)
 0x04      RING_STATE             2      read          bit 0: core in reset; bit 1: a configuration
                                                       set is waiting for the core
 0x08      SLOT_LATENCY           16     read          header-to-slot latency of the latest slot

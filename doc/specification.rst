@@ -446,7 +446,17 @@ For each residual frame, in frame order, bin ``k``:
   ``r[k]``;
 - hit, in a run: the length, peak and sum are updated;
 - not hit, in a run: the run ends. It gives a record when its length is at
-  most MAX_RUN and below 255. The tracker is then cleared.
+  most MAX_RUN and below 255. In revision 2 it also gives a record when its
+  length is 255 and MAX_RUN is 255. The tracker is then cleared.
+
+Revision 2 reports long pulses. A long-pulse radar sends pulses of 50 to
+100 us (500 to 1,000 frames), whose run saturates at length 255. With MAX_RUN
+at 255, such a run gives a record when it ends, with length 255 (read as 255
+frames or more), its start frame, its peak and its saturated sum. With MAX_RUN
+below 255, revision 2 behaves exactly as revision 1. The MAX_RUN that decides
+is the one that travels with the residual frame in which the run ends, so a
+MAX_RUN written from 255 to 254 while a long run is open gives no record for
+it once the new value is in effect.
 
 The records of one residual frame are written to the queue in bin order.
 The last record of the frame carries the last flag.
