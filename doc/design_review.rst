@@ -357,3 +357,91 @@ in the same way, on the placement, trees and hand-off files of version 1.1.
      - ``make handoff-sdc-check`` over every clock pair, port group, mode
        and corner; ``make handoff-sdc-bad``, whose SDC without the report
        FIFO's hold false path must fail at FF
+
+Metal-only change
+-----------------
+
+The plan for the first metal-only change of function (revision 2, release
+1.3) was read in the same way, on the block as built at version 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The bench can't take a new run, and a missing case file passes.
+       design.json lists twelve runs, the sign-off's most, so a thirteenth
+       fails the design check. The bench opens its cases under the
+       project's tests/cases, so the patched ring reset run would read the
+       released script and fail on ID. A case that exists only in the build
+       folder leaves an empty script whose first word is the end operation,
+       and the run prints BENCH PASS having checked nothing.
+     - high
+     - The long-pulse sequences are appended to one run of the patched copy
+       after its released part. The patched bench reads its cases from the
+       copy's folder and fails on a missing or empty case file.
+     - The revision 2 sign-off's design and bench checks with twelve runs;
+       ``make eco-bench-bad``, a copy with one case file removed, which
+       must fail; the diff of the appended run's released part in the
+       release record
+   * - 28
+     - The patch can't be found by comparing cones with a fresh synthesis.
+       Gate and net names of a new synthesis match nothing in the 1.2
+       netlist, whose flip-flops are SDFH cells with only QN and whose nets
+       repair buffered. A patch at the read value's D pins without the
+       byte-1 load sets bit 9 and clears bit 8 whenever ring_in is 0x00, so
+       THRESHOLD at 0x0100 reads back 0x0200.
+     - high
+     - The patch is written by hand on named nets of the 1.2 final netlist
+       (``eco/netlist_patch.tsv``): one term ORed into emit at its roots,
+       ahead of repair's buffers, reusing the netlist's 255 detect of the
+       selected length. The read value's bits 8 and 9 carry the byte-1
+       load.
+     - ``make eco-patch-equiv`` (equiv before routing); equiv and rtl in
+       the revision 2 sign-off; ring reads of every register in the bench
+       on the final netlist (gatesim)
+   * - 29
+     - Used spares stay locked on their tie nets. The flow marks every tie
+       net that reaches no flip-flop dont_touch, and nine of a full
+       cluster's sixteen gate inputs hang on one, so freeing an input stops
+       OpenROAD. A tie net that keeps its old M1 and M2 wire on the freed
+       pin shorts with the new net if it is held.
+     - medium
+     - The ECO clears dont_touch on the used cells and on every tie net
+       that loses a pin, and reroutes those tie nets with the patch,
+       counting them among the patch's nets.
+     - The revision 2 sign-off's routing and drc checks; its frozen figure
+       of nets rerouted against the patch's 44 nets; ``make eco-wiring``
+   * - 30
+     - The spare report fails on the changed block. With about 20 spares
+       used, it reports outputs not open, inputs not tied and pins sharing
+       nets with logic, and dont_touch wrong for their role, so
+       ``make signoff`` exits 1 and the next change has no list of what is
+       left.
+     - medium
+     - The spare report reads the patch file, checks each used spare
+       against its listed connections and every other spare as before,
+       fails on a used spare that the file does not list, and lists the
+       spares left per cluster.
+     - ``make spare-report`` with the patch file on the ECO's final block;
+       ``make eco-spare-report-bad``, a patch file without one used spare,
+       which must fail
+   * - 31
+     - The GDS comparison can't judge vias. The GDS writer makes each via a
+       reference to a VIA cell, so a check for the same cell definitions
+       and placements fails on every routed change, the via layers show no
+       top-cell shapes, and a via master that 1.2 never used adds a
+       definition.
+     - medium
+     - Standard cells, fill and their definitions are held to 1.2 exactly.
+       VIA references are flattened into their layers and listed with the
+       wires by layer, and a new via definition is accepted only with all
+       its shapes on routing and via layers.
+     - ``make eco-gds``, the comparison of 1.3 against the rebuilt 1.2;
+       ``make eco-gds-bad``, with one shape added on a base layer and with
+       one spare moved, each of which must fail
