@@ -443,19 +443,21 @@ to 289.2 ps). The arcs of the ports outside scan are equal in both modes.
 Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to 10 ps, because
 the matched delay stands in for the divider in shift.
 
-The largest figures at the scan pins, and the smallest early
-clock-to-output, from ``make views`` on the trial database with spare
-cells (run I). Run K's views differ from these by the placement:
+The table gives the largest figures at the scan pins and the smallest
+early clock-to-output. They come from the shift views that ``make views``
+built on the final database of run K, the 1.2 release run in *Runs*, and
+those views are the same bytes as the committed ones. Each figure is the
+worse of the rising and falling data edge:
 
 ======================================  =================================  =================================
 Figure                                  SS                                 FF
 ======================================  =================================  =================================
-``scan_in`` setup                       77.6 ps (``scan_in[6]``)           35.7 ps (``scan_in[6]``)
-``scan_in`` hold                        207.1 ps (``scan_in[4]``)          131.5 ps (``scan_in[5]``)
-``scan_en`` setup (``clk_core``)        1,494.8 ps                         995.9 ps
-``scan_en`` hold (``clk_core``)         155.6 ps                           114.0 ps
-``scan_out`` late                       606.1 ps (``scan_out[3]``)         363.9 ps (``scan_out[4]``)
-``scan_out`` early, smallest            276.0 ps (``scan_out[7]``)         154.9 ps (``scan_out[7]``)
+``scan_in`` setup                       71.3 ps (``scan_in[6]``)           32.3 ps (``scan_in[6]``)
+``scan_in`` hold                        198.6 ps (``scan_in[4]``)          141.1 ps (``scan_in[4]``)
+``scan_en`` setup (``clk_core``)        1,559.2 ps                         1,046.5 ps
+``scan_en`` hold (``clk_core``)         148.2 ps                           113.0 ps
+``scan_out`` late                       631.8 ps (``scan_out[3]``)         375.5 ps (``scan_out[3]``)
+``scan_out`` early, smallest            269.2 ps (``scan_out[7]``)         149.1 ps (``scan_out[7]``)
 ======================================  =================================  =================================
 
 Netlist, SPEF and SDC

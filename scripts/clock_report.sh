@@ -61,7 +61,7 @@ done
 
 # Write the hand-off report from the run summaries, the pair listings and the asynchronous crossings
 listed=1
-python3 scripts/crossing_report.py --build "$build" --database "$database" --configuration signoff/cascabel_dfs.toml \
+python3 scripts/crossing_report.py --build "$build" --database "$database" --configuration signoff/cascabel_dfs.common.toml \
   --corners "$corners" --modes "$modes" --limit "${CROSSING_LIMIT_PS:-60.0}" > "$report" || listed=0
 grep '^crossing_report:' "$report"
 echo "clock_report: wrote $report"
