@@ -304,3 +304,104 @@ gate-activity       each clock gate's enabled share of the workload run against 
 Two more scripts are reports, not checks: ``make power-cts`` estimates the
 power on the clock-tree database, and ``make path-report`` lists the worst
 paths at SS on the extracted wires. Each fails when an input is missing.
+
+Revision 2
+----------
+
+Revision 2 (release 1.3) reports long pulses and reads ID 0xDF5C0202, as the
+specification (Runs and records) and the interface description (Report port,
+Registers) give them. Its model, generator, cases and bench are patches in
+``eco/`` that ``make eco-src`` applies to the copy in ``build/eco/src``, and
+``signoff/cascabel_dfs_rev2.toml`` judges that copy. The released files stay
+as they are.
+
+=====================  =====================================================================
+Patch                  Change
+=====================  =====================================================================
+``model.patch``        a run that ends at length 255 gives a record when the MAX_RUN that
+                       travels with its last residual frame is 255, and three model tests
+                       cover the rule
+``generator.patch``    ID 0xDF5C0202, and a long-pulse sequence appended to ``test=ages``
+``cases.patch``        the cases that the patched generator writes; ``ages`` grows, and the
+                       ``reset_ring`` script differs from version 1.2 only in its two reads
+                       of ID
+``bench.patch``        cases read from ``build/eco/src/tests/cases``, a run that ends with
+                       BENCH FAIL before it starts when a case file is missing or empty,
+                       and ID compared with the bench's own constant 0xDF5C0202
+=====================  =====================================================================
+
+The cases of the other ten runs are those of version 1.2, byte for byte. You
+regenerate the cases with ``python3 tests/cases/generate.py`` in the copy,
+which takes about 35 s.
+
+Long pulses
+~~~~~~~~~~~
+
+Once the released sequence of ``test=ages`` has ended with its checks, a
+reset of all three domains starts a second epoch of 1,318 frames. It holds 26
+runs on all 16 bins, from 1 to 1,000 frames long, and five writes of MAX_RUN.
+No run ends within two frames before or six frames after a write, so no
+outcome depends on when the write takes effect. After each write the bench
+reads MAX_RUN_IN_EFFECT, and at the end it checks every status counter,
+RECORDS and QUEUE_DROPS included, and accounts for every record.
+
+=================  ==================  ==============================  ================================
+Residual frames    MAX_RUN in effect   Runs that end (frames)          Records
+=================  ==================  ==============================  ================================
+0 to 284           0x40 (reset value)  64, 65, 254, 255, 256           the 64-frame run
+285 to 569         0xFF                254, 255, 255, 256, 257         all five, four with length 255
+570 to 869         0xFE                1, 254, 255, 256                the 1- and 254-frame runs
+870 to 1,017       0x40 (written)      60, 256, 1,000                  the 60-frame run
+1,018 to 1,041     0xFF                254, 256, 332, 1,000            all four, in one residual frame,
+                                                                       three with length 255
+1,042 on           0xFE                254, 255, 265, 270, 1,000       the 254-frame run
+=================  ==================  ==============================  ================================
+
+Runs at amplitude 420 (a bin energy near 2,750) saturate their sum at 524,287
+after about 190 frames, and runs at 300 (near 1,400) only after about 350, so
+the 256-frame run on bin 7 and the 332-frame run on bin 12 are reported with
+the sum of all their frames. The 1,000-frame run on bin 11 stays open through
+four writes and is reported, since MAX_RUN is 0xFF when it ends. The
+1,000-frame run on bin 14 and the 270-frame run on bin 7 reach length 255
+while MAX_RUN is 0xFF and end after 0xFE has taken effect, so they give no
+record.
+
+Results
+~~~~~~~
+
+The figures come from these two runs of the sign-off, on the copy that
+``make eco-src`` built from the patches:
+
+.. code-block:: text
+
+   signoff run signoff/cascabel_dfs_rev2.toml --only lock,design,bench,coverage,mutants -j 4
+   signoff run signoff/cascabel_dfs_rev2.toml --only mutants --seed 7 -j 4
+
+=========================  ====================================================================
+Check                      Result
+=========================  ====================================================================
+lock, design               pass (first run)
+bench                      pass, 12 runs in 5.6 s of simulation, ``test=ages`` 1.1 s of it
+                           (first run)
+coverage                   pass, 100% of lines (1,032) and 99.54% of branches (433 of 435)
+                           (first run)
+mutants, default draw      pass, 28 of 30 and 20 of 20, 3 and 3 proved equivalent (first run)
+mutants, seed 7            pass, 28 of 30 and 19 of 20, 1 and 0 proved equivalent (second run)
+bench, version 1.2 RTL     fails as it must: with the released ``rtl/`` in a copy,
+                           ``--only bench`` fails ``test=ages`` at its first long-pulse record
+                           and five runs on ID
+``make eco-bench-bad``     fails as it must, on the missing ``reset_ring`` script
+=========================  ====================================================================
+
+Both draws hold the same mutants as version 1.2 with the same verdicts, only
+moved by line in ``pulse_extractor.sv``, so no drawn mutant lies on logic that
+revision 2 adds. The survivors are those of version 1.2 (Survivors of version
+1.1 in version 1.2): the first-step decision bit and the survivor write enable
+at the default draw, and the compare bit, the clk_fab reset synchronizer's
+first stage and the snapshot capture phase check at seed 7.
+
+The bad-copy check ``make eco-bench-bad`` copies ``build/eco/src`` without the
+case file named in ``tests/cases/rev2_case_removed.txt`` and runs the
+sign-off's bench check there. It passes only when that check fails with
+``ERROR case file ... is missing`` in the run of that case. An empty case
+file gives ``ERROR case file ... is empty`` in the same way.

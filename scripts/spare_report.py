@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Cascabel-DFS spare cell reach and leaf summary"""
+"""Cascabel-DFS spare cell reach, leaf and patch summary"""
 
 import argparse
+import re
 import sys
 
 import numpy as np
@@ -188,6 +189,167 @@ def leaves(arguments):
     return 0
 
 
+def used_reach(arguments):
+    columns = ["spare", "cluster", "net", "spare_pin", "logic_pins", "nearest_pin", "dx_um", "dy_um"]
+    rows, unparsed = read_table(arguments.nets, columns)
+    limit = arguments.limit
+    print(f"spare_report: reach of {len(rows)} nets of used spares, Manhattan distance from the spare's pin "
+          f"to the nearest pin of other logic on the net")
+    misses = []
+    measured = {}
+    spare_only = []
+    missing = []
+    for row in rows:
+        if row["logic_pins"] == "missing":
+            missing.append(f"{row['spare']} {row['net']}")
+            continue
+        if row["logic_pins"] == "0":
+            spare_only.append(row)
+            continue
+        try:
+            distance = abs(float(row["dx_um"])) + abs(float(row["dy_um"]))
+        except ValueError:
+            unparsed.append(f"{arguments.nets}: {row}")
+            continue
+        measured.setdefault(row["spare"], []).append((distance, row))
+    if unparsed:
+        misses.append(f"{len(unparsed)} lines unparsed")
+        for line in unparsed[:5]:
+            print(f"  unparsed {line}")
+    if not rows:
+        misses.append("no nets of used spares")
+    if missing:
+        misses.append(f"{len(missing)} nets not in the database, first {missing[0]}")
+
+    print(f"  {'spare':24} {'nets':>4} {'farthest um':>11}  nearest logic pin on the farthest net")
+    beyond = []
+    for spare in sorted({row["spare"] for row in rows}):
+        if spare not in measured:
+            spare_rows = [row for row in rows if row["spare"] == spare]
+            text = "spare pins only" if all(row["logic_pins"] == "0" for row in spare_rows) else "no net measured"
+            print(f"  {spare:24} {0:4d} {'-':>11}  {text}")
+            continue
+        distance, row = max(measured[spare], key=lambda entry: entry[0])
+        print(f"  {spare:24} {len(measured[spare]):4d} {distance:11.1f}  {row['nearest_pin']} on {row['net']}")
+        for distance, row in measured[spare]:
+            if distance > limit:
+                beyond.append(f"{spare}/{row['spare_pin']} {distance:.1f} um from {row['nearest_pin']} on {row['net']}")
+
+    # List nets of spares alone
+    shared = {}
+    for row in spare_only:
+        shared.setdefault(row["net"], []).append(f"{row['spare']}/{row['spare_pin']}")
+    if shared:
+        print(f"  nets with spare pins only, left out of the measure: {len(shared)}")
+        for net in sorted(shared):
+            print(f"    {net}: {', '.join(shared[net])}")
+    for line in beyond[:5]:
+        print(f"  beyond {limit:.1f} um: {line}")
+    if beyond:
+        misses.append(f"{len(beyond)} nets beyond {limit:.1f} um, first {beyond[0]}")
+
+    if misses:
+        print(f"FAIL spare-used-reach: {', '.join(misses)}")
+        return 1
+    worst = max((distance for entries in measured.values() for distance, row in entries), default=0.0)
+    print(f"PASS spare-used-reach: {len(measured)} used spares within {limit:.1f} um of the logic they join, "
+          f"worst {worst:.1f} um; {len(shared)} nets with spare pins only left out")
+    return 0
+
+
+# Spare kinds by master, ties left out
+KINDS = [("inverter", r"^INVx"), ("buffer", r"^BUFx.*_R$"), ("buffer_lvt", r"^BUFx.*_L$"), ("nand2", r"^NAND2x"),
+         ("nor2", r"^NOR2x"), ("aoi21", r"^AOI21x"), ("aoi22", r"^AOI22x"), ("oai21", r"^OAI21x"), ("oai22", r"^OAI22x"),
+         ("xor2", r"^XOR2x"), ("xnor2", r"^XNOR2x"), ("flop", r"^DFFHQNx"), ("delay", r"^HB[1-4]xp67")]
+
+
+def kind_of(master):
+    for kind, pattern in KINDS:
+        if re.match(pattern, master):
+            return kind
+    return None
+
+
+def left(arguments):
+    spare_rows, unparsed = read_table(arguments.spares,
+                                      ["spare", "cluster", "type", "set", "label", "master", "role", "state"])
+    cluster_rows, cluster_unparsed = read_table(arguments.clusters,
+                                                ["cluster", "type", "set", "x_um", "y_um", "cells", "gates", "flops",
+                                                 "ties", "area_um2", "masters"])
+    unparsed += cluster_unparsed
+    places = {row["cluster"]: (row["x_um"], row["y_um"]) for row in cluster_rows}
+    kinds = [kind for kind, pattern in KINDS]
+    taken = dict.fromkeys(kinds, 0)
+    misses = []
+    clusters = {}
+    for row in spare_rows:
+        if row["role"] == "tie":
+            continue
+        kind = kind_of(row["master"])
+        if kind is None or row["state"] not in ("free", "used", "changed"):
+            unparsed.append(f"{arguments.spares}: {row['spare']} {row['master']} {row['state']}")
+            continue
+        entry = clusters.setdefault(row["cluster"], {"type": row["type"], "set": row["set"], "cells": 0,
+                                                     "left": dict.fromkeys(kinds, 0), "used": [], "changed": []})
+        entry["cells"] += 1
+        if row["state"] == "free":
+            entry["left"][kind] += 1
+        else:
+            entry[row["state"]].append(row["label"])
+            taken[kind] += 1
+    missing = sorted(set(clusters) - set(places))
+    if missing:
+        unparsed.append(f"{arguments.clusters}: no place for {len(missing)} clusters, first {missing[0]}")
+    if unparsed:
+        misses.append(f"{len(unparsed)} lines unparsed")
+        for line in unparsed[:5]:
+            print(f"  unparsed {line}")
+    if not clusters:
+        misses.append("no spares")
+
+    # Write clusters and totals
+    totals = dict.fromkeys(kinds, 0)
+    cells = sum(entry["cells"] for entry in clusters.values())
+    used = sum(len(entry["used"]) for entry in clusters.values())
+    changed = sum(len(entry["changed"]) for entry in clusters.values())
+    with open(arguments.output, "w") as handle:
+        handle.write(f"# Generated by scripts/spare_report.py from {arguments.spares}, ties left out\n")
+        handle.write("\t".join(["cluster", "type", "set", "x_um", "y_um", "cells", "left"] + kinds + ["used"]) + "\n")
+        for cluster in sorted(clusters):
+            entry = clusters[cluster]
+            x, y = places.get(cluster, ("-", "-"))
+            for kind in kinds:
+                totals[kind] += entry["left"][kind]
+            used_labels = ",".join(entry["used"] + [f"{label}(changed)" for label in entry["changed"]]) or "-"
+            handle.write("\t".join([cluster, entry["type"], entry["set"], x, y, str(entry["cells"]),
+                                    str(sum(entry["left"].values()))] + [str(entry["left"][kind]) for kind in kinds]
+                                   + [used_labels]) + "\n")
+        handle.write("\t".join(["total", "-", "-", "-", "-", str(cells), str(sum(totals.values()))]
+                               + [str(totals[kind]) for kind in kinds] + [str(used)]) + "\n")
+    print(f"spare_report: wrote the spares left in {len(clusters)} clusters to {arguments.output}")
+
+    # Print totals and used clusters
+    print(f"  {'kind':10} {'cells':>5} {'used':>4} {'left':>5} {'clusters holding one':>20}")
+    for kind in kinds:
+        holding = sum(1 for entry in clusters.values() if entry["left"][kind])
+        print(f"  {kind:10} {totals[kind] + taken[kind]:5d} {taken[kind]:4d} {totals[kind]:5d} {holding:20d}")
+    print(f"  {'all':10} {cells:5d} {used + changed:4d} {sum(totals.values()):5d}")
+    for cluster in sorted(clusters):
+        entry = clusters[cluster]
+        if entry["used"] or entry["changed"]:
+            print(f"  {cluster}: used {' '.join(entry['used']) or 'none'}"
+                  + (f", changed {' '.join(entry['changed'])}" if entry["changed"] else "")
+                  + f"; left {sum(entry['left'].values())} of {entry['cells']}")
+
+    if misses:
+        print(f"FAIL spare-left: {', '.join(misses)}")
+        return 1
+    touched = sum(1 for entry in clusters.values() if entry["used"] or entry["changed"])
+    print(f"PASS spare-left: {sum(totals.values())} of {cells} spares left in {len(clusters)} clusters, "
+          f"{used} used in {touched} clusters" + (f", {changed} changed without a use row" if changed else ""))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -200,8 +362,16 @@ def main():
     leaves_parser.add_argument("--ss", required=True)
     leaves_parser.add_argument("--ff", required=True)
     leaves_parser.add_argument("--output", required=True)
+    used_reach_parser = commands.add_parser("patch-reach")
+    used_reach_parser.add_argument("--nets", required=True)
+    used_reach_parser.add_argument("--limit", type=float, default=15.0)
+    left_parser = commands.add_parser("left")
+    left_parser.add_argument("--spares", required=True)
+    left_parser.add_argument("--clusters", required=True)
+    left_parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
-    return reach(arguments) if arguments.command == "reach" else leaves(arguments)
+    commands = {"reach": reach, "leaves": leaves, "patch-reach": used_reach, "left": left}
+    return commands[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -27,6 +27,46 @@ if {[info exists ::env(CASE)]} {
     append origin " with $::env(CASE)"
 }
 
+# Read the netlist patch
+set patch [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : ""}]
+set used [dict create]
+set joins [dict create]
+set breaks {}
+set patch_nets {}
+set patch_rows 0
+set patch_unparsed {}
+set changed [dict create]
+if {$patch ne ""} {
+    append origin " with patch $patch"
+    set handle [open $patch]
+    set number 0
+    foreach line [split [read $handle] \n] {
+        incr number
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        set fields [split $line \t]
+        lassign $fields action instance pin net
+        set named [expr {[llength $fields] in {4 5} && "" ni [lrange $fields 0 3]}]
+        if {$named && $action eq "net" && $instance eq "-" && $pin eq "-" && $net ne "-"} {
+            lappend patch_nets $net
+        } elseif {$named && $action eq "use" && $instance ne "-" && $pin eq "-" && $net eq "-"} {
+            dict set used $instance $number
+        } elseif {$named && $action eq "break" && "-" ni [list $instance $pin $net]} {
+            lappend breaks [list $instance $pin $net $number]
+        } elseif {$named && $action eq "join" && "-" ni [list $instance $pin $net]} {
+            if {[dict exists $joins $instance $pin]} {
+                lappend patch_unparsed "$patch:$number: $instance/$pin joined a second time"
+            }
+            dict set joins $instance $pin $net
+        } else {
+            lappend patch_unparsed "$patch:$number: $line"
+            continue
+        }
+        incr patch_rows
+    }
+    close $handle
+    puts "spare_report: patch $patch, $patch_rows rows, [dict size $used] spares used, [llength $patch_nets] new nets"
+}
+
 set_parasitics
 set ::clock_tree_built 1
 read_constraints func
@@ -159,6 +199,7 @@ if {"list" in $parts} {
     set not_fixed {}
     set touch_misses {}
     set flop_misses {}
+    set used_listed 0
     foreach cluster [lsort [dict keys $members]] {
         set type [dict get $type_of $cluster]
         set cell_set [dict get $set_of $cluster]
@@ -189,10 +230,11 @@ if {"list" in $parts} {
             if {![$inst isFixed]} {
                 lappend not_fixed "$name [$inst getPlacementStatus]"
             }
-            if {$role ne "flop" && ![$inst isDoNotTouch]} {
+            if {[dict exists $used $name]} {
+                incr used_listed
+            } elseif {$role ne "flop" && ![$inst isDoNotTouch]} {
                 lappend touch_misses "$name $master_name without dont_touch"
-            }
-            if {$role eq "flop" && [$inst isDoNotTouch]} {
+            } elseif {$role eq "flop" && [$inst isDoNotTouch]} {
                 lappend touch_misses "$name $master_name with dont_touch, which stops the tree builder"
             }
             if {$role eq "flop" && ![string match DFFHQN* $master_name]} {
@@ -270,9 +312,10 @@ if {"list" in $parts} {
         puts "FAIL spare-list: [join $list_misses {, }]"
         lappend failures list
     } else {
+        set used_text [expr {$patch ne "" ? ", $used_listed used spares left to the patch check" : ""}]
         puts [format "PASS spare-list: %d spares in %d clusters, %.1f um2, %.2f points of utilization, each cluster\
-            as its set, fixed, dont_touch on gates and ties" $spare_count [dict size $members] $spare_area \
-            [expr {100 * $spare_area / $core_area}]]
+            as its set, fixed, dont_touch on gates and ties%s" $spare_count [dict size $members] $spare_area \
+            [expr {100 * $spare_area / $core_area}] $used_text]
     }
 }
 
@@ -314,10 +357,19 @@ if {"ties" in $parts} {
     set scan_pins {}
     set shared_pins {}
     set tie_loads {}
+    set skipped_used 0
     foreach name [lsort [dict keys $cluster_of]] {
         set inst [$block findInst $name]
         set cluster [dict get $cluster_of $name]
         set role [spare_role $inst]
+
+        # Leave used spares to the patch check
+        if {[dict exists $used $name]} {
+            incr skipped_used
+            continue
+        }
+        set misses_before [llength [concat $open_inputs $untied_inputs $other_ties $high_flop_pins $driven_outputs \
+            $foreign_tie_loads $clock_pins $scan_pins $shared_pins]]
         foreach term [$inst getITerms] {
             set port [$term getMTerm]
             if {[$port getSigType] in {POWER GROUND}} continue
@@ -403,11 +455,19 @@ if {"ties" in $parts} {
                 lappend other_ties "$pin tied by [plain $driver_name] ($driver_master)"
             }
         }
+        set misses_after [llength [concat $open_inputs $untied_inputs $other_ties $high_flop_pins $driven_outputs \
+            $foreign_tie_loads $clock_pins $scan_pins $shared_pins]]
+        if {$misses_after > $misses_before} {
+            dict set changed $name [expr {$misses_after - $misses_before}]
+        }
     }
     set largest_tie_load [expr {[llength $tie_loads] ? [tcl::mathfunc::max {*}$tie_loads] : 0}]
     set idle_ties [llength [lsearch -all -exact $tie_loads 0]]
     puts "  spare inputs $inputs, tied in their own cluster $own_ties; spare outputs $outputs"
     puts "  tie cells [llength $tie_loads] with nets, up to $largest_tie_load inputs each, $idle_ties without loads"
+    if {$patch ne ""} {
+        puts "  used spares left to the patch check: $skipped_used; other spares that differ from 1.2: [dict size $changed]"
+    }
     show_some "inputs open" $open_inputs
     show_some "inputs not driven by exactly one tie cell" $untied_inputs
     show_some "inputs tied outside their cluster" $other_ties
@@ -435,8 +495,267 @@ if {"ties" in $parts} {
         puts "FAIL spare-ties: [join $tie_misses {, }]"
         lappend failures ties
     } else {
+        set used_text [expr {$patch ne "" ? ", $skipped_used used spares left to the patch check" : ""}]
         puts "PASS spare-ties: $inputs inputs tied in their own cluster, $outputs outputs open,\
-            none on a clock, scan or logic net"
+            none on a clock, scan or logic net$used_text"
+    }
+}
+
+# Find an input's own tie cell
+proc own_tie {term cluster} {
+    global cluster_of
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        return "open"
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers [$other getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        return "on [$net getName] with [llength $drivers] drivers and [llength [$net getBTerms]] ports"
+    }
+    set driver [lindex $drivers 0]
+    set driver_name [$driver getName]
+    if {![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]] || ![dict exists $cluster_of $driver_name] \
+            || [dict get $cluster_of $driver_name] ne $cluster} {
+        return "on [$net getName] driven by [plain $driver_name]"
+    }
+    return ""
+}
+
+# Place a pin by its shapes
+proc pin_point {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Check used spares against the patch
+if {"patch" in $parts} {
+    puts "spare_report: checking the used spares against $patch"
+    set file_misses {}
+    set connection_misses {}
+    set break_misses {}
+    set used_touch {}
+    set net_misses {}
+    show_some "patch lines unparsed" $patch_unparsed
+
+    # Check new nets and unused spares
+    foreach net_name $patch_nets {
+        if {[$block findNet $net_name] eq "NULL"} {
+            lappend net_misses "$net_name not in the database"
+        }
+    }
+    set other_cells [dict create]
+    foreach name [lsort -unique [concat [lmap row $breaks {lindex $row 0}] [dict keys $joins]]] {
+        if {![string match spare_* $name]} {
+            dict set other_cells $name 1
+        } elseif {![dict exists $used $name]} {
+            lappend file_misses "$name changed by the patch but in no use row"
+        }
+    }
+
+    # Check breaks off tie nets
+    set tie_breaks 0
+    foreach row $breaks {
+        lassign $row name port net_name number
+        if {![dict exists $used $name]} continue
+        if {![dict exists $cluster_of $name]} continue
+        set cluster [dict get $cluster_of $name]
+        set inst [$block findInst $name]
+        set term [$inst findITerm $port]
+        if {$term eq "NULL"} {
+            lappend break_misses "$name/$port broken at line $number, no such pin"
+            continue
+        }
+        if {![regexp "^spare_${cluster}_tie\\d+_low\$" $net_name]} {
+            lappend break_misses "$name/$port broken from $net_name, not a tie net of $cluster"
+            continue
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            lappend break_misses "$name/$port broken from $net_name, which the database no longer holds"
+            continue
+        }
+        if {[$term getNet] eq $net} {
+            lappend break_misses "$name/$port still on $net_name"
+            continue
+        }
+        incr tie_breaks
+    }
+
+    # Check pins of used spares
+    set joined_pins 0
+    set tied_inputs 0
+    set open_outputs 0
+    set reach_nets {}
+    foreach name [lsort [dict keys $used]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $cluster_of $name]} {
+            lappend connection_misses "$name used at line [dict get $used $name], not a spare of the database"
+            continue
+        }
+        set cluster [dict get $cluster_of $name]
+        if {[$inst isDoNotTouch]} {
+            lappend used_touch "$name used with dont_touch"
+        }
+        set pin_joins [expr {[dict exists $joins $name] ? [dict get $joins $name] : {}}]
+        if {![dict size $pin_joins]} {
+            lappend connection_misses "$name used, but the patch joins none of its pins"
+        }
+        dict for {port net_name} $pin_joins {
+            if {[$inst findITerm $port] eq "NULL"} {
+                lappend connection_misses "$name/$port joined to $net_name, no such pin"
+            } elseif {[list $name $net_name] ni $reach_nets} {
+                lappend reach_nets [list $name $net_name]
+            }
+        }
+        foreach term [signal_terms $inst INPUT] {
+            set port [[$term getMTerm] getName]
+            set net [$term getNet]
+            set where [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]
+            if {[dict exists $pin_joins $port]} {
+                set wanted [dict get $pin_joins $port]
+                if {$net eq "NULL" || [$net getName] ne $wanted} {
+                    lappend connection_misses "$name/$port $where, the patch joins it to $wanted"
+                } else {
+                    incr joined_pins
+                }
+                continue
+            }
+            set reason [own_tie $term $cluster]
+            if {$reason ne ""} {
+                lappend connection_misses "$name/$port not joined by the patch and not tied in $cluster: $reason"
+            } else {
+                incr tied_inputs
+            }
+        }
+        foreach term [signal_terms $inst OUTPUT] {
+            set port [[$term getMTerm] getName]
+            set net [$term getNet]
+            if {[dict exists $pin_joins $port]} {
+                set wanted [dict get $pin_joins $port]
+                if {$net eq "NULL" || [$net getName] ne $wanted} {
+                    lappend connection_misses "$name/$port [expr {$net eq "NULL" ? "open" : "on [$net getName]"}],\
+                        the patch joins it to $wanted"
+                } else {
+                    incr joined_pins
+                }
+                continue
+            }
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend connection_misses "$name/$port not joined by the patch, but on [$net getName] with other pins"
+            } else {
+                incr open_outputs
+            }
+        }
+    }
+
+    # Write nearest logic pins
+    set reach_file $out_dir/patch_reach.tsv
+    set handle [open $reach_file w]
+    puts $handle "# Generated by scripts/spare_report.tcl from $origin"
+    puts $handle [join {spare cluster net spare_pin logic_pins nearest_pin dx_um dy_um} \t]
+    foreach pair $reach_nets {
+        lassign $pair name net_name
+        set inst [$block findInst $name]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            lappend connection_misses "$name joins $net_name, which the database does not hold"
+            puts $handle [join [list $name [dict get $cluster_of $name] $net_name - missing - - -] \t]
+            continue
+        }
+        set logic {}
+        foreach term [$net getITerms] {
+            if {![string match spare_* [[$term getInst] getName]]} {
+                lappend logic [list "[plain [[$term getInst] getName]]/[[$term getMTerm] getName]" {*}[pin_point $term]]
+            }
+        }
+        foreach port [$net getBTerms] {
+            lassign [$port getFirstPinLocation] found x y
+            if {$found} {
+                lappend logic [list "port [$port getName]" $x $y]
+            }
+        }
+        set best ""
+        dict for {port joined} [dict get $joins $name] {
+            if {$joined ne $net_name || [$inst findITerm $port] eq "NULL"} continue
+            lassign [pin_point [$inst findITerm $port]] spare_x spare_y
+            foreach point $logic {
+                lassign $point logic_pin x y
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $port $logic_pin [um [expr {$x - $spare_x}]] [um [expr {$y - $spare_y}]]]
+                }
+            }
+            if {$best eq ""} {
+                set best [list 0 $port - - -]
+            }
+        }
+        lassign $best distance port logic_pin dx dy
+        puts $handle [join [list $name [dict get $cluster_of $name] $net_name $port [llength $logic] $logic_pin $dx $dy] \t]
+    }
+    close $handle
+    puts "spare_report: wrote [llength $reach_nets] nets of used spares to $reach_file"
+
+    # Write spare states
+    set spare_file $out_dir/patch_spares.tsv
+    set handle [open $spare_file w]
+    puts $handle "# Generated by scripts/spare_report.tcl from $origin"
+    puts $handle [join {spare cluster type set label master role state} \t]
+    foreach name [lsort [dict keys $cluster_of]] {
+        set inst [$block findInst $name]
+        set cluster [dict get $cluster_of $name]
+        set state [expr {[dict exists $used $name] ? "used" : [dict exists $changed $name] ? "changed" : "free"}]
+        puts $handle [join [list $name $cluster [dict get $type_of $cluster] [dict get $set_of $cluster] \
+            [string range $name [string length spare_${cluster}_] end] [[$inst getMaster] getName] \
+            [spare_role $inst] $state] \t]
+    }
+    close $handle
+    puts "spare_report: wrote [dict size $cluster_of] spares to $spare_file"
+
+    set unlisted [lsort [dict keys $changed]]
+    puts "  used spares [dict size $used]: $joined_pins pins joined as listed, $tied_inputs inputs still tied,\
+        $open_outputs outputs open"
+    puts "  spare pins broken off their tie nets as listed: $tie_breaks; rows on [dict size $other_cells] other cells\
+        are not checked here"
+    show_some "patch rows that do not fit" $file_misses
+    show_some "new nets missing" $net_misses
+    show_some "used spare pins that differ from the patch" $connection_misses
+    show_some "breaks that differ from the patch" $break_misses
+    show_some "used spares with dont_touch" $used_touch
+    show_some "spares that differ from 1.2 and are in no use row" $unlisted
+
+    set patch_misses {}
+    if {[llength $unlisted]} {
+        lappend patch_misses "[llength $unlisted] spares changed but in no use row ([join [lrange $unlisted 0 4] {, }])"
+    }
+    foreach {items text} [list $patch_unparsed "patch lines unparsed" $file_misses "patch rows that do not fit" \
+            $net_misses "new nets missing" $connection_misses "used spare pins differ from the patch" \
+            $break_misses "breaks differ from the patch" $used_touch "used spares with dont_touch"] {
+        if {[llength $items]} {
+            lappend patch_misses "[llength $items] $text"
+        }
+    }
+    if {![dict size $used]} {
+        lappend patch_misses "no use row in $patch"
+    }
+    if {"ties" ni $parts} {
+        lappend patch_misses "spares not checked against 1.2 without the tie part"
+    }
+    if {[llength $patch_misses]} {
+        puts "FAIL spare-patch: [join $patch_misses {, }]"
+        lappend failures patch
+    } else {
+        puts "PASS spare-patch: [dict size $used] used spares joined as the patch lists, their other inputs tied and\
+            outputs open, dont_touch cleared; $tie_breaks tie connections broken as listed; no other spare changed"
     }
 }
 
@@ -612,6 +931,24 @@ if {$spef ne ""} {
     close $handle
     if {[llength $bare_clock_nets]} {
         lappend leaf_misses "[llength $bare_clock_nets] clock nets not in the SPEF, first [lindex $bare_clock_nets 0]"
+    }
+}
+
+# A SPEF of the base fits the patched block only while the patch leaves every
+# clock net alone
+if {$spef ne "" && $patch ne ""} {
+    set patched_clock_nets {}
+    foreach net_name [lsort -unique [concat [lmap row $breaks {lindex $row 2}] \
+            [concat {*}[lmap {name pins} $joins {dict values $pins}]]]] {
+        if {[dict exists $clock_nets $net_name]} {
+            lappend patched_clock_nets $net_name
+        }
+    }
+    if {[llength $patched_clock_nets]} {
+        lappend leaf_misses "[llength $patched_clock_nets] clock nets changed by the patch since $spef,\
+            first [lindex $patched_clock_nets 0]"
+    } else {
+        puts "spare_report: patch changes no clock net, so $spef still fits the clock wires"
     }
 }
 
