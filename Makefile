@@ -242,6 +242,28 @@ flow-checks: $(BUILD)/4_place_global.odb
 			| tee $(BUILD)/logs/flow_checks_$$mode.log | grep -E "^(PASS|FAIL|  )| checks failed" || exit 1; \
 	done
 
+# A copy with one register's clock pin disconnected must fail the flow checks on that pin
+FLOW_CHECKS_BAD := $(BUILD)/flow_checks_bad
+.PHONY: flow-checks-bad
+flow-checks-bad: $(BUILD)/4_place_global.odb
+	@mkdir -p $(FLOW_CHECKS_BAD) $(BUILD)/logs
+	@DATABASE=$(BUILD)/4_place_global.odb OUTPUT=$(FLOW_CHECKS_BAD)/4_place_global.odb \
+		$(OPENROAD) tests/cases/flow_check_unclocked.tcl 2>&1 | tee $(BUILD)/logs/flow_checks_case.log \
+		| grep '^flow_checks_case:'
+	@pin=$$(sed -n 's/^flow_checks_case: disconnected \([^ ]*\) .*/\1/p' $(BUILD)/logs/flow_checks_case.log); \
+	[ -n "$$pin" ] || { echo "flow-checks-bad: the case named no register"; exit 1; }; \
+	for mode in func shift; do \
+		log=$(BUILD)/logs/flow_checks_bad_$$mode.log; \
+		if STAGE=4_place_global MODE=$$mode OUT_DIR=$(FLOW_CHECKS_BAD) $(OPENROAD) flow/cascabel_dfs/checks.tcl \
+			> $$log 2>&1; then \
+			echo "flow-checks-bad: the $$mode checks passed with $$pin unclocked"; exit 1; \
+		fi; \
+		grep -E '^FAIL|checks failed' $$log; \
+		grep -q "^FAIL constrained/$$mode " $$log && grep -qxF "    $$pin" $$log \
+			|| { echo "flow-checks-bad: $$mode failed, but not on $$pin"; exit 1; }; \
+	done
+	@echo "flow-checks-bad: failed as it must"
+
 check-floorplan: $(BUILD)/6_place_detail.odb
 	STAGE=6_place_detail SETTINGS=flow/cascabel_dfs/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BUILD)/logs/check_floorplan.log
@@ -272,7 +294,7 @@ picture-routed:
 	klayout -zz -r scripts/layout_routed.py -rd gds_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/final.lyt \
 		-rd png_file=runs/layout.png
 
-ci-flow: flow-checks check-floorplan check-floorplan-bad early
+ci-flow: flow-checks flow-checks-bad check-floorplan check-floorplan-bad early
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.sum $(BUILD)/1_synth.v $(BUILD)/reports $(BUILD)/logs
@@ -293,21 +315,26 @@ bench:
 function-signoff:
 	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
-test: model-test bench gate-activity gate-activity-bad function-signoff ci-flow spare-report spare-report-bad
+test: model-test bench gate-activity gate-activity-bad function-signoff ci-flow spare-report spare-report-bad \
+	eco-model-test eco-cases-check eco-function-signoff eco-bench-bad
 
 # Regenerate the IR-drop feed points from the power grid
 .PHONY: power-sources
 power-sources: $(BUILD)/3_pdn.odb
 	STAGE=3_pdn OUTPUT=signoff/cascabel_dfs.power.toml $(OPENROAD) scripts/power_sources.tcl | grep 'power sources'
 
-# Rebuild the level to GDS, ECO included, build its views, run the sign-off on it and the own checks on the final database.
-# Every part runs even when an earlier one fails.
+# Rebuild the base to GDS, build its views, run the sign-off on it and the own checks on the final database, and beside
+# it check the base against the 1.2 record, build revision 2's ECO on it and sign that off. Every part runs even when an
+# earlier one fails.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/cascabel_dfs
 RECORD ?=
 
-.PHONY: signoff
+.PHONY: signoff base-signoff
 signoff: $(BUILD)/final.gds
+	$(MAKE) -j2 -k -O base-signoff eco-signoff
+
+base-signoff: $(BUILD)/final.gds
 	status=0; \
 	$(MAKE) views-current || status=1; \
 	$(MAKE) spare-report SPARE_DB=$(BUILD)/final.odb SPARE_SPEF_DIR=$(VIEWS) || status=1; \
@@ -461,11 +488,12 @@ base-check-bad:
 # make test reads the placed block; make signoff passes the final one with its SPEF.
 SPARE_DB ?= $(BUILD)/4_place_global.odb
 SPARE_SPEF_DIR ?=
+PATCH ?=
 SPARE_NAME = $(basename $(notdir $(SPARE_DB)))
 .PHONY: spare-report spare-report-bad
 spare-report: $(SPARE_DB)
 	@mkdir -p $(BUILD)/logs
-	DATABASE=$(SPARE_DB) SPEF_DIR=$(SPARE_SPEF_DIR) SPARE_REPORT_BUILD=$(BUILD)/spare_report_$(SPARE_NAME) \
+	DATABASE=$(SPARE_DB) SPEF_DIR=$(SPARE_SPEF_DIR) $(if $(PATCH),PATCH=$(PATCH) )SPARE_REPORT_BUILD=$(BUILD)/spare_report_$(SPARE_NAME) \
 		THREADS=$(THREADS) bash scripts/spare_report.sh | tee $(BUILD)/logs/spare_report_$(SPARE_NAME).log
 
 # A spare input left open and the history channel without its clusters must each fail the report

@@ -3,7 +3,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SRC_INPUTS = $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.py tests/cases/*/*.hex))
+ECO_SRC_INPUTS = $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/generate.py tests/cases/*/*.hex))
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
@@ -66,7 +66,8 @@ $(ECO_FLOW)/patch.sum: $(BUILD)/final.odb $(ECO_PATCH) eco/flow/patch.tcl $(FLOW
 	$(eco_checksum)
 $(ECO_FLOW)/equiv.sum: $(ECO_FLOW)/patch.sum $(ECO_FLOW)/synth.sum signoff/cascabel_dfs_rev2.toml FORCE
 	$(eco_checksum)
-$(ECO_FLOW)/route.sum: $(ECO_FLOW)/equiv.sum eco/flow/route_held.py eco/flow/splice_def.py eco/flow/route.tcl FORCE
+$(ECO_FLOW)/route.sum: $(ECO_FLOW)/equiv.sum eco/flow/route.sh eco/flow/route_held.py eco/flow/splice_def.py eco/flow/route.tcl \
+		eco/flow/drc_region.tcl eco/flow/drc_new.py FORCE
 	$(eco_checksum)
 $(ECO_FLOW)/timing.sum: $(ECO_FLOW)/route.sum eco/flow/timing.tcl flow/lib/timing_summary.tcl \
 		constraints/cascabel_dfs_func.sdc constraints/cascabel_dfs_shift.sdc FORCE
@@ -92,17 +93,12 @@ $(ECO_FLOW)/11_patch_equiv.txt: $(ECO_FLOW)/equiv.sum | $(ECO_FLOW)/11_patch.odb
 	grep -E '^(PASS|FAIL)  equiv' $(ECO_FLOW)/logs/11_patch_equiv.log > $@
 
 # Route the patch's nets alone, every other net held as special wiring in a scratch session,
-# and splice their wiring into the patched DEF
+# and splice their wiring into the patched DEF. The router checks no corner spacing against
+# special wiring, so each round compares its own check around the patch with the base's and
+# blocks the places of new markers for the next round.
 $(ECO_FLOW)/12_route.odb: $(ECO_FLOW)/route.sum | $(ECO_FLOW)/11_patch_equiv.txt
-	OUT_DIR=$(ECO_FLOW) THREADS=$(THREADS) $(TIME) -o $(ECO_FLOW)/logs/12_route_held.time \
-		openroad -python -exit eco/flow/route_held.py > $(ECO_FLOW)/logs/12_route_held.log 2>&1 \
-		|| { tail -5 $(ECO_FLOW)/logs/12_route_held.log; exit 1; }
-	@grep -e '^route_held:' -e 'Number of violations' $(ECO_FLOW)/logs/12_route_held.log
-	python3 eco/flow/splice_def.py $(ECO_FLOW)/11_patch.def $(ECO_FLOW)/12_scratch.def \
-		$(ECO_FLOW)/12_scratch_nets.txt $(ECO_FLOW)/12_route.def
-	OUT_DIR=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/route.tcl > $(ECO_FLOW)/logs/12_route.log \
-		|| { grep -E '^(route:|Error)' $(ECO_FLOW)/logs/12_route.log; exit 1; }
-	@grep -e '^route:' -e '^stage:' $(ECO_FLOW)/logs/12_route.log
+	BASE_DB=$(BUILD)/final.odb OUT_DIR=$(ECO_FLOW) THREADS=$(THREADS) ROUNDS=6 bash eco/flow/route.sh \
+		2>&1 | grep -v 'DRT-0199' | tee $(ECO_FLOW)/logs/12_route.log
 
 # Time both modes at SS, TT and FF on extracted wires; a miss stops the stage
 $(ECO_FLOW)/13_timing.txt: $(ECO_FLOW)/timing.sum | $(ECO_FLOW)/12_route.odb
@@ -180,3 +176,114 @@ eco-cases-check: $(ECO_SRC)/design.json
 	diff -r $(ECO_SRC)/tests/cases $(ECO)/cases_check/tests/cases \
 		|| { echo "eco-cases-check: the generator writes other cases than eco/cases.patch"; exit 1; }
 	@echo "eco-cases-check: the generated cases match"
+
+# Hand-off views of the ECO block, built as the base's are and committed in views/rev2
+ECO_VIEWS := $(ECO)/views
+
+.PHONY: eco-views eco-views-commit
+eco-views: $(ECO_FLOW)/final.gds
+	$(MAKE) views-current BUILD=$(ECO_FLOW) VIEWS=$(ECO_VIEWS)
+
+eco-views-commit:
+	@grep -q '^PASS views-readback' $(ECO_VIEWS)/readback.log \
+		|| { echo "eco-views-commit: no passed read-back in $(ECO_VIEWS)/readback.log; run make eco-views"; exit 1; }
+	@mkdir -p views/rev2
+	rm -f views/rev2/*.lib views/rev2/*.sdc
+	cd $(ECO_VIEWS) && cp $(VIEW_FILES) $(CURDIR)/views/rev2/
+
+# Own checks on the ECO block: reset simulation of the patched RTL, scan shift, cell mix,
+# clock trees on the sign-off's parasitics and the clock gates' activity
+ECO_CHECKS := $(ECO)/checks
+
+.PHONY: eco-checks eco-reset-sim eco-scan-sim eco-cell-mix eco-clock-report eco-gate-activity
+eco-checks: eco-reset-sim eco-scan-sim eco-cell-mix eco-clock-report eco-gate-activity
+
+eco-reset-sim:
+	RESET_SIM_BUILD=$(ECO_CHECKS)/reset_sim bash scripts/reset_sim.sh eco/rtl.patch
+
+eco-scan-sim:
+	DATABASE=$(ECO_FLOW)/final.odb SCAN_SIM_BUILD=$(ECO_CHECKS)/scan_sim bash scripts/scan_sim.sh
+
+eco-cell-mix:
+	@mkdir -p $(ECO_CHECKS)/logs
+	OUT_DIR=$(ECO_CHECKS) DATABASE=$(ECO_FLOW)/final.odb $(CHECK_OPENROAD) scripts/cell_mix.tcl 2>&1 \
+		| tee $(ECO_CHECKS)/logs/cell_mix.log | grep -E '^(cell_mix|  |PASS|FAIL)'
+	@grep -q '^PASS cell-mix' $(ECO_CHECKS)/logs/cell_mix.log
+
+eco-clock-report:
+	DATABASE=$(ECO_FLOW)/final.odb SPEF_DIR=$(ECO_OUT)/parasitics CLOCK_REPORT_BUILD=$(ECO_CHECKS)/clock_report \
+		bash scripts/clock_report.sh
+
+eco-gate-activity: eco-src
+	GATE_RTL=$(ECO_SRC)/rtl GATE_BUILD=$(ECO)/gate_activity bash scripts/gate_activity.sh
+
+# Picture of revision 2's routed block with the patch's cells and nets marked
+.PHONY: picture-patch
+picture-patch:
+	@for file in $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def $(ECO_FLOW)/final.lyt; do \
+		[ -f $$file ] || { echo "picture-patch: $$file is missing; make eco builds it"; exit 1; }; \
+	done
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_patch.py -rd gds_file=$(ECO_FLOW)/final.gds \
+		-rd def_file=$(ECO_FLOW)/final.def -rd tech_file=$(ECO_FLOW)/final.lyt -rd patch_file=$(ECO_PATCH) \
+		-rd png_file=runs/layout_patch.png
+
+# Wiring of every net and the GDS of the ECO block against the rebuilt 1.2 base, each with its bad cases
+.PHONY: eco-wiring eco-wiring-bad eco-gds eco-gds-bad
+eco-wiring:
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/eco_wiring_compare.py --base $(BUILD)/final.def --eco $(ECO_FLOW)/final.def \
+		--patch $(ECO_PATCH) | tee $(ECO_CHECKS)/eco_wiring.log
+
+eco-wiring-bad:
+	BASE_DEF=$(BUILD)/final.def ECO_DEF=$(ECO_FLOW)/final.def PATCH=$(ECO_PATCH) \
+		CASE=tests/cases/rev2_wiring_net_moved.txt ECO_WIRING_BUILD=$(ECO_CHECKS)/wiring_bad \
+		bash scripts/eco_wiring_bad.sh
+
+eco-gds:
+	@mkdir -p $(ECO_CHECKS)
+	$${PYTHON_EXE:-python3} scripts/eco_gds_compare.py --base $(BUILD)/final.gds --eco $(ECO_FLOW)/final.gds \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt | tee $(ECO_CHECKS)/eco_gds.log
+
+eco-gds-bad:
+	BASE_GDS=$(BUILD)/final.gds ECO_GDS=$(ECO_FLOW)/final.gds ECO_DB=$(ECO_FLOW)/final.odb \
+		ECO_GDS_BUILD=$(ECO_CHECKS)/gds_bad THREADS=4 bash scripts/eco_gds_bad.sh
+
+# A used spare left out of the netlist patch must fail the spare report by name
+ECO_SPARE_BAD := $(ECO)/spare_report_unlisted
+.PHONY: eco-spare-report eco-spare-report-bad
+eco-spare-report:
+	$(MAKE) spare-report BUILD=$(ECO_FLOW) SPARE_DB=$(ECO_FLOW)/final.odb SPARE_SPEF_DIR=$(ECO_VIEWS) PATCH=$(ECO_PATCH)
+
+eco-spare-report-bad: $(ECO_FLOW)/11_patch.odb
+	@mkdir -p $(ECO_SPARE_BAD)
+	@spare=$$(awk -F '\t' '$$1 == "use" {print $$2; exit}' $(ECO_PATCH)); \
+	[ -n "$$spare" ] || { echo "eco-spare-report-bad: no use row in $(ECO_PATCH)"; exit 1; }; \
+	awk -F '\t' -v spare=$$spare '$$2 != spare' $(ECO_PATCH) > $(ECO_SPARE_BAD)/patch.tsv; \
+	echo "eco-spare-report-bad: $$spare left out of the patch"; \
+	if PATCH=$(ECO_SPARE_BAD)/patch.tsv DATABASE=$(ECO_FLOW)/11_patch.odb SPEF_DIR=$(ECO_VIEWS) \
+		SPARE_REPORT_BUILD=$(ECO_SPARE_BAD)/report THREADS=$(THREADS) bash scripts/spare_report.sh \
+		> $(ECO_SPARE_BAD)/report.log 2>&1; then \
+		echo "eco-spare-report-bad: the report passed $$spare left out of the patch"; exit 1; fi; \
+	grep -e '^spare_report: patch' -e '^FAIL' $(ECO_SPARE_BAD)/report.log; \
+	grep -q "^FAIL spare-patch: .*changed but in no use row.*$$spare" $(ECO_SPARE_BAD)/report.log \
+		|| { echo "eco-spare-report-bad: failed, but not naming $$spare"; exit 1; }
+	@echo "eco-spare-report-bad: failed as it must"
+
+# Sign off revision 2 on the ECO block and run the own checks on it. Every part runs even when an
+# earlier one fails. RECORD=--record writes the run's figures to runs/signoff.csv.
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FLOW)/final.gds
+	status=0; \
+	$(MAKE) eco-instances || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) eco-spare-report || status=1; \
+	$(MAKE) eco-spare-report-bad || status=1; \
+	$(MAKE) eco-wiring || status=1; \
+	$(MAKE) eco-wiring-bad || status=1; \
+	$(MAKE) eco-gds || status=1; \
+	$(MAKE) eco-gds-bad || status=1; \
+	signoff run signoff/cascabel_dfs_rev2.toml -D views=$(ECO_VIEWS) -j 6 --out $(ECO_OUT) $(RECORD) \
+		| tee $(ECO_FLOW)/logs/signoff.log || status=1; \
+	$(MAKE) handoff-sdc-check VIEWS=$(ECO_VIEWS) HANDOFF_REPORT=$(ECO_OUT)/report.json || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status

@@ -149,7 +149,7 @@ join	u_register_ring.u_node.read_value[8]$_SDFFCE_PN0P_	D	eco_id_bit8
 
 use	spare_b0700_oai21	-	-	revision 1 bit 8 next state gated by the byte-1 load of register 0
 break	spare_b0700_oai21	A1	spare_b0700_tie0_low
-join	spare_b0700_oai21	A1	net4035	no byte-1 load (ring_in_valid and position 1), buffered
+join	spare_b0700_oai21	A1	_041001_	no byte-1 load (ring_in_valid and position 1), at its OR4 ahead of the buffer
 break	spare_b0700_oai21	A2	spare_b0700_tie0_low
 join	spare_b0700_oai21	A2	_041023_	ring_in not 0x00
 break	spare_b0700_oai21	B	spare_b0700_tie0_low
@@ -171,7 +171,7 @@ join	spare_b0700_xnor2	Y	eco_id_bit9_hold_n
 
 use	spare_b0700_oai22	-	-	revision 1 bit 9 next state or the byte-1 load of register 0
 break	spare_b0700_oai22	A1	spare_b0700_tie0_low
-join	spare_b0700_oai22	A1	net4035	no byte-1 load, buffered
+join	spare_b0700_oai22	A1	_041001_	no byte-1 load, at its OR4 ahead of the buffer
 break	spare_b0700_oai22	A2	spare_b0700_tie1_low
 join	spare_b0700_oai22	A2	_041023_	ring_in not 0x00
 break	spare_b0700_oai22	B1	spare_b0700_tie1_low

@@ -75,6 +75,22 @@ say(f"held {held} nets as special wiring, {held_shapes} shapes")
 if unrouted:
     say(f"{len(unrouted)} held nets with two or more pins have no wire: {' '.join(unrouted[:10])}")
 
+# Keep the patch's wires off the places where an earlier round broke a rule against a held wire.
+# The router checks corner spacing between its own wires only, not against special wiring.
+blockage_file = os.environ.get("BLOCKAGES", "")
+if blockage_file:
+    units = block.getDbUnitsPerMicron()
+    margin = 0.02
+    count = 0
+    for line in open(blockage_file):
+        layer_name, *corners = line.split()
+        x1, y1, x2, y2 = (float(value) for value in corners)
+        layer = tech.getDB().getTech().findLayer(layer_name)
+        odb.dbObstruction_create(block, layer, round((x1 - margin) * units), round((y1 - margin) * units),
+                                 round((x2 + margin) * units), round((y2 + margin) * units))
+        count += 1
+    say(f"{count} blockages from {blockage_file}")
+
 # Route the patch's nets with the base's layers and adjustments
 tcl(f"set_thread_count {threads}")
 tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer")
