@@ -633,7 +633,8 @@ because cells there would lengthen its paths. Cells are named
 is tied low through the cluster's own ``TIELOx1_ASAP7_75t_L`` cells, nine
 inputs at most on each (``spare_<cluster>_tie<n>``, net
 ``spare_<cluster>_tie<n>_low``), and every output is open. Gates, delay
-cells and ties are marked dont_touch, and so are their tie nets. The
+cells and ties are marked dont_touch, and so are the tie nets that reach no
+flip-flop (120 of the 262). The
 flip-flops have clock and data tied low, are on no scan chain and in no
 clock tree, and are not dont_touch, since the tree builder stops on a
 dont_touch net at a clock pin.
@@ -647,12 +648,27 @@ wires.
 Using a spare gate
 ~~~~~~~~~~~~~~~~~~
 
-Take the gate from the nearest cluster, disconnect the inputs that you need
-from its tie net, and connect them and the output to the logic. The tie cell
-stays in place for the cluster's other inputs. Clear dont_touch on the used
-cell in your ECO script only. Route the change incrementally: start an
-incremental global route, make the connections, destroy the wires of each
-touched net, end the incremental route, and run the detailed router.
+Take the gate from a cluster within 15 um of the logic that it joins, take
+the inputs that you need off the cluster's tie net, and connect them and the
+output to nets of the final netlist. The tie cell stays in place for the
+cluster's other inputs, and an input that the function does not need stays
+on its tie (an ``XNOR2`` with B tied low is an inverter, an ``AOI21`` with
+A1 and A2 joined is a NOR2). Write the change as a patch file of named
+connections, as ``eco/netlist_patch.tsv`` does, because a fresh synthesis
+shares no gate or net name with the final netlist. Clear dont_touch on the
+used cells and on every tie net that loses a pin, and count those tie nets
+among the nets that you reroute.
+
+Route only the patch's nets. The stock router also moves neighbours and
+clock trunks, so hold every other net as special wiring in a scratch session
+read from the DEF, route the patch's nets there, and splice their wiring into
+the patched DEF (``eco/flow/route.sh``). Then load the spliced wiring onto
+the patched database rather than reading the DEF into a new one: a database
+read from the DEF gave hand-off Liberty views with VDD and VSS as signal
+pins and a LEF with another port order. The router checks no corner spacing
+between its wires and special wiring, so compare its own check around the
+patch with the base's in the same region, and block the places of new
+markers for another round.
 
 Using a spare flip-flop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,3 +713,45 @@ Give the change a sign-off configuration of its own whose ``[frozen]``
 section starts from the rebuilt final database and keeps ``base_layers``,
 ``pins`` and ``outline``. The sign-off then fails the change if any cell,
 fill included, was added, removed or moved.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 (release 1.3) is the first change made this way: long pulses
+reported at MAX_RUN 255 and the revision in ID. It uses 17 spare gates of
+six clusters and no spare flip-flop, so the scan coverage is that of 1.2.
+``make eco`` rebuilds it on the rebuilt base. Its stages are:
+
+========================  ==================================================
+Stage                     What it does
+========================  ==================================================
+``make eco-src``          applies ``eco/*.patch`` to a copy of the RTL,
+                          model, cases and bench in ``build/eco/src``
+``make eco-synth``        synthesizes the patched RTL, for equiv
+``make eco-patch``        runs ``make base-check`` against the 1.2 record and
+                          stops on any difference, then applies
+                          ``eco/netlist_patch.tsv`` to the final database
+``make eco-patch-equiv``  proves the patched netlist against the patched
+                          RTL's synthesis, before any routing
+``make eco-route``        routes the patch's 44 nets with every other net
+                          held, in rounds until no new router marker stands
+                          around the patch
+``make eco-timing``       times both modes at SS, TT and FF on extracted
+                          wires, and stops on a miss
+``make eco-finish``       writes the final database, DEF and GDS
+``make eco-signoff``      builds the views, runs the spare report, the
+                          wiring and GDS comparisons, the sign-off of
+                          ``signoff/cascabel_dfs_rev2.toml`` and the own
+                          checks on the ECO block
+========================  ==================================================
+
+The timing stage repairs with spare buffers and delay cells alone, written
+into the patch file, and found nothing to repair. The hand-off views of
+revision 2 are in ``views/rev2``, with the same file names as those of 1.2.
+``make eco-instances`` shows that every instance of 1.2, fill included,
+keeps its name, master, place and orientation, and ``make eco-gds`` that
+the cells and fill of the GDS equal those of 1.2 and only routing and via
+layers changed. ``runs/base_release_1_3.txt`` records the new GDS checksum
+for a later change, and the spare report of the ECO block lists the spares
+left in each cluster (``spares_left.tsv`` in its build folder).
+

@@ -66,7 +66,7 @@ $(ECO_FLOW)/patch.sum: $(BUILD)/final.odb $(ECO_PATCH) eco/flow/patch.tcl $(FLOW
 	$(eco_checksum)
 $(ECO_FLOW)/equiv.sum: $(ECO_FLOW)/patch.sum $(ECO_FLOW)/synth.sum signoff/cascabel_dfs_rev2.toml FORCE
 	$(eco_checksum)
-$(ECO_FLOW)/route.sum: $(ECO_FLOW)/equiv.sum eco/flow/route.sh eco/flow/route_held.py eco/flow/splice_def.py eco/flow/route.tcl \
+$(ECO_FLOW)/route.sum: $(ECO_FLOW)/equiv.sum eco/flow/route.sh eco/flow/route_held.py eco/flow/splice_def.py eco/flow/load_wires.py eco/flow/route.tcl \
 		eco/flow/drc_region.tcl eco/flow/drc_new.py FORCE
 	$(eco_checksum)
 $(ECO_FLOW)/timing.sum: $(ECO_FLOW)/route.sum eco/flow/timing.tcl flow/lib/timing_summary.tcl \

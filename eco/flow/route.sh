@@ -19,9 +19,13 @@ for round in $(seq 1 "$rounds"); do
   grep -e '^route_held:' -e 'Number of violations' "$out_dir/logs/12_route_held_$round.log"
   python3 eco/flow/splice_def.py "$out_dir/11_patch.def" "$out_dir/12_scratch.def" "$out_dir/12_scratch_nets.txt" \
     "$out_dir/12_route.def" || exit 1
+  # Load that wiring onto the patched database, so that everything else stays as the base's database holds it
+  OUT_DIR=$out_dir openroad -python -exit eco/flow/load_wires.py > "$out_dir/logs/12_load_wires_$round.log" 2>&1 \
+    || { grep -E '^load_wires|Error' "$out_dir/logs/12_load_wires_$round.log"; exit 1; }
+  grep '^load_wires:' "$out_dir/logs/12_load_wires_$round.log"
   OUT_DIR=$out_dir openroad -exit -no_init -threads "$threads" eco/flow/route.tcl > "$out_dir/logs/12_route_$round.log" 2>&1 \
     || { grep -E '^(route:|Error)' "$out_dir/logs/12_route_$round.log"; exit 1; }
-  grep -e '^route:' -e '^stage:' "$out_dir/logs/12_route_$round.log"
+  grep '^route:' "$out_dir/logs/12_route_$round.log"
 
   # Compare the router's check around the patch with the base's in the same region
   DATABASE=$out_dir/12_route.odb PATCH_NETS=$out_dir/patch_nets.txt OUTPUT=$out_dir/reports/12_drc_eco.rpt OUT_DIR=$out_dir \

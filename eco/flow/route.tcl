@@ -1,8 +1,7 @@
 # Cascabel-DFS revision 2 routed database
 
 source flow/lib/stage.tcl
-read_physical
-read_def $out_dir/12_route.def
+read_db $out_dir/12_route.odb
 set block [ord::get_db_block]
 
 # Count the patch's nets without wires, other than tie nets left with the tie cell alone
@@ -26,4 +25,4 @@ set antenna_nets [check_antennas -report_file $report_dir/12_antenna.rpt]
 if {$antenna_nets > 0} {
     error "route: $antenna_nets nets break the antenna rules"
 }
-save_stage 12_route
+puts "route: no antenna violation"
