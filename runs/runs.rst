@@ -129,3 +129,41 @@ at TT (119.5 ps at ``u_header_decoder.u_sequencer.row[5]``). Run J
 buffer) passed every sign-off check with the views that are committed.
 Run K is the release run of 1.2 (``release_1_2.rst``). A second build of
 commit 6d3f0a9 in a fresh clone gave the same instance and GDS checksums.
+
+For version 1.3, revision 2 is a metal-only ECO on the rebuilt base of 1.2.
+Figures are the sign-off's own, on ``signoff/cascabel_dfs_rev2.toml``.
+Each of these runs left out ``coverage``, ``mutants`` or ``rebuilt`` where
+the row says so.
+
+===================================  ==================  ========  ========  ======  ========  ===  =========
+Run                                  Stage reached       WNS (ps)  TNS (ns)  Hold    Nets      DRC  Power mW
+===================================  ==================  ========  ========  ======  ========  ===  =========
+run L0, one routing round            sign-off, failed    +11.1     0         +2.5    44        18   30.84
+run L1, database read from the DEF   sign-off            +11.1     0         +2.5    44        0    30.84
+run L, wiring loaded on the patch    sign-off            +11.1     0         +2.5    44        0    30.84
+===================================  ==================  ========  ========  ======  ========  ===  =========
+
+Nets is the sign-off's figure of nets rerouted, and DRC its routing and
+DRC markers together. Run L0 (the patch of commit c09586c, before its last two fixes)
+failed ``routing`` on 16 corner spacing markers between the patch's wires
+and held ones, where the router had counted none, and ``drc`` on two of
+them::
+
+    fail rules/Corner_Spacing/M2: 7 in .../routing/violations.txt: _011070_ and clknet_3_4__leaf_clk_gated_5 at 130.350 32.607 um, ...
+    fail rules/Corner_Spacing/M3: 9 in .../routing/violations.txt: _011070_ and _015102_ at 126.747 32.160 um, ...
+    fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (126.75, 32.16) in cascabel_dfs, ...
+
+The router checks corner spacing between its own wires only, not against
+special wiring. The ECO now routes in rounds: after each, the router's own
+check around the patch is compared with the base's in the same region, and
+the places of new markers are blocked for the next round. Three rounds
+cleared them. Run L1 (commit b0f42c1, without ``coverage``, ``mutants`` and
+``rebuilt``) took the routed database from the spliced DEF. It passed every
+check that it ran, but its hand-off views differed from those of 1.2 beyond
+the patch: the Liberty views gained VDD and VSS as input pins and the LEF
+listed the ports in another order, because a database read from the DEF
+loses what the DEF does not carry. Run L (commit 3d36b62) loads the
+patch's routed wiring onto the patched database instead. Its LEF equals
+that of 1.2, and its full sign-off passed 30 checks and failed only
+``record``, since ``runs/signoff.csv`` had no row for ``cascabel_dfs_rev2``
+before a run with ``--record``.
