@@ -436,12 +436,13 @@ through the scan clock muxes. Chains 4 and 5 are therefore related to
 registers. ``scan_en`` reaches every domain, so it has a setup and a hold
 arc to each clock pin, each the worst over the registers that the pin
 clocks. For the same reason the clock tree arcs of ``clk_core`` cover the
-clk_half and clk_qtr registers in the shift views (17.1 to 315.1 ps on the
-rising edge at SS), while in the functional views those registers lie
-behind the dividers and the arcs cover the clk_core registers only (17.1
-to 289.2 ps). The arcs of the ports outside scan are equal in both modes.
-Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to 10 ps, because
-the matched delay stands in for the divider in shift.
+clk_half and clk_qtr registers in the shift views, while in the functional
+views those registers lie behind the dividers and the arcs cover the
+clk_core registers only. In the views of run K both read 17.0 to 304.3 ps
+on the rising edge at SS. The arcs of the ports outside scan are equal in
+both modes. Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to
+11.2 ps (the hold of ``scan_in[4]`` at SS), because the matched delay
+stands in for the divider in shift.
 
 The table gives the largest figures at the scan pins and the smallest
 early clock-to-output. They come from the shift views that ``make views``
@@ -719,7 +720,7 @@ Revision 2
 
 Revision 2 (release 1.3) is the first change made this way: long pulses
 reported at MAX_RUN 255 and the revision in ID. It uses 17 spare gates of
-six clusters and no spare flip-flop, so the scan coverage is that of 1.2.
+five clusters and no spare flip-flop, so the scan coverage is that of 1.2.
 ``make eco`` rebuilds it on the rebuilt base. Its stages are:
 
 ========================  ==================================================
