@@ -141,6 +141,7 @@ Run                                  Stage reached       WNS (ps)  TNS (ns)  Hol
 run L0, one routing round            sign-off, failed    +11.1     0         +2.5    44        18   30.84
 run L1, database read from the DEF   sign-off            +11.1     0         +2.5    44        0    30.84
 run L, wiring loaded on the patch    sign-off            +11.1     0         +2.5    44        0    30.84
+run M, release                       sign-off            +11.1     0         +2.5    44        0    30.84
 ===================================  ==================  ========  ========  ======  ========  ===  =========
 
 Nets is the sign-off's figure of nets rerouted, and DRC its routing and
@@ -167,3 +168,6 @@ patch's routed wiring onto the patched database instead. Its LEF equals
 that of 1.2, and its full sign-off passed 30 checks and failed only
 ``record``, since ``runs/signoff.csv`` had no row for ``cascabel_dfs_rev2``
 before a run with ``--record``.
+Run M is the release run of 1.3 (``release_1_3.rst``). Its figures equal
+run L's in every figure but the bench's simulation time, and its base's
+sign-off figures equal run K's in the same way.

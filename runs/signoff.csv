@@ -14,3 +14,18 @@ cascabel_dfs,setup_slack_ns,0.011053
 cascabel_dfs,synth_cells,57587
 cascabel_dfs,timed_endpoints,53798
 cascabel_dfs,wire_length_um,347714
+cascabel_dfs_rev2,bench_frame_cycles,112
+cascabel_dfs_rev2,bench_slot_latency_cycles,549
+cascabel_dfs_rev2,cell_area_um2,9406.4
+cascabel_dfs_rev2,core_area_um2,24592.5
+cascabel_dfs_rev2,die_area_um2,25993.5
+cascabel_dfs_rev2,excepted_endpoints,1336
+cascabel_dfs_rev2,exceptions,27
+cascabel_dfs_rev2,hold_slack_ns,0.002532
+cascabel_dfs_rev2,max_delays_ns,12.8929
+cascabel_dfs_rev2,period_ns,0.892857
+cascabel_dfs_rev2,power_mw,30.8435
+cascabel_dfs_rev2,setup_slack_ns,0.011053
+cascabel_dfs_rev2,synth_cells,57593
+cascabel_dfs_rev2,timed_endpoints,53798
+cascabel_dfs_rev2,wire_length_um,347954
