@@ -12,8 +12,13 @@ macro placement, grid, modes, clock tree and clock gates are those of 1.2.
 How it is held
 --------------
 
-The RTL, flow, bench, model and cases of 1.2 are unchanged, so that make
-rebuilds the base database. Revision 2 is held in ``eco/``:
+The RTL, flow stages, bench, model and cases of 1.2 are unchanged, so that
+make rebuilds the base database. Against tag ``v1.2``, ``rtl/``, ``tb/``,
+``model/`` and the flow's stage scripts show no difference. The flow check
+``flow/cascabel_dfs/checks.tcl``, which no stage reads, carries the fix of
+commit 5574af3 that sets the tied spare flip-flops apart, and
+``tests/cases/`` gained five inputs of the project's own bad cases, while
+no released case file changed. Revision 2 is held in ``eco/``:
 
 ==========================  ==============================================================
 File                        Contents
