@@ -315,8 +315,23 @@ bench:
 function-signoff:
 	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
-test: model-test bench gate-activity gate-activity-bad function-signoff ci-flow spare-report spare-report-bad \
-	eco-model-test eco-cases-check eco-function-signoff eco-bench-bad
+# CI's three parts run side by side, each in order: the base, revision 2 with the frozen inputs, and the derivative
+TEST_BASE := model-test bench gate-activity gate-activity-bad function-signoff ci-flow spare-report spare-report-bad
+TEST_ECO := frozen-inputs frozen-inputs-bad eco-model-test eco-cases-check eco-function-signoff eco-bench-bad
+TEST_DFS4 := dfs4-test
+
+.PHONY: test-base test-eco test-dfs4
+test: eco-src
+	$(MAKE) -j3 -O -k test-base test-eco test-dfs4
+
+test-base:
+	$(MAKE) -j1 $(TEST_BASE)
+
+test-eco:
+	$(MAKE) -j1 $(TEST_ECO)
+
+test-dfs4:
+	$(MAKE) -j1 $(TEST_DFS4)
 
 # Regenerate the IR-drop feed points from the power grid
 .PHONY: power-sources
@@ -324,14 +339,22 @@ power-sources: $(BUILD)/3_pdn.odb
 	STAGE=3_pdn OUTPUT=signoff/cascabel_dfs.power.toml $(OPENROAD) scripts/power_sources.tcl | grep 'power sources'
 
 # Rebuild the base to GDS, build its views, run the sign-off on it and the own checks on the final database, and beside
-# it check the base against the 1.2 record, build revision 2's ECO on it and sign that off. Every part runs even when an
-# earlier one fails.
+# it check the base against the 1.2 record, build revision 2's ECO on it and sign that off, then hold revision 2's record
+# to the 1.3 one. Beside the two-antenna block, build and sign off the four-antenna derivative. Every part runs even when
+# an earlier one fails.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/cascabel_dfs
 RECORD ?=
 
-.PHONY: signoff base-signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff two-antenna-signoff base-signoff
+signoff:
+	status=0; \
+	$(MAKE) -j2 -k -O two-antenna-signoff dfs4-signoff || status=1; \
+	$(MAKE) eco-record-check || status=1; \
+	$(MAKE) eco-record-check-bad || status=1; \
+	exit $$status
+
+two-antenna-signoff: $(BUILD)/final.gds
 	$(MAKE) -j2 -k -O base-signoff eco-signoff
 
 base-signoff: $(BUILD)/final.gds
@@ -515,4 +538,44 @@ spare-report-bad: $(BUILD)/4_place_global.odb
 	@grep -q '^FAIL spare-reach' $(BUILD)/logs/spare_report_no_history_channel.log \
 		|| { echo "spare-report-bad: failed, but not on the distance check"; exit 1; }
 	@echo "spare-report-bad: failed as it must"
+# Stage inputs of the base and revision 2 against their 1.3 checksums
+.PHONY: frozen-inputs frozen-inputs-bad eco-record-check eco-record-check-bad
+frozen-inputs:
+	python3 scripts/frozen_inputs.py
+
+# A copy of the tree with one byte of a frozen input changed must fail on that file alone
+frozen-inputs-bad:
+	@mkdir -p build/frozen
+	@if python3 scripts/frozen_inputs.py --case tests/cases/frozen_inputs_byte.txt --work build/frozen/bad \
+		> build/frozen/bad.log 2>&1; then \
+		echo "frozen-inputs-bad: the check passed a copy with one byte changed"; exit 1; \
+	fi
+	@grep -e '^frozen_inputs: case' -e '^FAIL' build/frozen/bad.log
+	@file=$$(grep -v '^#' tests/cases/frozen_inputs_byte.txt | cut -d' ' -f1); \
+	grep -qx "FAIL frozen-inputs: file $$file differs" build/frozen/bad.log \
+		&& grep -q '^FAIL frozen-inputs: 1 of ' build/frozen/bad.log \
+		|| { echo "frozen-inputs-bad: failed, but not on $$file alone"; exit 1; }
+	@rm -rf build/frozen/bad
+	@echo "frozen-inputs-bad: failed as it must"
+
+# Revision 2's whole record, GDS lines included, against the 1.3 record
+eco-record-check:
+	python3 scripts/eco_record_check.py --record $(ECO)/base/record.txt --expected runs/base_release_1_3.txt \
+		--gds $(ECO_FLOW)/final.gds --database $(ECO_FLOW)/final.odb --base-database build/flow/final.odb
+
+# A copy of the record with one line changed must fail on that line
+eco-record-check-bad:
+	@mkdir -p build/record_check
+	@if python3 scripts/eco_record_check.py --record $(ECO)/base/record.txt --expected runs/base_release_1_3.txt \
+		--gds $(ECO_FLOW)/final.gds --database $(ECO_FLOW)/final.odb --base-database build/flow/final.odb \
+		--case tests/cases/rev2_record_line.txt --work build/record_check > build/record_check/bad.log 2>&1; then \
+		echo "eco-record-check-bad: the check passed a record with one line changed"; exit 1; \
+	fi
+	@grep -e '^eco_record_check: case' -e '^FAIL' build/record_check/bad.log
+	@key=$$(grep -v '^#' tests/cases/rev2_record_line.txt); \
+	grep -q "^FAIL eco-record-check: $$key differs from runs/base_release_1_3.txt" build/record_check/bad.log \
+		|| { echo "eco-record-check-bad: failed, but not on $$key"; exit 1; }
+	@echo "eco-record-check-bad: failed as it must"
+
 include eco/eco.mk
+include dfs4/dfs4.mk

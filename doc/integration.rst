@@ -2,11 +2,92 @@ Integration notes
 =================
 
 Cascabel-DFS is delivered to the baseband top as one hard ASAP7 block,
-``cascabel_dfs``, placed once for each 5 GHz radio. Its ports and registers
-are specified in the interface description, and its internal plan in the
-specification. Figures on this page come from run K (commit 6d3f0a9) of the
-run record *Release 1.2*, unless a table names another source. The block's
-sign-off verdict is given in the README.
+placed once for each 5 GHz radio. The block is ``cascabel_dfs``, which
+combines two antennas, or its four-antenna derivative ``cascabel_dfs4``.
+Their ports and registers are specified in the interface description, and
+their internal plan in the specification. Figures on this page are those of
+the two-antenna block and come from run K (commit 6d3f0a9) of the run record
+*Release 1.2*, unless a table names another source. The block's sign-off
+verdict is given in the README.
+
+Two or four antennas
+--------------------
+
+Both blocks take the same sample bus, which interleaves the samples of four
+antennas, four in every seven clk_core cycles. ``cascabel_dfs`` combines
+antennas 0 and 1 and ignores the samples of antennas 2 and 3.
+``cascabel_dfs4`` combines all four, so every bin energy sums four antennas'
+power. Use ``cascabel_dfs4`` for a radio whose four antennas you want
+combined for detection, and ``cascabel_dfs`` for a radio with two antennas
+or where the smaller block matters more. Each is a hard block with masks of
+its own.
+
+==========================  ======================================  ======================================
+Item                        ``cascabel_dfs``                        ``cascabel_dfs4``
+==========================  ======================================  ======================================
+``ANTENNAS``                2                                       4
+ID                          0xDF5C0202 in revision 2                0xDF5C0204
+Top module, LEF macro,      ``cascabel_dfs``                        ``cascabel_dfs4``
+Liberty cell, GDS top cell
+Die                         196.074 x 132.570 um                    fixed at RTL freeze, see the run
+                                                                    record *RTL freeze of the
+                                                                    four-antenna derivative* in
+                                                                    ``runs/`` (planned near 199 x 134
+                                                                    um)
+Core                        191.754 x 128.250 um                    fixed at RTL freeze, see the same
+                                                                    run record
+Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
+                            ``cascabel_dfs_rev2`` (revision 2)
+Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
+                            (revision 2)
+View file names             ``cascabel_dfs.lef``,                   ``cascabel_dfs4.lef``,
+                            ``cascabel_dfs_func_SS_late.lib`` and   ``cascabel_dfs4_func_SS_late.lib``
+                            so on                                   and so on
+Masks                       revision 2 is a metal-only change on    all new
+                            the 1.2 base layers
+THRESHOLD and MARGIN for    reset values                            twice the values used on
+the same detection                                                  ``cascabel_dfs``
+==========================  ======================================  ======================================
+
+.. outline figures: see runs/rtl_freeze_dfs4.rst
+
+Everything else is the same in both blocks: the ports and their prefixes,
+the clocks and generated clocks, the modes, the reset names, the eight scan
+chains, the nine SRAMs and the register map. The pins keep their edges and
+order. The figures measured on a routed block (pin spans, insertion delays,
+port budgets' reference arrivals, crossing windows, supply straps, IR drop,
+power, chain lengths and view read-back) are given below for the two-antenna
+block. Take those of the derivative from its own views and run records.
+
+To move a design from ``cascabel_dfs`` to ``cascabel_dfs4``:
+
+- In your netlist, instantiate ``cascabel_dfs4`` in place of
+  ``cascabel_dfs``. The port list is the same, so the connections stay as
+  they are.
+- In your scripts, change the cell name wherever you name it (LEF macro,
+  Liberty cell, GDS top cell, link and LVS cell lists), and read the
+  derivative's files, whose names start with ``cascabel_dfs4`` in place of
+  ``cascabel_dfs``. Its Liberty libraries are likewise
+  ``cascabel_dfs4_func_SS_late`` and so on.
+- Make room for the larger outline, and take the pin positions, the supply
+  strap positions and the clock insertion delays from the derivative's own
+  LEF, views and clock report.
+- In software, expect 4 in ID's antenna byte, and double THRESHOLD and
+  MARGIN if you want the detection that the two-antenna block gave
+  (interface description, Registers).
+
+The derivative has its own hand-off views and its own sign-off. Its views are
+built into ``build/dfs4/views/``, and its LEF, Liberty and hand-off SDC files
+are committed in ``views/dfs4/``, where the ``rebuilt`` check of its sign-off
+compares them with each new build. Never mix its views with those of the
+two-antenna block. Its sign-off configuration is
+``signoff/cascabel_dfs4.toml`` (sign-off name ``cascabel_dfs4``), with the
+locked limits ``signoff/cascabel_dfs4.limits.toml``. These are the limits of
+the two-antenna block, the 40 mW power goal included, with a cell limit of
+120,400 (twice its planned size) and a die area that joins them at its RTL
+freeze. Every mask of the derivative is new, so its sign-off has no
+``[frozen]`` table. A later metal-only change of the derivative is made and
+judged as under Metal-only changes, against a base record of its own.
 
 Outline and pins
 ----------------

@@ -4,7 +4,10 @@ Cascabel-DFS interface
 This is what you see at the block's ports and registers. The arithmetic
 behind the values (FFT, energies, slots, Viterbi decoding, records) is in
 the specification, and the reference model in ``model/`` computes the same
-values from the same rules.
+values from the same rules. Everything here holds for the two-antenna block
+``cascabel_dfs`` and for its four-antenna derivative ``cascabel_dfs4``,
+except where the text names one of them. The section Four-antenna
+derivative lists what differs.
 
 Ports
 -----
@@ -81,10 +84,13 @@ Sample port
 -----------
 
 A sample is accepted at a clk_core edge when ``smp_valid`` is high and
-``smp_ant`` is below ``ANTENNAS`` (2). The front end sends four antennas in
-the order 0, 1, 2, 3, four samples in every seven cycles, and the block
-combines the first two, so a frame of 32 accepted samples takes 112 cycles. A sample is placed by its position in the
-sequence, not by ``smp_ant``; a mismatch advances ORDER_ERRORS. More than
+``smp_ant`` is below ``ANTENNAS``, which is 2 in ``cascabel_dfs`` and 4 in
+``cascabel_dfs4``. The front end sends four antennas in the order 0, 1, 2,
+3, four samples in every seven cycles. The two-antenna block combines the
+first two, so a frame of 32 accepted samples takes 112 cycles. The
+four-antenna block accepts all four, and its frame of 64 accepted samples
+takes the same 112 cycles. A sample is placed by its position in the
+sequence, not by ``smp_ant``, and a mismatch advances ORDER_ERRORS. More than
 four samples in seven cycles makes frames complete early, and a frame that
 completes less than 112 cycles after the previously processed one is not
 processed (OVERRUNS advances). A frame's energies are complete only once the
@@ -144,7 +150,7 @@ A run gives a record when it ends with a length of at most MAX_RUN and below
 reaching length 255 gives a record whose length field is 255, read as 255
 frames or more, with its start frame, peak and saturated sum. Revision 1 gives
 no record for such a run. Software tells the two revisions apart by bits 15 to
-8 of ID.
+8 of ID, and the two-antenna and four-antenna blocks by bits 7 to 0.
 
 Records come out in the order that the extractor produced them: by residual
 frame, and by bin within a frame. The block holds exactly 265 records that
@@ -191,11 +197,18 @@ Registers
 Number    Name                   Bits   Access        Contents (reset value)
 ========  =====================  =====  ============  ============================================
 0x00      ID                     32     read          0xDF5C0202 in revision 2, 0xDF5C0102 in
-                                                      revision 1 (bits 15 to 8: revision; bits 7
-                                                      to 0: ANTENNAS)
-0x01      THRESHOLD              16     read, write   residual threshold (0x0100)
+                                                      revision 1, 0xDF5C0204 in ``cascabel_dfs4``
+                                                      (bits 15 to 8: revision; bits 7 to 0:
+                                                      ANTENNAS, 2 or 4, which scales the bin
+                                                      energy as the note below the table says)
+0x01      THRESHOLD              16     read, write   residual threshold, an absolute bin energy
+                                                      with the same reset in both blocks, so you
+                                                      double it for the same detection at four
+                                                      antennas (0x0100)
 0x02      MARGIN                 16     read, write   added to the threshold on bins of active
-                                                      slots (0x0040)
+                                                      slots, an absolute bin energy with the same
+                                                      reset in both blocks, so you double it for
+                                                      the same detection at four antennas (0x0040)
 0x03      MAX_RUN                8      read, write   longest run reported, in frames; 0xFF also
                                                       reports saturated runs in revision 2 (0x40)
 0x04      RING_STATE             2      read          bit 0: core in reset; bit 1: a configuration
@@ -223,6 +236,16 @@ reset, they keep the last snapshot taken before the reset. A written configurati
 reaches the core within 200 ns and takes effect at the core's next processed
 frame, about 100 ns later, which the ``_IN_EFFECT`` registers show.
 
+ID's antenna byte reads 2 in ``cascabel_dfs`` and 4 in ``cascabel_dfs4``.
+THRESHOLD and MARGIN are absolute bin energies, with the same reset values
+in both blocks. A bin energy is the sum of the antennas' powers, so the same
+signal, received alike on every antenna, gives twice the bin energy at four
+antennas as at two, and the residuals, peaks and run sums of its records
+double with it. If you move from the two-antenna block to the four-antenna
+one and want the same detection, you must double THRESHOLD and MARGIN, and
+halve them when you move the other way. The residual sum of a record
+saturates at 524,287 after about half as many frames of the same pulse.
+
 Where requests meet
 -------------------
 
@@ -249,3 +272,41 @@ Ring write and status update       status registers are read-only, so a write ne
 Configuration write during a       the set in transit completes, and the newest set follows it
 pending set                        once acknowledged, so the core ends with the last written values
 =================================  ================================================================
+
+Four-antenna derivative
+-----------------------
+
+``cascabel_dfs4`` combines four antennas instead of two and is otherwise the
+block of revision 2. It differs from the two-antenna block only as follows:
+
+==========================  ======================================  ======================================
+Item                        ``cascabel_dfs``                        ``cascabel_dfs4``
+==========================  ======================================  ======================================
+``ANTENNAS``                2                                       4
+ID                          0xDF5C0202 in revision 2 (0xDF5C0102    0xDF5C0204
+                            in revision 1)
+Top module and level        ``cascabel_dfs``                        ``cascabel_dfs4``
+Die                         196.074 x 132.570 um                    fixed at RTL freeze, see the run
+                                                                    record *RTL freeze of the
+                                                                    four-antenna derivative* in
+                                                                    ``runs/`` (planned near 199 x 134
+                                                                    um)
+Core                        191.754 x 128.250 um                    fixed at RTL freeze, see the same
+                                                                    run record
+Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
+                            ``cascabel_dfs_rev2`` (revision 2)
+Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
+                            (revision 2)
+Accepted samples a frame    32 (antennas 0 and 1)                   64 (all four)
+Bin energy of one signal    E                                       2E, with the same THRESHOLD and
+                                                                    MARGIN reset values
+==========================  ======================================  ======================================
+
+.. outline figures: see runs/rtl_freeze_dfs4.rst
+
+Everything else is the same in both blocks: the ports and their prefixes,
+widths, edges and budgets, the clocks and generated clocks, the modes, the
+reset names and their first accesses, the eight scan chains, the nine
+SRAMs, and the register map with every register's number, width, access and
+reset value.
+Every outcome in Where requests meet holds for both.

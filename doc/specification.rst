@@ -12,10 +12,13 @@ status travel on a byte-wide register ring.
 The block is one flat level, ``cascabel_dfs``, in ASAP7 with nine SRAM
 macros. It runs at 1.12 GHz on ``clk_core``, with ``clk_half`` and
 ``clk_qtr`` divided from it on the block, and has two asynchronous clocks,
-``clk_fab`` for the report stream and ``clk_ring`` for the register ring.
-Port-level behaviour is given in the interface description. This document
-gives the internal plan, the arithmetic that the reference model and the
-RTL share, and the derivation of the main sizes and margins.
+``clk_fab`` for the report stream and ``clk_ring`` for the register ring. A
+four-antenna derivative, ``cascabel_dfs4``, has the same ports and function
+and combines four antennas instead of two. The section Four-antenna
+derivative gives what differs. Port-level behaviour is given in the
+interface description. This document gives the internal plan, the arithmetic
+that the reference model and the RTL share, and the derivation of the main
+sizes and margins.
 
 Units
 -----
@@ -48,9 +51,9 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers
 parameter is ``ANTENNAS`` in the package ``cascabel_pkg``. It is 2, the value
 that brings the first synthesis nearest the planned 50,000 cells (the run
 record of that synthesis gives the counts), and the design is correct for
-any value from 2 to 4. With fewer than 4 antennas,
-samples whose antenna index is ``ANTENNAS`` or more are ignored, and the
-frame rate is unchanged.
+any value from 2 to 4. The four-antenna derivative sets it to 4. With fewer
+than 4 antennas, samples whose antenna index is ``ANTENNAS`` or more are
+ignored, and the frame rate is unchanged.
 
 Frames and the channelizer
 --------------------------
@@ -1033,3 +1036,121 @@ Static IR drop, VDD and VSS          3%          1.97% and 1.96%
 SLVT share of cells                  35%         25.1 points (9.9%)
 Power on the workload, SS            40 mW       9.0 mW (30.99 mW)
 ===================================  ==========  ==========================
+
+Four-antenna derivative
+-----------------------
+
+Release 1.4 adds ``cascabel_dfs4``, a block on new masks for access points
+with a four-antenna 5 GHz radio, which combines all four antennas for the
+detection gain of summing their power. Its RTL is that of revision
+2 with two differences: ``ANTENNAS`` is 4 in ``cascabel_pkg``, and the top
+module is named ``cascabel_dfs4``. The two-antenna block, the 1.2 base and
+its revision 2, stays buildable and signed off exactly as released.
+
+What differs
+~~~~~~~~~~~~
+
+==========================  ======================================  ======================================
+Item                        Two-antenna block                       Four-antenna derivative
+==========================  ======================================  ======================================
+``ANTENNAS``                2                                       4
+ID                          0xDF5C0202 in revision 2 (0xDF5C0102    0xDF5C0204
+                            in revision 1)
+Top module and level        ``cascabel_dfs``                        ``cascabel_dfs4``
+Die                         196.074 x 132.570 um                    fixed at RTL freeze, see the run
+                                                                    record *RTL freeze of the
+                                                                    four-antenna derivative* in
+                                                                    ``runs/`` (planned near 199 x 134
+                                                                    um)
+Core                        191.754 x 128.250 um                    fixed at RTL freeze, see the same
+                                                                    run record
+Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
+                            ``cascabel_dfs_rev2`` (revision 2)
+Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
+                            (revision 2)
+Masks                       revision 2 changes only metal and vias  all new, so its sign-off has no
+                            of 1.2, held by a ``[frozen]`` table    ``[frozen]`` table
+Accepted samples a frame    32 (antennas 0 and 1)                   64 (all four)
+FFT delay lines, words      16, 8, 4 and 2                          32, 16, 8 and 4
+Cells                       57,593 after synthesis                  about 60,200 planned
+Cell limit of the sign-off  100,000                                 120,400
+Die area limit              25,700 to 26,000 um2                    joins the locked limits at RTL
+                                                                    freeze
+Sources                     ``rtl/``, and revision 2 in             ``build/dfs4/src``, from the patches
+                            ``build/eco/src``                       in ``dfs4/`` applied after those of
+                                                                    ``eco/``
+Flow block folder           ``flow/cascabel_dfs/``                  ``flow/cascabel_dfs4/``
+==========================  ======================================  ======================================
+
+.. outline figures: see runs/rtl_freeze_dfs4.rst
+
+ID holds the revision in bits 15 to 8 and ``ANTENNAS`` in bits 7 to 0, so
+both blocks read revision 0x02. Everything else is the same in both blocks:
+the ports and their prefixes, the clocks and generated clocks, the modes,
+the reset names, the eight scan chains, the nine SRAMs, the register map and
+every other limit of this specification.
+
+Function at four antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end sends four samples in every seven cycles, and at four antennas
+all of them are accepted, because every value of the 2-bit ``smp_ant`` lies
+below ``ANTENNAS``. A frame then holds 64 accepted samples in the same 112
+cycles, so the channelizer does twice the work per frame. Samples are
+numbered and placed as under Sample port, with ``k mod 4`` as the antenna
+position, and ORDER_ERRORS counts a sample whose index differs from it.
+
+The FFT pipeline holds ``ANTENNAS`` words for every word of a one-antenna
+pipeline, so its delay lines are twice as deep as in the two-antenna block:
+1,672 flip-flops in place of 836. The lines are shift registers that advance
+once for each accepted sample, and they add no logic between registers.
+
+Each antenna's bin power, ``re^2 + im^2``, is formed as before, and the
+antenna sum adds four powers instead of two in the same 36-bit accumulator.
+``re`` and ``im`` are 17-bit values, so each power is below 2^33 and the sum
+of four below 2^35. The accumulator never wraps, and ``E[k]`` saturates at
+65,535 as the formula under Bin energy gives.
+
+No path between registers gains logic (the antenna count enters only as
+constants and line lengths), so the per-cycle logic depth is unchanged. The
+frame event follows the last sample of its frame by the same number of
+cycles, and the frame timing under Frame events and the frame strobe and
+under Latency holds as written. Everything
+downstream of the 16 bin energies is the same logic at the same frame rate:
+the history, the slots and templates, the header decoder, the mask engine,
+the pulse extractor, the report stream and the register ring.
+
+The bin energy is the sum of the antennas' powers. The same signal on every
+antenna therefore gives twice the bin energy at four antennas as at two, and
+the templates, residuals, peaks and run sums follow it. A full-scale tone in
+one bin gives 65,452 on four antennas and 32,726 on two. THRESHOLD and
+MARGIN are absolute energies with the same reset values in both blocks, and
+the interface description gives what that means for their settings.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule under Outline, from the derivative's own netlist
+at its RTL freeze: a 1.5 to 1 rectangle, long side east-west, at 54%
+utilization counting macros, with the eight-row margin to the die edge. An
+estimate of about 8,220 um2 of cells and 5,477 um2 of macros gives a
+core near 195 x 130 um and a die near 199 x 134 um.
+
+The regions and the west-to-east data flow are those under Macros and
+regions. The header capture (the capture buffer, its gate copies and the
+capture control) keeps a fixed region in the north-west, and the channelizer
+takes its added area south of it. The history and everything east of it
+move east by the whole added width and keep their channels, orientations and
+halos. The pins keep their edges and order, spread over the longer edges.
+The power grid, the spare cells and the clock tree are built as in the
+two-antenna block.
+
+Two margins are kept for later metal-only changes of the derivative. The
+worst setup path of 1.2 (+11.1 ps at SS) runs from the header pin register
+``pin_first`` to the enables of the copies of capture gate 0, spread over
+78 um of the capture buffer, so the capture control stands at the centroid
+of each gate's copies. The 56.8 ps crossing window of 1.2 comes from the
+eight soft-bit registers, which stand with the capture buffer on a clk_half
+leaf near the middle of that domain's range. The derivative aims at 15 ps of
+setup slack and 10 ps under the 60 ps window, at SS in both modes. These are
+aims, not limits, and a miss is recorded with its cause.

@@ -173,6 +173,31 @@ eco-gds-bad``). The nets on changed wires are exactly the patch's 44.
 The checks of the change
 ------------------------
 
+The revision 2 sign-off judges the change itself in three checks. ``frozen``
+compares the ECO block with the rebuilt base's final database on seven
+kinds, with no ``except`` entry. ``goals`` holds the block to the limits of
+a metal-only change, in which no cell is added, removed, resized or moved
+and only the patch's 44 nets are rerouted. ``equiv`` proves the ECO block's
+final netlist against the synthesis of the patched RTL, with ``scan_en`` and
+``scan_mode`` at 0 and the eight scan outputs left out. Run M's report
+gives:
+
+=======  ========================================  ===================================
+Check    Item                                      Result in run M
+=======  ========================================  ===================================
+frozen   ports, clock_tree, placement,             0 changes each
+         base_layers, pins, pin_order, outline
+goals    cells added, removed, resized and moved   0 each, at most 0
+goals    nets rerouted                             44, at most 44
+goals    bench frame and slot latency cycles       112 and 549, at most 112 and 4,480
+goals    die area                                  25,994 um2, within 25,700 to 26,000
+goals    power on the workload                     30.844 mW, at most 40
+equiv    outputs                                   75 of 75 proved equal
+equiv    registers' next states                    10,217 of 10,217 proved equal
+equiv    registers' clocks and resets              10,207 of 10,207 proved equal each
+equiv    macro inputs                              858 of 858 proved equal
+=======  ========================================  ===================================
+
 The release run
 ---------------
 
@@ -212,12 +237,8 @@ Clock report on the sign-off's SPEF       PASS in all 4 corner and mode reports
 Clock gate activity, patched RTL          PASS, 41 gates within 0.15 points of their figure
 ========================================  ===============================================================
 
-The frozen check kept ports, clock_tree, placement, base_layers, pins,
-pin_order and outline with 0 changes each, with no ``except`` entry, and
-the goals held cells added, removed, resized and moved at 0 and nets
-rerouted at the patch's 44. CI (``.ci/run`` with an empty HOME) passed at
-commit 3d36b62 in a clean clone in 1,603 s, ``make test`` with the
-revision 2 checks among them.
+CI (``.ci/run`` with an empty HOME) passed at commit 3d36b62 in a clean
+clone in 1,603 s, ``make test`` with the revision 2 checks among them.
 
 Base and checksums
 ------------------
@@ -304,7 +325,7 @@ Routed utilization                         61.0%                        61.0%
 Wire length                                347,714 um                   347,954 um (+240 um)
 Vias                                       658,758                      659,097 (+339)
 Wire capacitance                           56.63 pF                     56.67 pF
-Logic cells, sign-off                      54,873                       54,916
+Logic cells of the synthesis, sign-off     54,873                       54,916
 Cells after synthesis of the RTL           57,587                       57,593
 Cells added, removed, resized, moved       --                           0, 0, 0, 0
 Nets rerouted                              --                           44
@@ -316,12 +337,40 @@ Mutants, seed 7                            28 of 30, 19 of 20           28 of 30
 Die and core area                          25,993.5 and 24,592.5 um2    25,993.5 and 24,592.5 um2
 =========================================  ===========================  ===========================
 
-The sign-off counts 43 more logic cells while no cell was added, removed,
-resized or moved, so the difference lies in which cells it counts as logic
-once spares are connected. That was not traced further. The synthesis of the
-patched RTL has six cells more than that of 1.2. Every clock figure of the
-sign-off moved by less than 0.02 ps, from the coupling of the rerouted
-nets.
+The sign-off counts its logic cells on the synthesis, not on the layout,
+so the 43 more of revision 2 come from the patched RTL's synthesis (Logic
+cells of the sign-off, below). Every clock figure of the sign-off moved by
+less than 0.02 ps, from the coupling of the rerouted nets.
+
+Logic cells of the sign-off
+---------------------------
+
+The sign-off's ``size`` check reads the synthesized netlist of its
+configuration, not the final layout. ``synth_cells`` counts its cells
+without the nine macros, and ``logic_cells`` leaves out buffers and ties as
+well. For revision 2 that netlist is the synthesis of the patched RTL
+(``build/eco/flow/1_synth.v``), against which equiv proves the ECO block.
+The two sign-off reports of run M and a count of the two synthesized
+netlists by master give:
+
+==========================  ======  ==========  ==========
+Cells of the synthesis      1.2     revision 2  Difference
+==========================  ======  ==========  ==========
+All (``synth_cells``)       57,587  57,593      +6
+Buffers                     2,596   2,559       -37
+Ties                        118     118         0
+Logic (``logic_cells``)     54,873  54,916      +43
+==========================  ======  ==========  ==========
+
+The 43 cells are the six that the patched RTL's synthesis adds and the 37
+buffers that it does without. The mapping differs throughout the block,
+not only at the new rule: the patched synthesis has 2,062
+``AND2x2_ASAP7_75t_R`` cells against 1,875, and 1,968
+``BUFx2_ASAP7_75t_SL`` against 2,009. The layout keeps every cell of 1.2.
+The final netlists that the two sign-offs export hold the same masters in
+the same numbers (65,185 instances with the macros, 8,481 of them buffers,
+251 delay cells and 372 ties), and the frozen check and the goals find no
+cell added, removed, resized or moved.
 
 Worst paths
 -----------
@@ -410,7 +459,6 @@ Not checked
   checks judge the whole block.
 - Figures on macro pins rest on the SRAMs' typical-only views and are
   estimates, as in 1.2.
-- The 43 more logic cells that the sign-off counts were not traced.
 
 Carried from 1.2: the flow check's filter of the tied spare flip-flops now
 fails on a register left unclocked outside the spares (``make

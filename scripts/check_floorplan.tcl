@@ -32,6 +32,11 @@ set spec_core_width 191.754
 set spec_core_height 128.250
 set spec_die_width 196.074
 set spec_die_height 132.570
+# Another block's outline of RTL freeze: core width and height, die width and height
+if {[info exists ::env(SPEC_OUTLINE)]} {
+    lassign $::env(SPEC_OUTLINE) spec_core_width spec_core_height spec_die_width spec_die_height
+    puts "check: outline of RTL freeze from SPEC_OUTLINE: $::env(SPEC_OUTLINE)"
+}
 set spec_channel_um 10.0
 set spec_top_layer M7
 set spec_chains {clk_core clk_core clk_core clk_core clk_half clk_qtr clk_fab clk_ring}
@@ -138,6 +143,19 @@ foreach inst [$block getInsts] {
     }
 }
 verdict macros/keep_out [expr {$intruders == 0}] "$intruders cells inside a macro's halo"
+
+# West edge of the history block against the one that HISTORY_WEST_UM gives, as a core offset
+if {[info exists ::env(HISTORY_WEST_UM)]} {
+    set west ""
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match *history* [$inst getName]]} {
+            set edge [um [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
+            set west [expr {$west eq "" ? $edge : min($west, $edge)}]
+        }
+    }
+    verdict macros/history_west [expr {$west ne "" && abs($west - $::env(HISTORY_WEST_UM)) < 0.1}] \
+        "history block west edge at [expr {$west eq {} ? {none} : [format %.3f $west]}] um, planned $::env(HISTORY_WEST_UM) um"
+}
 
 # Check that the cells on each macro's data and control pins lie mostly on its pin side.
 # The clock pin and shared nets of more than 32 pins say nothing about the side, so they are skipped.

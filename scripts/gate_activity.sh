@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${GATE_BUILD:-build/gate_activity}
 rtl=${GATE_RTL:-rtl}
+bench=${GATE_BENCH:-tb}
 spec=${GATE_SPEC:-doc/specification.rst}
 period_ns=0.892857
 mkdir -p "$build"
@@ -20,7 +21,7 @@ for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_
   sed -E 's/(_ASAP7_75t_)R\b/\1L/g' "$kit_cells/asap7sc7p5t_$group.v" > "$build/lvt_$group.v"
   sources+=("$kit_cells/asap7sc7p5t_$group.v" "$build/lvt_$group.v")
 done
-sources+=(tb/*.sv tests/gate_activity.sv)
+sources+=("$bench"/*.sv tests/gate_activity.sv)
 
 echo "gate activity: building the bench with Verilator"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module cascabel_dfs_tb \

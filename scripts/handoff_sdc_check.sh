@@ -7,7 +7,8 @@ views=${VIEWS:-build/views}
 sdc_dir=${SDC_DIR:-$views}
 build=${READBACK_BUILD:-$views/handoff_sdc_check}
 report=${SIGNOFF_REPORT:-build/signoff/cascabel_dfs/report.json}
-netlist=${NETLIST:-$views/cascabel_dfs.v}
+design=${DESIGN:-cascabel_dfs}
+netlist=${NETLIST:-$views/$design.v}
 modes=${MODES:-func shift}
 corners=${CORNERS:-SS TT FF}
 threads=${THREADS:-1}
@@ -21,7 +22,7 @@ python=${PYTHON_EXE:-python3}
 rm -rf "$build"
 mkdir -p "$build"
 
-for file in "$report" "$netlist" "$views/cascabel_dfs_SS.spef" "$views/cascabel_dfs_FF.spef" $case_script; do
+for file in "$report" "$netlist" "$views/${design}_SS.spef" "$views/${design}_FF.spef" $case_script; do
   [ -f "$file" ] || { echo "FAIL handoff-sdc: no $file"; exit 1; }
 done
 for mode in $modes; do
@@ -40,8 +41,8 @@ EOF
 # Take the hand-off SDC of each mode and corner, one file per corner or one for the mode, never both
 for mode in $modes; do
   for corner in $corners; do
-    corner_sdc=$sdc_dir/cascabel_dfs_${mode}_${corner}_handoff.sdc
-    mode_sdc=$sdc_dir/cascabel_dfs_${mode}_handoff.sdc
+    corner_sdc=$sdc_dir/${design}_${mode}_${corner}_handoff.sdc
+    mode_sdc=$sdc_dir/${design}_${mode}_handoff.sdc
     if [ -f "$corner_sdc" ] && [ -f "$mode_sdc" ]; then
       echo "FAIL handoff-sdc: both $corner_sdc and $mode_sdc exist; make views writes one form only"
       exit 1
@@ -93,7 +94,7 @@ for session in "${sessions[@]}"; do
   echo "handoff_sdc_check: timing $mode at $corner on $label (parasitics $spef_corner), log $build/$name.log"
   (
     env MODE="$mode" CORNER="$corner" SIDE="$side" SDC="$sdc" NETLIST="$netlist" \
-      SPEF="$views/cascabel_dfs_$spef_corner.spef" ROWS="$build/$name.tsv" \
+      SPEF="$views/${design}_$spef_corner.spef" ROWS="$build/$name.tsv" \
       timeout "$session_limit" "${command[@]}" > "$build/$name.log" 2>&1
     echo $? > "$build/$name.status"
   ) &

@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-patch_file=${1:-}
+patches=("$@")
+dut=${DUT:-cascabel_dfs}
 build=${RESET_SIM_BUILD:-build/checks/reset_sim}
 kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 rtl=rtl
@@ -17,15 +18,17 @@ fail() {
 rm -rf "$build"
 mkdir -p "$build"
 
-# Patch a copy of the RTL when a bad case is given
-if [ -n "$patch_file" ]; then
-  [ -f "$patch_file" ] || fail "no patch $patch_file"
+# Patch a copy of the RTL with each patch given, in order: a change or a bad case
+if [ ${#patches[@]} -gt 0 ]; then
   mkdir -p "$build/copy"
   cp -r rtl "$build/copy/rtl"
-  patch -d "$build/copy" -p1 --no-backup-if-mismatch < "$patch_file" > "$build/patch.log" 2>&1 \
-    || fail "patch $patch_file does not apply, see $build/patch.log"
+  for patch_file in "${patches[@]}"; do
+    [ -f "$patch_file" ] || fail "no patch $patch_file"
+    patch -d "$build/copy" -p1 --no-backup-if-mismatch < "$patch_file" >> "$build/patch.log" 2>&1 \
+      || fail "patch $patch_file does not apply, see $build/patch.log"
+    echo "reset_sim: RTL patched with $patch_file"
+  done
   rtl=$build/copy/rtl
-  echo "reset_sim: RTL patched with $patch_file"
 fi
 
 # Collect the sources, package first
@@ -45,7 +48,8 @@ sources+=(tests/reset_sim_tb.sv)
 
 # Compile with Icarus
 echo "reset_sim: compiling ${#sources[@]} files with Icarus"
-if ! iverilog -g2012 -o "$build/reset_sim.vvp" -s reset_sim_tb "${sources[@]}" > "$build/compile.log" 2>&1; then
+echo "reset_sim: top $dut"
+if ! iverilog -g2012 -DDUT=$dut -o "$build/reset_sim.vvp" -s reset_sim_tb "${sources[@]}" > "$build/compile.log" 2>&1; then
   grep -m 10 -i error "$build/compile.log"
   fail "compile failed, see $build/compile.log"
 fi

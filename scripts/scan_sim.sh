@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 swap_case=${1:-}
 database=${DATABASE:-build/checks/flow/6_place_detail.odb}
 build=${SCAN_SIM_BUILD:-build/checks/scan_sim}
+dut=${DUT:-cascabel_dfs}
 kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 
 fail() {
@@ -51,7 +52,7 @@ sources+=(tests/scan_sim_tb.sv)
 
 # Compile with Icarus
 echo "scan_sim: compiling $(basename "$netlist") with Icarus"
-if ! iverilog -g2012 -o "$build/scan_sim.vvp" -s scan_sim_tb "${sources[@]}" > "$build/compile.log" 2>&1; then
+if ! iverilog -g2012 -DDUT=$dut -o "$build/scan_sim.vvp" -s scan_sim_tb "${sources[@]}" > "$build/compile.log" 2>&1; then
   grep -m 10 -i error "$build/compile.log"
   fail "compile failed, see $build/compile.log"
 fi

@@ -1,5 +1,10 @@
 // Four-state reset testbench
 
+// top under test: cascabel_dfs unless DUT names another
+`ifndef DUT
+`define DUT cascabel_dfs
+`endif
+
 `timescale 1ns / 1ps
 
 module reset_sim_tb;
@@ -24,7 +29,7 @@ module reset_sim_tb;
   logic        ring_out_valid;
   logic [7:0]  scan_out;
 
-  cascabel_dfs dut (
+  `DUT dut (
     .smp_data       (24'd0),
     .smp_valid      (1'b0),
     .smp_ant        (2'd0),

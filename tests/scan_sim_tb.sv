@@ -1,5 +1,10 @@
 // Scan shift testbench
 
+// top under test: cascabel_dfs unless DUT names another
+`ifndef DUT
+`define DUT cascabel_dfs
+`endif
+
 `timescale 1ns / 1ps
 
 module scan_sim_tb;
@@ -19,7 +24,7 @@ module scan_sim_tb;
   logic              ring_out_valid;
 
   // Shift clocks: clk_core, clk_fab and clk_ring at 100 MHz, resets released
-  cascabel_dfs dut (
+  `DUT dut (
     .smp_data       (24'd0),
     .smp_valid      (1'b0),
     .smp_ant        (2'd0),
