@@ -445,3 +445,98 @@ The plan for the first metal-only change of function (revision 2, release
      - ``make eco-gds``, the comparison of 1.3 against the rebuilt 1.2;
        ``make eco-gds-bad``, with one shape added on a base layer and with
        one spare moved, each of which must fail
+
+Four-antenna derivative
+-----------------------
+
+The plan for the four-antenna derivative ``cascabel_dfs4`` (release 1.4) was
+read in the same way, on the block as built at version 1.3, beside which the
+derivative is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The released blocks can drift unseen. The synthesis script and the
+       stage library load the base's block setup and SDC by name, and are
+       inputs of every base and revision 2 stage, so the derivative's flow
+       invites edits to them. ``make test`` never compares the rebuilt base
+       with its record, so a shared-file edit that moves one base pin passes
+       CI and is found only when the base check stops the ECO hours into a
+       release run. Revision 2's own record is written but compared
+       nowhere, so a rebuild that routes one patch net differently passes
+       and ``make signoff`` exits 0 with a GDS that no longer matches the
+       1.3 masks.
+     - high
+     - Every base and revision 2 stage input stays byte-identical to 1.3,
+       and the derivative gets its own files: its flow runs the base's
+       stage scripts unchanged in a tree of links whose block folder holds
+       the derivative's setup, floorplan and clock files. A CI check
+       compares the inputs with a committed checksum list, and ``make
+       signoff`` compares revision 2's whole record, GDS included, with the
+       1.3 record.
+     - ``make frozen-inputs`` in CI, against ``runs/frozen_inputs.sha256``,
+       and ``make frozen-inputs-bad``, a copy with one byte changed, which
+       must fail on that file; ``make eco-record-check`` in ``make
+       signoff``, and ``make eco-record-check-bad``, a copy of the record
+       with one line changed, which must fail on that line
+   * - 33
+     - Cases regenerated at four antennas lose the long-pulse sum check. The
+       generator's amplitudes were set for two antennas, and the bin energy
+       grows with the number of antennas, so at four the 19-bit run sum
+       saturates within 187 frames, every long run of the ages run ends
+       saturated, and a defect that reports 524,287 for every long run
+       passes. Every case placed against THRESHOLD or MARGIN moves by the
+       same factor.
+     - high
+     - Amplitudes scaled by the square root of 2/ANTENNAS; the generator
+       fails unless the ages run holds length-255 records both with and
+       without a saturated sum; the interface description says that
+       THRESHOLD and MARGIN are absolute energies. Measured on the cases:
+       the released generator's gain already held every run but the
+       workload to its two-antenna energies, so only the workload's
+       energies doubled at four antennas. The derivative's generator
+       applies the factor once to every run's level, and its long pulses
+       read 1,401 and 2,744 against 1,331 and 2,627 at two antennas
+       (``doc/verification.rst``).
+     - the generator's own check in ``make dfs4-cases-check``, and ``make
+       dfs4-generator-bad``, the generator without the scaling, which must
+       fail on it; the derivative's bench with mutants at both draws in
+       ``make dfs4-function-signoff``
+   * - 34
+     - CI grows past its time. It took 27 minutes at 1.3 against an aim of
+       20, and a third bench, mutants and coverage at four antennas, a
+       second flow on a larger netlist and its early sign-off would bring
+       it near 40 minutes.
+     - medium
+     - The derivative's CI flow stops at global placement with ``--early``;
+       CI's three parts (the base, revision 2 with the frozen inputs, and
+       the derivative) run side by side; CI's time is recorded in the run
+       table and kept within 30 minutes.
+     - CI's time of each landing in the run table (``runs/runs.rst``)
+   * - 35
+     - The setup aim pointed at the wrong path, and the area plan crowds the
+       right one. The worst setup of 1.2 (+11.1 ps) runs from
+       ``pin_first`` to the enables of capture gate 0's copies, spread over
+       78 um of the capture buffer. The floorplan places the history at a
+       fixed fraction of the core width, so its west edge would move only
+       1.5 um, and the channelizer's 416 um2 of growth would spread into
+       the capture area and lengthen that enable net.
+     - medium
+     - The history block and everything east of it move east by the whole
+       added width (3.402 um), so the header capture keeps its north-west
+       region and the channelizer grows beside it; the capture control
+       stands at the centroid of each group's copies; the soft-bit
+       registers stay on a clk_half leaf near the middle of that domain's
+       range; the setup aim names the enable path and the window aim the
+       soft-bit registers.
+     - ``make dfs4-check-floorplan`` (the history block's west edge);
+       ``make dfs4-capture-margin`` at placement, after the clock tree and
+       at sign-off, with the worst setup path and the core-half window in
+       the run record of the derivative's first full pass

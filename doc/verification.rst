@@ -405,3 +405,156 @@ case file named in ``tests/cases/rev2_case_removed.txt`` and runs the
 sign-off's bench check there. It passes only when that check fails with
 ``ERROR case file ... is missing`` in the run of that case. An empty case
 file gives ``ERROR case file ... is empty`` in the same way.
+
+Four-antenna derivative
+-----------------------
+
+The four-antenna derivative ``cascabel_dfs4`` (release 1.4) is revision 2 at
+ANTENNAS = 4. Its bench, model and case generator are those of revision 2
+at four antennas. The patches in ``dfs4/`` are applied by ``make dfs4-src``
+after those of ``eco/``, to the copy in ``build/dfs4/src``, and
+``signoff/cascabel_dfs4.toml`` judges that copy. The cases that the patched
+generator writes are committed in ``tests/cases/dfs4/``, one folder for
+each run, beside the two-antenna cases, which stay as they are.
+
+=====================  =====================================================================
+Patch                  Change
+=====================  =====================================================================
+``bench.patch``        instantiates ``cascabel_dfs4``, reads the cases from
+                       ``tests/cases/dfs4`` and compares ID with the bench's own constant
+                       0xDF5C0204
+``generator.patch``    scales every amplitude by the square root of 2/ANTENNAS, writes the
+                       cases into ``tests/cases/dfs4`` when ANTENNAS is 4, and stops unless
+                       ``test=ages`` holds length-255 records both with and without a
+                       saturated sum
+=====================  =====================================================================
+
+The model needs no patch, because the generator passes the antenna count to
+it. Revision 2's model tests pass on the copy (``make dfs4-model-test``, 34
+passed). At four antennas every sample of the lane is accepted, so the
+workload has an accepted sample in every one of the four slots in seven
+cycles. The order errors of ``test=errors`` and ``test=slot_reuse`` fall on
+all four antennas and count twice as many as at two (ORDER_ERRORS 2,206 and
+400). ``test=errors`` sends its overrun frames at one sample a cycle as
+before. ``test=ages`` ends with the long-pulse sequence of revision 2.
+
+Amplitudes at four antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tone of amplitude A on every antenna gives a bin energy of about
+ANTENNAS x A\ :sup:`2` / 256. The generator of revision 2 already set the
+level of each epoch to the square root of 4/ANTENNAS, which is its
+two-antenna level times the square root of 2/ANTENNAS. Only the workload
+sets its own level of 1, to keep its packets from clipping, and so its bin
+energies doubled at four antennas. The patched generator applies the square
+root of 2/ANTENNAS to every level, the workload's included. At two antennas
+this factor is 1, and the patched generator writes the cases of revision 2
+byte for byte. At four antennas it changes only the workload's cases against
+the unpatched generator.
+
+The bin energies below were measured by running the model's channelizer on
+the samples of each case folder.
+
+====================================  ================  ================  ================
+Measure                               Two antennas      Four antennas,    Four antennas,
+                                      (revision 2)      unpatched         ``generator.patch``
+====================================  ================  ================  ================
+Long pulses of ``test=ages`` at 300   1,331             1,401             1,401
+Long pulses of ``test=ages`` at 420   2,627             2,744             2,744
+Length-255 records of ``test=ages``,  7, 4              7, 4              7, 4
+those with a saturated sum
+Workload, median bin energy           355               711               356
+Workload records, median run sum      4,112             7,554             3,888
+over length
+====================================  ================  ================  ================
+
+At four antennas the model leaves a slot choice of the workload's first
+draw open, so its cases come from a later draw than the two-antenna ones,
+and its rows compare medians. The long pulses at two antennas read a few
+percent low, because 6.0% of their accepted samples clip at the 12-bit
+limit, against 0.24% at four antennas.
+
+Without the factor, in a copy where ``test=ages`` keeps the
+two-antenna levels at four antennas, the long pulses at 300 and 420 give
+2,627 and 5,218, about twice their two-antenna energies. Every length-255
+record then ends with the sum saturated at 524,287, and the generator stops
+with this message:
+
+.. code-block:: text
+
+   ages: 7 records of length 255, 7 of them with a saturated sum; the run needs both kinds, so check the amplitudes' scaling at 4 antennas
+
+``make dfs4-generator-bad`` applies ``tests/cases/dfs4_generator_unscaled.sed``
+to a copy of the generator and passes only when it stops with that message.
+When the factor is removed from every epoch, the generator stops earlier, in
+the first part of ``test=ages``, where four pulses meant to stay below the
+threshold are reported.
+
+``make dfs4-cases-check`` regenerates the cases in a copy, which takes about
+35 s, and compares them with ``tests/cases/dfs4``. It failed as it must on a
+copy of the cases with one record word changed.
+
+Results
+~~~~~~~
+
+The figures come from these runs of the sign-off, on the copy that ``make
+dfs4-src`` built, and from the bench's bad copy.
+
+.. code-block:: text
+
+   signoff run signoff/cascabel_dfs4.toml --only lock,design,bench,coverage,mutants --out build/signoff/dfs4_function -j 4
+   signoff run signoff/cascabel_dfs4.toml --only mutants --seed 7 --out build/signoff/dfs4_mutants_seed7 -j 4
+   signoff run signoff/cascabel_dfs4.toml --only gatesim --out build/signoff/dfs4_gatesim -j 3
+
+=========================  ====================================================================
+Check                      Result
+=========================  ====================================================================
+lock, design               pass (first run)
+bench                      pass, 12 runs in 5.0 s of simulation; ``frame_cycles`` 112,
+                           largest header-to-slot latency 551 cycles (first run)
+coverage                   pass, 100% of lines (1,032) and 99.54% of branches (433 of 435),
+                           the same two branches left as in revision 2 (first run)
+mutants, default draw      pass, 28 of 30 and 20 of 20, 2 and 3 proved equivalent (first run)
+mutants, seed 7            pass, 28 of 30 and 19 of 20, 1 and 0 proved equivalent (second run)
+gate-level runs,           pass, every run from three random starts and from all ones on
+synthesized netlist        ``build/dfs4/flow/1_synth.v`` (third run)
+gate-level runs,           not run: the final database ``build/dfs4/flow/final.odb`` does not
+final netlist              exist yet, so the third run ends ``ERROR gatesim``
+``make dfs4-bench-bad``    fails as it must, on the missing ``reset_ring`` script
+=========================  ====================================================================
+
+The first run, repeated on the final copy, gave the same verdicts and
+figures, with 6.4 s of simulation. The gate-level runs are the sign-off's
+``gatesim`` check, which takes the
+SRAM models in ``macros/`` and builds the cells from the kit's Liberty. Both
+draws hold the mutants of revision 2 but one. The default draw has a mutant
+on the address of the second FFT stage's delay line (caught,
+``test=slot_reuse``) in place of two of revision 2, one proved equivalent
+and one caught. At seed 7 a mutant on the address of the first stage's
+delay line (caught, ``test=slot_reuse``) takes the place of one that was
+caught. The depth of these delay lines grows with the antenna count.
+
+The survivors are those of revision 2, with the same answers:
+
+=====  ===  =================================  ==================  ===========================================
+Draw   No.  Survivor                           Answer              Evidence
+=====  ===  =================================  ==================  ===========================================
+def.   0    first-step decision bit of state   proved              ``traceback_last_row`` and
+            29                                                     ``survivor_rows``
+def.   26   survivor memory write enable       proved              ``survivor_rows``
+            stuck at 1
+7      18   bit 1 of state 49's metric at the  proved              ``best_state_pair``
+            compare of states 48 and 49
+7      24   first stage of the clk_fab reset   survives            moves only the first offer after
+            synchronizer stuck at 1                                rst_fab_n
+7      97   snapshot capture phase check       survives            moves only the moment of a capture
+            stuck at 1
+=====  ===  =================================  ==================  ===========================================
+
+The header decoder's files are the same in both blocks. The proofs of
+``tests/proofs`` were run again in a copy whose ``rtl/`` was the derivative's,
+package included, and every prove task passed and every bad task failed
+(``traceback_last_row`` 8 s, ``survivor_rows`` 841 s, ``best_state_pair``
+542 s). The two survivors of seed 7 remain for the reasons given in
+Survivors of version 1.1 in version 1.2, since the specification leaves both
+timings open. They are the derivative's misses.

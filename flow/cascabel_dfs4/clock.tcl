@@ -3,6 +3,60 @@
 # Build the two-antenna block's trees, gates and balance, which the flow tree links as cascabel_dfs_base
 source flow/cascabel_dfs_base/clock.tcl
 
+# Split the widest branch nets of the divided register trees and of clk_ring, whose loads are buffers
+# and macro gates, by a copy of their buffer beside the far half of their loads: routed, the far leaves of a clk_half branch whose
+# leaves spread over 154 um stood 45 ps after its near ones
+proc branch_nets {root} {
+    set branches {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        set buffers [lmap iterm [net_loads $net] {expr {[is_buffer [[$iterm getInst] getMaster]] ? $iterm : [continue]}}]
+        set registers [lmap iterm [net_loads $net] {expr {[is_register [[$iterm getInst] getMaster]] ? $iterm : [continue]}}]
+        if {[llength $buffers] && ![llength $registers]} {
+            lappend branches $net
+        }
+        foreach iterm $buffers {
+            lappend queue [output_net [$iterm getInst]]
+        }
+    }
+    return $branches
+}
+set branch_span_um 100.0
+set ring_net [[$block findBTerm clk_ring] getNet]
+set split_branches 0
+foreach root [list [dict get $mux_nets half] [dict get $mux_nets qtr] $ring_net] {
+    foreach net [branch_nets $root] {
+        incr split_branches [split_wide_leaf $net $branch_span_um]
+    }
+}
+puts "clock tree: $split_branches branch nets wider than $branch_span_um um split"
+
+# Pad clk_ring's early leaves toward its latest sink in rounds, as the core's are, since a delay
+# buffer adds 20 to 35 ps, whatever drives it
+set ring_pads 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set ring_latest [lindex [arrival_span [tree_sinks $ring_net]] 1]
+    set added 0
+    foreach leaf [leaf_nets $ring_net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} continue
+        set earliest [lindex [arrival_span [tree_sinks $leaf]] 0]
+        set count [expr {int(floor(($ring_latest - 15.0 - $earliest) / 35.0))}]
+        if {$count < 1} continue
+        insert_delay [list [pin_name [[$driver getInst] findITerm A]]] $count delay_ring
+        incr added $count
+    }
+    incr ring_pads $added
+    if {!$added} break
+}
+estimate_parasitics -placement
+lassign [arrival_span [tree_sinks $ring_net]] low high
+puts [format "clock tree: clk_ring leaves padded with %d delay buffers, %.1f to %.1f ps" $ring_pads $low $high]
+
 # Group the capture gates' copies by their shared enable
 set capture_groups [dict create]
 foreach copy $bank_gates {

@@ -1,7 +1,8 @@
 # Cascabel-DFS four-antenna derivative flow settings
 
-# Start from the two-antenna block's settings, which the flow tree links as cascabel_dfs_base
-source $root/flow/cascabel_dfs_base/setup.tcl
+# Start from the two-antenna block's settings, which the flow tree links as cascabel_dfs_base; every
+# script runs in the tree
+source flow/cascabel_dfs_base/setup.tcl
 
 set design_name cascabel_dfs4
 
