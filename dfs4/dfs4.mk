@@ -14,10 +14,10 @@ dfs4-src: $(DFS4_SRC)/rtl/cascabel_pkg.sv
 DFS4_ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch eco/generator.patch
 DFS4_SRC_INPUTS = $(DFS4_ECO_PATCHES) $(DFS4_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) tests/cases/generate.py
 
+# One shell, with a file of its own, so that two makes that run side by side never share the new checksum
 $(DFS4)/src.sum: $(DFS4_SRC_INPUTS) FORCE
-	@mkdir -p $(DFS4)
-	@cat $(filter-out FORCE,$^) | sha1sum > $@.new
-	@if cmp -s $@.new $@ && [ -f $(DFS4_SRC)/rtl/cascabel_pkg.sv ]; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(DFS4); new=$@.$$$$; cat $(filter-out FORCE,$^) | sha1sum > $$new; \
+	if cmp -s $$new $@ && [ -f $(DFS4_SRC)/rtl/cascabel_pkg.sv ]; then rm $$new; else mv $$new $@; fi
 
 # Copy the released sources and apply the patches to the copy, on its own so that revision 2's copy is never shared
 $(DFS4_SRC)/rtl/cascabel_pkg.sv: $(DFS4)/src.sum

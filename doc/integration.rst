@@ -29,13 +29,9 @@ Item                        ``cascabel_dfs``                        ``cascabel_d
 ID                          0xDF5C0202 in revision 2                0xDF5C0204
 Top module, LEF macro,      ``cascabel_dfs``                        ``cascabel_dfs4``
 Liberty cell, GDS top cell
-Die                         196.074 x 132.570 um                    fixed at RTL freeze, see the run
-                                                                    record *RTL freeze of the
-                                                                    four-antenna derivative* in
-                                                                    ``runs/`` (planned near 199 x 134
-                                                                    um)
-Core                        191.754 x 128.250 um                    fixed at RTL freeze, see the same
-                                                                    run record
+Die                         196.074 x 132.570 um                    199.476 x 134.460 um, fixed at RTL
+                                                                    freeze (``rtl_freeze_dfs4.rst``)
+Core                        191.754 x 128.250 um                    195.156 x 130.140 um
 Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
                             ``cascabel_dfs_rev2`` (revision 2)
 Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
@@ -48,8 +44,6 @@ Masks                       revision 2 is a metal-only change on    all new
 THRESHOLD and MARGIN for    reset values                            twice the values used on
 the same detection                                                  ``cascabel_dfs``
 ==========================  ======================================  ======================================
-
-.. outline figures: see runs/rtl_freeze_dfs4.rst
 
 Everything else is the same in both blocks: the ports and their prefixes,
 the clocks and generated clocks, the modes, the reset names, the eight scan

@@ -286,13 +286,9 @@ Item                        ``cascabel_dfs``                        ``cascabel_d
 ID                          0xDF5C0202 in revision 2 (0xDF5C0102    0xDF5C0204
                             in revision 1)
 Top module and level        ``cascabel_dfs``                        ``cascabel_dfs4``
-Die                         196.074 x 132.570 um                    fixed at RTL freeze, see the run
-                                                                    record *RTL freeze of the
-                                                                    four-antenna derivative* in
-                                                                    ``runs/`` (planned near 199 x 134
-                                                                    um)
-Core                        191.754 x 128.250 um                    fixed at RTL freeze, see the same
-                                                                    run record
+Die                         196.074 x 132.570 um                    199.476 x 134.460 um, fixed at RTL
+                                                                    freeze (``rtl_freeze_dfs4.rst``)
+Core                        191.754 x 128.250 um                    195.156 x 130.140 um
 Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
                             ``cascabel_dfs_rev2`` (revision 2)
 Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
@@ -301,8 +297,6 @@ Accepted samples a frame    32 (antennas 0 and 1)                   64 (all four
 Bin energy of one signal    E                                       2E, with the same THRESHOLD and
                                                                     MARGIN reset values
 ==========================  ======================================  ======================================
-
-.. outline figures: see runs/rtl_freeze_dfs4.rst
 
 Everything else is the same in both blocks: the ports and their prefixes,
 widths, edges and budgets, the clocks and generated clocks, the modes, the

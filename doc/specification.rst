@@ -1057,13 +1057,9 @@ Item                        Two-antenna block                       Four-antenna
 ID                          0xDF5C0202 in revision 2 (0xDF5C0102    0xDF5C0204
                             in revision 1)
 Top module and level        ``cascabel_dfs``                        ``cascabel_dfs4``
-Die                         196.074 x 132.570 um                    fixed at RTL freeze, see the run
-                                                                    record *RTL freeze of the
-                                                                    four-antenna derivative* in
-                                                                    ``runs/`` (planned near 199 x 134
-                                                                    um)
-Core                        191.754 x 128.250 um                    fixed at RTL freeze, see the same
-                                                                    run record
+Die                         196.074 x 132.570 um                    199.476 x 134.460 um, fixed at RTL
+                                                                    freeze (``rtl_freeze_dfs4.rst``)
+Core                        191.754 x 128.250 um                    195.156 x 130.140 um
 Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
                             ``cascabel_dfs_rev2`` (revision 2)
 Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
@@ -1081,8 +1077,6 @@ Sources                     ``rtl/``, and revision 2 in             ``build/dfs4
                                                                     ``eco/``
 Flow block folder           ``flow/cascabel_dfs/``                  ``flow/cascabel_dfs4/``
 ==========================  ======================================  ======================================
-
-.. outline figures: see runs/rtl_freeze_dfs4.rst
 
 ID holds the revision in bits 15 to 8 and ``ANTENNAS`` in bits 7 to 0, so
 both blocks read revision 0x02. Everything else is the same in both blocks:
@@ -1132,18 +1126,23 @@ Floorplan of the derivative
 
 The outline follows the rule under Outline, from the derivative's own netlist
 at its RTL freeze: a 1.5 to 1 rectangle, long side east-west, at 54%
-utilization counting macros, with the eight-row margin to the die edge. An
-estimate of about 8,220 um2 of cells and 5,477 um2 of macros gives a
-core near 195 x 130 um and a die near 199 x 134 um.
+utilization counting macros, with the eight-row margin to the die edge. Its
+8,239.6 um2 of cells and 5,476.9 um2 of macros give a core of 195.156 x
+130.140 um and a die of 199.476 x 134.460 um.
 
 The regions and the west-to-east data flow are those under Macros and
-regions. The header capture (the capture buffer, its gate copies and the
-capture control) keeps a fixed region in the north-west, and the channelizer
-takes its added area south of it. The history and everything east of it
-move east by the whole added width and keep their channels, orientations and
-halos. The pins keep their edges and order, spread over the longer edges.
-The power grid, the spare cells and the clock tree are built as in the
-two-antenna block.
+regions. The history and everything east of it move east by the whole
+added width, 3.402 um, and keep their channels, orientations and halos, so
+that the west region keeps its own width for the header capture (the
+capture buffer, its gate copies and the capture control) in the
+north-west and the channelizer takes its added area beside it. The capture
+control of each group stands at the centroid of the group's gate copies,
+and the soft-bit registers on a clk_half leaf within 10 ps of the middle
+of that domain's range. The pins keep their edges and order, spread over
+the longer edges. The power grid, the spare cells and the clock tree are
+built as in the two-antenna block. The first full pass holds the capture
+region by this floorplan alone, without a fence (the run record
+*Four-antenna derivative, first full pass*).
 
 Two margins are kept for later metal-only changes of the derivative. The
 worst setup path of 1.2 (+11.1 ps at SS) runs from the header pin register

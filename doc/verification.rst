@@ -518,8 +518,9 @@ mutants, default draw      pass, 28 of 30 and 20 of 20, 2 and 3 proved equivalen
 mutants, seed 7            pass, 28 of 30 and 19 of 20, 1 and 0 proved equivalent (second run)
 gate-level runs,           pass, every run from three random starts and from all ones on
 synthesized netlist        ``build/dfs4/flow/1_synth.v`` (third run)
-gate-level runs,           not run: the final database ``build/dfs4/flow/final.odb`` does not
-final netlist              exist yet, so the third run ends ``ERROR gatesim``
+gate-level runs,           pass, 24 of 24 items, in the full sign-off of run N2 (the run record
+final netlist              *Four-antenna derivative, first full pass*); the third run above,
+                           made before the final database existed, ended ``ERROR gatesim``
 ``make dfs4-bench-bad``    fails as it must, on the missing ``reset_ring`` script
 =========================  ====================================================================
 

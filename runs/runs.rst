@@ -171,3 +171,33 @@ before a run with ``--record``.
 Run M is the release run of 1.3 (``release_1_3.rst``). Its figures equal
 run L's in every figure but the bench's simulation time, and its base's
 sign-off figures equal run K's in the same way.
+
+Four-antenna derivative
+-----------------------
+
+===================================  ==================  ========  ========  ======  ==============  ========
+Run                                  Stage reached       WNS (ps)  TNS (ns)  Hold    Skew, clk_half  Power mW
+===================================  ==================  ========  ========  ======  ==============  ========
+run N0, header capture fenced        global place,       --        --        --      --              --
+                                     stopped
+run N1, first full pass              sign-off, failed    -46.0     -0.51     -8.4    95.0 ps         38.37
+run N2, split branches, own ECO      sign-off, failed    -67.2     -0.35     -5.7    74.5 ps         38.36
+===================================  ==================  ========  ========  ======  ==============  ========
+
+Setup is the sign-off's at SS in func, hold its worst over both modes at
+FF, and the skew the clock report's on the sign-off's SPEF at SS in func.
+Run N0 (a scratch build of commit b92346e's floorplan with the header
+capture's 1,542 cells fenced in a 62 by 44 um north-west region) stopped
+in global placement with ``GPL-0302`` and ``GPL-0305``. Run N1 is commit
+b92346e from an empty build folder, and run N2 commit 2477f3b from
+synthesis; their record is ``dfs4_first_pass.rst``.
+
+==============  =====================  ==========  ===================================================
+CI run          Commit                 Time        Note
+==============  =====================  ==========  ===================================================
+1.3             3d36b62                1,603 s     ``make test`` in order
+1.4, first      2477f3b                1,049 s     three parts side by side, with run N2's ECO stage
+                                                   (8 threads) running beside it
+==============  =====================  ==========  ===================================================
+
+CI runs ``.ci/run`` in a clean clone with an empty HOME.
