@@ -1,12 +1,11 @@
-# Four-antenna derivative cascabel_dfs4: revision 2's function at ANTENNAS = 4, on masks of its own.
-# Its sources are revision 2's (eco/'s patches on the released files) with dfs4/'s patches on top; its flow runs the
-# base's stage scripts unchanged, in a tree of links where the block folder holds the derivative's own files.
+# Four-antenna derivative cascabel_dfs4
 
 DFS4 := build/dfs4
 DFS4_SRC := $(DFS4)/src
 DFS4_PATCHES = $(sort $(wildcard dfs4/*.patch))
 DFS4_JSON := dfs4/design.json
 
+# Revision 2's sources with the derivative's patches, in a copy of their own
 .PHONY: dfs4-src
 dfs4-src: $(DFS4_SRC)/rtl/cascabel_pkg.sv
 

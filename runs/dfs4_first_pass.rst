@@ -217,11 +217,31 @@ unbuffered. The worst setup paths of the sign-off are:
    -30.3 ps  u_channelizer.re2[5] -> u_channelizer.u_tw.a946[20]
    hold -5.7 ps at FF  delayed_energy[26] -> u_channelizer.u_bf2.line[9][14]/SI
 
-Not run on run N2: ``make dfs4-checks``'s reset simulation and gate
-activity report were run on the derivative's RTL (both pass) and not again;
-the scan shift simulation, cell mix and floorplan check ran on run N2's
-databases. The figures of a second build in a fresh clone, and the
-derivative's base record, wait for its release.
+The project's own checks on run N2:
+
+==========================================  ==================================================
+Check                                       Result
+==========================================  ==================================================
+Clock report, SS and FF, both modes         PASS in all four reports (``make dfs4-views``)
+Views read-back (LEF, GDS, four timing      PASS, all six read-backs
+views)
+Hand-off SDC read-back                      PASS, 12 worst slacks and 948 rows within 1 ps
+                                            (``make dfs4-handoff-sdc-check``)
+Spare report on the final block             PASS, 1,647 spares in 140 clusters, worst reach
+                                            12.4 um (``make dfs4-spare-report``)
+Scan shift simulation, final block          PASS, all 8 chains (``make dfs4-scan-sim``)
+Cell mix, final block                       PASS, SLVT 9.7% (``make dfs4-cell-mix``)
+Floorplan and scan check                    FAIL on one item, history bank 2's pin side
+                                            (59% against 60%); every other item passes
+Reset simulation of the RTL                 PASS (``make dfs4-reset-sim``)
+Clock gate activity on the workload         PASS, 41 gates within 0.15 points of their figure
+                                            (``make dfs4-gate-activity``)
+==========================================  ==================================================
+
+Not run: ``make signoff`` with all three parts from an empty build folder.
+Its derivative part, ``make dfs4-signoff``, was run here as its parts, one
+by one, on run N2's build. The figures of a second build in a fresh clone,
+and the derivative's base record, wait for its release.
 
 Run N1's sign-off (``signoff run signoff/cascabel_dfs4.toml``, ``--out
 build/signoff/dfs4_pass1``) ended ``SIGNOFF FAIL``: 22 passed; failed

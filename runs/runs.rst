@@ -198,6 +198,7 @@ CI run          Commit                 Time        Note
 1.3             3d36b62                1,603 s     ``make test`` in order
 1.4, first      2477f3b                1,049 s     three parts side by side, with run N2's ECO stage
                                                    (8 threads) running beside it
+1.4, landing    ef4200b                909 s       three parts side by side, alone on the machine
 ==============  =====================  ==========  ===================================================
 
 CI runs ``.ci/run`` in a clean clone with an empty HOME.
