@@ -315,20 +315,51 @@ bench:
 function-signoff:
 	signoff run signoff/cascabel_dfs.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
-# CI's three parts run side by side, each in order: the base, revision 2 with the frozen inputs, and the derivative
-TEST_BASE := model-test bench gate-activity gate-activity-bad function-signoff ci-flow spare-report spare-report-bad
-TEST_ECO := frozen-inputs frozen-inputs-bad eco-model-test eco-cases-check eco-function-signoff eco-bench-bad
+# The bench on a copy that lost one case file must fail on that file
+BENCH_BAD := build/bench_bad
+.PHONY: bench-bad cases-check
+bench-bad:
+	rm -rf $(BENCH_BAD)
+	mkdir -p $(BENCH_BAD)/tests
+	cp -r signoff macros doc rtl tb model design.json $(BENCH_BAD)/
+	cp -r tests/cases $(BENCH_BAD)/tests/
+	removed=$$(grep -v '^#' tests/cases/bench_case_removed.txt); \
+	test=$$(echo "$$removed" | cut -d/ -f3); \
+	rm $(BENCH_BAD)/$$removed || exit 1; \
+	echo "bench-bad: running the bench without $$removed"; \
+	(cd $(BENCH_BAD) && signoff run signoff/cascabel_dfs.toml --only bench --out build/signoff/bench -j 4) \
+		> $(BENCH_BAD)/signoff.log 2>&1; \
+	grep -q "^FAIL  bench" $(BENCH_BAD)/signoff.log \
+		|| { echo "bench-bad: the bench did not fail"; exit 1; }; \
+	grep -q "fail run/test=$$test: BENCH FAIL: case $$test is incomplete, after: ERROR case file $$removed is missing" \
+		$(BENCH_BAD)/signoff.log || { echo "bench-bad: failed, but not on the missing file"; exit 1; }
+	@echo "bench-bad: failed as it must"
+
+# Regenerate the cases in a copy and compare them with the committed ones
+CASES_CHECK := build/cases_check
+cases-check:
+	rm -rf $(CASES_CHECK)
+	mkdir -p $(CASES_CHECK)/tests
+	cp -r rtl model $(CASES_CHECK)/
+	cp -r tests/cases $(CASES_CHECK)/tests/
+	@echo "cases-check: regenerating the cases, about 40 s"
+	cd $(CASES_CHECK) && python3 tests/cases/generate.py > ../cases_check.log 2>&1 \
+		|| { tail -5 ../cases_check.log; exit 1; }
+	diff -r -x dfs4 tests/cases $(CASES_CHECK)/tests/cases \
+		|| { echo "cases-check: the generator writes other cases than the committed ones"; exit 1; }
+	@echo "cases-check: the generated cases match"
+
+# CI's two parts run side by side, each in order: the two-antenna block and the derivative
+TEST_BASE := model-test cases-check bench gate-activity gate-activity-bad function-signoff bench-bad ci-flow \
+	spare-report spare-report-bad
 TEST_DFS4 := dfs4-test
 
-.PHONY: test-base test-eco test-dfs4
-test: eco-src
-	$(MAKE) -j3 -O -k test-base test-eco test-dfs4
+.PHONY: test-base test-dfs4
+test:
+	$(MAKE) -j2 -O -k test-base test-dfs4
 
 test-base:
 	$(MAKE) -j1 $(TEST_BASE)
-
-test-eco:
-	$(MAKE) -j1 $(TEST_ECO)
 
 test-dfs4:
 	$(MAKE) -j1 $(TEST_DFS4)
@@ -338,24 +369,15 @@ test-dfs4:
 power-sources: $(BUILD)/3_pdn.odb
 	STAGE=3_pdn OUTPUT=signoff/cascabel_dfs.power.toml $(OPENROAD) scripts/power_sources.tcl | grep 'power sources'
 
-# Rebuild the base to GDS, build its views, run the sign-off on it and the own checks on the final database, and beside
-# it check the base against the 1.2 record, build revision 2's ECO on it and sign that off, then hold revision 2's record
-# to the 1.3 one. Beside the two-antenna block, build and sign off the four-antenna derivative. Every part runs even when
-# an earlier one fails.
+# Build the two-antenna block to GDS, build its views, run the sign-off on it and the own checks on the final database,
+# and beside it build and sign off the four-antenna derivative. Every part runs even when an earlier one fails.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/cascabel_dfs
 RECORD ?=
 
-.PHONY: signoff two-antenna-signoff base-signoff
+.PHONY: signoff base-signoff
 signoff:
-	status=0; \
-	$(MAKE) -j2 -k -O two-antenna-signoff dfs4-signoff || status=1; \
-	$(MAKE) eco-record-check || status=1; \
-	$(MAKE) eco-record-check-bad || status=1; \
-	exit $$status
-
-two-antenna-signoff: $(BUILD)/final.gds
-	$(MAKE) -j2 -k -O base-signoff eco-signoff
+	$(MAKE) -j2 -k -O base-signoff dfs4-signoff
 
 base-signoff: $(BUILD)/final.gds
 	status=0; \
@@ -538,44 +560,4 @@ spare-report-bad: $(BUILD)/4_place_global.odb
 	@grep -q '^FAIL spare-reach' $(BUILD)/logs/spare_report_no_history_channel.log \
 		|| { echo "spare-report-bad: failed, but not on the distance check"; exit 1; }
 	@echo "spare-report-bad: failed as it must"
-# Stage inputs of the base and revision 2 against their 1.3 checksums
-.PHONY: frozen-inputs frozen-inputs-bad eco-record-check eco-record-check-bad
-frozen-inputs:
-	python3 scripts/frozen_inputs.py
-
-# A copy of the tree with one byte of a frozen input changed must fail on that file alone
-frozen-inputs-bad:
-	@mkdir -p build/frozen
-	@if python3 scripts/frozen_inputs.py --case tests/cases/frozen_inputs_byte.txt --work build/frozen/bad \
-		> build/frozen/bad.log 2>&1; then \
-		echo "frozen-inputs-bad: the check passed a copy with one byte changed"; exit 1; \
-	fi
-	@grep -e '^frozen_inputs: case' -e '^FAIL' build/frozen/bad.log
-	@file=$$(grep -v '^#' tests/cases/frozen_inputs_byte.txt | cut -d' ' -f1); \
-	grep -qx "FAIL frozen-inputs: file $$file differs" build/frozen/bad.log \
-		&& grep -q '^FAIL frozen-inputs: 1 of ' build/frozen/bad.log \
-		|| { echo "frozen-inputs-bad: failed, but not on $$file alone"; exit 1; }
-	@rm -rf build/frozen/bad
-	@echo "frozen-inputs-bad: failed as it must"
-
-# Revision 2's whole record, GDS lines included, against the 1.3 record
-eco-record-check:
-	python3 scripts/eco_record_check.py --record $(ECO)/base/record.txt --expected runs/base_release_1_3.txt \
-		--gds $(ECO_FLOW)/final.gds --database $(ECO_FLOW)/final.odb --base-database build/flow/final.odb
-
-# A copy of the record with one line changed must fail on that line
-eco-record-check-bad:
-	@mkdir -p build/record_check
-	@if python3 scripts/eco_record_check.py --record $(ECO)/base/record.txt --expected runs/base_release_1_3.txt \
-		--gds $(ECO_FLOW)/final.gds --database $(ECO_FLOW)/final.odb --base-database build/flow/final.odb \
-		--case tests/cases/rev2_record_line.txt --work build/record_check > build/record_check/bad.log 2>&1; then \
-		echo "eco-record-check-bad: the check passed a record with one line changed"; exit 1; \
-	fi
-	@grep -e '^eco_record_check: case' -e '^FAIL' build/record_check/bad.log
-	@key=$$(grep -v '^#' tests/cases/rev2_record_line.txt); \
-	grep -q "^FAIL eco-record-check: $$key differs from runs/base_release_1_3.txt" build/record_check/bad.log \
-		|| { echo "eco-record-check-bad: failed, but not on $$key"; exit 1; }
-	@echo "eco-record-check-bad: failed as it must"
-
-include eco/eco.mk
 include dfs4/dfs4.mk

@@ -82,15 +82,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ages",
+      "+test=ages +cases=tests/cases/rev2",
       "+test=subchannels",
       "+test=shared",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_ring",
+      "+test=reset_ring +cases=tests/cases/rev2",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +cases=tests/cases/rev2 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=scan_mode",
       "+test=slot_reuse"
     ],

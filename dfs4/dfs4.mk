@@ -5,26 +5,24 @@ DFS4_SRC := $(DFS4)/src
 DFS4_PATCHES = $(sort $(wildcard dfs4/*.patch))
 DFS4_JSON := dfs4/design.json
 
-# Revision 2's sources with the derivative's patches, in a copy of their own
+# The two-antenna sources with the derivative's patches, in a copy of their own
 .PHONY: dfs4-src
 dfs4-src: $(DFS4_SRC)/rtl/cascabel_pkg.sv
 
-# Revision 2's patches of the RTL, bench, model and case generator, then the derivative's
-DFS4_ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch eco/generator.patch
-DFS4_SRC_INPUTS = $(DFS4_ECO_PATCHES) $(DFS4_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) tests/cases/generate.py
+DFS4_SRC_INPUTS = $(DFS4_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) tests/cases/generate.py
 
 # One shell, with a file of its own, so that two makes that run side by side never share the new checksum
 $(DFS4)/src.sum: $(DFS4_SRC_INPUTS) FORCE
 	@mkdir -p $(DFS4); new=$@.$$$$; cat $(filter-out FORCE,$^) | sha1sum > $$new; \
 	if cmp -s $$new $@ && [ -f $(DFS4_SRC)/rtl/cascabel_pkg.sv ]; then rm $$new; else mv $$new $@; fi
 
-# Copy the released sources and apply the patches to the copy, on its own so that revision 2's copy is never shared
+# Copy the two-antenna sources and apply the derivative's patches to the copy
 $(DFS4_SRC)/rtl/cascabel_pkg.sv: $(DFS4)/src.sum
 	rm -rf $(DFS4_SRC)
 	mkdir -p $(DFS4_SRC)/tests/cases
 	cp -r rtl tb model $(DFS4_SRC)/
 	cp tests/cases/generate.py $(DFS4_SRC)/tests/cases/
-	for patch in $(DFS4_ECO_PATCHES) $(DFS4_PATCHES); do \
+	for patch in $(DFS4_PATCHES); do \
 		echo "dfs4-src: applying $$patch"; \
 		patch -p1 -s -N -d $(DFS4_SRC) < $$patch || { rm -f $(DFS4_SRC)/rtl/cascabel_pkg.sv; exit 1; }; \
 	done
@@ -39,7 +37,7 @@ $(DFS4_SRC)/rtl/cascabel_pkg.sv: $(DFS4)/src.sum
 DFS4_TREE := $(DFS4)/tree
 DFS4_OWN = $(notdir $(wildcard flow/cascabel_dfs4/*.tcl))
 DFS4_BASE_FILES = $(notdir $(wildcard flow/cascabel_dfs/*.tcl))
-DFS4_LINKS := Makefile eco dfs4 scripts constraints macros tests doc rtl tb model design.json build
+DFS4_LINKS := Makefile dfs4 scripts constraints macros tests doc rtl tb model design.json build
 DFS4_FLOW := $(DFS4)/flow
 DFS4_MAKE = $(MAKE) --no-print-directory -C $(DFS4_TREE) BUILD=build/dfs4/flow DESIGN_JSON=dfs4/design.json \
 	VIEWS=build/dfs4/views THREADS=$(THREADS)
@@ -137,7 +135,7 @@ DFS4_HISTORY_WEST := 66.971
 dfs4-checks: dfs4-reset-sim dfs4-scan-sim dfs4-cell-mix dfs4-clock-report dfs4-gate-activity
 
 dfs4-reset-sim:
-	DUT=$(DFS4_NAME) RESET_SIM_BUILD=$(DFS4_CHECKS)/reset_sim bash scripts/reset_sim.sh eco/rtl.patch dfs4/rtl.patch
+	DUT=$(DFS4_NAME) RESET_SIM_BUILD=$(DFS4_CHECKS)/reset_sim bash scripts/reset_sim.sh dfs4/rtl.patch
 
 dfs4-scan-sim:
 	DUT=$(DFS4_NAME) DATABASE=$(DFS4_DB) SCAN_SIM_BUILD=$(DFS4_CHECKS)/scan_sim bash scripts/scan_sim.sh

@@ -129,6 +129,11 @@ def record_fields(word):
     }
 
 
+def gives_record(length, max_run):
+    # A saturated run is reported only with MAX_RUN at 255, as length 255
+    return length <= max_run and (length < RUN_LIMIT or max_run == RUN_LIMIT)
+
+
 def config_for(configs, n):
     chosen = Config()
     for from_frame, config in configs:
@@ -429,7 +434,7 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
                     tracker[3] = min(SUM_LIMIT, tracker[3] + residual[k])
             elif tracker is not None:
                 ended_lengths.append(tracker[0])
-                if tracker[0] <= config.max_run and tracker[0] < RUN_LIMIT:
+                if gives_record(tracker[0], config.max_run):
                     frame_records.append((tracker[1], k, tracker[0], tracker[2], tracker[3]))
                 trackers[k] = None
         for order, fields in enumerate(frame_records):
@@ -540,8 +545,8 @@ def check_config_writes(result, config_checks, strobes, strobe_log, schedule):
                     (residual[k] > a.threshold + (a.margin if covered[k] else 0))
                     != (residual[k] > b.threshold + (b.margin if covered[k] else 0))
                     for k in range(16))
-                low, high = sorted((a.max_run, b.max_run))
-                differs = differs or any(low < length <= high for length in ended_lengths)
+                differs = differs or any(gives_record(length, a.max_run) != gives_record(length, b.max_run)
+                                         for length in ended_lengths)
                 if differs:
                     result.ambiguous.append(f"configuration written at cycle {write_cycle}: frame {n} depends on when it takes effect")
                     break

@@ -227,6 +227,62 @@ def test_records_in_bin_order_and_max_run():
     assert [record_fields(word)["length"] for word in longer.records] == [2, 2, 70]
 
 
+# Long runs by bin, as first frame and length
+LONG_RUNS = {2: (20, 254), 7: (20, 255), 11: (20, 256), 14: (20, 1000)}
+
+
+def long_runs(n):
+    return {k: 260 for k, (first, length) in LONG_RUNS.items() if first <= n < first + length}
+
+
+def test_long_pulse_record_at_max_run_255():
+    result = simulate(1300, long_runs, [], configs=[(0, Config(max_run=255))])
+    words = [record_fields(word) for word in result.records]
+    print(f"  records at MAX_RUN 255: {words}")
+    assert [(w["bin"], w["start"], w["length"]) for w in words] == [(2, 20, 254), (7, 20, 255), (11, 20, 255),
+                                                                    (14, 20, 255)]
+    assert [w["last"] for w in words] == [1, 1, 1, 1]
+    assert result.counters["RECORDS"] == 4
+
+    # Check the peak and the saturating sum over the whole run
+    for w in words:
+        first, length = LONG_RUNS[w["bin"]]
+        energies = [result.energies[n][w["bin"]] for n in range(first, first + length)]
+        assert w["peak"] == max(energies)
+        assert w["sum"] == min(524287, sum(energies))
+    assert words[2]["sum"] > 255 * words[2]["peak"] and words[3]["sum"] == 524287
+
+
+def test_long_pulse_below_max_run_255_unchanged():
+    at_254 = simulate(1300, long_runs, [], configs=[(0, Config(max_run=254))])
+    assert [(record_fields(word)["bin"], record_fields(word)["length"]) for word in at_254.records] == [(2, 254)]
+    assert simulate(1300, long_runs, []).records == []
+
+
+def test_long_pulse_max_run_at_the_end_decides():
+    def tones(n):
+        return {9: 260} if 20 <= n < 1020 else {}
+
+    samples = tone_samples(1300, tones)
+    cycles = nominal_cycles(len(samples))
+
+    # Write 254 while the run is open, after it has reached 255
+    lowered = run_model(samples, cycles, [], configs=[(0, Config(max_run=255))],
+                        config_writes=[(FRAME * (256 + 600), Config(max_run=254))])
+    assert lowered.records == [] and lowered.ambiguous == []
+
+    # Raise it to 255 before the run ends
+    raised = run_model(samples, cycles, [], configs=[(0, Config(max_run=254))],
+                       config_writes=[(FRAME * (256 + 600), Config(max_run=255))])
+    assert [record_fields(word)["length"] for word in raised.records] == [255] and raised.ambiguous == []
+
+    # Flag a write that lands next to the end of a saturated run
+    late = run_model(samples, cycles, [], configs=[(0, Config(max_run=255))],
+                     config_writes=[(FRAME * (256 + 1020), Config(max_run=254))])
+    print(f"  late MAX_RUN write: {late.ambiguous}")
+    assert late.ambiguous
+
+
 def test_slot_written_ahead_stays_pending():
     rng = random.Random(13)
     p0, age = 1000, 205

@@ -17,7 +17,8 @@ package cascabel_pkg;
 
   // register ring
   localparam logic [5:0] NODE_ID = 6'h15;
-  localparam logic [31:0] ID_VALUE = 32'hDF5C0100 | ANTENNAS;
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = {16'hDF5C, REVISION, 8'(ANTENNAS)};
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_THRESHOLD = 8'h01;

@@ -49,6 +49,7 @@ module pulse_extractor
   logic [15:0] next_peak;
   logic [18:0] next_sum;
   logic [19:0] sum_wide;
+  logic        saturated_end;
   logic        emit;
   logic [62:0] record;
 
@@ -123,7 +124,10 @@ module pulse_extractor
   end
 
   // Report a run that ends within MAX_RUN
-  assign emit = step_valid && !hit && in_run && (run_length[step_bin] <= step_max_run) && (run_length[step_bin] != 8'hFF);
+  // With MAX_RUN at 255, a run that ends after saturating at 255 is reported
+  // too, so a long pulse gives a record with length 255.
+  assign saturated_end = step_valid && !hit && (run_length[step_bin] == 8'hFF) && (step_max_run == 8'hFF);
+  assign emit = (step_valid && !hit && in_run && (run_length[step_bin] <= step_max_run) && (run_length[step_bin] != 8'hFF)) || saturated_end;
   assign record = {run_start[step_bin], step_bin, run_length[step_bin], run_peak[step_bin], run_sum[step_bin]};
 
   // Clock each tracker only at its own step
