@@ -40,6 +40,7 @@ module cascabel_dfs (
   logic         half_rst;
   logic         qtr_rst;
   logic         fab_rst;
+  logic         fab_core_rst;
   logic         ring_rst;
   logic [1:0]   core_phase;
 
@@ -56,6 +57,7 @@ module cascabel_dfs (
 
   // headers and slots
   logic         slot_request;
+  logic         slot_waiting;
   logic [15:0]  slot_start;
   logic [15:0]  slot_end;
   logic [7:0]   slot_mask;
@@ -139,6 +141,7 @@ module cascabel_dfs (
     .half_rst   (half_rst),
     .qtr_rst    (qtr_rst),
     .fab_rst    (fab_rst),
+    .fab_core_rst (fab_core_rst),
     .ring_rst   (ring_rst),
     .core_phase (core_phase)
   );
@@ -186,6 +189,7 @@ module cascabel_dfs (
     .hdr_age        (hdr_age),
     .port_frame     (port_frame),
     .port_frame_old (port_frame_old),
+    .slot_waiting   (slot_waiting),
     .slot_request   (slot_request),
     .slot_start     (slot_start),
     .slot_end       (slot_end),
@@ -207,6 +211,7 @@ module cascabel_dfs (
     .slot_end      (slot_end),
     .slot_mask     (slot_mask),
     .slot_blank    (slot_blank),
+    .slot_waiting  (slot_waiting),
     .scan_template (scan_template),
     .scan_acc      (scan_acc),
     .scan_blank    (scan_blank),
@@ -263,6 +268,7 @@ module cascabel_dfs (
     .qtr_rst            (qtr_rst),
     .clk_fab            (clk_fab),
     .fab_rst            (fab_rst),
+    .fab_core_rst       (fab_core_rst),
     .queue_read         (queue_read),
     .queue_read_address (queue_read_address),
     .queue_read_grant   (queue_read_grant),

@@ -14,6 +14,7 @@ module clock_reset (
   output logic       half_rst,
   output logic       qtr_rst,
   output logic       fab_rst,
+  output logic       fab_core_rst,
   output logic       ring_rst,
   output logic [1:0] core_phase
 );
@@ -137,6 +138,16 @@ module clock_reset (
     .clk     (clk_fab),
     .reset_n (rst_fab_n),
     .rst     (fab_rst)
+  );
+
+  // The core reset on clk_fab, which asserts with the pin and idles the
+  // report FIFO's reader at once
+  reset_sync #(
+    .STAGES (2)
+  ) u_fab_core_sync (
+    .clk     (clk_fab),
+    .reset_n (rst_core_n),
+    .rst     (fab_core_rst)
   );
 
   reset_sync #(

@@ -21,6 +21,7 @@ module header_capture (
   input  logic [15:0]         span_start,
   input  logic [15:0]         span_end,
   input  logic [7:0]          span_mask,
+  input  logic                slot_waiting,
   output logic                last_beat,
   output logic                slot_request,
   output logic [15:0]         slot_start,
@@ -163,8 +164,11 @@ module header_capture (
     end
   end
 
-  // Sample the result at a clk_half edge and take it at the next core edge
-  assign take      = !half_edge && decode_request && done_seen;
+  // Sample the result at a clk_half edge and take it at the next core edge.
+  // A result that writes a slot waits while the template builder still holds
+  // an earlier slot request, so the decoder stays busy and the request is
+  // never overwritten. A dropped result is taken at once.
+  assign take      = !half_edge && decode_request && done_seen && (decode_drop || !slot_waiting);
   assign take_drop = take && decode_drop;
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module report_fifo (
   // read side, clk_fab
   input  logic        read_clk,
   input  logic        read_rst,
+  input  logic        read_core_rst,   // the core reset on read_clk, asserted with the pin
   input  logic        read_en,
   output logic [63:0] read_data,
   output logic        read_empty,
@@ -161,7 +162,9 @@ module report_fifo (
   // Read side
   assign read_data = memory[read_binary[2:0]];
   assign read_empty = read_gray == write_gray_seen;
-  assign read_idle = read_rst || write_rst_seen || realign_pending;
+  // The reader stops as soon as the core reset asserts, not two edges later
+  // when write_rst_seen follows it, so no word leaves after the assertion.
+  assign read_idle = read_rst || read_core_rst || write_rst_seen || realign_pending;
   assign pop = read_en && !read_empty && !read_idle;
 
   always_ff @(posedge read_clk) begin

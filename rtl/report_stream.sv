@@ -5,6 +5,7 @@ module report_stream (
   input  logic        qtr_rst,
   input  logic        clk_fab,
   input  logic        fab_rst,
+  input  logic        fab_core_rst,
   // queue read port
   output logic        queue_read,
   output logic [7:0]  queue_read_address,
@@ -82,6 +83,7 @@ module report_stream (
     .lost_words  (lost_words),
     .read_clk    (clk_fab),
     .read_rst    (fab_rst),
+    .read_core_rst (fab_core_rst),
     .read_en     (load),
     .read_data   (fifo_data),
     .read_empty  (fifo_empty),

@@ -16,6 +16,7 @@ module template_builder
   input  logic [15:0]  slot_end,
   input  logic [7:0]   slot_mask,
   input  logic         slot_blank,
+  output logic         slot_waiting,    // a slot request waits for its decision
   // mask engine
   // Both masks are zero outside cycles 4 to 67 after F. train_u holds the
   // frame's unblanked residual in cycles 69 to 111.
@@ -247,6 +248,8 @@ module template_builder
     end
   end
 
+  assign slot_waiting = pending_req;
+
   // Hold the request's span words
   always_ff @(posedge clk) begin
     if (slot_request) begin
@@ -284,7 +287,9 @@ module template_builder
   // cycle with no read-modify-write in progress) a waiting slot write goes
   // first. A read-modify-write reads in cycle c, computes from the pin
   // register and train_u in c + 2 and writes in c + 3, so eight entries and
-  // one slot write end by cycle 102.
+  // one slot write end by cycle 102. A slot write also writes the slot's
+  // template word to zero, in the same cycle as its span words, so a slot
+  // that the training list leaves out subtracts nothing.
   // rp is 0 when idle or writing, 1 reading, 2 waiting for data, 3 computing.
   logic [1:0]  rp;
   logic [3:0]  r_idx;          // next training-list entry
@@ -344,8 +349,8 @@ module template_builder
       valid     <= '0;
       fresh     <= '0;
     end else begin
-      t_ce      <= (scan_next && scan_valid) || rmw_go || rmw_wr;
-      t_we      <= rmw_wr;
+      t_ce      <= (scan_next && scan_valid) || rmw_go || rmw_wr || alloc_go;
+      t_we      <= rmw_wr || alloc_go;
       s_ce      <= (scan_next && scan_valid) || alloc_go;
       s_we      <= alloc_go;
       scan_rd   <= scan_next;
@@ -376,14 +381,13 @@ module template_builder
     end
     if (alloc_go) begin
       s_addr <= free_idx;
+      t_addr <= free_idx;
       a_wd   <= req_a;
       b_wd   <= req_b;
     end
     if (rmw_go) t_addr <= l_slot[cur];
-    if (rmw_wr) begin
-      t_wd     <= new_word;
-      clr_slot <= l_slot[cur];
-    end
+    if (rmw_wr || alloc_go) t_wd <= rmw_wr ? new_word : '0;
+    if (rmw_wr) clr_slot <= l_slot[cur];
   end
 
 endmodule
