@@ -13,6 +13,23 @@ set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# Rename a net that carries a port's name but not its pin, which buffer_ports leaves when the port's
+# register also feeds logic inside: the written netlist would join that net to the port and give the
+# port two drivers
+proc rename_port_nets {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set port_net [$bterm getNet]
+        foreach name [lsort -unique [list [$bterm getName] [string map {[ \\[ ] \\]} [$bterm getName]]]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || $net eq $port_net} continue
+            $net rename ${name}_internal
+            $port_net rename $name
+            puts "eco: net $name, not on port [$bterm getName], renamed ${name}_internal, and the port's net $name"
+        }
+    }
+}
+
 # Time the routed block on its extracted wires at both corners. Read the wires ahead of the
 # constraints, whose port budgets take their reference register's arrival when they are read:
 # on placement estimates it stood 2.6 ps late and hid hold at every clk_core input.
@@ -127,6 +144,7 @@ check_placement -verbose
 global_connect
 if {[llength $changed] == 0} {
     puts "eco: nothing misses on the extracted wires, the routed block stands"
+    rename_port_nets
     save_stage 10_eco
     exit
 }
@@ -171,6 +189,7 @@ if {$antenna_nets > 0} {
     detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
     check_antennas -report_file $report_dir/10_eco_antenna_repaired.rpt
 }
+rename_port_nets
 save_stage 10_eco
 
 # Count the router's markers and time the block on wires extracted again

@@ -34,12 +34,14 @@ foreach root [list [dict get $mux_nets half] [dict get $mux_nets qtr] $ring_net]
 }
 puts "clock tree: $split_branches branch nets wider than $branch_span_um um split"
 
-# Pad clk_ring's early leaves toward its latest sink in rounds, as the core's are, since a delay
-# buffer adds 20 to 35 ps, whatever drives it
+# Pad clk_ring's early leaves toward its latest sink before padding in rounds, as the core's are, since a
+# delay buffer adds 20 to 35 ps, whatever drives it. The target stays that first latest sink, so that a
+# padded leaf that overshoots draws no padding onto the others.
+estimate_parasitics -placement
+set ring_latest [lindex [arrival_span [tree_sinks $ring_net]] 1]
 set ring_pads 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set ring_latest [lindex [arrival_span [tree_sinks $ring_net]] 1]
     set added 0
     foreach leaf [leaf_nets $ring_net] {
         set driver [$leaf getFirstOutput]

@@ -157,22 +157,8 @@ if {$antenna_nets > 0} {
     detailed_route -output_drc $report_dir/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
     check_antennas -report_file $report_dir/10_eco_second_antenna_repaired.rpt
 }
-# Rename a net that carries a port's name but not its pin, which buffer_ports leaves when the port's
-# register also feeds logic inside: the written netlist then joined that net to the port and gave the
-# port two drivers (rpt_tlast)
-set renamed 0
-foreach bterm [$block getBTerms] {
-    set port_net [$bterm getNet]
-    foreach name [lsort -unique [list [$bterm getName] [string map {[ \\[ ] \\]} [$bterm getName]]]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || $net eq $port_net} continue
-        $net rename ${name}_internal
-        $port_net rename $name
-        incr renamed
-        puts "eco: net $name, not on port [$bterm getName], renamed ${name}_internal, and the port's net $name"
-    }
-}
-puts "eco: $renamed nets renamed off their port's name"
+# Rename a net that carries a port's name but not its pin, as the first round does
+rename_port_nets
 save_stage 10_eco
 set handle [open $report_dir/10_eco_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $handle]]
