@@ -83,8 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ages",
-      "+test=subchannels",
-      "+test=shared",
+      "+test=subchannels,shared",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_fab",
@@ -92,7 +91,8 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
       "+test=scan_mode",
-      "+test=slot_reuse"
+      "+test=slot_reuse",
+      "+test=header_pause,training_overflow,fifo_reset"
     ],
     "timescale": "1ns/1ps"
   },

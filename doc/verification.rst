@@ -17,47 +17,88 @@ You run everything that CI runs with ``make test``.
 Bench runs
 ----------
 
-The runs are the plusargs of ``design.json``. Together the twelve take about
-5 s of simulation (4.8 s in the sign-off's bench check of version 1.2).
+The runs are the plusargs of ``design.json``. The sign-off allows twelve
+runs, and a run can list several cases in ``+test=``, separated by commas,
+which the bench then runs in turn. ``test=subchannels,shared`` and
+``test=header_pause,training_overflow,fifo_reset`` are such runs, so the
+twelve runs hold fifteen cases. Together they take about 7 s of simulation
+(7.2 s in the sign-off's bench check of the RTL of commit 714bf67).
 
-=====================  =========================================================================
-Run                    What it covers
-=====================  =========================================================================
-test=workload          720 frames of packets of 20 to 160 MHz at mixed rates, noise and 42 radar
-                       pulses; checks every packet's header-to-slot latency to the cycle against
-                       the model and prints ``FIGURE slot_latency_cycles`` and
-                       ``FIGURE frame_cycles``; the activity for power
-test=ages              ``hdr_age`` 0, 30, 205, 214 (accepted) and 215 (dropped), a start one frame
-                       late, slot windows across the wrap of the delayed frame number, the margin,
-                       a 255-frame run
-test=subchannels       noisy headers with the primary on each subchannel, 20 MHz packets on every
-                       subchannel with no record, a reserved-bit copy of the L-SIG beside a pulse
-test=shared            a packet joining an active one on bin 10 with a pulse that must be reported
-test=errors            overruns, order errors, busy, framing and interrupted headers, no pass,
-                       late age, close-call noisy headers, the full slot table
-test=reset_core        rst_core_n alone with a record offered under backpressure, a configuration
-                       set pending, first accesses at clk_core edge 11, the blank-only slot
-test=reset_fab         a full queue (265 records held), rst_fab_n with a record offered and swept
-                       over a FIFO transfer, record accounting
-test=reset_ring        ring packets, every configuration bit both ways, each reset alone and all
-                       together with a set pending, the snapshot held through eight core resets
-                       started across the snapshot handshake, a ring reset inside a core reset
-test=reset_sweep       from a random start, both resets across the configuration handshake and
-                       rst_core_n across a FIFO transfer
-test=reset_ring, seed  the ring case from a second random start
-test=scan_mode         records counted in the func mode, then scan_mode high with scan_en low
-                       and a core reset, which must clear RECORDS through clk_qtr edges taken
-                       from the clk_core pin
-test=slot_reuse        66 headers 620 cycles apart, so that slot 0 ends and is written again
-                       three frames later, two headers that pass only with every branch metric
-                       bit into state 24, a packet that blanks bin 4 over a pulse and 200 order
-                       errors, then rst_ring_n inside a long rst_core_n, after which every status
-                       register must read zero
-=====================  =========================================================================
+======================  =========================================================================
+Case                    What it covers
+======================  =========================================================================
+test=workload           720 frames of packets of 20 to 160 MHz at mixed rates, noise and 42 radar
+                        pulses; checks every packet's header-to-slot latency to the cycle against
+                        the model and prints ``FIGURE slot_latency_cycles`` and
+                        ``FIGURE frame_cycles``; the activity for power
+test=ages               ``hdr_age`` 0, 30, 205, 214 (accepted) and 215 (dropped), a start one frame
+                        late, slot windows across the wrap of the delayed frame number, the margin,
+                        a 255-frame run
+test=subchannels        noisy headers with the primary on each subchannel, 20 MHz packets on every
+                        subchannel with no record, a reserved-bit copy of the L-SIG beside a pulse
+test=shared             a packet joining an active one on bin 10 with a pulse that must be reported
+test=errors             overruns, order errors, busy, framing and interrupted headers, no pass,
+                        late age, close-call noisy headers, the full slot table
+test=reset_core         rst_core_n alone with a record offered under backpressure, a configuration
+                        set pending, first accesses at clk_core edge 11, the blank-only slot
+test=reset_fab          a full queue (265 records held), rst_fab_n with a record offered and swept
+                        over a FIFO transfer, record accounting
+test=reset_ring         ring packets, every configuration bit both ways, each reset alone and all
+                        together with a set pending, the snapshot held through eight core resets
+                        started across the snapshot handshake, a ring reset inside a core reset
+test=reset_sweep        from a random start, both resets across the configuration handshake and
+                        rst_core_n across a FIFO transfer
+test=reset_ring, seed   the ring case from a second random start
+test=scan_mode          records counted in the func mode, then scan_mode high with scan_en low
+                        and a core reset, which must clear RECORDS through clk_qtr edges taken
+                        from the clk_core pin
+test=slot_reuse         66 headers 620 cycles apart, so that slot 0 ends and is written again
+                        three frames later, two headers that pass only with every branch metric
+                        bit into state 24, a packet that blanks bin 4 over a pulse and 200 order
+                        errors, then rst_ring_n inside a long rst_core_n, after which every status
+                        register must read zero
+test=header_pause       four pauses of the sample stream; in each, header A waits for a decision
+                        point until the samples resume, header B is decoded behind it and holds
+                        the decoder until A is written, and header C has its beat 0 exactly at
+                        the first cycle that the decoder accepts, or one cycle earlier, with A
+                        written once in an odd and once in an even cycle; SLOT_WRITES,
+                        HEADERS_DROPPED and SLOT_LATENCY after each pause
+test=training_overflow  nine packets that start in one frame, one on each subchannel and the
+                        ninth on subchannel 0 again, so that nine slots train at once; the ninth
+                        takes slot 8, which held a strong packet on subchannel 0 before; with
+                        THRESHOLD 40 and MARGIN 30, six one-frame pulses on bins 8 to 10 in the
+                        active frames must be reported, so slot 8 must subtract zero
+test=fifo_reset         eight rst_core_n assertions, each with the report FIFO full behind an
+                        offered record and at another point of the clk_fab cycle after the edge
+                        that raises ``rpt_tready``; exactly the offered record must leave, and
+                        the next epoch's records follow
+======================  =========================================================================
 
 Every reset in the bench lasts the minimum 40 ns. Random starts use
 Verilator's randomized initial state, which the gate-level runs of the
-sign-off also use.
+sign-off also use. After rst_core_n falls, the bench accepts from the epoch
+before it only the record that was offered, and it fails when
+``rpt_tvalid`` rises while rst_core_n is low.
+
+The last three cases hold the header hand-off, the zero template of a new
+slot and the report FIFO's reader at rst_core_n. Each fails on the RTL of
+commit 8da97f9 and passes on the RTL of commit 714bf67, each run alone. On
+the older RTL ``test=reset_sweep`` fails as well, because a FIFO word is
+offered after rst_core_n falls.
+
+======================  ============================================================================
+Case                    First error on the RTL of commit 8da97f9
+======================  ============================================================================
+test=header_pause       ``register 09 reads 00000002, 00000003 expected`` (header A's request lost)
+test=training_overflow  ``0 of 6 expected records arrived`` (slot 8 subtracts its old template)
+test=fifo_reset         ``more records left after rst_core_n than the one offered at it`` (three
+                        transfers on successive clk_fab edges)
+======================  ============================================================================
+
+With the three cases, the runs cover 100% of the RTL's lines (1,032) and
+99.77% of its branches (438 of 439), against 99.54% (437 of 439) without
+them. The branch left is the implicit else of the reported residual's
+registers in the mask engine.
 
 Mutants and coverage
 --------------------
@@ -415,7 +456,15 @@ at four antennas. The patches in ``dfs4/`` are applied by ``make dfs4-src``
 after those of ``eco/``, to the copy in ``build/dfs4/src``, and
 ``signoff/cascabel_dfs4.toml`` judges that copy. The cases that the patched
 generator writes are committed in ``tests/cases/dfs4/``, one folder for
-each run, beside the two-antenna cases, which stay as they are.
+each case, beside the two-antenna cases, which stay as they are. The
+derivative's runs group the cases as the two-antenna block's do.
+
+The derivative runs ``test=header_pause``, ``test=training_overflow`` and
+``test=fifo_reset`` at four antennas. With the RTL of commit 8da97f9 and
+``dfs4/rtl.patch``, each fails with the same first error as in the
+two-antenna block, and each passes on the RTL of commit 714bf67. The
+sign-off's bench and coverage checks pass on the present copy, with 8.8 s
+of simulation, 100% of lines and 99.77% of branches (438 of 439).
 
 =====================  =====================================================================
 Patch                  Change

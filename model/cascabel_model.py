@@ -15,7 +15,6 @@ TRAIN_END = 10
 MAX_AGE = 214
 SLOTS = 64
 MAX_TRAINING_UPDATES = 8
-WINDOW_FIRST = 66
 WINDOW_LAST = 111
 RUN_LIMIT = 255
 SUM_LIMIT = 524287
@@ -24,8 +23,11 @@ BLOCK_CAPACITY = 265
 # Nominal header timing in clk_core cycles, last beat to hand-off to clk_core
 DECODER_LATENCY = 484
 
-# Exact slot-write timing as built, in the cycles of the sample and header streams
-REQUEST_DELAY = 483
+# Exact header and slot-write timing as built, in the cycles of the sample and header streams.
+# The decoder hands a result to clk_core in the first odd cycle from the last beat plus
+# TAKE_DELAY, a slot request no earlier than the builder's decision on the one before it.
+TAKE_DELAY = 481
+TAKE_TO_DECISION = 3
 STROBE_DELAY = 12
 DECIDE_FIRST = 68
 DECIDE_LAST = 110
@@ -207,65 +209,131 @@ def frame_strobes(sample_cycles, frame_count, antennas, event_delay, result):
     return strobes
 
 
-def decode_headers(headers, busy_cycles, decoder_latency, tolerance, result):
-    outcomes = [None] * len(headers)
-    writes = []
-    idle_from = None
-    idle_reason = None
+def first_take(cycle):
+    # clk_half samples the result at even cycles, so a hand-off falls in an odd one
+    return cycle | 1
 
-    order = sorted(range(len(headers)), key=lambda index: headers[index].first_cycle)
-    for position, index in enumerate(order):
-        header = headers[index]
-        if idle_from is not None and header.first_cycle < idle_from:
-            outcomes[index] = HeaderOutcome("drop_busy")
-            if idle_reason == "decode" and idle_from - header.first_cycle <= tolerance:
-                result.ambiguous.append(f"header {index}: beat 0 {idle_from - header.first_cycle} cycles before the decoder's nominal idle time")
-            continue
-        if idle_from is not None and idle_reason == "decode" and header.first_cycle - idle_from < tolerance:
-            result.ambiguous.append(f"header {index}: beat 0 {header.first_cycle - idle_from} cycles after the decoder's nominal idle time")
-        if idle_from is not None and idle_reason == "framing" and header.first_cycle - idle_from < 8:
-            result.ambiguous.append(f"header {index}: beat 0 right after a framing drop")
+
+class HeaderDecoder:
+    """Headers in beat-0 order through capture, decode and hand-off to the template builder.
+
+    The builder holds one slot request at a time. A result that writes a slot is handed off
+    only after the builder's decision on the request it holds, and the decoder stays busy
+    until then, so the frame loop advances the decoder at each decision.
+    """
+
+    def __init__(self, headers, decoder_latency, tolerance, result):
+        self.headers = headers
+        self.decoder_latency = decoder_latency
+        self.tolerance = tolerance
+        self.result = result
+        self.order = sorted(range(len(headers)), key=lambda index: headers[index].first_cycle)
+        self.position = 0
+        self.outcomes = [None] * len(headers)
+        self.idle_from = None
+        self.idle_reason = None
+        self.held = None
+        self.request = None
+        self.nominal = []
+
+    def advance(self, decided=None):
+        # Hand off the held result once the builder has decided at cycle decided
+        if decided is not None:
+            self.request = None
+            if self.held is not None:
+                index = self.held
+                self.held = None
+                self.hand_off(index, decided)
+        while self.held is None and self.position < len(self.order):
+            self.next_header()
+
+    def finish(self):
+        # A result still held when the frames end is never handed off, and the decoder stays busy
+        if self.held is not None:
+            self.nominal.append((self.held, None))
+            self.idle_from = None
+            self.idle_reason = "held"
+        self.held = None
+        while self.position < len(self.order):
+            self.next_header()
+
+    def hand_off(self, index, builder_free):
+        header = self.headers[index]
+        ready = first_take(header.last_cycle + TAKE_DELAY)
+        take = ready if builder_free is None else first_take(max(ready, builder_free))
+        self.idle_from = take
+        self.idle_reason = "decode"
+        self.request = (index, take + TAKE_TO_DECISION)
+        self.nominal.append((index, header.last_cycle + self.decoder_latency + take - ready))
+
+    def next_header(self):
+        index = self.order[self.position]
+        self.position += 1
+        header = self.headers[index]
+        tolerance = self.tolerance
+
+        # Drop a beat 0 that finds the decoder busy
+        if self.idle_reason == "held":
+            self.outcomes[index] = HeaderOutcome("drop_busy")
+            return
+        if self.idle_from is not None and header.first_cycle < self.idle_from:
+            self.outcomes[index] = HeaderOutcome("drop_busy")
+            if self.idle_reason == "decode" and self.idle_from - header.first_cycle <= tolerance:
+                self.result.ambiguous.append(f"header {index}: beat 0 {self.idle_from - header.first_cycle} "
+                                             f"cycles before the decoder is idle")
+            return
+        since = None if self.idle_from is None else header.first_cycle - self.idle_from
+        if self.idle_reason == "decode" and since is not None and since < tolerance:
+            self.result.ambiguous.append(f"header {index}: beat 0 {since} cycles after the decoder is idle")
+        if self.idle_reason == "framing" and since is not None and since < 8:
+            self.result.ambiguous.append(f"header {index}: beat 0 right after a framing drop")
 
         # A later beat 0 inside the capture interrupts it
-        following = headers[order[position + 1]] if position + 1 < len(order) else None
+        following = self.headers[self.order[self.position]] if self.position < len(self.order) else None
         if following is not None and following.first_cycle <= header.last_cycle:
-            outcomes[index] = HeaderOutcome("drop_framing")
-            idle_from = following.first_cycle
-            idle_reason = "interrupt"
-            continue
+            self.outcomes[index] = HeaderOutcome("drop_framing")
+            self.idle_from = following.first_cycle
+            self.idle_reason = "interrupt"
+            return
         if header.framing_error:
-            outcomes[index] = HeaderOutcome("drop_framing")
-            idle_from = header.last_cycle + 1
-            idle_reason = "framing"
-            continue
+            self.outcomes[index] = HeaderOutcome("drop_framing")
+            self.idle_from = header.last_cycle + 1
+            self.idle_reason = "framing"
+            return
 
-        idle_from = header.last_cycle + busy_cycles
-        idle_reason = "decode"
-
+        # Decode, and hand off a drop at once
         decoded = decode_header(header.beats)
         if decoded is None:
-            outcomes[index] = HeaderOutcome("drop_no_pass")
-            continue
+            self.outcomes[index] = HeaderOutcome("drop_no_pass")
+            self.idle_from = first_take(header.last_cycle + TAKE_DELAY)
+            self.idle_reason = "decode"
+            return
         reference, rate_code, length, mask = decoded
         start = (header.p0 - header.age) & 0xFFFF
         end = (start + packet_frames(rate_code, length)) & 0xFFFF
         outcome = HeaderOutcome("drop_age", None, start, end, mask, rate_code, length, reference)
-        outcomes[index] = outcome
+        self.outcomes[index] = outcome
         if header.age > MAX_AGE:
-            continue
+            self.idle_from = first_take(header.last_cycle + TAKE_DELAY)
+            self.idle_reason = "decode"
+            return
         outcome.kind = "pending"
         outcome.blank_only = header.age > header.since_reset_frames
-        writes.append((index, header.last_cycle + decoder_latency))
-    writes.sort(key=lambda write: write[1])
-    return outcomes, writes
+
+        # Wait for the builder while it holds a request
+        if self.request is None:
+            self.hand_off(index, None)
+        else:
+            self.held = index
 
 
 def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_capacity=None,
-              busy_cycles=None, decoder_latency=DECODER_LATENCY, event_delay=2,
-              timing_tolerance=FRAME_CYCLES, config_writes=(), config_delay=224):
+              decoder_latency=DECODER_LATENCY, event_delay=2, timing_tolerance=FRAME_CYCLES,
+              config_writes=(), config_delay=224, busy_tolerance=None):
+    # busy_tolerance is how close a beat 0 may come to the decoder's idle cycle, timing_tolerance by default
     result = ModelResult()
-    if busy_cycles is None:
-        busy_cycles = decoder_latency
+    if busy_tolerance is None:
+        busy_tolerance = timing_tolerance
     counters = dict.fromkeys(COUNTER_WIDTHS, 0)
 
     # Place samples into frames
@@ -303,27 +371,18 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         numbered.append(header)
     headers = numbered
 
-    # Decode headers
-    outcomes, writes = decode_headers(headers, busy_cycles, decoder_latency, timing_tolerance, result)
+    # Decode headers up to the first that waits for the builder
+    decoder = HeaderDecoder(headers, decoder_latency, busy_tolerance, result)
+    decoder.advance()
+    outcomes = decoder.outcomes
     result.header_outcomes = outcomes
-
-    # Flag beat 0 next to a frame boundary, since P0 is then open by one
-    for index, header in enumerate(headers):
-        if outcomes[index].start is None:
-            continue
-        before = port_frame(sample_cycles, header.first_cycle - 2, antennas)
-        after = port_frame(sample_cycles, header.first_cycle + 3, antennas)
-        if before != after:
-            result.ambiguous.append(f"header {index}: beat 0 at cycle {header.first_cycle} is next to a frame boundary")
-    counters["HEADERS_DROPPED"] = sum(1 for outcome in outcomes if outcome.kind.startswith("drop"))
 
     slots = [Slot() for _ in range(SLOTS)]
     trackers = [None] * 16
     queue_count = 0
-    write_index = 0
     free_after_scan = []
+    write_positions = {}
     strobe_log = []
-    training_counts = []
 
     for position, (n, strobe_cycle) in enumerate(strobes):
         f = (n - HISTORY_FRAMES) & 0xFFFF
@@ -352,13 +411,8 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
                 if state == "training":
                     training.append(number)
                 continue
-            if slot.template is None:
-                result.ambiguous.append(f"frame {n}: slot {number} is active with a template that was never trained")
-                template = [0] * 16
-            else:
-                template = slot.template
             for k in bins:
-                acc[k] += template[k]
+                acc[k] += slot.template[k]
                 covered[k] = True
         free_after_scan.append(sum(1 << s for s in range(SLOTS) if not slots[s].valid))
 
@@ -372,14 +426,13 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
         result.residual_frames.append((f, hit_bits, residual))
         counters["RESIDUAL_FRAMES"] += 1
 
-        # Train templates, lower slots claiming shared bins
+        # Train the first eight training slots, lower slots claiming shared bins. A slot past
+        # the eighth keeps its template word, which is zero until its first training frame.
         if training and not primed:
             result.ambiguous.append(f"frame {n}: slots {training} train before the history is primed")
-        training_counts.append(min(len(training), MAX_TRAINING_UPDATES))
-        if len(training) > MAX_TRAINING_UPDATES:
-            result.ambiguous.append(f"frame {n}: {len(training)} slots in training, more than the builder updates")
+        updates = min(len(training), MAX_TRAINING_UPDATES)
         claimed = set()
-        for number in training[:MAX_TRAINING_UPDATES]:
+        for number in training[:updates]:
             slot = slots[number]
             bins = mask_bins(slot.mask)
             trained = bins - claimed
@@ -388,37 +441,27 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
                 slot.template = [unblanked[k] >> 3 if k in trained else 0 for k in range(16)]
                 slot.fresh = False
                 continue
-            if slot.template is None:
-                result.ambiguous.append(f"frame {n}: slot {number} trains on a template that was never written")
-                slot.template = [0] * 16
             for k in trained:
                 slot.template[k] = min(65535, slot.template[k] + (unblanked[k] >> 3))
 
-        # Write slots in this frame's window
-        window_end = strobe_cycle + WINDOW_LAST
-        while write_index < len(writes) and writes[write_index][1] <= window_end:
-            index, ready_cycle = writes[write_index]
-            write_index += 1
-            outcome = outcomes[index]
-            free = [s for s in range(SLOTS) if not slots[s].valid]
-            outcome.write_frame = n
-            outcome.write_cycle = max(ready_cycle, strobe_cycle + WINDOW_FIRST)
-            if not free:
-                outcome.kind = "drop_full"
-                counters["HEADERS_DROPPED"] += 1
+        # Decide the slot request at the first decision point of the window, cycles 68 to 110
+        # after F, that is not inside a training read-modify-write. The latency counts from
+        # the last beat to the cycle after that decision.
+        frame_start = strobe_cycle + STROBE_DELAY
+        started = 0
+        busy_until = 0
+        for cycle in range(DECIDE_FIRST, DECIDE_LAST + 1):
+            now = frame_start + cycle
+            if cycle < busy_until:
                 continue
-            number = free[0]
-            slot = slots[number]
-            slot.valid = True
-            slot.fresh = True
-            slot.start = outcome.start
-            slot.end = outcome.end
-            slot.mask = outcome.mask
-            slot.blank_only = outcome.blank_only
-            slot.header = index
-            outcome.kind = "blank_only" if outcome.blank_only else "slot"
-            outcome.slot = number
-            counters["SLOT_WRITES"] += 1
+            if decoder.request is not None and decoder.request[1] <= now:
+                index = decoder.request[0]
+                write_slot(slots, outcomes[index], index, n, now, headers[index].last_cycle)
+                write_positions[index] = position
+                decoder.advance(now)
+            elif started < updates and cycle <= UPDATE_LAST:
+                started += 1
+                busy_until = cycle + UPDATE_CYCLES
 
         # Track runs and emit records
         frame_records = []
@@ -446,50 +489,56 @@ def run_model(samples, sample_cycles, headers, configs=None, antennas=4, queue_c
             result.records.append(word)
         strobe_log.append((residual, covered, ended_lengths, config))
 
-    # Mark headers left without a write window
-    for index, _ in writes[write_index:]:
-        outcomes[index].kind = "unwritten"
+    # Mark requests left without a decision, and drop later headers as busy
+    if decoder.request is not None:
+        outcomes[decoder.request[0]].kind = "unwritten"
+    if decoder.held is not None:
+        outcomes[decoder.held].kind = "unwritten"
+    decoder.finish()
+
+    # Flag beat 0 next to a frame boundary, since P0 is then open by one
+    for index, header in enumerate(headers):
+        if outcomes[index].start is None:
+            continue
+        before = port_frame(sample_cycles, header.first_cycle - 2, antennas)
+        after = port_frame(sample_cycles, header.first_cycle + 3, antennas)
+        if before != after:
+            result.ambiguous.append(f"header {index}: beat 0 at cycle {header.first_cycle} is next to a frame boundary")
+
+    counters["SLOT_WRITES"] = sum(1 for outcome in outcomes if outcome.kind in ("slot", "blank_only"))
+    counters["HEADERS_DROPPED"] = sum(1 for outcome in outcomes if outcome.kind.startswith("drop"))
     counters["RECORDS"] = queue_count
     result.templates = [slot.template for slot in slots]
 
-    check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, timing_tolerance)
-    slot_latencies(result, headers, writes, strobe_cycles, training_counts)
+    check_slot_writes(result, decoder.nominal, write_positions, strobes, strobe_cycles, free_after_scan,
+                      timing_tolerance)
     check_config_writes(result, config_checks, strobes, strobe_log, schedule)
 
     result.counters = {name: value & ((1 << COUNTER_WIDTHS[name]) - 1) for name, value in counters.items()}
     return result
 
 
-def slot_latencies(result, headers, writes, strobe_cycles, training_counts):
-    # The decoder raises its request 483 cycles after the last beat, or 484
-    # when the beat is registered at an odd clk_core edge, because the
-    # decoder runs on clk_half. A request is taken at the first decision point
-    # of a frame's window, cycles 68 to 110 after F, that is not inside a
-    # training update, and the latency counts from the beat to the cycle
-    # after that decision.
-    requests = sorted((headers[index].last_cycle + REQUEST_DELAY + (headers[index].last_cycle & 1), index)
-                      for index, _ in writes)
-    waiting = []
-    position = 0
-    for strobe, updates in zip(strobe_cycles, training_counts):
-        frame_start = strobe + STROBE_DELAY
-        started = 0
-        busy_until = 0
-        for cycle in range(DECIDE_FIRST, DECIDE_LAST + 1):
-            now = frame_start + cycle
-            while position < len(requests) and requests[position][0] + 1 <= now:
-                waiting.append(requests[position][1])
-                position += 1
-            if cycle < busy_until:
-                continue
-            if waiting:
-                index = waiting.pop(0)
-                outcome = result.header_outcomes[index]
-                if outcome.kind in ("slot", "blank_only"):
-                    outcome.latency = now - headers[index].last_cycle
-            elif started < updates and cycle <= UPDATE_LAST:
-                started += 1
-                busy_until = cycle + UPDATE_CYCLES
+def write_slot(slots, outcome, index, n, cycle, last_cycle):
+    # Write the lowest free slot, its template word zero, or drop the header when none is free
+    outcome.write_frame = n
+    outcome.write_cycle = cycle
+    free = [s for s in range(SLOTS) if not slots[s].valid]
+    if not free:
+        outcome.kind = "drop_full"
+        return
+    number = free[0]
+    slot = slots[number]
+    slot.valid = True
+    slot.fresh = True
+    slot.start = outcome.start
+    slot.end = outcome.end
+    slot.mask = outcome.mask
+    slot.blank_only = outcome.blank_only
+    slot.header = index
+    slot.template = [0] * 16
+    outcome.kind = "blank_only" if outcome.blank_only else "slot"
+    outcome.slot = number
+    outcome.latency = cycle - last_cycle
 
 
 def window_position(strobe_cycles, cycle):
@@ -497,10 +546,17 @@ def window_position(strobe_cycles, cycle):
     return bisect_left(strobe_cycles, cycle - WINDOW_LAST)
 
 
-def check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, tolerance):
+def check_slot_writes(result, writes, write_positions, strobes, strobe_cycles, free_after_scan, tolerance):
+    # writes holds each request's nominal write cycle in the order of the builder's decisions,
+    # None for a result that was never handed off. A request is decided after the one before
+    # it, so its earliest window is that one's, where the slots written before it are taken.
+    previous = 0
+    taken = {}
     for index, write_cycle in writes:
         outcome = result.header_outcomes[index]
-        earliest = window_position(strobe_cycles, write_cycle - tolerance)
+        if write_cycle is None:
+            continue
+        earliest = max(window_position(strobe_cycles, write_cycle - tolerance), previous)
         latest = window_position(strobe_cycles, write_cycle + tolerance)
         if outcome.kind == "unwritten":
             if earliest < len(strobes):
@@ -524,12 +580,14 @@ def check_slot_writes(result, writes, strobes, strobe_cycles, free_after_scan, t
         own = 1 << outcome.slot if outcome.slot is not None else 0
         choices = set()
         for position in range(earliest, latest + 1):
-            free = free_after_scan[position]
-            if position > window_position(strobe_cycles, write_cycle):
+            free = free_after_scan[position] & ~taken.get(position, 0)
+            if position > write_positions[index]:
                 free |= own
             choices.add((free & -free).bit_length() - 1 if free else None)
         if len(choices) > 1:
             result.ambiguous.append(f"header {index}: the slot chosen depends on the write window ({sorted(choices, key=str)})")
+        previous = write_positions[index]
+        taken[previous] = taken.get(previous, 0) | own
 
 
 def check_config_writes(result, config_checks, strobes, strobe_log, schedule):

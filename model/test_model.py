@@ -3,8 +3,9 @@
 import cmath
 import random
 
-from model.cascabel_model import (BLOCK_CAPACITY, Config, Header, N_DBPS, conv_encode, header_beats, interleave, lsig_bits,
-                                  mask_bins, record_fields, run_model, slot_state, soft_values)
+from model.cascabel_model import (BLOCK_CAPACITY, TAKE_DELAY, Config, Header, N_DBPS, conv_encode, first_take,
+                                  header_beats, interleave, lsig_bits, mask_bins, record_fields, run_model, slot_state,
+                                  soft_values)
 from model.fft import fft16
 from model.lsig import decode_header, encode_soft, packet_frames, random_soft, subchannel_passes, viterbi
 from model.stimulus import nominal_cycles, packet_header, subchannel_tones, tone_samples
@@ -432,6 +433,77 @@ def test_busy_edge_is_ambiguous():
     second = packet_header(rng, 0b0011, 0, 1, first.last_cycle + 490, 10)
     result = simulate(340, lambda n: {}, [first, second])
     assert any("header 1" in note for note in result.ambiguous)
+
+
+def paused_cycles(count, pause_at, resume):
+    # Nominal sample cycles with the stream stopped before sample pause_at and started again at resume
+    cycles = nominal_cycles(count)
+    return cycles[:pause_at] + [cycle - cycles[pause_at] + resume for cycle in cycles[pause_at:]]
+
+
+def test_decoder_held_while_a_request_waits():
+    rng = random.Random(53)
+    samples = tone_samples(40, lambda n: {})
+    pause_at = 20 * 64
+    stop = nominal_cycles(pause_at)[-1]
+    a = packet_header(rng, 0b1011, 40, 0x0F, stop + 300, 3)
+    b = packet_header(rng, 0b1011, 41, 0xF0, a.last_cycle + 700, 4)
+    for shift in (0, 1):
+        cycles = paused_cycles(len(samples), pause_at, b.last_cycle + 2000 + shift)
+        result = run_model(samples, cycles, [a, b], busy_tolerance=0)
+        first, second = result.header_outcomes
+        assert [first.kind, second.kind] == ["slot", "slot"] and [first.slot, second.slot] == [0, 1]
+        assert cycles[pause_at] < first.write_cycle < second.write_cycle
+        assert first.latency == first.write_cycle - a.last_cycle
+
+        # B's decode ended long before A's write, so the decoder stays busy until the first odd cycle from it
+        idle = first_take(max(b.last_cycle + TAKE_DELAY, first.write_cycle))
+        print(f"  A written in cycle {first.write_cycle}, decoder idle from {idle}")
+        assert idle == first.write_cycle | 1 and idle > b.last_cycle + TAKE_DELAY + 1000
+        for offset, kind in ((-1, "drop_busy"), (0, "slot")):
+            c = packet_header(rng, 0b1011, 42, 0x3C, idle + offset, 5)
+            held = run_model(samples, cycles, [a, b, c], busy_tolerance=0)
+            assert held.header_outcomes[2].kind == kind and held.ambiguous == []
+            assert held.counters["SLOT_WRITES"] == 2 + (kind == "slot")
+            assert held.counters["HEADERS_DROPPED"] == (kind == "drop_busy")
+
+        # With the default tolerance a beat 0 that close is left open
+        assert any("header 2" in note for note in run_model(samples, cycles, [a, b, c]).ambiguous)
+
+
+def test_ninth_training_slot_subtracts_zero():
+    rng = random.Random(59)
+    start = 360
+    headers = []
+
+    # Slot 8 first holds a strong packet on subchannel 0 that trains alone and ends before the nine
+    for order in range(8):
+        headers.append(packet_header(rng, 0b1011, 10, 1 << order, beat0_cycle(20 + 6 * order), 20 + 6 * order))
+    headers.append(packet_header(rng, 0b1011, 10, 1, beat0_cycle(68), 54))
+    for order in range(9):
+        age = 156 + 6 * order
+        headers.append(packet_header(rng, 0b1011, 10 + order, 1 << (order % 8), beat0_cycle(start + age), age))
+
+    def tones(n):
+        on = []
+        if 14 <= n < 254:
+            on.append(subchannel_tones(0, 300, 200))
+        if start <= n < start + 240:
+            on += [subchannel_tones(order % 8, 50, 30) for order in range(9)]
+        if n == start + 12:
+            on.append({9: 300})
+        return combine(*on)
+
+    result = simulate(start + 256 + 30, tones, headers)
+    assert [outcome.slot for outcome in result.header_outcomes] == list(range(9)) * 2
+    assert result.ambiguous == []
+
+    # Slot 0 trains the shared bins, slot 8 never trains and its old template was cleared at the write
+    print(f"  templates of slots 0 and 8 on bins 8 to 10: {result.templates[0][8:11]}, {result.templates[8][8:11]}")
+    assert min(result.templates[0][8:11]) > 0
+    assert result.templates[8] == [0] * 16
+    fields = [record_fields(word) for word in result.records]
+    assert [(w["start"], w["bin"], w["length"]) for w in fields] == [(start + 12, 9, 1)]
 
 
 def test_full_slot_table():

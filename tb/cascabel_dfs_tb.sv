@@ -45,6 +45,8 @@ module cascabel_dfs_tb;
   localparam logic [7:0] OP_RELEASE = 8'h19;
   localparam logic [7:0] OP_SCAN_MODE = 8'h1A;
   localparam logic [7:0] OP_SLOT_LATENCY = 8'h1B;
+  localparam logic [7:0] OP_SAMPLES_AT = 8'h1C;
+  localparam logic [7:0] OP_OLD_RECORDS = 8'h1D;
 
   // ring packet byte 0
   localparam logic [7:0] RING_READ_REQUEST = {2'b00, NODE_ID};
@@ -54,6 +56,8 @@ module cascabel_dfs_tb;
   localparam logic [1:0] OUTCOME_DROPPED = 2'd0;
 
   // run selection, read by the sequencer at time 0
+  // A list of cases in +test=, separated by commas, runs them in turn.
+  localparam int MAX_CASES = 8;
   string test_name;
   string cases;
   real core_period = 0.892857;
@@ -228,6 +232,7 @@ module cascabel_dfs_tb;
   bit sample_on = 1'b0;
   bit sample_loop = 1'b0;
   bit sample_junk = 1'b0;
+  int sample_start_cycle = 0;
   int sample_frame_first = 0;
   int sample_frame_last = 0;
   int sample_frames = 0;
@@ -286,7 +291,8 @@ module cascabel_dfs_tb;
     sample_junk = junk;
     sample_standard = 0;
     sample_frames = 0;
-    sample_due = int'(sample_word[first][31:28]);
+    sample_due = sample_start_cycle + int'(sample_word[first][31:28]);
+    sample_start_cycle = 0;
     sample_on = (count > 0);
   endtask
 
@@ -392,9 +398,9 @@ module cascabel_dfs_tb;
   end
 
   // record matching
-  // After a core reset, records of the old epoch may still leave in order
-  // (the offered one at least) until the new epoch can have primed. After a
-  // fab reset, up to nine records may be missing before the next one.
+  // After a core reset, only the record offered at the reset may still leave
+  // from the old epoch. After a fab reset, up to nine records may be missing
+  // before the next one.
   int expect_base = 0;
   int expect_count = 0;
   int expect_pointer = 0;
@@ -414,14 +420,16 @@ module cascabel_dfs_tb;
     bit matched;
     matched = 1'b0;
     received++;
-    if (old_open && core_edge > 28000) old_open = 1'b0;
+    // The clk_core edge count restarts only at the first edge in reset, so
+    // the old epoch closes by it only once the reset has been released.
+    if (old_open && rst_core_n && core_edge > 28000) old_open = 1'b0;
     if (old_open && old_pointer < old_count && record == record_word[old_base + old_pointer]) begin
       old_pointer++;
       old_after_reset++;
       matched = 1'b1;
       $display("%s record %h of the epoch before the core reset", stamp(), record);
-      if (old_after_reset > 3)
-        fail("more records left after rst_core_n than the offered one and two in its synchronizer");
+      if (old_after_reset > 1)
+        fail("more records left after rst_core_n than the one offered at it");
     end else if (expect_pointer < expect_count && record == record_word[expect_base + expect_pointer]) begin
       expect_pointer++;
       received_epoch++;
@@ -460,16 +468,13 @@ module cascabel_dfs_tb;
 
   always @(negedge rst_fab_n) fab_reset_seen = 1'b1;
 
-  // The FIFO learns of rst_core_n through a two-stage synchronizer on
-  // clk_fab, so a word already in it may still reach the port at the first
-  // two clk_fab edges after the pin falls.
-  int fab_edges_in_core_reset = 0;
+  // No FIFO word may reach the port once rst_core_n has fallen. A fall in
+  // the same time step as a clk_fab edge may still meet a load at that edge.
+  real core_fall_time = -1.0;
 
   always @(posedge clk_fab) begin
     bit core_ready;
-    core_ready = (rst_core_n && core_edge >= 11) || (!rst_core_n && fab_edges_in_core_reset < 2);
-    if (!rst_core_n) fab_edges_in_core_reset++;
-    else fab_edges_in_core_reset = 0;
+    core_ready = (rst_core_n && core_edge >= 11) || (!rst_core_n && core_fall_time == $realtime);
 
     if (!rst_fab_n) begin
       fab_low_edges++;
@@ -773,6 +778,7 @@ module cascabel_dfs_tb;
       skipped_epoch = 0;
       offered_lost_epoch = 0;
       core_resets++;
+      core_fall_time = $realtime;
       rst_core_n = 1'b0;
     end
     if (which[1]) begin
@@ -966,105 +972,151 @@ module cascabel_dfs_tb;
     string label;
     int pointer;
     bit done;
+    string test_list;
+    string case_names [MAX_CASES];
+    int case_count;
+    int name_start;
+    bit complete;
+    real case_start;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("cases=%s", cases)) cases = CASES;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892857;
 
+    // Split the list of cases
+    case_count = 0;
+    name_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if ((i == test_list.len() || test_list[i] == ",") && case_count < MAX_CASES) begin
+        case_names[case_count] = test_list.substr(name_start, i - 1);
+        case_count++;
+        name_start = i + 1;
+      end
+    end
+
     // Check every case file before the run
-    if (!(case_file_present($sformatf("%s/%s/script.hex", cases, test_name))
-          & case_file_present($sformatf("%s/%s/samples.hex", cases, test_name))
-          & case_file_present($sformatf("%s/%s/headers.hex", cases, test_name))
-          & case_file_present($sformatf("%s/%s/records.hex", cases, test_name)))) begin
-      $display("BENCH FAIL: case %s is incomplete", test_name);
+    complete = 1'b1;
+    for (int number = 0; number < case_count; number++) begin
+      test_name = case_names[number];
+      if (!(case_file_present($sformatf("%s/%s/script.hex", cases, test_name))
+            & case_file_present($sformatf("%s/%s/samples.hex", cases, test_name))
+            & case_file_present($sformatf("%s/%s/headers.hex", cases, test_name))
+            & case_file_present($sformatf("%s/%s/records.hex", cases, test_name)))) begin
+        $display("BENCH FAIL: case %s is incomplete", test_name);
+        complete = 1'b0;
+      end
+    end
+    if (!complete) begin
       $finish;
 
       // Stop here, since $finish ends the run only after this time step
       #1;
     end
-    $readmemh($sformatf("%s/%s/script.hex", cases, test_name), script_word);
-    $readmemh($sformatf("%s/%s/samples.hex", cases, test_name), sample_word);
-    $readmemh($sformatf("%s/%s/headers.hex", cases, test_name), header_word);
-    $readmemh($sformatf("%s/%s/records.hex", cases, test_name), record_word);
-    $display("%s run %s, clk_core period %0.6f ns", stamp(), test_name, core_period);
-    for (int i = 0; i < 1024; i++) latency_given[i] = 1'b0;
 
-    // Let the reset pins fall after time 0, so that their asynchronous
-    // assertion is an event whatever state the flip-flops start in
-    #0.05;
+    for (int number = 0; number < case_count; number++) begin
+      test_name = case_names[number];
+      $readmemh($sformatf("%s/%s/script.hex", cases, test_name), script_word);
+      $readmemh($sformatf("%s/%s/samples.hex", cases, test_name), sample_word);
+      $readmemh($sformatf("%s/%s/headers.hex", cases, test_name), header_word);
+      $readmemh($sformatf("%s/%s/records.hex", cases, test_name), record_word);
+      $display("%s run %s, clk_core period %0.6f ns", stamp(), test_name, core_period);
+      for (int i = 0; i < 1024; i++) latency_given[i] = 1'b0;
+      latencies_given = 0;
+      latencies_matched = 0;
+      slots_logged = 0;
+      poll_writes = 0;
 
-    pointer = 0;
-    done = 1'b0;
-    while (!done && pointer < SCRIPT_DEPTH) begin
-      command = script_word[pointer];
-      pointer++;
-      operation = command[63:56];
-      case (operation)
-        OP_END: done = 1'b1;
-        OP_WATCHDOG: watchdog_ns = real'(command[47:0]);
-        OP_WAIT_PS: #(real'(command[47:0]) / 1000.0);
-        OP_WAIT_CYCLE: wait_until_cycle(int'(command[31:0]));
-        OP_RESET: apply_reset(command[2:0], real'(command[47:8]) / 1000.0);
-        OP_RING_FIRST: ring_first_access();
-        OP_RELEASE: release_reset(command[2:0]);
-        OP_SAMPLES: start_samples(int'(command[23:0]), int'(command[47:24]), command[48], command[49]);
-        OP_HEADERS: start_headers(int'(command[23:0]), int'(command[47:24]), command[49]);
-        OP_TREADY: begin
-          ready_mode = command[7:0];
-          ready_chance = command[15:8];
-          ready_on_cycles = int'(command[31:16]);
-          ready_off_cycles = int'(command[47:32]);
-        end
-        OP_RING_WRITE: ring_write(command[39:32], command[31:0]);
-        OP_RING_READ: begin
-          ring_read(command[39:32], value);
-          if (command[40] && value !== command[31:0])
-            fail($sformatf("register %h reads %h, %h expected", command[39:32], value, command[31:0]));
-          else
-            $display("%s register %h reads %h", stamp(), command[39:32], value);
-        end
-        OP_EXPECT: begin
-          expect_base = int'(command[23:0]);
-          expect_count = int'(command[47:24]);
-          expect_pointer = 0;
-        end
-        OP_WAIT_RECORDS: wait_records(longint'(command[47:0]));
-        OP_ACCOUNT: check_accounting();
-        OP_POLL: poll_on = command[0];
-        OP_FIGURES: print_figures();
-        OP_PRINT: begin
-          label = "";
-          for (int i = 6; i >= 0; i--) begin
-            if (command[8 * i +: 8] != 8'h00) label = $sformatf("%s%c", label, command[8 * i +: 8]);
+      // A case's watchdog counts from its own start
+      case_start = $realtime;
+
+      // Let the reset pins fall after time 0, so that their asynchronous
+      // assertion is an event whatever state the flip-flops start in
+      if (number == 0) #0.05;
+
+      pointer = 0;
+      done = 1'b0;
+      while (!done && pointer < SCRIPT_DEPTH) begin
+        command = script_word[pointer];
+        pointer++;
+        operation = command[63:56];
+        case (operation)
+          OP_END: done = 1'b1;
+          OP_WATCHDOG: watchdog_ns = case_start + real'(command[47:0]);
+          OP_WAIT_PS: #(real'(command[47:0]) / 1000.0);
+          OP_WAIT_CYCLE: wait_until_cycle(int'(command[31:0]));
+          OP_RESET: apply_reset(command[2:0], real'(command[47:8]) / 1000.0);
+          OP_RING_FIRST: ring_first_access();
+          OP_RELEASE: release_reset(command[2:0]);
+          OP_SAMPLES: start_samples(int'(command[23:0]), int'(command[47:24]), command[48], command[49]);
+          OP_SAMPLES_AT: sample_start_cycle = int'(command[31:0]);
+          OP_HEADERS: start_headers(int'(command[23:0]), int'(command[47:24]), command[49]);
+          OP_TREADY: begin
+            ready_mode = command[7:0];
+            ready_chance = command[15:8];
+            ready_on_cycles = int'(command[31:16]);
+            ready_off_cycles = int'(command[47:32]);
+
+            // Return at the clk_fab edge that applies the mode
+            if (command[48]) @(posedge clk_fab);
           end
-          $display("%s step %s", stamp(), label);
-        end
-        OP_WAIT_OFFER: wait_offer(longint'(command[47:0]));
-        OP_WAIT_TRANSFER: wait_transfer(longint'(command[47:0]));
-        OP_RING_RAW: ring_raw(command[47:0], int'(command[51:48]), command[52]);
-        OP_RING_WRITE_READ: ring_write_read(command[39:32], command[31:0]);
-        OP_WAIT_CONFIG: wait_config(longint'(command[47:0]));
-        OP_WAIT_SAMPLES: while (sample_on) @(posedge clk_core);
-        OP_WAIT_HEADERS: while (header_on) @(posedge clk_core);
-        OP_WAIT_SLOTS: wait_slots(longint'(command[47:0]));
-        OP_SCAN_MODE: begin
-          // Change the static select only while clk_core is low, so that the divided clocks see no extra edge
-          @(negedge clk_core);
-          scan_mode = command[0];
-          $display("%s scan_mode %0d, scan_en %0d", stamp(), scan_mode, scan_en);
-        end
-        OP_SLOT_LATENCY: begin
-          latency_expected[command[31:16]] = int'(command[15:0]);
-          latency_given[command[31:16]] = 1'b1;
-          latencies_given++;
-        end
-        default: fail($sformatf("unknown script operation %h", operation));
-      endcase
-    end
+          OP_RING_WRITE: ring_write(command[39:32], command[31:0]);
+          OP_RING_READ: begin
+            ring_read(command[39:32], value);
+            if (command[40] && value !== command[31:0])
+              fail($sformatf("register %h reads %h, %h expected", command[39:32], value, command[31:0]));
+            else
+              $display("%s register %h reads %h", stamp(), command[39:32], value);
+          end
+          OP_EXPECT: begin
+            expect_base = int'(command[23:0]);
+            expect_count = int'(command[47:24]);
+            expect_pointer = 0;
+          end
+          OP_WAIT_RECORDS: wait_records(longint'(command[47:0]));
+          OP_ACCOUNT: check_accounting();
+          OP_POLL: poll_on = command[0];
+          OP_FIGURES: print_figures();
+          OP_PRINT: begin
+            label = "";
+            for (int i = 6; i >= 0; i--) begin
+              if (command[8 * i +: 8] != 8'h00) label = $sformatf("%s%c", label, command[8 * i +: 8]);
+            end
+            $display("%s step %s", stamp(), label);
+          end
+          OP_WAIT_OFFER: wait_offer(longint'(command[47:0]));
+          OP_WAIT_TRANSFER: wait_transfer(longint'(command[47:0]));
+          OP_RING_RAW: ring_raw(command[47:0], int'(command[51:48]), command[52]);
+          OP_RING_WRITE_READ: ring_write_read(command[39:32], command[31:0]);
+          OP_WAIT_CONFIG: wait_config(longint'(command[47:0]));
+          OP_WAIT_SAMPLES: while (sample_on) @(posedge clk_core);
+          OP_WAIT_HEADERS: while (header_on) @(posedge clk_core);
+          OP_WAIT_SLOTS: wait_slots(longint'(command[47:0]));
+          OP_SCAN_MODE: begin
+            // Change the static select only while clk_core is low, so that the divided clocks see no extra edge
+            @(negedge clk_core);
+            scan_mode = command[0];
+            $display("%s scan_mode %0d, scan_en %0d", stamp(), scan_mode, scan_en);
+          end
+          OP_OLD_RECORDS: begin
+            if (old_after_reset != int'(command[31:0]))
+              fail($sformatf("%0d records of the epoch before the core reset left after it, %0d expected",
+                             old_after_reset, command[31:0]));
+            else
+              $display("%s %0d records of the epoch before the core reset left after it", stamp(), old_after_reset);
+          end
+          OP_SLOT_LATENCY: begin
+            latency_expected[command[31:16]] = int'(command[15:0]);
+            latency_given[command[31:16]] = 1'b1;
+            latencies_given++;
+          end
+          default: fail($sformatf("unknown script operation %h", operation));
+        endcase
+      end
 
-    poll_on = 1'b0;
-    $display("%s end: %0d records received, %0d core, %0d fab and %0d ring resets", stamp(), received, core_resets,
-             fab_resets, ring_resets);
+      poll_on = 1'b0;
+      $display("%s end: %0d records received, %0d core, %0d fab and %0d ring resets", stamp(), received, core_resets,
+               fab_resets, ring_resets);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;

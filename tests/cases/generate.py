@@ -12,7 +12,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.cascabel_model import BLOCK_CAPACITY, HISTORY_FRAMES, Config, Header, record_fields, run_model  # noqa: E402
+from model.cascabel_model import (BLOCK_CAPACITY, HISTORY_FRAMES, TAKE_DELAY, Config, Header,  # noqa: E402
+                                  first_take, record_fields, run_model)
 from model.lsig import (EXPECTED, N_DBPS, branch_metric, decode_header, deinterleave, encode_soft,  # noqa: E402
                         header_beats, packet_frames, random_soft)
 
@@ -53,7 +54,7 @@ OP = {
     "wait_records": 0x0B, "account": 0x0C, "poll": 0x0D, "figures": 0x0E, "print": 0x0F,
     "wait_offer": 0x10, "wait_transfer": 0x11, "ring_raw": 0x12, "ring_write_read": 0x13,
     "wait_config": 0x14, "wait_samples": 0x15, "wait_headers": 0x16, "wait_slots": 0x17, "ring_first": 0x18,
-    "release": 0x19, "scan_mode": 0x1A, "slot_latency": 0x1B,
+    "release": 0x19, "scan_mode": 0x1A, "slot_latency": 0x1B, "samples_at": 0x1C, "old_records": 0x1D,
 }
 
 REG = {
@@ -89,6 +90,7 @@ class Epoch:
         self.gain = gain
         self.spectra = np.zeros((frames, LANE_ANTENNAS, 16), dtype=complex)
         self.codes = [0] * (frames * PER_FRAME)
+        self.restarts = {}
         self.antenna_override = {}
         self.headers = []
         self.configs = []
@@ -96,6 +98,7 @@ class Epoch:
         self.pulses = []
         self.packets = []
         self.queue_capacity = None
+        self.busy_tolerance = None
 
         # Subchannels of odd index sit in quadrature with even ones, so that two packets
         # sharing an edge bin add in energy whatever their stations
@@ -181,6 +184,10 @@ class Epoch:
         for index, code in enumerate(self.codes):
             if index == 0:
                 due = code
+            elif index in self.restarts:
+                # The bench starts the stream again there, with its gap pattern from the start
+                due = self.restarts[index] + code
+                standard = 0
             elif code:
                 due += code
             else:
@@ -200,7 +207,8 @@ class Epoch:
         self.sample_cycles = self.cycles()
         samples, cycles = self.accepted()
         self.result = run_model(samples, cycles, self.headers, configs=self.configs, antennas=ANTENNAS,
-                                queue_capacity=self.queue_capacity, config_writes=self.config_writes)
+                                queue_capacity=self.queue_capacity, config_writes=self.config_writes,
+                                busy_tolerance=self.busy_tolerance)
         if self.result.ambiguous:
             for note in self.result.ambiguous[:3]:
                 print(f"  {label}: ambiguous: {note}")
@@ -269,8 +277,9 @@ class Case:
         # A ring read whose byte 0 is at clk_ring edge 3 after rst_ring_n, issued after any stream starts
         self.op("ring_first")
 
-    def tready(self, mode, chance=128, on=1, off=1):
-        self.op("tready", (off << 32) | (on << 16) | (chance << 8) | mode)
+    def tready(self, mode, chance=128, on=1, off=1, at_edge=False):
+        # at_edge returns at the clk_fab edge that applies the mode
+        self.op("tready", (int(at_edge) << 48) | (off << 32) | (on << 16) | (chance << 8) | mode)
 
     def ring_write(self, register, value):
         self.op("ring_write", (REG[register] << 32) | value)
@@ -309,8 +318,16 @@ class Case:
                 code = epoch.codes[index]
                 self.sample_words.append((code & 15) << 28 | (antenna & 3) << 24 | (i & 0xFFF) << 12 | (q & 0xFFF))
         first = self.sample_base[id(epoch)]
-        count = len(epoch.samples)
+        count = min([len(epoch.samples)] + list(epoch.restarts))
         self.op("samples", (int(junk) << 49) | (int(loop) << 48) | (count << 24) | first)
+
+    def resume_samples(self, epoch, index):
+        # Send the part that starts at sample index once the part before it has ended
+        first = self.sample_base[id(epoch)]
+        stop = min([len(epoch.samples)] + [other for other in epoch.restarts if other > index])
+        self.op("wait_samples")
+        self.op("samples_at", epoch.restarts[index])
+        self.op("samples", ((stop - index) << 24) | (first + index))
 
     def start_headers(self, epoch, junk=False, extra=()):
         # Descriptors go out in beat-0 order, each followed by its beats
@@ -1518,6 +1535,171 @@ def reset_sweep(seed):
     case.write()
 
 
+# Pauses of the sample stream as (frames sent before it, the beat 0 after the held hand-off at the
+# first cycle that the decoder accepts or one cycle earlier, the builder's decision in an odd cycle).
+# The first pause follows 20 frames and is followed by 60, the others by 20 each.
+PAUSES = [(20, True, True), (60, False, True), (20, True, False), (20, False, False)]
+PAUSE_TAIL_FRAMES = 20
+
+
+def header_pause(seed):
+    case = Case("header_pause", seed, "headers decoded while the samples pause, each hand-off held for the slot write")
+    rng = case.rng
+    config = Config(threshold=2000, margin=0, max_run=255)
+    epoch = Epoch(rng, sum(frames for frames, _, _ in PAUSES) + PAUSE_TAIL_FRAMES)
+    epoch.configs = [(0, config)]
+    epoch.busy_tolerance = 0
+
+    # Header A waits for a decision point while the samples pause, and B, decoded behind it,
+    # holds the decoder until A is written. C then meets the decoder's first idle cycle or
+    # the cycle before it.
+    headers = []
+    groups = []
+    frame = 0
+    for frames, accept, odd in PAUSES:
+        frame += frames
+        index = frame * PER_FRAME
+        stop = epoch.cycles()[index - 1]
+        a = epoch.packet_header(0b1011, 40, 0x0F, stop + 300, rng.randint(1, 6))
+        b = epoch.packet_header(0b1011, 41, 0xF0, a.last_cycle + 700, rng.randint(1, 6))
+
+        # Move the restart by a cycle or two, which moves A's decision point with it
+        for shift in range(4):
+            epoch.restarts[index] = b.last_cycle + 2000 + shift
+            epoch.headers = headers + [a, b]
+            written = epoch.run("header_pause draft").header_outcomes[len(headers)].write_cycle
+            if written is not None and written % 2 == int(odd):
+                break
+        else:
+            raise Redraw("header_pause")
+        idle = first_take(max(b.last_cycle + TAKE_DELAY, written))
+        c = epoch.packet_header(0b1011, 42, 0x3C, idle if accept else idle - 1, rng.randint(1, 6))
+        print(f"  pause at frame {frame}: A written in cycle {written}, B handed off and C "
+              f"{'accepted' if accept else 'dropped'} with beat 0 in cycle {c.first_cycle}")
+        groups.append((index, len(headers)))
+        headers += [a, b, c]
+    epoch.headers = headers
+    result = epoch.run("header_pause")
+    kinds = [outcome.kind for outcome in result.header_outcomes]
+    expected = []
+    for _, accept, _ in PAUSES:
+        expected += ["slot", "slot", "slot" if accept else "drop_busy"]
+    assert kinds == expected, kinds
+
+    case.watchdog(epoch_run_ns(epoch, 60))
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(ALWAYS)
+    standard_start(case, epoch)
+    case.write_config(config)
+
+    # Read the counts and the latest latency once each C is decided and the ring's snapshot,
+    # at most 200 ns old, holds it, before the next pause ends
+    for number, (index, first) in enumerate(groups):
+        case.print(f"pause {number + 1}")
+        case.resume_samples(epoch, index)
+        decided = result.header_outcomes[first + 1:first + 3]
+        case.wait_cycle(max(outcome.write_cycle or 0 for outcome in decided) + 20)
+        case.wait_ns(300)
+        done = result.header_outcomes[:first + 3]
+        writes = [outcome for outcome in done if outcome.kind == "slot"]
+        case.ring_read("SLOT_WRITES", len(writes))
+        case.ring_read("HEADERS_DROPPED", sum(outcome.kind.startswith("drop") for outcome in done))
+        case.ring_read("SLOT_LATENCY", max(writes, key=lambda outcome: outcome.write_cycle).latency)
+    close(case, epoch, result)
+    case.write()
+
+
+# Nine packets that start together, one on each subchannel and the ninth on subchannel 0 again,
+# so that nine slots train at once. Slot 8 held a strong packet on subchannel 0 before.
+TRAINING_START = 360
+TRAINING_PULSES = [(370, 8), (371, 9), (372, 10), (410, 9), (460, 8), (500, 10)]
+
+
+def training_overflow(seed):
+    case = Case("training_overflow", seed, "nine slots in training at once, the ninth in a slot that held a template")
+    rng = case.rng
+    config = Config(threshold=40, margin=30)
+    epoch = Epoch(rng, TRAINING_START + HISTORY_FRAMES + 180, noise=1.5)
+    epoch.configs = [(0, config)]
+
+    # Eight slots with no energy from frame 0, then slot 8 with a strong packet on subchannel 0
+    # that trains alone. Tones without jitter keep its active frames below the margin.
+    for order in range(8):
+        epoch.add_packet(0, 1 << order, 0b1011, 10, 20 + 6 * order, energy=False)
+    first_start = 14
+    epoch.add_packet(first_start, 1, 0b1011, 10, 20 + 48 - first_start, energy=False)
+    strong = {8: 250, 9: 300, 10: 250}
+    epoch.add_tones(first_start, first_start + 240, strong, jitter=0.0,
+                    phases={k: epoch.bin_phase[k] for k in strong})
+
+    # The nine packets, headers six frames apart with ages 156 to 204
+    for order in range(9):
+        age = 156 + 6 * order
+        epoch.add_packet(TRAINING_START, 1 << (order % 8), 0b1011, 10 + order, age, centre=60, edge=40)
+
+    # Pulses on the bins of subchannel 0 once the nine slots are active, in quadrature with the packets
+    for frame, k in TRAINING_PULSES:
+        epoch.add_pulse(frame, 1, k, 150, phase=epoch.bin_phase[k] + np.pi / 2)
+    result = epoch.run("training_overflow")
+    outcomes = result.header_outcomes
+    assert [outcome.slot for outcome in outcomes] == list(range(9)) * 2, [outcome.slot for outcome in outcomes]
+    assert result.templates[8] == [0] * 16, result.templates[8]
+    starts = {(record_fields(word)["start"], record_fields(word)["bin"]) for word in result.records}
+    assert starts >= set(TRAINING_PULSES), starts
+    check_records_are_pulses(epoch, result.records, "training_overflow")
+    written = [outcome.write_frame for outcome in outcomes[9:]]
+    print(f"  second slot writes in frames {written}, slot 0 template {result.templates[0][8:11]}")
+
+    # Leave the wait for missing records room to end before the watchdog
+    begin(case, epoch, ns_after=500, config=config)
+    case.expect(result.records)
+    case.print("traffic")
+    close(case, epoch, result)
+    case.write()
+
+
+# Assertions of rst_core_n after the clk_fab edge that raises rpt_tready, across one clk_fab cycle
+FIFO_RESET_STEPS_NS = tuple(0.05 + 0.25 * step for step in range(8))
+
+
+def fifo_reset(seed):
+    case = Case("fifo_reset", seed, "rst_core_n with the report FIFO full and a record offered, rpt_tready rising")
+    rng = case.rng
+    epoch = sweep_epoch(rng)
+    result = epoch.run("fifo_reset")
+    assert len(result.records) > 20, len(result.records)
+
+    case.watchdog(epoch_run_ns(epoch, 40) * (len(FIFO_RESET_STEPS_NS) + 1))
+    case.print("reset")
+    case.reset(CORE | FAB | RING)
+    case.tready(NEVER)
+    case.start_samples(epoch)
+    case.expect(result.records)
+
+    # Fill the FIFO behind an offered record, then raise rpt_tready and assert rst_core_n. Only
+    # the offered record may leave.
+    for step, delay in enumerate(FIFO_RESET_STEPS_NS):
+        case.print(f"phase {step}")
+        case.wait_cycle(frame_cycle(256 + 10))
+        case.op("wait_offer", 20000)
+        case.tready(ALWAYS, at_edge=True)
+        case.wait_ns(delay)
+        case.reset(CORE)
+        case.op("old_records", 1)
+        case.tready(NEVER)
+        case.start_samples(epoch)
+        case.expect(result.records)
+
+    # The last epoch runs to its end and accounts for every record
+    case.print("last")
+    case.wait_cycle(frame_cycle(256 + 10))
+    case.tready(ALWAYS)
+    close(case, epoch, result)
+    case.ring_read("FIFO_LOST", 0)
+    case.write()
+
+
 CASE_BUILDERS = {
     "workload": (workload, 101),
     "ages": (ages, 201),
@@ -1530,6 +1712,9 @@ CASE_BUILDERS = {
     "errors": (errors, 901),
     "scan_mode": (scan_mode, 1001),
     "slot_reuse": (slot_reuse, 1101),
+    "header_pause": (header_pause, 1201),
+    "training_overflow": (training_overflow, 1301),
+    "fifo_reset": (fifo_reset, 1401),
 }
 
 
