@@ -192,9 +192,10 @@ Resets
 
 Each reset pin is active low. It asserts its domains asynchronously and
 releases through a two-flop synchronizer in each of them. You can release
-the pins in any order, but every clock of a domain must run while its reset
-is low. Edge 1 below is the first rising edge of the domain's clock at
-which the pin is sampled high.
+the pins in any order, but clk_core, clk_fab and clk_ring must all run for
+at least 40 ns of every reset, because each reset also clears the far side
+of its crossings. Edge 1 below is the first rising edge of the domain's
+clock at which the pin is sampled high.
 
 ==============  ===========================  =========  ==============================================
 Pin             Domains                      Shortest   First access after release
@@ -213,6 +214,13 @@ coincide on every fourth clk_core edge. The 40 ns is four clk_ring periods.
 It covers the ring's synchronizer of the core's reset level (three clk_ring
 periods at most) and the synchronizers that empty the report FIFO (three
 clk_qtr periods, 10.7 ns).
+
+``rst_core_n`` empties the report FIFO. A record already offered on
+``rpt_tdata`` stays offered until ``rpt_tready`` takes it, and no FIFO word
+is offered after ``rst_core_n`` falls, because the FIFO's reader idles on a
+clk_fab copy of the core reset that asserts with the pin. The reader clears
+its pointer only once clk_fab has seen the core reset, which is why clk_fab
+must run during a core reset even though ``rst_fab_n`` stays high.
 
 Crossings
 ---------

@@ -51,8 +51,9 @@ Resets and first accesses
 -------------------------
 
 Each reset pin is active low, asserts asynchronously and must stay low for
-at least 40 ns while the clocks run. Counting edges from edge 1, the first
-rising edge of the domain's clock at which the pin is high:
+at least 40 ns while clk_core, clk_fab and clk_ring all run. Counting edges
+from edge 1, the first rising edge of the domain's clock at which the pin is
+high:
 
 ==========  =================================================================
 Reset       First access after release
@@ -69,10 +70,11 @@ What each reset alone does:
 - rst_core_n clears the frame numbering, the history's primed state, all
   slots, the decoder, the queue, every status counter and the core's copy of
   the configuration, which returns to the defaults until the ring sends its
-  set again. It empties the report FIFO. A record already offered on
-  ``rpt_tdata`` stays offered until ``rpt_tready`` takes it. No record is
-  reported for frames whose samples entered before the reset, and hits are
-  off until 256 frames have been written after it.
+  set again. It empties the report FIFO, and no FIFO word is offered after
+  rst_core_n falls. A record already offered on ``rpt_tdata`` stays offered
+  until ``rpt_tready`` takes it. No record is reported for frames whose
+  samples entered before the reset, and hits are off until 256 frames have
+  been written after it.
 - rst_fab_n drops ``rpt_tvalid`` and the offered record, and empties the
   report FIFO. FIFO_LOST advances by the number of words that the FIFO held.
   Records still in the queue are reported after the reset.
@@ -103,7 +105,8 @@ Header port
 A header is 24 beats with ``hdr_valid`` high, ``hdr_first`` on the first and
 ``hdr_last`` on the 24th. Gaps between beats are allowed. ``hdr_age`` is
 read on the first beat: the time from the start of the packet to that beat,
-in 100 ns units, rounded up. The outcome of each header is one of:
+in 100 ns units, rounded up. P0 below is the frame number at the sample port
+at beat 0. Every header ends in exactly one of these outcomes:
 
 =============================================  =====================================
 Case                                           Outcome
@@ -114,16 +117,32 @@ beat 0 while the decoder is busy               dropped, HEADERS_DROPPED + 1
 no subchannel passes the L-SIG checks          dropped, HEADERS_DROPPED + 1
 ``hdr_age`` above 214                          dropped, HEADERS_DROPPED + 1
 all 64 slots in use at the write               dropped, HEADERS_DROPPED + 1
-``hdr_age`` above the frames since reset       blank-only slot written, SLOT_WRITES + 1
+``hdr_age`` above P0, counted since reset      blank-only slot written, SLOT_WRITES + 1
 otherwise                                      slot written, SLOT_WRITES + 1
 =============================================  =====================================
 
-The decoder is busy for about 500 clk_core cycles after the last beat, so a
-header whose beat 0 comes within that time of the previous header's last
-beat is dropped. A slot is written at most 4,480 clk_core cycles after the
-last beat, and SLOT_LATENCY then holds that delay. The specification gives
-the exact latency as built, which is 484 or 485 cycles unless the request
-waits for the frame's slot-write window.
+A header without ``hdr_last`` on its 24th beat is dropped at that beat. A
+beat outside a header is ignored and not counted.
+
+The decoder is busy from an accepted beat 0 until it hands the header's
+result on, and a beat 0 that arrives meanwhile is dropped. Count cycles as
+the specification's Latency section does (cycle 0 at clk_core edge 11 after
+rst_core_n, L the cycle in which the header's last beat is on the pins). A
+result that is a drop is handed on at once, and the next beat 0 is accepted
+from L + 481, or L + 482 when L is odd. A result that requests a slot is
+handed on only after the template builder has written the previous slot
+request or dropped it because all 64 slots are in use. With W the decision
+point of that previous request (for a written slot, its header's last-beat
+cycle plus its SLOT_LATENCY), the next beat 0 is accepted from the first odd
+cycle at or after both L + 481 and W. While samples arrive at the nominal
+rate, W always comes before L + 481.
+
+A slot is written at most 4,480 clk_core cycles after the last beat while
+samples arrive at the nominal rate. While they pause, the write waits for
+the next frame strobe. SLOT_LATENCY holds the delay of the latest slot
+write. The specification gives the exact latency as built, which is 484 or
+485 cycles unless the request waits for the frame's slot-write window or
+behind the previous slot request.
 
 Report port
 -----------
@@ -162,13 +181,21 @@ these happens: it is transferred, it is dropped at the queue, it is counted
 in FIFO_LOST, it was offered on the port when rst_fab_n was asserted, or it
 was in the queue or FIFO when rst_core_n was asserted.
 
+With ``rpt_tready`` held high, a record leaves every two clk_qtr cycles (14
+a frame), and each cycle in which the extractor writes the queue delays the
+next one by at most a cycle. A bin gives at most one record every two
+frames, so the extractor's largest average is eight records a frame, and at
+that rate at least ten leave a frame. The queue therefore only absorbs
+bursts.
+
 Register ring
 -------------
 
 The ring carries packets of six bytes on ``ring_in``, one byte per clk_ring
 cycle with ``ring_in_valid`` high. Packets may follow each other without a
 gap. A cycle with ``ring_in_valid`` low in the middle of a packet ends it
-early, and the node acts on no partial packet.
+early, and the node acts on no partial packet. A cut packet's bytes leave as
+those of a whole packet would, and no register is written.
 
 =====  ========================================================
 Byte   Contents
@@ -212,7 +239,8 @@ Number    Name                   Bits   Access        Contents (reset value)
 0x03      MAX_RUN                8      read, write   longest run reported, in frames; 0xFF also
                                                       reports saturated runs in revision 2 (0x40)
 0x04      RING_STATE             2      read          bit 0: core in reset; bit 1: a configuration
-                                                      set is waiting for the core
+                                                      set is waiting for the core, also while bit
+                                                      0 is set
 0x08      SLOT_LATENCY           16     read          header-to-slot latency of the latest slot
                                                       write, clk_core cycles
 0x09      SLOT_WRITES            16     read          slots written
@@ -228,13 +256,16 @@ Number    Name                   Bits   Access        Contents (reset value)
 0x13      MAX_RUN_IN_EFFECT      8      read          MAX_RUN that the extractor uses
 ========  =====================  =====  ============  ============================================
 
+Bits above a register's width are ignored on write and read as zero.
 Counters wrap. Registers 0x08 to 0x13 are a snapshot that the core sends
 continuously, at most 200 ns old while clk_core and clk_ring run. They read
-zero after rst_ring_n until the first snapshot arrives, and show the cleared
-counters within 200 ns after the core leaves reset. While the core is in
-reset, they keep the last snapshot taken before the reset. A written configuration
-reaches the core within 200 ns and takes effect at the core's next processed
-frame, about 100 ns later, which the ``_IN_EFFECT`` registers show.
+zero after rst_ring_n until the first snapshot arrives, within 200 ns while
+the core is out of reset and both clocks run, and show the cleared counters
+within 200 ns after the core leaves reset. While the core is in reset, they
+keep the last snapshot taken before the reset. A written configuration
+reaches the core within 200 ns while clk_core and clk_ring run, and takes
+effect at the core's next processed frame, about 100 ns later, which the
+``_IN_EFFECT`` registers show.
 
 ID's antenna byte reads 2 in ``cascabel_dfs`` and 4 in ``cascabel_dfs4``.
 THRESHOLD and MARGIN are absolute bin energies, with the same reset values
@@ -257,9 +288,14 @@ History word                       read in cycle 0 after F, written in cycle 1, 
 Template, span A and span B words  read by the scan in cycles 2 to 65; training read-modify-writes
                                    and slot writes in cycles 66 to 111, never in the same cycle; a
                                    slot write takes the lowest free slot after the frame's scan has
-                                   freed ended slots, and is first scanned in the next frame
+                                   freed ended slots, writes its template word to zero, and is
+                                   first scanned in the next frame
+Slot requests                      a result that requests a slot waits while the template builder
+                                   holds an earlier one, and the decoder stays busy meanwhile
 Two slots training on one bin      the lower-numbered slot trains the bin; the other's template
                                    keeps zero (first frame) or its old value there
+More than eight slots training     the eight lowest-numbered are trained in that frame; a slot that
+                                   is never trained subtracts zero
 Survivor rows                      subchannel ``j`` writes rows ``24j`` to ``24j + 23`` (mod 64)
                                    while its predecessor's traceback reads the 24 rows before
                                    them, so a read never meets a write

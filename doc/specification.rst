@@ -251,15 +251,18 @@ two slots in training in the same frame is trained into the lower-numbered
 slot only. Each training slot's trained bin set is its bin set less the bins
 already claimed, in this frame, by lower-numbered training slots.
 
-The first training frame that the mask engine processes for a slot (the
-fresh bit is set) writes the template word with ``u[k] >> 3`` in each trained
-bin and zero elsewhere, and clears the fresh bit. Each later training frame
-adds ``u[k] >> 3`` to each trained bin, saturating at 65,535, and leaves the
-other bins as they are. After eight frames the template is close to the
-average residual. The template builder performs these updates in cycles 66
-to 111, at most eight slots a frame in slot order. The decoder's pace keeps
-at most three slots in training at once (one header every 4.7 frames at
-most, eight training frames each).
+The template builder trains at most eight slots a frame, the lowest-numbered
+first, by read-modify-writes in cycles 66 to 111. The first frame that
+trains a slot (the fresh bit is set) writes the template word with
+``u[k] >> 3`` in each trained bin and zero elsewhere, and clears the fresh
+bit. Each later frame that trains it adds ``u[k] >> 3`` to each trained bin,
+saturating at 65,535, and leaves the other bins as they are. After eight
+frames the template is close to the average residual. Headers may name any
+start frame up to 214 frames back, so more than eight slots can be in
+training at once. A slot beyond the eighth in a frame is not trained in that
+frame, and its first training may come in a later frame or not at all. The
+slot write sets the template word to zero, so a slot that is never trained
+subtracts zero when it becomes active.
 
 Slot allocation
 ~~~~~~~~~~~~~~~
@@ -268,10 +271,10 @@ A decoded header that is not dropped is written to the lowest-numbered slot
 whose valid bit is clear, in the next cycle from 69 to 111 after some F in
 which the template builder is not doing a read-modify-write. Cycle 69 is the
 first, because the scan judges slot 63 in cycle 67 and only then are the
-frame's ended slots free. It writes both
-span words in one cycle and sets the valid and fresh bits. The template word
-is not written. A slot written in cycles 66 to 111 is first seen by the next
-frame's scan, and a slot freed in a scan can be reused in the same frame.
+frame's ended slots free. It writes both span words and a template word of
+zero in one cycle and sets the valid and fresh bits. A slot written in
+cycles 66 to 111 is first seen by the next frame's scan, and a slot freed in
+a scan can be reused in the same frame.
 
 Header decode
 -------------
@@ -301,10 +304,16 @@ Every ``hdr_`` input is registered once at its pin. The capture buffer holds
 the 1,536 bits of one header in clk_core flip-flops. A header is accepted
 when its beat 0 arrives while the decoder is idle. It is dropped, and the
 HEADERS_DROPPED counter advances, when beat 0 arrives while the decoder is
-busy, when ``hdr_last`` comes on another beat than the 24th, or when a beat
-with ``hdr_first`` interrupts it (that beat then starts a new header if the
-decoder is idle). The decoder is busy from an accepted beat 0 until the
-header's result has been handed to clk_core.
+busy, when ``hdr_last`` comes on another beat than the 24th or is missing
+from the 24th, or when a beat with ``hdr_first`` interrupts it (that beat
+then starts a new header). The decoder is busy from an accepted beat 0 until
+the header's result has been handed to clk_core. A result that is a drop is
+handed over at once. A result that requests a slot waits while the template
+builder still holds an earlier slot request, because the builder holds only
+one. The decoder stays busy until that request is written or dropped, and a
+header whose beat 0 arrives meanwhile is dropped as busy and counted. Every
+header therefore ends in exactly one outcome, a slot write or a counted
+drop. The section Latency gives the cycles.
 
 Deinterleaving and decoding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,13 +376,11 @@ Drop rules and the blank-only slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After decoding, a header is dropped and counted when no subchannel passes,
-when ``hdr_age`` exceeds MAX_AGE (214), or when all 64 slots are valid in the
-write window. When ``hdr_age`` exceeds the number of frames that had begun at
-the sample port since rst_core_n was released (``P0`` counted since reset),
-the packet started before the first frame written after reset. Its slot is
-then written blank-only: its bins are blanked until its end and it trains no
-template, so that the packet's tail, which the history does hold, is not
-reported.
+when ``hdr_age`` exceeds MAX_AGE (214), or when all 64 slots are valid in
+the write window. When ``hdr_age`` exceeds ``P0`` (counted since reset), the
+packet started before frame 0. Its slot is then written blank-only: its bins
+are blanked until its end and it trains no template, so that the packet's
+tail, which the history does hold, is not reported.
 
 Latency
 ~~~~~~~
@@ -384,19 +391,34 @@ capture the slot write. The SLOT_LATENCY status register holds the latency of
 the latest slot write, and SLOT_WRITES counts slot writes.
 
 As built, the latency is exact. Count cycles as the reference model does,
-with cycle 0 at clk_core edge 11 after rst_core_n. If the last beat is on the
-pins in cycle ``L``, the slot write can be taken from cycle ``L + 484``, or
-``L + 485`` when ``L`` is odd, because the decoder runs on clk_half. It is
-taken at the first decision point from then on, and the latency is that
-cycle minus ``L``. Decision points are cycles ``F + 68`` to ``F + 110``,
-where F falls 14 cycles after the cycle in which the frame's trigger sample
-(sample 15 of the last combined antenna, in the next frame) is on the pins.
-While the frame's training list has entries left, a decision point with no
-request waiting starts a template read-modify-write, and the next decision
-point then comes four cycles later. No read-modify-write starts after
-``F + 107``. A request that finds no decision point left in its frame waits
-for the next F. The latency is therefore 484 or 485 cycles when the request
-finds a decision point free, and longer by the wait otherwise.
+with cycle 0 at clk_core edge 11 after rst_core_n. Decision points are
+cycles ``F + 68`` to ``F + 110``, where F falls 14 cycles after the cycle in
+which the frame's trigger sample (input m = 14 of the last combined antenna,
+in the next frame) is on the pins. A slot request is written at the first
+decision point at which it can be taken, or dropped there when every slot is
+valid, and that cycle is the request's decision point. While the frame's
+training list has entries left, a decision point with no request waiting
+starts a template read-modify-write, and the next decision point then comes
+four cycles later. No read-modify-write starts after ``F + 107``. A request
+that finds no decision point left in its frame waits for the next F.
+
+If the last beat is on the pins in cycle ``L``, the decoder's result is
+ready in the first even cycle at or after ``L + 480``, because the decoder
+runs on clk_half. A drop is handed over then. A slot request is handed over
+in the first even cycle at or after both ``L + 480`` and ``W - 1``, where
+``W`` is the decision point of the earlier request that the template builder
+still holds, if any. The request can be taken from four cycles after the
+hand-over, at the first decision point from then on, and the latency is that
+cycle minus ``L``. The decoder is idle from the cycle after the hand-over,
+so the next beat 0 is accepted from ``L + 481``, or ``L + 482`` when ``L``
+is odd, after a drop, and from the first odd cycle at or after both
+``L + 481`` and ``W`` after a slot request. While samples arrive at the
+nominal rate, every request is decided within one frame of its hand-over, so
+``W`` comes before ``L + 481``. The latency is then 484 or 485 cycles when
+the request finds a decision point free, and longer by the wait for one
+otherwise. While the samples pause, the write waits for the next F, so the
+budget below and the requirement of 4,480 cycles hold while samples arrive
+at the nominal rate.
 
 ======================================================  =============
 Step                                                    clk_core
@@ -415,15 +437,15 @@ Largest accepted hdr_age
 A slot must be written before the scan that first processes its start frame
 as the delayed frame. Beat 0 arrives in frame ``P0``, so the start frame is
 at least ``P0 - hdr_age``. The last beat follows at most 23 header cycles
-later (the receiver sends the 24 beats back to back), and the slot is written
-at most 4,480 cycles after that, which is within 41 frames of beat 0 (23 plus
-4,480 is 4,503 cycles, or 40.2 frames, and beat 0 may come in the last cycle
-of its frame). The first F after that write belongs to frame ``n <= P0 + 42``
-(the frame event lags the end of its frame by at most 130 cycles), whose
-delayed frame is ``n - 256 <= P0 - 214``. So every header with
-``hdr_age <= 214`` is in place before its start frame emerges, and MAX_AGE is
-214. A larger age is dropped, since part of the packet could otherwise leak
-as a pulse.
+later (the receiver sends the 24 beats back to back), and while samples
+arrive at the nominal rate the slot is written at most 4,480 cycles after
+that, which is within 41 frames of beat 0 (23 plus 4,480 is 4,503 cycles, or
+40.2 frames, and beat 0 may come in the last cycle of its frame). The first
+F after that write belongs to frame ``n <= P0 + 42`` (the frame event lags
+the end of its frame by at most 130 cycles), whose delayed frame is
+``n - 256 <= P0 - 214``. So every header with ``hdr_age <= 214`` is in place
+before its start frame emerges, and MAX_AGE is 214. A larger age is dropped,
+since part of the packet could otherwise leak as a pulse.
 
 Pulse extractor and queue
 -------------------------
@@ -492,9 +514,13 @@ AXI4-Stream requires. Records leave in queue order.
 
 Either rst_core_n or rst_fab_n empties the FIFO from both ends, through a
 synchronizer in each domain. The FIFO's reader stays idle until both domains
-are out of reset. When rst_fab_n alone empties the FIFO, FIFO_LOST advances
-by the number of words that it held. The queue keeps its records across
-rst_fab_n.
+are out of reset. It also idles on a clk_fab copy of the core reset that
+asserts with rst_core_n, so no FIFO word is offered after rst_core_n falls,
+while a record already in the output register stays offered until
+``rpt_tready`` takes it. The reader clears its pointer only once its
+synchronizer has seen the core reset, so clk_fab must run during a core
+reset. When rst_fab_n alone empties the FIFO, FIFO_LOST advances by the
+number of words that it held. The queue keeps its records across rst_fab_n.
 
 Register ring
 -------------
@@ -535,6 +561,8 @@ clk_half, clk_qtr         clock_reset, all            generated   divided clocks
 core_rst, half_rst,       clock_reset, all            own         domain resets, released together at edge 11
 qtr_rst
 fab_rst, ring_rst         clock_reset, all            own         domain resets
+fab_core_rst              clock_reset, report stream  clk_fab     the core reset on clk_fab, asserted with
+                                                                  rst_core_n, idles the FIFO reader
 core_phase[1:0]           clock_reset, core units     clk_core    0 in the cycle that starts at an edge where all
                                                                   three clocks rise, then 1, 2, 3
 port_frame[15:0]          channelizer, decoder        clk_core    frame number at the sample port (P)
@@ -550,6 +578,7 @@ primed                    history, mask engine        clk_core    F of frame 256
 slot_request              decoder, template builder   clk_core    pulse: a decoded header to write
 slot_start, slot_end,     decoder, template builder   clk_core    its span words, held until the next request
 slot_mask, slot_blank
+slot_waiting              template builder, decoder   clk_core    a slot request waits for its decision point
 last_beat                 decoder, template builder   clk_core    pulse at the edge that registers an accepted
                                                                   header's last beat
 cfg_threshold,            bridge, mask engine         clk_core    configuration in effect, changed only at F
@@ -646,7 +675,7 @@ either side.
 +----------------------------------------------------------+-----------+------------------------------------------+-------------+
 | ``u_history.u_bank3.u_clock_gate``                       | clk_core  | history chip enable                      | 1.69        |
 +----------------------------------------------------------+-----------+------------------------------------------+-------------+
-| ``u_template_builder.u_template.u_clock_gate``           | clk_core  | template chip enable                     | 5.79        |
+| ``u_template_builder.u_template.u_clock_gate``           | clk_core  | template chip enable                     | 5.80        |
 +----------------------------------------------------------+-----------+------------------------------------------+-------------+
 | ``u_template_builder.u_span_a.u_clock_gate``             | clk_core  | span chip enable                         | 5.60        |
 +----------------------------------------------------------+-----------+------------------------------------------+-------------+
@@ -773,8 +802,9 @@ This covers the slowest handshake that a reset must reach: the ring's
 two-stage synchronizer of the core's reset level (at most three clk_ring
 periods), and the clk_fab and clk_qtr synchronizers that empty the FIFO (at
 most three clk_qtr periods, 10.7 ns). The core's reset level itself lasts
-about ten clk_core cycles beyond the pin. While a reset is low, the clocks
-of its domains must run.
+about ten clk_core cycles beyond the pin. clk_core, clk_fab and clk_ring
+must all run for at least 40 ns of every reset, because each reset also
+clears the far side of its crossings.
 
 Modes
 -----
