@@ -142,6 +142,122 @@ lassign [arrival_span $soft_pins] low high
 puts [format "clock tree: soft-bit registers from %s at %.1f ps onto %s, %.1f to %.1f ps, domain middle %.1f ps" \
     [$current getName] $first_middle [$best getName] $low $high $half_middle]
 
+# Rebuild the data buffering of every net with more than 128 loads as a tree of clusters. Placement and
+# repair left chains of buffers behind the channelizer's stage-valid registers (four of 58 to 72 loads
+# each behind u_bf1.out_valid, nine behind s_valid), which routed 80 ps slower than estimated and failed
+# the delay-line enables.
+proc buffered_loads {net} {
+    set loads {}
+    set buffers {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $buffers]
+}
+
+# Split pins into groups of at most size by halving along the wider side
+proc split_pins {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set xs [lmap iterm $pins {lindex [iterm_location $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [iterm_location $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lmap iterm $pins {list [lindex [iterm_location $iterm] $axis] $iterm}]
+    set sorted [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] [split_pins [lrange $sorted $half end] $size]]
+}
+
+proc pin_centroid {pins} {
+    global dbu
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [iterm_location $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+
+set broadcast_min_loads 128
+set broadcast_leaf_loads 32
+set broadcast_branch_loads 8
+set broadcasts {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [buffered_loads $net] loads buffers
+    if {[llength $loads] >= $broadcast_min_loads} {
+        lappend broadcasts [list $net $driver $loads $buffers]
+    }
+}
+
+# Hang every load on its driver's net and remove the old buffers, then time the bare nets once
+set removed 0
+foreach entry $broadcasts {
+    lassign $entry net driver loads buffers
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+}
+estimate_parasitics -placement
+
+# Put a buffer over each cluster of loads, one over each cluster of those buffers, and a root buffer at the driver
+set inserted 0
+foreach entry $broadcasts {
+    lassign $entry net driver loads buffers
+    set base [string map {\\ {} [ _ ] _ . _ $ _} [[$driver getInst] getName]]_fan
+    set index 0
+    set level $loads
+    set size $broadcast_leaf_loads
+    while {1} {
+        set inputs {}
+        foreach group [split_pins $level $size] {
+            set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap iterm $group {pin_name $iterm}] \
+                -location [pin_centroid $group] -buffer_name $base[incr index] -net_name $base${index}_net]
+            lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+        }
+        if {[llength $inputs] <= $broadcast_branch_loads} break
+        set level $inputs
+        set size $broadcast_branch_loads
+    }
+    if {[llength $inputs] > 1} {
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap iterm $inputs {pin_name $iterm}] \
+            -location [pin_centroid [list $driver]] -buffer_name ${base}_root -net_name ${base}_root_net
+        incr index
+    }
+    incr inserted $index
+    puts [format "clock tree: %s drives %d loads through %d buffers, in place of %d" [[$driver getInst] getName] \
+        [llength $loads] $index [llength $buffers]]
+}
+puts "clock tree: [llength $broadcasts] nets of $broadcast_min_loads loads or more rebuffered, $removed buffers removed, $inserted inserted"
+
 # Legalize the moved cells
 detailed_placement
 check_placement -verbose

@@ -20,3 +20,7 @@ set base_core_width_um 191.754
 # North-west region of the header capture, as core offsets from the north-west corner
 # (west edge, east edge, distance of its south and north edges below the north edge), empty for none
 set capture_region {}
+
+# Repair setup with 10 ps to spare after the clock tree and at global route, since the extracted wires of
+# run N2 read up to 80 ps slower than the global route's estimate on the channelizer's wide nets
+set setup_margin_ps 10
