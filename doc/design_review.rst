@@ -362,7 +362,11 @@ Metal-only change
 -----------------
 
 The plan for the first metal-only change of function (revision 2, release
-1.3) was read in the same way, on the block as built at version 1.2.
+1.3) was read in the same way, on the block as built at version 1.2. The
+checks of rows 28 to 31 belong to that change and ran at version 1.3
+(commit 3d36b62, tag ``v1.3``). Their kit is kept in ``eco/``, and this tree
+does not run it. Revision 2 itself is in the tree's RTL, and the block is
+laid out from it by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -382,13 +386,16 @@ The plan for the first metal-only change of function (revision 2, release
        folder leaves an empty script whose first word is the end operation,
        and the run prints BENCH PASS having checked nothing.
      - high
-     - The long-pulse sequences are appended to one run of the patched copy
-       after its released part. The patched bench reads its cases from the
-       copy's folder and fails on a missing or empty case file.
-     - The revision 2 sign-off's design and bench checks with twelve runs;
-       ``make eco-bench-bad``, a copy with one case file removed, which
-       must fail; the diff of the appended run's released part in the
-       release record
+     - The long-pulse sequences are appended to the ages run after its
+       revision 1 part. The two runs whose cases change read them from
+       ``tests/cases/rev2`` (``+cases=``), so the locked revision 1 cases
+       stay as they are, and the bench fails on a missing or empty case
+       file.
+     - The sign-off's design and bench checks with twelve runs (``make
+       function-signoff``); ``make bench-bad``, a copy without
+       ``tests/cases/errors/script.hex``, which must fail on that file;
+       ``make cases-check``; the diff of the ages run's revision 1 part in
+       the record of release 1.3
    * - 28
      - The patch can't be found by comparing cones with a fresh synthesis.
        Gate and net names of a new synthesis match nothing in the 1.2
@@ -402,9 +409,9 @@ The plan for the first metal-only change of function (revision 2, release
        ahead of repair's buffers, reusing the netlist's 255 detect of the
        selected length. The read value's bits 8 and 9 carry the byte-1
        load.
-     - ``make eco-patch-equiv`` (equiv before routing); equiv and rtl in
-       the revision 2 sign-off; ring reads of every register in the bench
-       on the final netlist (gatesim)
+     - At version 1.3: ``make eco-patch-equiv`` (equiv before routing);
+       equiv and rtl in the revision 2 sign-off; ring reads of every
+       register in the bench on the final netlist (gatesim)
    * - 29
      - Used spares stay locked on their tie nets. The flow marks every tie
        net that reaches no flip-flop dont_touch, and nine of a full
@@ -412,11 +419,12 @@ The plan for the first metal-only change of function (revision 2, release
        OpenROAD. A tie net that keeps its old M1 and M2 wire on the freed
        pin shorts with the new net if it is held.
      - medium
-     - The ECO clears dont_touch on the used cells and on every tie net
+     - The change clears dont_touch on the used cells and on every tie net
        that loses a pin, and reroutes those tie nets with the patch,
        counting them among the patch's nets.
-     - The revision 2 sign-off's routing and drc checks; its frozen figure
-       of nets rerouted against the patch's 44 nets; ``make eco-wiring``
+     - At version 1.3: the revision 2 sign-off's routing and drc checks;
+       its frozen figure of nets rerouted against the patch's 44 nets;
+       ``make eco-wiring``
    * - 30
      - The spare report fails on the changed block. With about 20 spares
        used, it reports outputs not open, inputs not tied and pins sharing
@@ -428,9 +436,9 @@ The plan for the first metal-only change of function (revision 2, release
        against its listed connections and every other spare as before,
        fails on a used spare that the file does not list, and lists the
        spares left per cluster.
-     - ``make spare-report`` with the patch file on the ECO's final block;
-       ``make eco-spare-report-bad``, a patch file without one used spare,
-       which must fail
+     - At version 1.3: ``make spare-report`` with the patch file on the
+       ECO's final block; ``make eco-spare-report-bad``, a patch file
+       without one used spare, which must fail
    * - 31
      - The GDS comparison can't judge vias. The GDS writer makes each via a
        reference to a VIA cell, so a check for the same cell definitions
@@ -442,16 +450,15 @@ The plan for the first metal-only change of function (revision 2, release
        VIA references are flattened into their layers and listed with the
        wires by layer, and a new via definition is accepted only with all
        its shapes on routing and via layers.
-     - ``make eco-gds``, the comparison of 1.3 against the rebuilt 1.2;
-       ``make eco-gds-bad``, with one shape added on a base layer and with
-       one spare moved, each of which must fail
+     - At version 1.3: ``make eco-gds``, the comparison of 1.3 against the
+       rebuilt 1.2; ``make eco-gds-bad``, with one shape added on a base
+       layer and with one spare moved, each of which must fail
 
 Four-antenna derivative
 -----------------------
 
 The plan for the four-antenna derivative ``cascabel_dfs4`` (release 1.4) was
-read in the same way, on the block as built at version 1.3, beside which the
-derivative is signed off.
+read in the same way, on the block as built at version 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -474,18 +481,19 @@ derivative is signed off.
        and ``make signoff`` exits 0 with a GDS that no longer matches the
        1.3 masks.
      - high
-     - Every base and revision 2 stage input stays byte-identical to 1.3,
-       and the derivative gets its own files: its flow runs the base's
-       stage scripts unchanged in a tree of links whose block folder holds
-       the derivative's setup, floorplan and clock files. A CI check
-       compares the inputs with a committed checksum list, and ``make
-       signoff`` compares revision 2's whole record, GDS included, with the
-       1.3 record.
-     - ``make frozen-inputs`` in CI, against ``runs/frozen_inputs.sha256``,
-       and ``make frozen-inputs-bad``, a copy with one byte changed, which
-       must fail on that file; ``make eco-record-check`` in ``make
-       signoff``, and ``make eco-record-check-bad``, a copy of the record
-       with one line changed, which must fail on that line
+     - The derivative gets its own files: its flow runs the base's stage
+       scripts unchanged in a tree of links whose block folder holds the
+       derivative's setup, floorplan and clock files. The released
+       two-antenna blocks are built at their tags (``v1.2``, and ``v1.3``
+       with the kit in ``eco/``), not from this tree, whose two-antenna
+       block is laid out anew from its RTL.
+     - ``make base-check`` on a build of a tag against its release's
+       record (row 23). Not run in this tree: the check of the 1.2 and
+       revision 2 stage inputs against ``runs/frozen_inputs.sha256``
+       (``scripts/frozen_inputs.py``), which passed with its bad case in
+       CI at commit ef4200b, and the comparison of revision 2's record
+       with ``runs/base_release_1_3.txt``
+       (``scripts/eco_record_check.py``)
    * - 33
      - Cases regenerated at four antennas lose the long-pulse sum check. The
        generator's amplitudes were set for two antennas, and the bin energy
@@ -504,7 +512,7 @@ derivative is signed off.
        energies doubled at four antennas. The derivative's generator
        applies the factor once to every run's level, and its long pulses
        read 1,401 and 2,744 against 1,331 and 2,627 at two antennas
-       (``doc/verification.rst``).
+       (Verification, Amplitudes at four antennas).
      - the generator's own check in ``make dfs4-cases-check``, and ``make
        dfs4-generator-bad``, the generator without the scaling, which must
        fail on it; the derivative's bench with mutants at both draws in
@@ -516,9 +524,9 @@ derivative is signed off.
        it near 40 minutes.
      - medium
      - The derivative's CI flow stops at global placement with ``--early``;
-       CI's three parts (the base, revision 2 with the frozen inputs, and
-       the derivative) run side by side; CI's time is recorded in the run
-       table and kept within 30 minutes.
+       CI's two parts (the two-antenna block and the derivative) run side
+       by side; CI's time is recorded in the run table and kept within 30
+       minutes.
      - CI's time of each landing in the run table (``runs/runs.rst``)
    * - 35
      - The setup aim pointed at the wrong path, and the area plan crowds the

@@ -5,10 +5,13 @@ Cascabel-DFS is delivered to the baseband top as one hard ASAP7 block,
 placed once for each 5 GHz radio. The block is ``cascabel_dfs``, which
 combines two antennas, or its four-antenna derivative ``cascabel_dfs4``.
 Their ports and registers are specified in the interface description, and
-their internal plan in the specification. Figures on this page are those of
-the two-antenna block and come from run K (commit 6d3f0a9) of the run record
-*Release 1.2*, unless a table names another source. The block's sign-off
-verdict is given in the README.
+their internal plan in the specification. The two-antenna block is
+revision 2, laid out from its RTL by the flow. Figures on this page that
+were measured on a routed two-antenna block come from run K (commit 6d3f0a9)
+of the run record *Release 1.2*, the layout of version 1.2, unless a table
+names another source. The present layout has no release run yet, so its
+figures can differ from these. The block's sign-off verdict is given in the
+README.
 
 Two or four antennas
 --------------------
@@ -26,21 +29,18 @@ its own.
 Item                        ``cascabel_dfs``                        ``cascabel_dfs4``
 ==========================  ======================================  ======================================
 ``ANTENNAS``                2                                       4
-ID                          0xDF5C0202 in revision 2                0xDF5C0204
+ID                          0xDF5C0202 (revision 2)                 0xDF5C0204
 Top module, LEF macro,      ``cascabel_dfs``                        ``cascabel_dfs4``
 Liberty cell, GDS top cell
 Die                         196.074 x 132.570 um                    199.476 x 134.460 um, fixed at RTL
                                                                     freeze (``rtl_freeze_dfs4.rst``)
 Core                        191.754 x 128.250 um                    195.156 x 130.140 um
-Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
-                            ``cascabel_dfs_rev2`` (revision 2)
-Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
-                            (revision 2)
+Sign-off name               ``cascabel_dfs``                        ``cascabel_dfs4``
+Hand-off views              ``views/``                              ``views/dfs4/``
 View file names             ``cascabel_dfs.lef``,                   ``cascabel_dfs4.lef``,
                             ``cascabel_dfs_func_SS_late.lib`` and   ``cascabel_dfs4_func_SS_late.lib``
                             so on                                   and so on
-Masks                       revision 2 is a metal-only change on    all new
-                            the 1.2 base layers
+Masks                       all new, laid out from the RTL          all new
 THRESHOLD and MARGIN for    reset values                            twice the values used on
 the same detection                                                  ``cascabel_dfs``
 ==========================  ======================================  ======================================
@@ -673,7 +673,7 @@ Metal-only changes
 The base layers hold spare cells, so that a change of function after tape-out
 can be made in metal and vias alone. The flow places them after the first
 global placement, fixes them at their sites, and lets the timing-driven
-placement fill around them. The release build holds 131 clusters of 1,539
+placement fill around them. The build of run K holds 131 clusters of 1,539
 cells, 262 of them tie cells, which take 0.67 points of the placed
 utilization (``make spare-report``).
 
@@ -733,26 +733,26 @@ Using a spare gate
 ~~~~~~~~~~~~~~~~~~
 
 Take the gate from a cluster within 15 um of the logic that it joins, take
-the inputs that you need off the cluster's tie net, and connect them and the
-output to nets of the final netlist. The tie cell stays in place for the
-cluster's other inputs, and an input that the function does not need stays
-on its tie (an ``XNOR2`` with B tied low is an inverter, an ``AOI21`` with
-A1 and A2 joined is a NOR2). Write the change as a patch file of named
-connections, as ``eco/netlist_patch.tsv`` does, because a fresh synthesis
-shares no gate or net name with the final netlist. Clear dont_touch on the
-used cells and on every tie net that loses a pin, and count those tie nets
-among the nets that you reroute.
+the inputs that you need off the cluster's tie net, and connect them and
+the output to nets of the final netlist. The tie cell stays in place for
+the cluster's other inputs, and an input that the function does not need
+stays on its tie (an ``XNOR2`` with B tied low is an inverter, an ``AOI21``
+with A1 and A2 joined is a NOR2). Write the change as a patch file of named
+connections, as ``eco/netlist_patch.tsv`` of version 1.3 does, because a
+fresh synthesis shares no gate or net name with the final netlist. Clear
+dont_touch on the used cells and on every tie net that loses a pin, and
+count those tie nets among the nets that you reroute.
 
 Route only the patch's nets. The stock router also moves neighbours and
-clock trunks, so hold every other net as special wiring in a scratch session
-read from the DEF, route the patch's nets there, and splice their wiring into
-the patched DEF (``eco/flow/route.sh``). Then load the spliced wiring onto
-the patched database rather than reading the DEF into a new one: a database
-read from the DEF gave hand-off Liberty views with VDD and VSS as signal
-pins and a LEF with another port order. The router checks no corner spacing
-between its wires and special wiring, so compare its own check around the
-patch with the base's in the same region, and block the places of new
-markers for another round.
+clock trunks, so hold every other net as special wiring in a scratch
+session read from the DEF, route the patch's nets there, and splice their
+wiring into the patched DEF (``eco/flow/route.sh`` of version 1.3). Then
+load the spliced wiring onto the patched database rather than reading the
+DEF into a new one: a database read from the DEF gave hand-off Liberty
+views with VDD and VSS as signal pins and a LEF with another port order.
+The router checks no corner spacing between its wires and special wiring,
+so compare its own check around the patch with the base's in the same
+region, and block the places of new markers for another round.
 
 Using a spare flip-flop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -779,11 +779,11 @@ with the change.
 Judging the change
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change is judged against this release rebuilt, since the
+A metal-only change is judged against the released block rebuilt, since the
 repository holds no database, DEF or GDS. The taped-out DEF and GDS are
-kept outside it. Before you start, build the tagged commit in a clean clone
-with ``make finish`` on eight threads (the flow's fixed count) and run
-``make base-check BASE_RECORD=FILE``, where ``FILE`` is
+kept outside it. Before you start, build the tagged commit of the release
+in a clean clone with ``make finish`` on eight threads (the flow's fixed
+count) and run ``make base-check BASE_RECORD=FILE``, where ``FILE`` is
 ``runs/base_release.txt`` of the commit that records the release (the
 tagged commit cannot hold its own build's record). The target compares the
 tool versions and the checksums of the instance list (every instance's
@@ -791,20 +791,49 @@ name, master, place and orientation, fill included) and of the GDS with
 that record, and stops the change on any difference, because
 a drifted rebuild would pass the sign-off's frozen check against itself
 while its metal no longer fits the silicon. The GDS is written without
-dates, so the same commit and tools give the same bytes.
+dates, so the same commit and tools give the same bytes. ``make
+base-record`` writes the record of a release build.
 
 Give the change a sign-off configuration of its own whose ``[frozen]``
 section starts from the rebuilt final database and keeps ``base_layers``,
 ``pins`` and ``outline``. The sign-off then fails the change if any cell,
 fill included, was added, removed or moved.
 
-Revision 2
-~~~~~~~~~~
+Revision 2 at version 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2 (release 1.3) is the first change made this way: long pulses
-reported at MAX_RUN 255 and the revision in ID. It uses 17 spare gates of
-five clusters and no spare flip-flop, so the scan coverage is that of 1.2.
-``make eco`` rebuilds it on the rebuilt base. Its stages are:
+Version 1.3 is revision 2 (long pulses reported at MAX_RUN 255 and the
+revision in ID) made in this way on the rebuilt 1.2 base. It uses 17 spare
+gates of five clusters and no spare flip-flop, so its scan coverage is that
+of 1.2. The two-antenna block in this tree holds revision 2 in its RTL and
+is laid out from it by the flow, so its masks are new and the 1.3 change
+does not apply to it.
+
+The kit of the 1.3 change runs at commit 3d36b62 (tag ``v1.3``), whose
+Makefile includes ``eco/eco.mk`` and builds the 1.2 base that it patches.
+This tree keeps the kit, but its make and CI run none of it:
+
+- ``eco/``: the patches of revision 2's RTL, model, generator, cases, bench
+  and design list, the netlist patch ``eco/netlist_patch.tsv``, the stage
+  scripts in ``eco/flow/`` and their make file ``eco/eco.mk``
+- ``signoff/cascabel_dfs_rev2.toml``, the change's sign-off configuration,
+  with its limits and ``[frozen]`` table
+- ``views/rev2/``, the hand-off views of 1.3
+- the scripts that only the change uses: the wiring and GDS comparisons
+  with their bad cases (``scripts/eco_wiring_*`` and
+  ``scripts/eco_gds_*``), ``scripts/eco_stream.tcl`` and
+  ``scripts/layout_patch.py``
+
+Two records of 1.3 are kept with the kit. ``runs/base_release_1_3.txt``
+holds the tool versions and the instance and GDS checksums of the 1.3
+build, and ``scripts/eco_record_check.py`` compares a rebuild of the change
+with it. ``runs/frozen_inputs.sha256`` holds the checksums of the stage
+inputs of the 1.2 base and of the change at tag ``v1.3``, and
+``scripts/frozen_inputs.py`` compares a tree with it. Neither script has a
+make target in this tree.
+
+At commit 3d36b62, ``make eco`` rebuilds the change on the rebuilt base in
+these stages:
 
 ========================  ==================================================
 Stage                     What it does
@@ -830,12 +859,10 @@ Stage                     What it does
 ========================  ==================================================
 
 The timing stage repairs with spare buffers and delay cells alone, written
-into the patch file, and found nothing to repair. The hand-off views of
-revision 2 are in ``views/rev2``, with the same file names as those of 1.2.
-``make eco-instances`` shows that every instance of 1.2, fill included,
-keeps its name, master, place and orientation, and ``make eco-gds`` that
-the cells and fill of the GDS equal those of 1.2 and only routing and via
-layers changed. ``runs/base_release_1_3.txt`` records the new GDS checksum
-for a later change, and the spare report of the ECO block lists the spares
-left in each cluster (``spares_left.tsv`` in its build folder).
-
+into the patch file, and found nothing to repair. At version 1.3, ``make
+eco-instances`` showed that every instance of 1.2, fill included, keeps its
+name, master, place and orientation, and ``make eco-gds`` that the cells
+and fill of the GDS equal those of 1.2 and only routing and via layers
+changed. ``runs/base_release_1_3.txt`` holds the record against which a
+later change of 1.3 is judged, and the spare report of the ECO block lists
+the spares left in each cluster (``spares_left.tsv`` in its build folder).

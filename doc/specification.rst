@@ -1074,8 +1074,9 @@ Release 1.4 adds ``cascabel_dfs4``, a block on new masks for access points
 with a four-antenna 5 GHz radio, which combines all four antennas for the
 detection gain of summing their power. Its RTL is that of revision
 2 with two differences: ``ANTENNAS`` is 4 in ``cascabel_pkg``, and the top
-module is named ``cascabel_dfs4``. The two-antenna block, the 1.2 base and
-its revision 2, stays buildable and signed off exactly as released.
+module is named ``cascabel_dfs4``. The released versions of the two-antenna
+block stay buildable at their tags: 1.2 at ``v1.2``, and 1.3, the metal-only
+change of 1.2 that made revision 2, at ``v1.3``.
 
 What differs
 ~~~~~~~~~~~~
@@ -1090,21 +1091,19 @@ Top module and level        ``cascabel_dfs``                        ``cascabel_d
 Die                         196.074 x 132.570 um                    199.476 x 134.460 um, fixed at RTL
                                                                     freeze (``rtl_freeze_dfs4.rst``)
 Core                        191.754 x 128.250 um                    195.156 x 130.140 um
-Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
-                            ``cascabel_dfs_rev2`` (revision 2)
-Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
-                            (revision 2)
-Masks                       revision 2 changes only metal and vias  all new, so its sign-off has no
-                            of 1.2, held by a ``[frozen]`` table    ``[frozen]`` table
+Sign-off name               ``cascabel_dfs``                        ``cascabel_dfs4``
+Hand-off views              ``views/``                              ``views/dfs4/``
+Masks                       all new, laid out from the RTL, so its  all new, so its sign-off has no
+                            sign-off has no ``[frozen]`` table      ``[frozen]`` table
 Accepted samples a frame    32 (antennas 0 and 1)                   64 (all four)
 FFT delay lines, words      16, 8, 4 and 2                          32, 16, 8 and 4
-Cells                       57,593 after synthesis                  about 60,200 planned
+Cells                       57,593 after synthesis in run M (1.3)   about 60,200 planned
 Cell limit of the sign-off  100,000                                 120,400
 Die area limit              25,700 to 26,000 um2                    joins the locked limits at RTL
                                                                     freeze
-Sources                     ``rtl/``, and revision 2 in             ``build/dfs4/src``, from the patches
-                            ``build/eco/src``                       in ``dfs4/`` applied after those of
-                                                                    ``eco/``
+Sources                     ``rtl/``                                ``build/dfs4/src``, a copy of the
+                                                                    sources with the patches in ``dfs4/``
+                                                                    applied
 Flow block folder           ``flow/cascabel_dfs/``                  ``flow/cascabel_dfs4/``
 ==========================  ======================================  ======================================
 

@@ -7,10 +7,12 @@ were written from the specification and the interface description, not from
 the RTL. The generator ``tests/cases/generate.py`` builds each case's
 samples, headers, ring commands and backpressure, runs the model on them,
 and writes the stimulus and the expected records and counters into
-``tests/cases/<case>/``. The bench checks records in exact order and the
-status counters exactly where the specification makes them exact, and
-stated invariants across resets. Every case is built so that the model
-reports no outcome that depends on timing the specification leaves open.
+``tests/cases/<case>/``, or into ``tests/cases/rev2/<case>/`` for the two
+cases that revision 2 changes (Revision 2). The bench checks records in
+exact order and the status counters exactly where the specification makes
+them exact, and stated invariants across resets. Every case is built so that
+the model reports no outcome that depends on timing the specification leaves
+open.
 
 You run everything that CI runs with ``make test``.
 
@@ -33,7 +35,7 @@ test=workload           720 frames of packets of 20 to 160 MHz at mixed rates, n
                         ``FIGURE frame_cycles``; the activity for power
 test=ages               ``hdr_age`` 0, 30, 205, 214 (accepted) and 215 (dropped), a start one frame
                         late, slot windows across the wrap of the delayed frame number, the margin,
-                        a 255-frame run
+                        a 255-frame run, then the long pulses of revision 2 (Long pulses)
 test=subchannels        noisy headers with the primary on each subchannel, 20 MHz packets on every
                         subchannel with no record, a reserved-bit copy of the L-SIG beside a pulse
 test=shared             a packet joining an active one on bin 10 with a pulse that must be reported
@@ -349,36 +351,54 @@ paths at SS on the extracted wires. Each fails when an input is missing.
 Revision 2
 ----------
 
-Revision 2 (release 1.3) reports long pulses and reads ID 0xDF5C0202, as the
-specification (Runs and records) and the interface description (Report port,
-Registers) give them. Its model, generator, cases and bench are patches in
-``eco/`` that ``make eco-src`` applies to the copy in ``build/eco/src``, and
-``signoff/cascabel_dfs_rev2.toml`` judges that copy. The released files stay
-as they are.
+The block is revision 2, released first as version 1.3. It reports long
+pulses and reads ID 0xDF5C0202, as the specification (Runs and records) and
+the interface description (Report port, Registers) give them. Revision 2
+changes these files against revision 1:
 
-=====================  =====================================================================
-Patch                  Change
-=====================  =====================================================================
-``model.patch``        a run that ends at length 255 gives a record when the MAX_RUN that
-                       travels with its last residual frame is 255, and three model tests
-                       cover the rule
-``generator.patch``    ID 0xDF5C0202, and a long-pulse sequence appended to ``test=ages``
-``cases.patch``        the cases that the patched generator writes; ``ages`` grows, and the
-                       ``reset_ring`` script differs from version 1.2 only in its two reads
-                       of ID
-``bench.patch``        cases read from ``build/eco/src/tests/cases``, a run that ends with
-                       BENCH FAIL before it starts when a case file is missing or empty,
-                       and ID compared with the bench's own constant 0xDF5C0202
-=====================  =====================================================================
+==============================  ===============================================================
+File                            Change
+==============================  ===============================================================
+``model/``                      a run that ends at length 255 gives a record when the MAX_RUN
+                                that travels with its last residual frame is 255, and three
+                                model tests cover the rule
+``tests/cases/generate.py``     ID 0xDF5C0202, a long-pulse sequence appended to ``test=ages``,
+                                and the cases of ``ages`` and ``reset_ring`` written into
+                                ``tests/cases/rev2/``
+``tb/cascabel_dfs_tb.sv``       cases read from the folder that ``+cases=`` names
+                                (``tests/cases`` without it), a run that ends with BENCH FAIL
+                                before it starts when a case file is missing or empty, and ID
+                                compared with the bench's own constant 0xDF5C0202
+``design.json``                 ``+cases=tests/cases/rev2`` on the three runs of ``ages`` and
+                                ``reset_ring``
+==============================  ===============================================================
 
-The cases of the other ten runs are those of version 1.2, byte for byte. You
-regenerate the cases with ``python3 tests/cases/generate.py`` in the copy,
-which takes about 35 s.
+Only two cases differ between the revisions. The revision 2 ``ages`` case
+begins with the revision 1 sequence and appends the long pulses, and the
+revision 2 ``reset_ring`` script differs from revision 1's only in its two
+reads of ID. The revision 1 cases stay in ``tests/cases/ages`` and
+``tests/cases/reset_ring`` as released, and no run reads them. Every other
+case stays in ``tests/cases/<case>/``, since revision 2 does not change it.
+
+You regenerate every case with ``python3 tests/cases/generate.py``, which
+takes about 40 s. ``make cases-check`` does so in a copy and compares the
+result with the committed cases, the derivative's left out. ``make
+bench-bad`` copies the sources and cases without the case file named in
+``tests/cases/bench_case_removed.txt`` (``tests/cases/errors/script.hex``)
+and runs the sign-off's bench check on the copy. It passes only when that
+check fails with ``ERROR case file ... is missing`` in the run of that case.
+An empty case file gives ``ERROR case file ... is empty`` in the same way.
+At commit b1c75ef the regenerated cases matched the committed ones, and
+``make bench-bad`` failed as it must:
+
+.. code-block:: text
+
+   fail run/test=errors: BENCH FAIL: case errors is incomplete, after: ERROR case file tests/cases/errors/script.hex is missing
 
 Long pulses
 ~~~~~~~~~~~
 
-Once the released sequence of ``test=ages`` has ended with its checks, a
+Once the revision 1 sequence of ``test=ages`` has ended with its checks, a
 reset of all three domains starts a second epoch of 1,318 frames. It holds 26
 runs on all 16 bins, from 1 to 1,000 frames long, and five writes of MAX_RUN.
 No run ends within two frames before or six frames after a write, so no
@@ -407,11 +427,13 @@ four writes and is reported, since MAX_RUN is 0xFF when it ends. The
 while MAX_RUN is 0xFF and end after 0xFE has taken effect, so they give no
 record.
 
-Results
-~~~~~~~
+Results of version 1.3
+~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from these two runs of the sign-off, on the copy that
-``make eco-src`` built from the patches:
+For version 1.3, revision 2's files were patches in ``eco/``, which the
+kit's ``make eco-src`` applied to a copy of the 1.2 sources in
+``build/eco/src`` (integration notes, Revision 2 at version 1.3). The
+figures come from these two runs of the sign-off on that copy:
 
 .. code-block:: text
 
@@ -428,36 +450,31 @@ coverage                   pass, 100% of lines (1,032) and 99.54% of branches (4
                            (first run)
 mutants, default draw      pass, 28 of 30 and 20 of 20, 3 and 3 proved equivalent (first run)
 mutants, seed 7            pass, 28 of 30 and 19 of 20, 1 and 0 proved equivalent (second run)
-bench, version 1.2 RTL     fails as it must: with the released ``rtl/`` in a copy,
+bench, version 1.2 RTL     fails as it must: with the 1.2 ``rtl/`` in a copy,
                            ``--only bench`` fails ``test=ages`` at its first long-pulse record
                            and five runs on ID
-``make eco-bench-bad``     fails as it must, on the missing ``reset_ring`` script
+``make eco-bench-bad``     fails as it must, on the missing ``reset_ring`` script of the copy
 =========================  ====================================================================
 
-Both draws hold the same mutants as version 1.2 with the same verdicts, only
-moved by line in ``pulse_extractor.sv``, so no drawn mutant lies on logic that
-revision 2 adds. The survivors are those of version 1.2 (Survivors of version
+Both draws held the same mutants as version 1.2 with the same verdicts, only
+moved by line in ``pulse_extractor.sv``, so no drawn mutant lay on logic that
+revision 2 adds. The survivors were those of version 1.2 (Survivors of version
 1.1 in version 1.2): the first-step decision bit and the survivor write enable
 at the default draw, and the compare bit, the clk_fab reset synchronizer's
 first stage and the snapshot capture phase check at seed 7.
-
-The bad-copy check ``make eco-bench-bad`` copies ``build/eco/src`` without the
-case file named in ``tests/cases/rev2_case_removed.txt`` and runs the
-sign-off's bench check there. It passes only when that check fails with
-``ERROR case file ... is missing`` in the run of that case. An empty case
-file gives ``ERROR case file ... is empty`` in the same way.
 
 Four-antenna derivative
 -----------------------
 
 The four-antenna derivative ``cascabel_dfs4`` (release 1.4) is revision 2 at
-ANTENNAS = 4. Its bench, model and case generator are those of revision 2
-at four antennas. The patches in ``dfs4/`` are applied by ``make dfs4-src``
-after those of ``eco/``, to the copy in ``build/dfs4/src``, and
-``signoff/cascabel_dfs4.toml`` judges that copy. The cases that the patched
-generator writes are committed in ``tests/cases/dfs4/``, one folder for
-each case, beside the two-antenna cases, which stay as they are. The
-derivative's runs group the cases as the two-antenna block's do.
+ANTENNAS = 4. Its bench, model and case generator are those of revision 2 at
+four antennas. ``make dfs4-src`` copies the tree's ``rtl/``, ``tb/``,
+``model/`` and generator into ``build/dfs4/src`` and applies the patches in
+``dfs4/`` to the copy, and ``signoff/cascabel_dfs4.toml`` judges that copy.
+The cases that the patched generator writes are committed in
+``tests/cases/dfs4/``, one folder for each case, beside the two-antenna
+cases, which stay as they are. The derivative's runs group the cases as the
+two-antenna block's do.
 
 The derivative runs ``test=header_pause``, ``test=training_overflow`` and
 ``test=fifo_reset`` at four antennas. With the RTL of commit 8da97f9 and
@@ -479,13 +496,13 @@ Patch                  Change
 =====================  =====================================================================
 
 The model needs no patch, because the generator passes the antenna count to
-it. Revision 2's model tests pass on the copy (``make dfs4-model-test``, 34
-passed). At four antennas every sample of the lane is accepted, so the
-workload has an accepted sample in every one of the four slots in seven
-cycles. The order errors of ``test=errors`` and ``test=slot_reuse`` fall on
-all four antennas and count twice as many as at two (ORDER_ERRORS 2,206 and
-400). ``test=errors`` sends its overrun frames at one sample a cycle as
-before. ``test=ages`` ends with the long-pulse sequence of revision 2.
+it, so ``make dfs4-model-test`` runs the tree's 36 model tests on the copy.
+At four antennas every sample of the lane is accepted, so the workload has
+an accepted sample in every one of the four slots in seven cycles. The order
+errors of ``test=errors`` and ``test=slot_reuse`` fall on all four antennas
+and count twice as many as at two (ORDER_ERRORS 2,206 and 400).
+``test=errors`` sends its overrun frames at one sample a cycle as before.
+``test=ages`` ends with the long-pulse sequence of revision 2.
 
 Amplitudes at four antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
