@@ -132,8 +132,6 @@ $(BUILD)/final.gds: $(BUILD)/finish.sum | $(BUILD)/10_eco.odb
 # target never rebuilds the database: it stops when the final stage is missing.
 VIEWS ?= build/views
 LIBERTY_VIEWS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach side,late early,cascabel_dfs_$(mode)_$(corner)_$(side).lib)))
-HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,SS TT FF,cascabel_dfs_$(mode)_$(corner)_handoff.sdc))
-VIEW_FILES := cascabel_dfs.lef $(LIBERTY_VIEWS) $(HANDOFF_SDC)
 
 views:
 	@rm -f $(VIEWS)/views.sum
@@ -183,13 +181,15 @@ views-current:
 		rm -f $(VIEWS)/views.sum; $(MAKE) views && mv $(VIEWS)/views.sum.new $(VIEWS)/views.sum; \
 	fi
 
-# Copy the LEF and Liberty views into views/, where they are committed, once their read-back has passed
+# Copy the LEF, Liberty and hand-off SDC views into views/, where they are committed, once their read-back has passed; the
+# hand-off SDC is one file a mode, or one a mode and corner where no single reference pin per clock serves all corners
 views-commit:
 	@grep -q '^PASS views-readback' $(VIEWS)/readback.log \
 		|| { echo "views-commit: no passed read-back in $(VIEWS)/readback.log; run make views"; exit 1; }
 	@mkdir -p views
 	rm -f views/*.lib views/*.sdc
-	cd $(VIEWS) && cp $(VIEW_FILES) $(CURDIR)/views/
+	cd $(VIEWS) && cp cascabel_dfs.lef $(LIBERTY_VIEWS) $(CURDIR)/views/
+	cd $(VIEWS) && cp $(sort $(notdir $(wildcard $(VIEWS)/cascabel_dfs_*_handoff.sdc))) $(CURDIR)/views/
 
 # The read-back on a LEF without hdr_valid and with the late SS view of each mode read as the early one; it must fail on all three
 VIEWS_BAD := $(VIEWS)/bad

@@ -73,7 +73,6 @@ dfs4-power-sources: dfs4-pdn
 # derivative's settings, and read back by the block-named copy of the read-back
 DFS4_NAME := cascabel_dfs4
 DFS4_VIEWS := $(DFS4)/views
-DFS4_VIEW_FILES := $(DFS4_NAME).lef $(subst cascabel_dfs_,$(DFS4_NAME)_,$(LIBERTY_VIEWS) $(HANDOFF_SDC))
 
 .PHONY: dfs4-views dfs4-views-tree dfs4-views-commit
 dfs4-views: dfs4-tree
@@ -117,7 +116,8 @@ dfs4-views-commit:
 		|| { echo "dfs4-views-commit: no passed read-back in $(DFS4_VIEWS)/readback.log; run make dfs4-views"; exit 1; }
 	@mkdir -p views/dfs4
 	rm -f views/dfs4/*.lib views/dfs4/*.sdc
-	cd $(DFS4_VIEWS) && cp $(DFS4_VIEW_FILES) $(CURDIR)/views/dfs4/
+	cd $(DFS4_VIEWS) && cp $(DFS4_NAME).lef $(subst cascabel_dfs_,$(DFS4_NAME)_,$(LIBERTY_VIEWS)) $(CURDIR)/views/dfs4/
+	cd $(DFS4_VIEWS) && cp $(sort $(notdir $(wildcard $(DFS4_VIEWS)/$(DFS4_NAME)_*_handoff.sdc))) $(CURDIR)/views/dfs4/
 
 # The derivative's own checks: reset and scan simulation, cell mix, clock trees on the sign-off's parasitics,
 # clock gate activity, floorplan and scan, spare cells, hand-off constraints read back

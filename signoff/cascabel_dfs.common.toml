@@ -84,8 +84,8 @@ reason = "toggle handshakes of the configuration set (clk_ring to clk_core) and 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_clock_reset.core_release", "u_clock_reset.u_core_sync.stage", "u_clock_reset.u_half_sync.stage", "u_clock_reset.u_qtr_sync.stage"]
-reason = "core reset pin: asserts the core, half and quarter reset chains at once and releases through them"
+to = ["u_clock_reset.core_release", "u_clock_reset.u_core_sync.stage", "u_clock_reset.u_half_sync.stage", "u_clock_reset.u_qtr_sync.stage", "u_clock_reset.u_fab_core_sync.stage"]
+reason = "core reset pin: asserts the core, half and quarter reset chains and the report FIFO reader's copy on clk_fab at once and releases through them"
 
 [[crossing]]
 scheme = "reset"

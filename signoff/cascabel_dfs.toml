@@ -50,25 +50,9 @@ committed = "views/cascabel_dfs_shift_FF_early.lib"
 built = "$views/cascabel_dfs_shift_FF_early.lib"
 
 [[rebuilt]]
-committed = "views/cascabel_dfs_func_SS_handoff.sdc"
-built = "$views/cascabel_dfs_func_SS_handoff.sdc"
+committed = "views/cascabel_dfs_func_handoff.sdc"
+built = "$views/cascabel_dfs_func_handoff.sdc"
 
 [[rebuilt]]
-committed = "views/cascabel_dfs_func_TT_handoff.sdc"
-built = "$views/cascabel_dfs_func_TT_handoff.sdc"
-
-[[rebuilt]]
-committed = "views/cascabel_dfs_func_FF_handoff.sdc"
-built = "$views/cascabel_dfs_func_FF_handoff.sdc"
-
-[[rebuilt]]
-committed = "views/cascabel_dfs_shift_SS_handoff.sdc"
-built = "$views/cascabel_dfs_shift_SS_handoff.sdc"
-
-[[rebuilt]]
-committed = "views/cascabel_dfs_shift_TT_handoff.sdc"
-built = "$views/cascabel_dfs_shift_TT_handoff.sdc"
-
-[[rebuilt]]
-committed = "views/cascabel_dfs_shift_FF_handoff.sdc"
-built = "$views/cascabel_dfs_shift_FF_handoff.sdc"
+committed = "views/cascabel_dfs_shift_handoff.sdc"
+built = "$views/cascabel_dfs_shift_handoff.sdc"
