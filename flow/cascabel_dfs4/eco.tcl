@@ -3,6 +3,21 @@
 # Repair as the two-antenna block does, which saves 10_eco and times it on wires extracted again
 source flow/cascabel_dfs_base/eco.tcl
 
+# Stand down when the first round leaves no setup or hold miss at SS or FF. Run N3's second round, with
+# nothing to mend, rerouted the net that the first round had renamed off rpt_tlast and left it without
+# parasitics to one of its pins in the views' extraction.
+set first_round_misses 0
+foreach corner {SS FF} {
+    foreach delay {max min} {
+        incr first_round_misses [llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+            -slack_max 0]]
+    }
+}
+if {!$first_round_misses} {
+    puts "eco: the first round meets setup and hold at SS and FF, so there is no second round"
+    exit
+}
+
 # Setup slack at SS of the worst path through a pin, and hold slack at FF
 proc pin_slack {pin delay corner} {
     set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -corner $corner -group_path_count 1]
