@@ -7,11 +7,9 @@ combines two antennas, or its four-antenna derivative ``cascabel_dfs4``.
 Their ports and registers are specified in the interface description, and
 their internal plan in the specification. The two-antenna block is
 revision 2, laid out from its RTL by the flow. Figures on this page that
-were measured on a routed two-antenna block come from run K (commit 6d3f0a9)
-of the run record *Release 1.2*, the layout of version 1.2, unless a table
-names another source. The present layout has no release run yet, so its
-figures can differ from these. The block's sign-off verdict is given in the
-README.
+were measured on a routed two-antenna block come from run P1 of the run
+record *Layouts of the mended RTL*, unless a table or sentence names another
+source. The block's sign-off verdict is given in the README.
 
 Two or four antennas
 --------------------
@@ -93,14 +91,14 @@ outline, so you can route over the block on M8 and M9, where M8 also
 carries the supply straps described below.
 
 =====  =====  ====================  ==================  ===================================
-Edge   Layer  Pins allowed (um)     Placed, run E (um)  Pins
+Edge   Layer  Pins allowed (um)     Placed (um)         Pins
 =====  =====  ====================  ==================  ===================================
-West   M4     y 4.0 to 128.6        y 10.9 to 24.2      ``smp_data``, ``smp_valid``,
+West   M4     y 4.0 to 128.6        y 7.9 to 28.4       ``smp_data``, ``smp_valid``,
                                                         ``smp_ant``
-North  M5     x 4.0 to 192.1        x 4.0 to 74.9       ``hdr_data``, ``hdr_valid``,
+North  M5     x 4.0 to 192.1        x 17.8 to 78.8      ``hdr_data``, ``hdr_valid``,
                                                         ``hdr_first``, ``hdr_last``,
                                                         ``hdr_age``
-East   M4     y 4.0 to 49.5         y 4.0 to 20.6       ``rpt_tdata``, ``rpt_tvalid``,
+East   M4     y 4.0 to 49.5         y 4.0 to 20.0       ``rpt_tdata``, ``rpt_tvalid``,
                                                         ``rpt_tlast``, ``rpt_tready``,
                                                         ``clk_fab``, ``rst_fab_n``
 South  M5     x 58.0 to 138.0       x 58.1 to 138.0     ``ring_*``, ``scan_*``,
@@ -139,20 +137,21 @@ The port budgets count from this mean.
 ==========  ==========  ==================  ==================  ===========  ===========
 Pin         Registers   SS                  FF                  Mean, SS     Mean, FF
 ==========  ==========  ==================  ==================  ===========  ===========
-clk_core    clk_core    261.9 to 314.4 ps   165.2 to 216.6 ps   260.7 ps     166.0 ps
-clk_core    clk_half    279.9 to 321.2 ps   181.8 to 215.0 ps   280.0 ps     184.0 ps
-clk_core    clk_qtr     262.5 to 293.4 ps   161.3 to 182.2 ps   259.8 ps     162.6 ps
-clk_fab     clk_fab     69.0 to 74.1 ps     42.7 to 47.4 ps     65.8 ps      41.7 ps
-clk_ring    clk_ring    96.3 to 104.0 ps    58.6 to 66.6 ps     93.2 ps      58.5 ps
+clk_core    clk_core    254.3 to 313.2 ps   166.7 to 223.2 ps   261.1 ps     166.0 ps
+clk_core    clk_half    269.5 to 315.8 ps   174.8 to 215.2 ps   271.1 ps     177.5 ps
+clk_core    clk_qtr     259.7 to 298.1 ps   159.2 to 185.4 ps   261.1 ps     163.4 ps
+clk_fab     clk_fab     68.7 to 71.4 ps     42.2 to 44.8 ps     64.9 ps      40.4 ps
+clk_ring    clk_ring    91.5 to 98.6 ps     56.4 to 62.5 ps     89.2 ps      56.1 ps
 ==========  ==========  ==================  ==================  ===========  ===========
 
 The figures are for the functional mode. The ranges come from the clock
-report that ``make signoff`` ran on the final database of run K with the
-sign-off's SPEF, and the means from that run's sign-off. The clk_core ranges
-include the ten macro clock pins and the registers behind clock gates. In shift mode the
-divided clocks arrive up to 11 ps earlier at SS, because the matched delay
-chains stand in for the dividers. In run K, the registers at the ports lay
-within 32.6 ps of their clock's mean (the sign-off allows 44.6 ps).
+report that ``make signoff`` ran on the final database with the sign-off's
+SPEF, and the means from the sign-off. The clk_core ranges include the ten
+macro clock pins and the registers behind clock gates. In shift mode the
+divided clocks arrive up to 9.3 ps earlier at SS, because the matched delay
+chains stand in for the dividers. The registers at the ports lie within
+36.7 ps of their clock's mean, at worst on clk_core at FF, and the sign-off
+allows 44.6 ps.
 
 Port budgets
 ------------
@@ -228,18 +227,20 @@ Crossings
 Paths among clk_core, clk_half and clk_qtr are timed as synchronous. The
 specification limits the clock arrival difference on every core-half and
 core-quarter path to 60 ps at SS and FF, and the crossing report of the
-views gives it for every register pair. In run K none of the 2,045 pairs
-exceeded 60 ps in any corner or mode. The worst pair in both modes runs
-from the header capture buffer on clk_core into the decoder on clk_half:
+views gives it for every register pair, as the launch minus the capture
+clock arrival. None of the 2,047 pairs differs by more than 60 ps in any
+corner or mode. In the worst pair of each corner and mode, the capture
+clock arrives later:
 
-=========  ==========  ====================================
-Corner     Mode        Worst arrival difference
-=========  ==========  ====================================
-SS         func        56.8 ps
-FF         func        49.3 ps
-SS         shift       45.6 ps
-FF         shift       41.8 ps
-=========  ==========  ====================================
+=========  ==========  ===============  ================================  ======================
+Corner     Mode        Worst            Crossing                          Clocks
+                       difference
+=========  ==========  ===============  ================================  ======================
+SS         func        -31.4 ps         stream counters to status bridge  clk_qtr to clk_core
+FF         func        -36.7 ps         header capture to decoder         clk_core to clk_half
+SS         shift       -36.4 ps         stream counters to status bridge  clk_qtr to clk_core
+FF         shift       -30.1 ps         header capture to decoder         clk_core to clk_half
+=========  ==========  ===============  ================================  ======================
 
 The asynchronous crossings all lie inside the block. Their constraints bound
 each one with ``set_max_delay -ignore_clock_latency`` and drop its hold
@@ -291,29 +292,30 @@ The specification allows a static drop of 3% on each rail, and the drops of
 the levels add. Of 0.63 V at SS, the block takes:
 
 =====  ===============  =====================  ==========================
-Rail   Block, run K     Limit                  Left to the levels above
+Rail   Block            Limit                  Left to the levels above
 =====  ===============  =====================  ==========================
-VDD    1.03%, 6.5 mV    3%, 18.9 mV            1.97%, 12.4 mV
-VSS    1.06%, 6.7 mV    3%, 18.9 mV            1.94%, 12.2 mV
+VDD    1.06%, 6.7 mV    3%, 18.9 mV            1.94%, 12.2 mV
+VSS    1.05%, 6.6 mV    3%, 18.9 mV            1.95%, 12.3 mV
 =====  ===============  =====================  ==========================
 
-The worst points lie at span A (VDD) and at the south-west corner (VSS).
+The worst points lie at span A (VDD) and near the south edge at x 37 um
+(VSS).
 
-On the bench's sustained workload (76.1 us) the block draws 30.84 mW at SS
-in run K, against the specification's 40 mW. Version 1.1 (commit 4e8127e)
-drew 30.99 mW and version 1.0.1 (commit b987dac) 58.41 mW on the same run.
+On the bench's sustained workload (76.1 us) the block draws 31.47 mW at SS,
+against the specification's 40 mW. Version 1.1 (commit 4e8127e) drew
+30.99 mW and version 1.0.1 (commit b987dac) 58.41 mW on the same run.
 
-==========================  =========  ========  ========
-Kind                        1.0.1, mW  1.1, mW   1.2, mW
-==========================  =========  ========  ========
+==========================  =========  ========  ===========
+Kind                        1.0.1, mW  1.1, mW   Run P1, mW
+==========================  =========  ========  ===========
 Macros, stated power        17.00      17.00     17.00
 Macros, Liberty power       26.03      2.06      2.06
-Flip-flops and latches      8.58       5.14      5.14
-Clock gates                 0.01       0.58      0.59
-Clock tree                  4.84       4.23      4.07
-Other logic                 1.96       1.98      1.97
+Flip-flops and latches      8.58       5.14      5.15
+Clock gates                 0.01       0.58      0.53
+Clock tree                  4.84       4.23      4.72
+Other logic                 1.96       1.98      2.00
 Spare cells                 --         --        0.01
-==========================  =========  ========  ========
+==========================  =========  ========  ===========
 
 The saving comes from clock gating. Each SRAM's clock stops in every cycle
 without chip enable, and 13 banks of registers that hold between their load
@@ -344,8 +346,8 @@ Chain  Clock     Flip-flops    Polarity
 7      clk_ring  376           non-inverting
 =====  ========  ============  ===============
 
-The lengths come from the scan shift simulation on the final database of
-run K. In shift, ``scan_en`` opens every clock gate, so every scan
+The lengths come from the scan shift simulation on the final database. In
+shift, ``scan_en`` opens every clock gate, so every scan
 flip-flop and macro sees every shift edge. The divider flip-flops and the asynchronous flip-flops of the reset
 synchronizers are on no chain.
 
@@ -386,9 +388,8 @@ the database and stops when ``build/flow/final.odb`` or
 signoff`` first. ``make signoff`` builds the views itself before the
 sign-off runs, unless ``build/views`` already holds a passed read-back of
 the same final database and view scripts. The committed views were built by
-``make views`` on the final database of run J, whose flow inputs and
-instance checksum are those of run K, and the sign-off's ``rebuilt`` check
-of run K found them equal to its own.
+``make views`` on the final database, and the sign-off's ``rebuilt`` check
+found them equal to its own.
 
 ===========  ==========================================  ==============================
 View         File                                        Use
@@ -406,9 +407,9 @@ shift        ``cascabel_dfs_shift_SS_early.lib``,        shift mode, a late and 
 Netlist      ``cascabel_dfs.v``                          gate-level simulation, LVS
 SPEF         ``cascabel_dfs_SS.spef``,                   flat timing of the top
              ``cascabel_dfs_FF.spef``
-SDC          ``cascabel_dfs_func_SS_handoff.sdc``, the   the block's constraints by
-             same for TT and FF, and for ``shift``       mode and corner, every value
-                                                         resolved
+SDC          ``cascabel_dfs_func_handoff.sdc``,          the block's constraints by
+             ``cascabel_dfs_shift_handoff.sdc``          mode for SS, TT and FF, every
+                                                         value resolved
 Crossings    ``crossing_report.txt``                     clock arrivals on every
                                                          core-half and core-quarter
                                                          pair, and the asynchronous
@@ -521,27 +522,25 @@ arc to each clock pin, each the worst over the registers that the pin
 clocks. For the same reason the clock tree arcs of ``clk_core`` cover the
 clk_half and clk_qtr registers in the shift views, while in the functional
 views those registers lie behind the dividers and the arcs cover the
-clk_core registers only. In the views of run K both read 17.0 to 304.3 ps
-on the rising edge at SS. The arcs of the ports outside scan are equal in
-both modes. Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to
-11.2 ps (the hold of ``scan_in[4]`` at SS), because the matched delay
-stands in for the divider in shift.
+clk_core registers only. In the views both read 17.1 to 303.1 ps on the
+rising edge at SS. The arcs of the ports outside scan are equal in both
+modes. Those of ``scan_in[4]`` and ``scan_in[5]`` differ by up to 9.3 ps
+(the hold of ``scan_in[4]`` at SS), because the matched delay stands in for
+the divider in shift.
 
 The table gives the largest figures at the scan pins and the smallest
-early clock-to-output. They come from the shift views that ``make views``
-built on the final database of run K, the 1.2 release run in *Runs*, and
-those views are the same bytes as the committed ones. Each figure is the
-worse of the rising and falling data edge:
+early clock-to-output. They come from the committed shift views. Each
+figure is the worse of the rising and falling data edge:
 
 ======================================  =================================  =================================
 Figure                                  SS                                 FF
 ======================================  =================================  =================================
-``scan_in`` setup                       71.3 ps (``scan_in[6]``)           32.3 ps (``scan_in[6]``)
-``scan_in`` hold                        198.6 ps (``scan_in[4]``)          141.1 ps (``scan_in[4]``)
-``scan_en`` setup (``clk_core``)        1,559.2 ps                         1,046.5 ps
-``scan_en`` hold (``clk_core``)         148.2 ps                           113.0 ps
-``scan_out`` late                       631.8 ps (``scan_out[3]``)         375.5 ps (``scan_out[3]``)
-``scan_out`` early, smallest            269.2 ps (``scan_out[7]``)         149.1 ps (``scan_out[7]``)
+``scan_in`` setup                       58.6 ps (``scan_in[6]``)           31.0 ps (``scan_in[6]``)
+``scan_in`` hold                        212.2 ps (``scan_in[4]``)          137.5 ps (``scan_in[5]``)
+``scan_en`` setup (``clk_core``)        1,633.5 ps                         1,117.9 ps
+``scan_en`` hold (``clk_core``)         173.5 ps                           121.3 ps
+``scan_out`` late                       635.1 ps (``scan_out[1]``)         399.0 ps (``scan_out[1]``)
+``scan_out`` early, smallest            267.5 ps (``scan_out[6]``)         150.2 ps (``scan_out[6]``)
 ======================================  =================================  =================================
 
 Netlist, SPEF and SDC
@@ -551,12 +550,12 @@ The kit has one extraction deck, so both SPEF files hold the same
 parasitics under their corner's name. The netlist leaves out the fillers
 and taps.
 
-The hand-off SDC holds the block's constraints of one mode at one corner,
-and it reads in your own timing session as it stands. There is one file
-for each mode (``func``, ``shift``) and corner (SS, TT, FF), named
-``cascabel_dfs_<mode>_<corner>_handoff.sdc``. Read the file of the mode and
-corner that a session times, in a session with only that corner loaded, as
-the block's sign-off does. TT uses the SS parasitics.
+The hand-off SDC holds the block's constraints of one mode, and it reads in
+your own timing session as it stands. There is one file for each mode,
+``cascabel_dfs_func_handoff.sdc`` and ``cascabel_dfs_shift_handoff.sdc``,
+and each file serves SS, TT and FF. Read the file of the mode that a
+session times, in a session with only one corner loaded, as the block's
+sign-off does. TT uses the SS parasitics.
 
 ``scripts/handoff_sdc.tcl`` writes the files from the block's constraints
 in one timing session a corner on the final database, with every value
@@ -573,24 +572,24 @@ The script ranks every register of a clock by its largest late or early
 difference from the sign-off's pin at SS, TT and FF. It writes one file per
 mode when the best pin of every clock stays within 1 ps at all three
 corners, and one file per mode and corner otherwise. On the final database
-of the release no single pin stays within 1 ps on clk_core or clk_qtr, so
-each corner has a file of its own, whose pins are the sign-off's own and
-differ from them by 0.00 ps. Each file's header gives the ranking, the pins
-chosen and their measured differences.
+every clock has such a pin, so each mode has one file, and its pins lie
+within 0.83 ps of the sign-off's own at every corner. Each file's header
+gives the pins chosen and their measured late and early differences at each
+corner.
 
-========  ======================================================  ===============
-Clock     Best single register over SS, TT and FF                 Largest
-                                                                  difference (ps)
-========  ======================================================  ===============
-clk_core  ``u_channelizer.p1_ihl[6]``                             1.28
-clk_half  ``u_header_decoder.metrics[171]``                       0.32
-clk_qtr   ``u_pulse_extractor.gen_bin[0].start[9]``               1.33
-clk_ring  ``u_register_ring.queue_drops[12]``                     0.12
-clk_fab   ``rpt_tdata[5]``                                        0.06
-========  ======================================================  ===============
+========  =============================================================  ===============
+Clock     Best single register over SS, TT and FF                        Largest
+                                                                         difference (ps)
+========  =============================================================  ===============
+clk_core  ``train_u[184]``                                               0.68
+clk_half  ``u_header_decoder.metrics[375]``                              0.53
+clk_qtr   ``u_report_stream.u_fifo.u_read_pointer_sync.first_stage[3]``  0.83
+clk_ring  ``u_register_ring.margin_in_effect[15]``                       0.09
+clk_fab   ``u_report_stream.u_fifo.u_write_rst_sync.first_stage``        0.06
+========  =============================================================  ===============
 
 ``make handoff-sdc-check``, which ``make signoff`` runs after the sign-off,
-reads the files back for each mode and corner on the netlist and the SPEF.
+reads each mode's file back at each corner on the netlist and the SPEF.
 Timed in OpenSTA with the hand-off SDC, the worst setup and hold slacks
 must lie within 1 ps of the sign-off's figures. The same netlist and SPEF
 are then timed with the block's own constraints, and the worst setup and
@@ -607,23 +606,24 @@ the mean clock arrival only when it finds them in a database, as in the
 sign-off. Plain OpenSTA counts the nine macro clock pins and takes another
 clk_core pin, which moved the hold slack at SS by 1.36 ps in a trial.
 
-On run K's final database the read-back gave:
+On the final database the read-back gave:
 
 =====================  ======  =================================
 Comparison             Rows    Largest difference (ps)
 =====================  ======  =================================
-Worst slacks           12      0.000
-Pairs and port groups  948     0.000 (528 rows without paths on
+Worst slacks           12      0.677
+Pairs and port groups  948     0.827 (528 rows without paths on
                                either side)
 =====================  ======  =================================
 
 ``make handoff-sdc-bad`` runs the read-back on two damaged copies of the
-files, and each must fail. Without the report FIFO's clk_qtr to clk_fab
-bound, the functional setup slack at SS drops by 489 ps, and the clk_qtr
-to clk_fab setup row fails in both modes. Without the same crossing's hold
-false path, the crossing's hold slack at FF is 139 ps, so every worst slack
-stays as it was. Only the clk_qtr to clk_fab hold row fails then, in both
-modes and at every corner, with paths on the hand-off side only.
+files, and each must fail. On the 1.2 layout (run K), without the report
+FIFO's clk_qtr to clk_fab bound, the functional setup slack at SS dropped
+by 489 ps, and the clk_qtr to clk_fab setup row failed in both modes.
+Without the same crossing's hold false path, the crossing's hold slack at
+FF was 139 ps, so every worst slack stayed as it was. Only the clk_qtr to
+clk_fab hold row failed then, in both modes and at every corner, with paths
+on the hand-off side only.
 
 Read-back
 ~~~~~~~~~
@@ -646,26 +646,26 @@ eight Liberty views
 and the hand-off SDC files into ``views/``, where the sign-off compares
 them with each new build.
 
-In ``make views`` on the final database of run J, each
-corner's read-back compared 795 figures in the functional mode and 839 in
-shift. Every difference, in both modes and at both corners, rounded to
-0.00 ps:
+In ``make views`` on the final database, each corner's read-back compared
+796 figures in the functional mode and 840 in shift. Every difference, in
+both modes and at both corners, rounded to 0.00 ps:
 
 =========================  ==========  ===========
 Figure                     Arcs, func  Arcs, shift
 =========================  ==========  ===========
-Setup constraint           243         249
+Setup constraint           244         250
 Hold constraint            240         246
 Late clock-to-output       150         166
 Early clock-to-output      150         166
 Clock tree delays          12          12
 =========================  ==========  ===========
 
-On every functional output the early clock-to-output lies 25 to 32 ps below
-the late one at SS, and 13 to 17 ps below it at FF. On ``scan_out`` it lies
-37 to 83 ps below at SS, and 20 to 49 ps below at FF. With the late SS view
-read as the early one, every one of the 166 early clock-to-output figures of
-the shift read-back missed by more than 3 ps.
+On every functional output the early clock-to-output lies 25 to 31 ps below
+the late one at SS, and 13 to 16 ps below it at FF. On ``scan_out`` it lies
+37 to 90 ps below at SS, and 20 to 60 ps below at FF. On the 1.2 layout
+(run K), with the late SS view read as the early one, every one of the 166
+early clock-to-output figures of the shift read-back missed by more than
+3 ps.
 
 Metal-only changes
 ------------------
@@ -673,9 +673,9 @@ Metal-only changes
 The base layers hold spare cells, so that a change of function after tape-out
 can be made in metal and vias alone. The flow places them after the first
 global placement, fixes them at their sites, and lets the timing-driven
-placement fill around them. The build of run K holds 131 clusters of 1,539
-cells, 262 of them tie cells, which take 0.67 points of the placed
-utilization (``make spare-report``).
+placement fill around them. The block holds 135 clusters of 1,587 cells,
+270 of them tie cells, which take 0.69 points of the placed utilization
+(``make spare-report``).
 
 Spare set
 ~~~~~~~~~
@@ -718,7 +718,7 @@ is tied low through the cluster's own ``TIELOx1_ASAP7_75t_L`` cells, nine
 inputs at most on each (``spare_<cluster>_tie<n>``, net
 ``spare_<cluster>_tie<n>_low``), and every output is open. Gates, delay
 cells and ties are marked dont_touch, and so are the tie nets that reach no
-flip-flop (120 of the 262). The
+flip-flop (124 of the 270). The
 flip-flops have clock and data tied low, are on no scan chain and in no
 clock tree, and are not dont_touch, since the tree builder stops on a
 dont_touch net at a clock pin.
@@ -761,10 +761,10 @@ Connect the clock pin to the leaf buffer that the spare report names for
 the cluster and the flop's domain. That leaf is free, never behind a clock
 gate, and its arrival must lie within 10 ps of the arrivals of the flop's
 launching and capturing registers at SS and at FF. Never take the nearest
-leaf on trust. Of the 525 clk_core leaves, 340 are copies of the bank
-gates (``make spare-report``, run K), and near the header capture the nearest one is enabled on 0.13% of
-edges, so a flop there would load only in load cycles, in reset and in
-shift.
+leaf on trust. Of the 532 clk_core leaves, 346 are copies of the bank
+gates (``make spare-report``), and near the header capture the nearest one
+is enabled on 0.13% of edges, so a flop there would load only in load
+cycles, in reset and in shift.
 
 Repair hold on every new path in both modes at SS, TT and FF, with the
 cluster's delay cells. The flow's own ECO stage repairs hold in the

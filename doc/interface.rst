@@ -301,8 +301,8 @@ Survivor rows                      subchannel ``j`` writes rows ``24j`` to ``24j
                                    them, so a read never meets a write
 Queue                              a write and a read in the same clk_qtr cycle: the write goes
                                    first and the read waits; a write to a full queue is dropped
-Report FIFO                        the reader waits while the FIFO is full; ``rpt_tvalid`` is low
-                                   while it is empty
+Report FIFO                        the reader waits while the FIFO is full; while it is empty,
+                                   ``rpt_tvalid`` stays high only for a record already offered
 Ring write and status update       status registers are read-only, so a write never meets an
                                    update; a read returns either the old snapshot or the new one
 Configuration write during a       the set in transit completes, and the newest set follows it

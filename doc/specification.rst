@@ -551,7 +551,9 @@ Unit connections
 ----------------
 
 Signals between units are named alike in every module. Resets are active
-high, synchronous, and each is registered in its own domain. Pulses last one
+high and each is registered in its own domain. Every reset but
+``fab_core_rst`` is used synchronously; ``fab_core_rst`` also stops the
+report FIFO's reader as soon as it asserts. Pulses last one
 cycle of their clock.
 
 ========================  ==========================  ==========  ==================================================
