@@ -11,20 +11,20 @@
 # No single pin per clock stays within the read-back's 1 ps bound at SS, TT and FF together. The
 # best single pin's largest difference over the three corners is, in ps:
 #
-#   clk_core    1.82  u_header_decoder.capture_buffer[861]$_DFFE_PP_/CLK
-#   clk_fab     0.57  u_report_stream.u_fifo.flush_ack_seen$_DFF_P_/CLK
-#   clk_ring    1.75  u_register_ring.residual_frames[17]$_SDFFE_PN0P_/CLK
-#   clk_half    4.62  u_header_decoder.u_duration.frame_copy[1]$_DFFE_PP_/CLK
-#   clk_qtr     4.42  u_report_stream.u_fifo.memory[6][7]$_DFFE_PP_/CLK
+#   clk_core    1.51  delayed_energy[14]$_DFFE_PP_/CLK
+#   clk_fab     0.06  u_report_stream.u_fifo.read_binary[2]$_SDFFE_PP0P_/CLK
+#   clk_ring    0.08  u_register_ring.u_node.read_value[17]$_SDFFCE_PN0P_/CLK
+#   clk_half    1.34  u_header_decoder.u_sequencer.row[3]$_SDFFE_PP0P_/CLK
+#   clk_qtr     1.80  u_report_stream.u_fifo.memory[6][50]$_DFFE_PP_/CLK
 #
 # This file therefore takes the sign-off's own pin at FF:
 #
 # clock     reference pin                                             FF late FF early
-# clk_core  u_channelizer.p4_acc[27]$_DFFE_PP_/CLK                       0.00     0.00
-# clk_fab   u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK         0.00     0.00
-# clk_ring  u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK          0.00     0.00
-# clk_half  u_header_decoder.u_duration.frame_copy[7]$_DFFE_PP_/CLK      0.00     0.00
-# clk_qtr   u_pulse_extractor.hit$_DFF_P_/CLK                            0.00     0.00
+# clk_core  snapshot_max_run[6]$_DFFE_PP_/CLK                            0.00     0.00
+# clk_fab   rpt_tdata[50]$_SDFFE_PN0P_/CLK                               0.00     0.00
+# clk_ring  u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK                0.00     0.00
+# clk_half  u_header_decoder.read_address[2]$_SDFFE_PN0P_/CLK            0.00     0.00
+# clk_qtr   u_report_stream.u_fifo.memory[0][32]$_DFFE_PP_/CLK           0.00     0.00
 
 # Cascabel-DFS scan shift mode constraints (ps, fF)
 
@@ -61,62 +61,62 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # Scan chains, four on clk_core and one on each other clock
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.u_duration.frame_copy[7]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.u_duration.frame_copy[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.u_duration.frame_copy[7]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.u_duration.frame_copy[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_pulse_extractor.hit$_DFF_P_/CLK}] -max 3000.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_pulse_extractor.hit$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_pulse_extractor.hit$_DFF_P_/CLK}] -max 3000.0 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_pulse_extractor.hit$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -max 3000.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -max 3000.0 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.read_address[2]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.read_address[2]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.read_address[2]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_header_decoder.read_address[2]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_report_stream.u_fifo.memory[0][32]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_report_stream.u_fifo.memory[0][32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_report_stream.u_fifo.memory[0][32]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_report_stream.u_fifo.memory[0][32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -max 3000.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # Scan enable, timed from clk_core to every domain at the shift period
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports scan_en]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_en]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 3000.0 [get_ports scan_en]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_en]
 
 # West sample bus
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 580.0 [get_ports {smp_data* smp_valid smp_ant*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {smp_data* smp_valid smp_ant*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 580.0 [get_ports {smp_data* smp_valid smp_ant*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {smp_data* smp_valid smp_ant*}]
 
 # North header bus
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_channelizer.p4_acc[27]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {snapshot_max_run[6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {hdr_data* hdr_valid hdr_first hdr_last hdr_age*}]
 
 # East report stream
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -max 1000.0 [get_ports rpt_tready]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports rpt_tready]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -max 1000.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_report_stream.u_fifo.read_gray[0]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -max 1000.0 [get_ports rpt_tready]
+set_input_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports rpt_tready]
+set_output_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -max 1000.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {rpt_tdata[50]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
 
 # South register ring
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -max 4000.0 [get_ports {ring_in* ring_in_valid}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -max 4000.0 [get_ports {ring_out* ring_out_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.headers_dropped[5]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -max 4000.0 [get_ports {ring_in* ring_in_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -max 4000.0 [get_ports {ring_out* ring_out_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_register_ring.overruns[15]$_SDFFE_PN0P_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_valid}]
 
 # Report FIFO, clk_qtr to clk_fab
 # Bound the Gray write pointer, the FIFO words and the flush handshake to one shift period instead of cutting them, so a word has settled before its pointer is synchronized.
