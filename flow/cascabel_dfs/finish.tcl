@@ -3,6 +3,22 @@
 source flow/lib/stage.tcl
 read_db $out_dir/10_eco.odb
 
+# Narrow the clk_core pin to its layer's minimum width. At twice that width its top and bottom edges
+# break M5.W.3, where the router reaches the pin by a via to M6 and no M5 wire merges with them.
+set block [ord::get_db_block]
+foreach bpin [[$block findBTerm clk_core] getBPins] {
+    foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set half [expr {[$layer getWidth] / 2}]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top
+        puts "finish: clk_core pin narrowed to [expr {2 * $half}] dbu on [$layer getName]"
+    }
+}
+
 # Fill every row with plain fillers of each flavour, since the placer matches a
 # gap's implant. Decap cells placed after routing break spacing to the wires.
 set fillers {}
