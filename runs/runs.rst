@@ -172,6 +172,34 @@ Run M is the release run of 1.3 (``release_1_3.rst``). Its figures equal
 run L's in every figure but the bench's simulation time, and its base's
 sign-off figures equal run K's in the same way.
 
+The mended RTL
+--------------
+
+Both blocks were laid out again from the RTL of commit 714bf67, whose three
+function mends are described in ``mended_layouts.rst``. Figures are the
+sign-off's own, on ``signoff/cascabel_dfs.toml`` and
+``signoff/cascabel_dfs4.toml``.
+
+===================================  ==================  ========  ========  ======  =========  ===  ========
+Run                                  Stage reached       WNS (ps)  TNS (ns)  Hold    Area um2   DRC  Power mW
+===================================  ==================  ========  ========  ======  =========  ===  ========
+run P1, two antennas                 sign-off            +16.3     0         +7.1    15,082     0    31.47
+run N3, four antennas                sign-off, failed    +22.2     0         +6.9    15,662     2    34.75
+===================================  ==================  ========  ========  ======  =========  ===  ========
+
+Run P1 is commit 714bf67 from an empty build folder, with its ECO and finish
+stages run again on the ECO script of commit 359fdcd, which had gained the
+port-net rename while the run went on. The rename found nothing to do on
+this block. Its first sign-off
+failed only ``crossings``, on the FIFO reader's new reset synchronizer,
+which no ``[[crossing]]`` entry named yet; with the entry added, the full
+sign-off passed 29 checks. Run N3 is commit b1c75ef from an empty
+build folder for the derivative, with its ECO and finish stages run again
+at commit aeaf76a after its second ECO round had left a renamed net
+without parasitics to one pin. Its sign-off failed ``slack`` only because
+run N2's pending row had nothing left to cover, and ``drc`` stayed open on
+the two ``M5.W.3`` markers at the clk_core pin.
+
 Four-antenna derivative
 -----------------------
 
@@ -199,6 +227,8 @@ CI run          Commit                 Time        Note
 1.4, first      2477f3b                1,049 s     three parts side by side, with run N2's ECO stage
                                                    (8 threads) running beside it
 1.4, landing    ef4200b                909 s       three parts side by side, alone on the machine
+mended, first   fab5f15                1,777 s     two parts side by side, with run N3's views beside
+mended, second  74096c4                1,879 s     two parts side by side, with run N3's sign-off beside
 ==============  =====================  ==========  ===================================================
 
 CI runs ``.ci/run`` in a clean clone with an empty HOME.

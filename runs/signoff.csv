@@ -16,19 +16,19 @@ cascabel_dfs,timed_endpoints,53822
 cascabel_dfs,wire_length_um,351622
 cascabel_dfs4,bench_frame_cycles,112
 cascabel_dfs4,bench_slot_latency_cycles,551
-cascabel_dfs4,cell_area_um2,10280.8
+cascabel_dfs4,cell_area_um2,10070.6
 cascabel_dfs4,core_area_um2,25397.6
 cascabel_dfs4,die_area_um2,26821.5
-cascabel_dfs4,excepted_endpoints,1336
+cascabel_dfs4,excepted_endpoints,1344
 cascabel_dfs4,exceptions,27
-cascabel_dfs4,hold_slack_ns,-0.005677
+cascabel_dfs4,hold_slack_ns,0.006903
 cascabel_dfs4,max_delays_ns,12.8929
 cascabel_dfs4,period_ns,0.892857
-cascabel_dfs4,power_mw,38.3587
-cascabel_dfs4,setup_slack_ns,-0.0672
-cascabel_dfs4,synth_cells,60613
-cascabel_dfs4,timed_endpoints,58449
-cascabel_dfs4,wire_length_um,609936
+cascabel_dfs4,power_mw,34.7487
+cascabel_dfs4,setup_slack_ns,0.022216
+cascabel_dfs4,synth_cells,60565
+cascabel_dfs4,timed_endpoints,58002
+cascabel_dfs4,wire_length_um,365624
 cascabel_dfs_rev2,bench_frame_cycles,112
 cascabel_dfs_rev2,bench_slot_latency_cycles,549
 cascabel_dfs_rev2,cell_area_um2,9406.4
