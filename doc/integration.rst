@@ -108,8 +108,9 @@ South  M5     x 58.0 to 138.0       x 58.1 to 138.0     ``ring_*``, ``scan_*``,
 
 Signal pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5. They
 stand at least 0.096 um apart and at least 4 um from the die corners. The east edge above 49.5 um
-is taken by the span and template macros. ``clk_core`` is fixed at the
-centre of the south edge (x 98.028 um, 0.048 x 0.400 um). The other pins
+is taken by the span and template macros. ``clk_core`` is fixed on the
+M5 track nearest the centre of the south edge (x 98.028 um in
+``cascabel_dfs``, 99.756 um in ``cascabel_dfs4``), 0.024 x 0.400 um. The other pins
 are placed against the cells after the first global placement, so each run
 can move them within the allowed span. The LEF view holds the exact
 positions.

@@ -185,6 +185,7 @@ Run                                  Stage reached       WNS (ps)  TNS (ns)  Hol
 ===================================  ==================  ========  ========  ======  =========  ===  ========
 run P1, two antennas                 sign-off            +16.3     0         +7.1    15,082     0    31.47
 run N3, four antennas                sign-off, failed    +22.2     0         +6.9    15,662     2    34.75
+run P2, P1 with the pin narrowed     sign-off            +16.3     0         +7.1    15,082     0    31.47
 ===================================  ==================  ========  ========  ======  =========  ===  ========
 
 Run P1 is commit 714bf67 from an empty build folder, with its ECO and finish
@@ -198,7 +199,9 @@ build folder for the derivative, with its ECO and finish stages run again
 at commit aeaf76a after its second ECO round had left a renamed net
 without parasitics to one pin. Its sign-off failed ``slack`` only because
 run N2's pending row had nothing left to cover, and ``drc`` stayed open on
-the two ``M5.W.3`` markers at the clk_core pin.
+the two ``M5.W.3`` markers at the clk_core pin. Run P2 is run P1's
+final stage run again at commit d56a03e, which narrows that pin to the M5
+minimum width; its sign-off passed 29 checks with run P1's figures.
 
 Four-antenna derivative
 -----------------------
