@@ -125,7 +125,13 @@ track grid, which it does not: its centre lies on a track in both runs.
 The sign-off's deck runs on 56 of the die's 280 windows; the derivative's
 draw held the pin and the two-antenna block's did not, so run P1's pass
 does not cover the same shape. The finishing stage now narrows the pin to
-the minimum width in both blocks (commit d56a03e).
+the minimum width in both blocks (commit d56a03e). Runs P2 and N4 are runs
+P1 and N3 finished again with it. Run P2's sign-off ended ``SIGNOFF PASS``
+with run P1's figures, and every project check passed again. Run N4's
+sign-off ended ``SIGNOFF PASS`` with run N3's figures and no DRC marker,
+with its deck on 56 of the die's 280 windows, as in run N3, whose windows
+held the pin. The project's own checks passed on run N3's block; on run
+N4's they were started after the sign-off and not read.
 
 Run N3's power fell from run N2's 38.36 mW to 34.75 mW. Its clk_ring
 needed no padding, and the rebuilt broadcast trees replaced buffer chains
