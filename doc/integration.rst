@@ -9,7 +9,10 @@ their internal plan in the specification. The two-antenna block is
 revision 2, laid out from its RTL by the flow. Figures on this page that
 were measured on a routed two-antenna block come from run P1 of the run
 record *Layouts of the mended RTL*, unless a table or sentence names another
-source. The block's sign-off verdict is given in the README.
+source. The signed-off build, run S2 of the run record *Sign-off from a
+clean checkout*, is that block with the clk_core pin at the M5 minimum
+width, and its sign-off, views and own checks gave the same figures. The
+block's sign-off verdict is given in the README.
 
 Two or four antennas
 --------------------

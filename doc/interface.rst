@@ -325,10 +325,8 @@ Top module and level        ``cascabel_dfs``                        ``cascabel_d
 Die                         196.074 x 132.570 um                    199.476 x 134.460 um, fixed at RTL
                                                                     freeze (``rtl_freeze_dfs4.rst``)
 Core                        191.754 x 128.250 um                    195.156 x 130.140 um
-Sign-off name               ``cascabel_dfs`` (1.2),                 ``cascabel_dfs4``
-                            ``cascabel_dfs_rev2`` (revision 2)
-Hand-off views              ``views/`` (1.2), ``views/rev2/``       ``views/dfs4/``
-                            (revision 2)
+Sign-off name               ``cascabel_dfs``                        ``cascabel_dfs4``
+Hand-off views              ``views/``                              ``views/dfs4/``
 Accepted samples a frame    32 (antennas 0 and 1)                   64 (all four)
 Bin energy of one signal    E                                       2E, with the same THRESHOLD and
                                                                     MARGIN reset values

@@ -137,5 +137,6 @@ Run N3's power fell from run N2's 38.36 mW to 34.75 mW. Its clk_ring
 needed no padding, and the rebuilt broadcast trees replaced buffer chains
 that switched over long wires; the share of each was not measured.
 
-Not run: ``make signoff`` as one command from an empty build folder, and a
-second build in a fresh clone of either block.
+Runs S1 and S2 (run record *Sign-off from a clean checkout*) ran ``make
+signoff`` in clean clones of commit 477b673. Both rebuilt run P2's and run
+N4's GDS byte for byte, and every project check passed on their blocks.

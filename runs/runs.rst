@@ -187,6 +187,10 @@ run P1, two antennas                 sign-off            +16.3     0         +7.
 run N3, four antennas                sign-off, failed    +22.2     0         +6.9    15,662     2    34.75
 run P2, P1 with the pin narrowed     sign-off            +16.3     0         +7.1    15,082     0    31.47
 run N4, N3 with the pin narrowed     sign-off            +22.2     0         +6.9    15,662     0    34.75
+run S1, two antennas, clean clone    sign-off, no lock   +16.3     0         +7.1    15,082     0    31.47
+run S1, four antennas, clean clone   sign-off, no lock   +22.2     0         +6.9    15,662     0    34.75
+run S2, two antennas, clean clone    sign-off            +16.3     0         +7.1    15,082     0    31.47
+run S2, four antennas, clean clone   sign-off            +22.2     0         +6.9    15,662     0    34.75
 ===================================  ==================  ========  ========  ======  =========  ===  ========
 
 Run P1 is commit 714bf67 from an empty build folder, with its ECO and finish
@@ -204,7 +208,11 @@ the two ``M5.W.3`` markers at the clk_core pin. Run P2 is run P1's
 final stage run again at commit d56a03e, which narrows that pin to the M5
 minimum width; its sign-off passed 29 checks with run P1's figures. Run N4 is run N3's
 final stage run again at the same commit; its sign-off passed with run
-N3's figures and no DRC marker.
+N3's figures and no DRC marker. Runs S1 and S2 are ``make signoff
+RECORD=--record`` at commit 477b673, each in a new clone with an empty
+build folder; S1's clone stood where the locked limits could not be
+found, so its ``lock`` check had nothing to compare, and S2's stood beside
+them. Their record is ``clean_signoff.rst``.
 
 Four-antenna derivative
 -----------------------
@@ -236,6 +244,7 @@ CI run          Commit                 Time        Note
 mended, first   fab5f15                1,777 s     two parts side by side, with run N3's views beside
 mended, second  74096c4                1,879 s     two parts side by side, with run N3's sign-off beside
 mended, third   3041ac7                1,282 s     two parts side by side, with run N4's sign-off beside
+mended, fourth  477b673                1,249 s     two parts side by side, alone on the machine
 ==============  =====================  ==========  ===================================================
 
 CI runs ``.ci/run`` in a clean clone with an empty HOME.
