@@ -245,6 +245,7 @@ mended, first   fab5f15                1,777 s     two parts side by side, with 
 mended, second  74096c4                1,879 s     two parts side by side, with run N3's sign-off beside
 mended, third   3041ac7                1,282 s     two parts side by side, with run N4's sign-off beside
 mended, fourth  477b673                1,249 s     two parts side by side, alone on the machine
+mended, fifth   1e9e90d                1,336 s     two parts side by side, alone on the machine
 ==============  =====================  ==========  ===================================================
 
 CI runs ``.ci/run`` in a clean clone with an empty HOME.
